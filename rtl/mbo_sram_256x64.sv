@@ -1,0 +1,41 @@
+// 64-bit by 256-word single-port memory with a BIST port
+module mbo_sram_256x64 (
+  input  logic          clk,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [7:0]    addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata,
+  input  logic          bist_mode,
+  input  logic          bist_ce,
+  input  logic          bist_we,
+  input  logic [7:0]    bist_addr,
+  input  logic          bist_wdata,
+  input  logic          bist_expect,
+  output logic          bist_mismatch
+);
+
+  logic          macro_ce;
+  logic          macro_we;
+  logic [7:0]    macro_addr;
+  logic [63:0]  macro_wdata;
+
+  // port select
+  assign macro_ce    = bist_mode ? bist_ce : ce;
+  assign macro_we    = bist_mode ? bist_we : we;
+  assign macro_addr  = bist_mode ? bist_addr[7:0] : addr;
+  assign macro_wdata = bist_mode ? {64{bist_wdata}} : wdata;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // the background selects between two reductions, so it drives one gate per macro
+  assign bist_mismatch = bist_expect ? ~(&rdata) : (|rdata);
+
+endmodule
