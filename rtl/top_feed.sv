@@ -1,0 +1,225 @@
+// Each feed owns 256 buffer slots, with even slots in macro 0 and odd slots in macro 1, so the
+// reads and writes of a feed both alternate between the macros. Reads win a macro over the write
+// from the message register, which then waits a cycle and falls out of step with the reads. A
+// message for a feed with nothing buffered skips the macros and goes straight to the feed's
+// three-entry output stage, whose head drives the port.
+module top_feed
+  import mbo_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic          message_valid,
+  input  logic [255:0]  message,
+  input  logic          message_feed,
+  input  logic          message_last,
+  output logic          message_taken,
+
+  output logic [1:0]    feed_valid,
+  input  logic [1:0]    feed_ready,
+  output logic [255:0]  feed_data [2],
+  output logic [1:0]    feed_last,
+  output logic          busy,
+
+  input  logic          bist_mode,
+  input  logic [1:0]    bist_ce,
+  input  logic          bist_we,
+  input  logic [7:0]    bist_addr,
+  input  logic          bist_wdata,
+  input  logic          bist_expect,
+  output logic [1:0]    bist_mismatch
+);
+
+  logic [7:0]   write_pointer [2];
+  logic [7:0]   read_pointer [2];
+  logic [8:0]   stored [2];
+  logic [1:0]   buffered;
+  logic [1:0]   full;
+  logic [255:0] last_flags [2];
+  logic [1:0]   inflight;
+  logic [1:0]   inflight_macro;
+  logic [1:0]   inflight_last;
+  logic [1:0]   occupancy [2];
+  logic [1:0]   read_request;
+  logic [1:0]   read_grant;
+  logic [1:0]   read_macro;
+  logic [1:0]   macro_read;
+  logic         turn;
+  logic [255:0] read_data [2];
+
+  // read requests and grants
+  for (genvar f = 0; f < 2; f++) begin : g_request
+    assign read_request[f] = buffered[f] & ({1'b0, occupancy[f]} + {2'b00, inflight[f]} < 3'd3);
+    assign read_macro[f]   = read_pointer[f][0];
+  end
+
+  always_comb begin
+    read_grant = read_request;
+    if (&read_request && (read_macro[0] == read_macro[1]))
+      read_grant = turn ? 2'b10 : 2'b01;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn <= 1'b0;
+    else if (&read_request && (read_macro[0] == read_macro[1]))
+      turn <= ~turn;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_busy
+    assign macro_read[m] = (read_grant[0] & (read_macro[0] == 1'(m)))
+                         | (read_grant[1] & (read_macro[1] == 1'(m)));
+  end
+
+  // message register: bypass, write or wait
+  logic       target;
+  logic       bypass;
+  logic       write_ok;
+  logic       write;
+  logic       write_macro;
+  logic [1:0] enqueue;
+
+  assign target        = message_feed;
+  assign bypass        = ~buffered[target] & ~inflight[target] & (occupancy[target] != 2'd3);
+  assign write_macro   = write_pointer[target][0];
+  assign write_ok      = ~full[target] & ~macro_read[write_macro];
+  assign message_taken = message_valid & (bypass | write_ok);
+  assign write         = message_valid & ~bypass & write_ok;
+
+  for (genvar f = 0; f < 2; f++) begin : g_enqueue
+    assign enqueue[f] = inflight[f] | (message_valid & bypass & (target == 1'(f)));
+  end
+
+  // buffer macros
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic       macro_write;
+    logic       reader;
+    logic [7:0] macro_addr;
+
+    assign macro_write = write & (write_macro == 1'(m));
+    assign reader      = read_grant[1] & (read_macro[1] == 1'(m));
+    assign macro_addr  = macro_write ? {target, write_pointer[target][7:1]}
+                                     : {reader, read_pointer[reader][7:1]};
+
+    mbo_sram_256x256 u_buffer (
+      .clk           (clk),
+      .ce            (macro_write | macro_read[m]),
+      .we            (macro_write),
+      .addr          (macro_addr),
+      .wdata         (message),
+      .rdata         (read_data[m]),
+      .bist_mode     (bist_mode),
+      .bist_ce       (bist_ce[m]),
+      .bist_we       (bist_we),
+      .bist_addr     (bist_addr),
+      .bist_wdata    (bist_wdata),
+      .bist_expect   (bist_expect),
+      .bist_mismatch (bist_mismatch[m])
+    );
+  end
+
+  // buffer pointers and last flags
+  for (genvar f = 0; f < 2; f++) begin : g_pointer
+    logic       feed_write;
+    logic [8:0] stored_next;
+
+    assign feed_write  = write & (target == 1'(f));
+    assign stored_next = stored[f] + {8'd0, feed_write} - {8'd0, read_grant[f]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer[f]  <= 8'd0;
+        read_pointer[f]   <= 8'd0;
+        stored[f]         <= 9'd0;
+        buffered[f]       <= 1'b0;
+        full[f]           <= 1'b0;
+        inflight[f]       <= 1'b0;
+        inflight_macro[f] <= 1'b0;
+        inflight_last[f]  <= 1'b0;
+      end else begin
+        if (feed_write)
+          write_pointer[f] <= write_pointer[f] + 8'd1;
+        if (read_grant[f])
+          read_pointer[f] <= read_pointer[f] + 8'd1;
+        stored[f]         <= stored_next;
+        buffered[f]       <= stored_next != 9'd0;
+        full[f]           <= stored_next == 9'd256;
+        inflight[f]       <= read_grant[f];
+        inflight_macro[f] <= read_macro[f];
+        inflight_last[f]  <= last_flags[f][read_pointer[f]];
+      end
+    end
+
+    // The flag at the write pointer is free, so it follows the message register whether or not
+    // the write goes ahead this cycle.
+    always_ff @(posedge clk) begin
+      if (message_valid && (target == 1'(f)))
+        last_flags[f][write_pointer[f]] <= message_last;
+    end
+  end
+
+  // output stages
+  for (genvar f = 0; f < 2; f++) begin : g_output
+    logic [255:0] incoming;
+    logic         incoming_last;
+    logic         pop;
+    logic [1:0]   slot;
+    logic [1:0]   load;
+    logic [2:0]   stage_load;
+    logic [256:0] stage [3];
+
+    assign incoming      = inflight[f] ? read_data[inflight_macro[f]] : message;
+    assign incoming_last = inflight[f] ? inflight_last[f] : message_last;
+    assign pop           = feed_valid[f] & feed_ready[f];
+    assign slot          = occupancy[f] - {1'b0, pop};
+    assign load          = {pop & (occupancy[f] == 2'd3), pop & (occupancy[f] >= 2'd2)};
+
+    assign stage_load[0] = load[0] | (enqueue[f] & (slot == 2'd0));
+    assign stage_load[1] = load[1] | (enqueue[f] & (slot == 2'd1));
+    assign stage_load[2] = enqueue[f] & (slot == 2'd2);
+
+    for (genvar e = 0; e < 3; e++) begin : g_stage
+      logic         load_clk;
+      logic [256:0] next;
+      logic [256:0] value;
+
+      mbo_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_load[e]),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk)
+      );
+
+      if (e < 2) begin : g_shift
+        assign next = load[e] ? stage[e+1] : {incoming_last, incoming};
+      end else begin : g_tail
+        assign next = {incoming_last, incoming};
+      end
+
+      always_ff @(posedge load_clk) begin
+        value <= next;
+      end
+
+      assign stage[e] = value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupancy[f]  <= 2'd0;
+        feed_valid[f] <= 1'b0;
+      end else begin
+        occupancy[f]  <= occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop};
+        feed_valid[f] <= (occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop}) != 2'd0;
+      end
+    end
+
+    assign feed_data[f] = stage[0][255:0];
+    // tlast is held low with tvalid, so it is never unknown after reset
+    assign feed_last[f] = stage[0][256] & feed_valid[f];
+  end
+
+  assign busy = (|buffered) | (|inflight)
+              | (occupancy[0] != 2'd0) | (occupancy[1] != 2'd0);
+
+endmodule
