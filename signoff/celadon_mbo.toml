@@ -1,0 +1,48 @@
+include = "signoff/celadon_mbo.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/celadon_mbo/synth/synth.v"
+def = "build/celadon_mbo/final/final.def"
+gds = "build/celadon_mbo/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/celadon_mbo/modes/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/celadon_mbo/modes/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/celadon_mbo/modes/bist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "mbo_shard"
+lef = "build/mbo_shard/abstract/mbo_shard.lef"
+gds = "build/mbo_shard/final/final.gds"
+lib = { slow = "build/mbo_shard/abstract/mbo_shard_ss.lib", fast = "build/mbo_shard/abstract/mbo_shard_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties the top's own scan outputs low"

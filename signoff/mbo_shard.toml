@@ -1,0 +1,48 @@
+include = "signoff/mbo_shard.limits.toml"
+design = "designs/mbo_shard.json"
+patience = 3
+
+[files]
+synth = "build/mbo_shard/synth/synth.v"
+def = "build/mbo_shard/final/final.def"
+gds = "build/mbo_shard/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbo_shard/modes/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbo_shard/modes/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mbo_shard/modes/bist.sdc"]
+
+# the shard registers every port at its edge and keeps 150 ps beside its pins;
+# the rest of the cycle belongs to the top and its M7 run
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.683]
+output_ns = [0.0, 0.683]
+modes = ["func", "bist"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.85]
+output_ns = [0.0, 4.85]
+modes = ["shift"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties scan_out low"
