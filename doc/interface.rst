@@ -338,6 +338,11 @@ the address. A new order takes the first free way in order 0 to 3, else the
 lowest free stash entry, else it is rejected as table full. Orders never move
 between slots.
 
+With random order identifiers the first table-full reject came at 1,370
+resting orders, 67% of the records (testbench run ``+test=table_full``).
+The table is sized on that figure: a shard holds about 1,300 resting orders
+before a reject becomes likely.
+
 Reset
 -----
 
@@ -458,6 +463,12 @@ Where requests meet
   next beat.
 * An event for the instrument under sweep waits until the sweep ends; events
   for other instruments go on around it.
+* An accept that reuses the identifier of an order that a running sweep of
+  another instrument in the same shard is retiring is free to end either way:
+  it is rejected as a duplicate, or it is added. Which one depends on timing.
+  The matching core avoids this by not reusing an identifier within a
+  session. In the same way, whether such an accept can take the record slot
+  that the sweep is freeing shows only as usable capacity.
 * Each feed has a 256-message buffer. Backpressure on one feed stops the
   other one only once that buffer is full and the sequencer reaches a message
   for the stopped feed. Messages are never dropped or reordered.
