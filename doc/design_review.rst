@@ -1,0 +1,242 @@
+Celadon-MBO design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each of them hunted one kind of failure (ordinary
+operation, limits, errors and mode changes, and budgets) and reported only
+faults shown by a worked case. A second review of the plan added R14 to R19.
+Every fault in the first table was fixed in the plan, except R19, which
+stays open.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A cancel of an unknown order makes no delta, so no beat of that event
+       is marked last. The sequencer closes the event with the next event's
+       beat from the same shard, publishes a later event early and then
+       waits forever.
+     - high
+     - Every event returns at least one slot, an empty one when it makes no
+       message, and each slot carries its own valid and last bits.
+     - ``+test=errors`` (events without messages interleaved across shards)
+   * - R2
+     - With one set index for all four ways, the first full set comes at a
+       median of about 400 orders in use, and 14% of accepts meet one at
+       1,024 orders. The order is lost without a trace.
+     - high
+     - Each way has its own hash, and a 32-entry stash in flip-flops is
+       searched on every lookup. A reject returns an empty slot and is
+       counted in STATUS. The specification states the usable capacity.
+     - ``+test=table_full`` (fills the table to the first reject, prints the
+       occupancy and reads STATUS through the TAP)
+   * - R3
+     - Level P holds 300 one-lot orders and P+1 holds 5. Reserving P's whole
+       count in the 128-slot reorder buffer never succeeds, and taking slots
+       on demand lets P+1 overwrite slots that P still needs.
+     - high
+     - The oldest unfinished level takes slots one at a time and waits when
+       the buffer is full. Later levels and events reserve their whole count
+       before they write.
+     - ``+test=sweep`` (a level deeper than the buffer, then a short one),
+       and the ordering model
+   * - R4
+     - From an all-ones start with ``tck`` idle, ``test_mode`` is set and
+       bypasses the reset synchronizer, and BIST start is set, so BIST runs
+       over live traffic after reset.
+     - high
+     - ``test_mode`` and BIST start are cleared in Test-Logic-Reset and by
+       ``rst_n`` through a reset synchronizer on ``tck``. Start clears itself
+       once the core has taken it.
+     - ``+test=core_reset`` (``test_mode`` set, ``tck`` stopped, then a core
+       reset). The four-state run after reset and the gate-level run from an
+       all-ones start are not yet written.
+   * - R5
+     - ``rst_n`` falls just before an edge. ``ev_tready``, a synchronously
+       reset register, stays high, so the core counts an event that the
+       input register drops. A feed packet is cut mid-way, and a BIST started
+       during traffic reads buffers under March writes.
+     - medium
+     - Reset forces ``ev_tready`` and both ``tvalid`` low at once. A packet
+       cut by reset ends without ``tlast`` and is dropped downstream. BIST
+       first drains traffic to a packet boundary.
+     - ``+test=core_reset`` (resets in mid-packet, with a beat offered in the
+       first cycle of ``ev_tready``), ``+test=bist`` (started in
+       mid-traffic)
+   * - R6
+     - Two 64x256 macros hold 128 words of 256 bits, not 128 deltas of 320
+       bits, and as single-port macros they cannot take 2.5 writes a cycle
+       and release as well.
+     - high
+     - Deltas are 256 bits, and a return beat is a 128-bit header with two
+       deltas. Even and odd slots use different macros, with one write and
+       one release a cycle, so a long sweep leaves at about one delta a
+       cycle.
+     - ``+test=sweep`` (a long sweep on one shard, order checked and deltas
+       counted per cycle)
+   * - R7
+     - A fixed window of four levels per instrument loses every order more
+       than two ticks from the touch.
+     - high
+     - Each instrument's ladder has its own first level and a length of any
+       size. An order outside its ladder is rejected and counted.
+     - ``+test=errors`` (ladders of different lengths, prices outside them)
+   * - R8
+     - With bids and asks on one ladder and only valid bits in flip-flops, a
+       sweep must read head records to find the best ask, which takes the
+       first message past 16 cycles.
+     - medium
+     - A side bit per level in flip-flops, so one find-first gives the best
+       level.
+     - ``+test=workload`` (latency of fills)
+   * - R9
+     - A record has no room for a priority that never wraps, so an old order
+       can be published behind a newer one.
+     - medium
+     - The priority is the level's arrival count, kept in the level entry and
+       restarted when the level empties. The record's fields add to exactly
+       128 bits.
+     - ``+test=amend`` (arrival counts restart only when a level empties),
+       and every run compares priorities with the reference model. The wrap
+       itself is R19.
+   * - R10
+     - Shard 0's delete for E1 and add for E3 leave in one beat marked last,
+       so E3's add is published before E2's.
+     - high
+     - A beat carries the deltas of one event only.
+     - ``+test=backpressure`` (events interleaved across shards while both
+       feeds stop, so that return credits are held back),
+       ``+test=model_cases``
+   * - R11
+     - A single-port feed buffer that has been used once runs its feed at
+       half rate until it empties, so one cycle of backpressure halves a feed
+       for the rest of a sweep.
+     - medium
+     - Each feed's slots are split by parity over both 256x256 macros with a
+       holding register, so one backlogged feed drains at one message a
+       cycle.
+     - ``+test=backpressure`` (short ``tready`` drops during a sweep, drain
+       rate measured)
+   * - R12
+     - Holding the front end for a whole sweep drops a shard to one event per
+       three cycles when accepts alternate with one-order fills.
+     - medium
+     - Only events of the instrument under sweep are held.
+     - ``+test=workload`` (shard event rate with fills on other
+       instruments)
+   * - R13
+     - The top's cells were estimated at 0.10 um² each, but its return queues
+       alone are 10,240 flip-flops, and its 84 um macros do not fit the strip
+       that was left.
+     - high
+     - The top's cell area is derived from its flip-flop count (about
+       6,400 um²), and the outline grows to about 185 x 1,110 um.
+     - trial synthesis and the first placement of each level, recorded in
+       *First placements of the shard and the top*
+   * - R14
+     - Later levels of a sweep reserve their whole counts until no slot of
+       the reorder buffer is free. The oldest unfinished level can then never
+       write, and the shard hangs.
+     - high
+     - A reservation may never take the last free slot, which stays for the
+       oldest unfinished level or event.
+     - ``+test=sweep`` (L0 of 200 orders, L1 of 64 and L2 of 64),
+       ``+test=model_cases``, and the ordering model
+   * - R15
+     - A cancel after a fill follows the stale previous pointer that the
+       retired order left in the new head, and rewrites a record that now
+       belongs to another order.
+     - high
+     - Unlinking a level's head ignores its previous pointer.
+     - ``+test=amend`` (a retired record slot taken by an order on another
+       level), ``+test=model_cases``, and the pipeline model
+   * - R16
+     - The top's IR analysis has no current for the shards, so the band's
+       main load is missing and the top's drop reads far too low.
+     - high
+     - Each shard's power with all engines busy comes from its own run and is
+       applied at its M6 supply pins in the top's analysis. The top's total
+       current is checked against the sum of both levels.
+     - IR run at the top, not yet run
+   * - R17
+     - A fill whose limit lies beyond the far end of the ladder was
+       discarded, so orders that should trade stay on the book.
+     - high
+     - The limit is clamped into the ladder, and only resting prices are
+       checked against it.
+     - ``+test=sweep`` (limits beyond either end of the ladder, rounding, a
+       fill deeper than the book)
+   * - R18
+     - The plan claimed that the reorder buffer takes deltas at the rate of
+       six engines, but it makes one write a cycle.
+     - medium
+     - The claim is corrected. Engines wait for the buffer's write port, and
+       a long sweep leaves at about one delta a cycle.
+     - ``+test=sweep`` (six levels of 20 orders in one fill, checked for
+       order, with no throughput target)
+   * - R19
+     - The 30-bit arrival count wraps on a level that never empties, after
+       2^30 joins (about 1.8 s of joins at the front end's full rate). A new
+       order then gets a lower priority than the orders ahead of it.
+     - low
+     - Open. It is not fixed in this design and is listed as an open item.
+     - none, no simulation reaches it
+
+Model findings
+--------------
+
+The ordering rules and the shard front end were model-checked in Murphi
+before their RTL was written, as *Protocol models* describes. Their
+findings follow. The points that the models' writer had to decide are listed
+there under Decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Ordering model with the first plan's rule. A fill sweeps L0, L1 and
+       L2. L1 and L2 reserve every free slot while L0, the oldest level, has
+       none, and neither can be released before L0, so the shard deadlocks.
+     - high
+     - One slot always stays unreserved for the oldest unfinished level or
+       event (R14).
+     - ordering model and its first-plan variant, ``+test=model_cases``,
+       ``+test=sweep``
+   * - M2
+     - Pipeline model with an unlink that trusts a previous pointer. An amend
+       moves the head A to another level, and B becomes the head with a
+       previous pointer to A's still valid record. A cancel of B then writes
+       A's next pointer and leaves the level's head at B. The same happens
+       after a fill retires A and a new order reuses A's slot.
+     - high
+     - The ends of a list are taken from the level entry, never from the
+       record's pointers (R15).
+     - pipeline model and its stale-pointer variant, ``+test=model_cases``
+       (after an amend and after a fill)
+   * - M3
+     - Pipeline model. An accept for another instrument, sent just after a
+       fill, carries the identifier of an order that the sweep is retiring.
+       It is not held, so its lookup may still find that order and reject
+       the accept as a duplicate, although the fill comes first in sequence
+       order.
+     - medium
+     - None in the design, because the outcome depends on timing. Either
+       outcome (a duplicate reject, or an add) is allowed, as *Celadon-MBO
+       interface* (section Where requests meet) now states, and the matching
+       core does not reuse an identifier within a session.
+     - ``+test=model_cases``, which accepts either outcome
