@@ -271,7 +271,7 @@ Bits        Field              Meaning
 140:109     ``price``          order price, or fill limit price
 164:141     ``quantity``       order or fill quantity
 174:165     ``new_level``      amend's new level
-206:175     ``aux_price``      amend's new price; for a fill or purge, the ladder's base price
+206:175     ``aux_price``      amend's new price; for every other kind, the ladder's base price
 230:207     ``new_quantity``   amend's new quantity
 240:231     ``first_level``    ladder's first level
 251:241     ``level_count``    ladder's level count

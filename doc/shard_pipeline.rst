@@ -1,0 +1,232 @@
+Shard front-end pipeline
+========================
+
+The front end of a book shard applies accepts, cancels and amends to the
+order table and the price table, and hands fills and purges to the sweep
+dispatcher. It takes at most one event every two cycles and runs four stages
+in lock step: issue (I), match (M), update (U) and output (O). An event never
+stalls once it has issued, so every stall is decided at issue. A later event
+therefore reads a table one cycle after the event ahead of it has updated
+the flip-flop copy, and two write-back structures (the record write buffer
+and the level write queue) cover the bank copies, which are written later.
+
+Tables
+------
+
+================================  ==========  ================================================
+Table                             Storage     Contents
+================================  ==========  ================================================
+record banks                      8 banks     2,048 records, way ``w`` in banks ``2w`` and ``2w+1``
+record valid bits                 flip-flops  one bit per record slot
+stash                             flip-flops  32 records with valid bits
+level banks                       4 banks     1,024 levels, bank = level bits 1:0
+level valid and side bits         flip-flops  two bits per level
+record write buffer               flip-flops  8 pending record writes, at most one per slot,
+                                              and a change register
+level write queue                 flip-flops  4 pending level writes in order, and a push register
+reorder buffer tickets            flip-flops  8 tickets, one per event or swept level
+================================  ==========  ================================================
+
+A record pointer is 12 bits. Bit 11 is clear for a bank slot (bits 10:8 the
+bank, bits 7:0 the address) and set for a stash entry (bits 4:0 the index).
+
+Commands reach stage I from a head register, which the command queue loads
+with the command and its four way hashes. When the shard is quiet (no sweep,
+nothing in the record write buffer) and the queue is empty, stage I may take
+the command straight from the input register instead (the fast path).
+
+Stages
+------
+
+The table gives what each stage reads and writes for an event issued in
+cycle ``t``. Bank reads return their data in the next cycle.
+
+=====  ======  ==================================================  ==================================================
+Stage  Cycle   Reads                                               Writes
+=====  ======  ==================================================  ==================================================
+I      t       head register (or park register, or input           reorder buffer ticket (one slot), head register
+               register), hold and room checks; record valid       or park register
+               bits at the four way slots; record banks at the
+               way slots that are valid; level bank at the new
+               level (amend only)
+M      t+1     way data merged with the record write buffer and    --
+               its change register; stash; record valid bits;
+               level bank at the event's level (accept: command
+               level, cancel and amend: record level)
+U      t+2     level data merged with the level write queue;       record valid bits, stash, level valid and side
+               level valid and side bits; the amend's new level    bits, change register of the record write
+               from stage M                                        buffer, push register of the level write queue,
+                                                                   delta register
+O      t+3     delta register, reorder buffer state                reorder buffer slot or output register (bypass)
+=====  ======  ==================================================  ==================================================
+
+Stage U decides the outcome. For an accept it picks the slot (the first free
+way in order 0 to 3, then the lowest free stash entry) and links the new
+record at the level's tail. For a cancel it unlinks the record. For an amend
+it either rewrites the quantity in place or unlinks the record and links it
+at the tail of its new level, which may be the same level. Its flip-flop
+writes land at the end of cycle ``t+2``, so the next event, in stage M in
+cycle ``t+3``, sees them.
+
+Reads in stage I go out before the issue decision is known: the banks of a
+registered candidate are claimed at the start of the cycle, and a read whose
+event then waits is simply not used. Only way slots whose valid bit is set
+are read, and the bits of the head register's slots are looked up a cycle
+ahead. A slot that an accept filled in the previous cycle is therefore not
+read, and stage M takes its record, which is still whole in the write
+buffer, from there.
+
+Record writes
+~~~~~~~~~~~~~
+
+A record in a bank is written whole, so a pointer change needs the rest of
+the record. Stage U puts each record change into the change register of the
+record write buffer: a new or rewritten record sets every field, a neighbour
+update sets only its next or previous pointer, and a cancel marks the freed
+slot. In the next cycle each change is merged into the entry of its slot, the
+newer field winning, or takes a free entry; a freed slot's entry is dropped.
+An entry with only pointer fields first reads its slot and merges the bank
+data under its own fields, and then writes the whole record. The buffer has
+two ports, each serving the four banks of one parity with one write and one read in another
+bank a cycle. Ports are chosen a cycle ahead, check their entry again when
+they fire, and fire only in banks that stage I has not claimed. Stash records
+are changed in place by stage U and never enter the buffer.
+
+Every record read by stage M is merged with the buffer: the entry for the
+slot replaces the bank data where it sets a field, and a change still in the
+change register replaces both. The buffer never holds a record of an
+instrument under sweep, so walk engines read the banks without it.
+
+The unlink follows the level entry, not the record's own pointers, at the
+ends of a list. A retired order costs no bank write, so the record behind it
+keeps a stale previous pointer, and that slot may since hold another order.
+
+======================  ===============================  ==========================
+Record                  Level change                     Record writes
+======================  ===============================  ==========================
+only order              level becomes empty              none
+head, not tail          head = next                      none
+tail, not head          tail = previous                  none
+neither                 --                               previous.next = next,
+                                                         next.previous = previous
+======================  ===============================  ==========================
+
+The new head keeps its stale previous pointer and the new tail its stale next
+pointer. Neither is ever followed: an engine stops at the level's tail.
+
+An accept writes the new record whole and, when the level was not empty,
+sets the old tail's next pointer. An amend that moves an order does the
+unlink above, writes the record whole and sets its new tail's next pointer.
+When the new tail is the record's old next neighbour (a move to the tail of
+the same level), both pointer changes go into one change.
+
+Level writes
+~~~~~~~~~~~~
+
+Stage U pushes each changed level into the push register of the level write
+queue: one level for an accept or cancel, and one or two for an amend. A level
+that becomes empty is not written, because its valid bit clears and the next
+accept there starts from a fresh entry with arrival count 0. In the next
+cycle the pushes join the queue behind its entries. The queue writes its
+oldest entry, and also the second oldest when that is in another bank, in any
+cycle in which neither stage M nor the dispatcher may read a level bank.
+
+Level data is merged with the queue in the cycle it arrives: the newest entry
+or push for the same level replaces the bank data. The compares run on the
+registered level index while the bank is read. A level whose valid bit is
+clear is taken as empty whatever the bank holds.
+
+Bypasses
+--------
+
+Only these paths carry state around the tables:
+
+* record data in stage M from the record write buffer and its change
+  register, field by field,
+* level data in stages M and U from the level write queue and its push
+  register,
+* the delta in stage O straight into the output register, when its ticket is
+  at the head of the reorder buffer, nothing is waiting ahead of it and a
+  return credit is free.
+
+The flip-flop tables (record and level valid bits, side bits, stash) need no
+bypass, because stage U of one event writes them before stage M of the next.
+
+Stalls
+------
+
+An event issues in cycle ``t`` only when all of these hold (the parked
+accept of the previous paragraph adds two more during a sweep):
+
+=================================  ===========================================================
+Condition                          Reason
+=================================  ===========================================================
+no event issued in ``t-1``         stage M of this event must follow stage U of the last one
+its banks claimed                  a claim that fails two cycles in a row is dropped for one
+                                   cycle, so that the write buffer and the engines can drain
+not for the instrument under       events of the swept instrument wait for the sweep (see
+sweep, and not the parked order    below)
+a reorder buffer slot              one ticket and one slot, never the last free slot unless no
+                                   unfinished ticket is ahead
+record write buffer room           free entries, less those the change register will take, at
+                                   least the most that stage U's event and this one can take:
+                                   2 for an accept or cancel, 4 for an amend
+level write queue room             entries and pushes, plus the most that stage U's event and
+                                   this one can push, at most 4
+new level bank not being written   an amend reads its new level in stage I
+dispatcher idle                    its tickets must all be taken before a later event's
+=================================  ===========================================================
+
+A fill or purge also waits until stage U is empty, both write structures are
+empty and the last sweep has ended. It then goes to the dispatcher instead of
+stage M. A fill of quantity 0 goes too and returns an empty slot.
+
+While a sweep runs, the first event of the swept instrument that is an
+accept, cancel or amend moves from the head register to the park register
+with its ticket, and later events issue around it. An event that would need
+the park register while it is full, a fill or purge, an event of the parked
+event's instrument and an event with the parked order's identifier wait at
+the head. When the sweep ends the parked event issues before the queue.
+
+An accept of another instrument can still meet the sweep: its identifier may
+belong to an order that the sweep is about to retire, or its way slots and
+the stash may hold such orders, so that the slot it takes depends on how far
+the sweep has gone. Stage U then drops the accept's effects and moves it to
+the park register instead, to issue again once the sweep has ended. So that
+the park register is free for it, an accept issues during a sweep only while
+the park register is empty, and nothing issues in the cycle in which such an
+accept is in stage U.
+
+Examples
+--------
+
+Two accepts A and B on one empty level, issued in cycles 0 and 2. A reads
+its level in cycle 1 and finds it empty (valid bit clear). In cycle 2 it
+sets the level's valid bit, puts record A into the change register and pushes
+the level (head A, tail A, one order, arrival count 1). B reads the level in
+cycle 3, before the queue writes it, and takes the queue entry that A's push
+has become in cycle 4. B links behind A, so A's next pointer goes into the
+buffer, merged into A's entry if that has not been written yet.
+
+Two cancels of neighbours B then C in the list A, B, C, D, issued in cycles
+0 and 2. B's cancel leaves changes setting A.next to C and C.previous to A.
+C's way read in cycle 2 returns C with its old previous pointer B, and the
+merge in cycle 3 with the change register replaces it with A. The second
+cancel then sets A.next to D, merged into the entry that already holds A, and
+D.previous to A.
+
+Timing
+------
+
+In stage M the order identifier compare runs twice side by side, once on the
+bank data and once on a whole record from the buffer, so that bank data
+passes one compare and a select before it becomes a cancel's level bank
+address. In stage U the level data passes the forwarding select and one
+adder before the delta register. Within one level an amend's count and sum
+follow from the change of quantity, so no second adder comes after the
+first. These two paths and the walk engines' loop are the longest of the
+shard.
+
+An accept, cancel or amend reaches the output register four cycles after the
+command register takes it on the fast path, and five through the head
+register.

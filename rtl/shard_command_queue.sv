@@ -1,0 +1,86 @@
+// Command queue: eight entries behind a head register that also holds the command's way
+// hashes, so that the front end issues from registers. While the shard is quiet a
+// command may instead go straight from the input register (the fast path).
+module shard_command_queue
+  import mbo_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 in_valid,
+  input  command_t             in_command,
+  output logic                 head_valid,
+  output command_t             head_command,
+  output logic [WAYS-1:0][8:0] head_hash,
+  output logic [WAYS-1:0][8:0] hash_next,
+  output logic                 head_load,
+  input  logic                 pop,
+  output logic                 fast_valid,
+  input  logic                 take_fast,
+  output logic                 credit
+);
+
+  logic [CMD_QUEUE-1:0][CMD_W-1:0] entry;
+  logic [2:0] first;
+  logic [2:0] tail;
+  logic [3:0] count;
+  logic       empty;
+
+  assign empty = (count == 4'd0);
+
+  // the input register goes to the head, behind the entries, unless taken at once
+  assign fast_valid = in_valid & empty & ~head_valid;
+
+  logic     from_entries;
+  logic     push;
+  command_t head_next;
+
+  assign head_load = (~head_valid | pop) & (~empty | (in_valid & ~take_fast));
+  assign from_entries = ~empty;
+  assign push = in_valid & ~take_fast & ~(head_load & empty);
+  assign head_next = from_entries ? command_t'(entry[first]) : in_command;
+
+  for (genvar i = 0; i < CMD_QUEUE; i++) begin : g_entry
+    shard_register #(.WIDTH(CMD_W)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (push & (tail == 3'(i))),
+      .d       (in_command),
+      .q       (entry[i])
+    );
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_hash
+    assign hash_next[w] = way_hash(head_next.order_id, w);
+  end
+
+  shard_register #(.WIDTH(CMD_W + WAYS * 9)) u_head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (head_load),
+    .d       ({head_next, hash_next}),
+    .q       ({head_command, head_hash})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push)
+        tail <= tail + 3'd1;
+      if (head_load & from_entries)
+        first <= first + 3'd1;
+      count <= count + 4'(push) - 4'(head_load & from_entries);
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (pop)
+        head_valid <= 1'b0;
+    end
+  end
+
+  assign credit = pop | take_fast;
+
+endmodule

@@ -1,0 +1,808 @@
+// Front end of the book shard. Accepts, cancels and amends run through four stages in
+// lock step, one event every two cycles: issue (hash and way reads), match (order
+// lookup and level read), update (outcome, table changes and delta) and output. Every
+// stall is decided at issue. Fills and purges go to the sweep dispatcher instead.
+module shard_front_end
+  import mbo_pkg::*;
+  import shard_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // command queue
+  input  logic                             head_valid,
+  input  command_t                         head_command,
+  input  logic [WAYS-1:0][8:0]             head_hash,
+  input  logic [WAYS-1:0][8:0]             hash_next,
+  input  logic                             head_load,
+  output logic                             pop,
+  input  logic                             fast_valid,
+  input  command_t                         fast_command,
+  output logic                             take_fast,
+  input  logic                             buffer_idle,
+
+  // stage I reads
+  output logic [7:0]                       way_claim,
+  output logic [WAYS-1:0]                  way_read,
+  output logic [WAYS-1:0][8:0]             way_index,
+  output logic [1:0][WAYS-1:0][BANK_SLOT_W-1:0] issue_slot,
+  input  logic [1:0][WAYS-1:0]                  issue_slot_valid,
+  output logic                             new_level_read,
+  output logic [LEVEL_W-1:0]               new_level_index,
+  input  logic [3:0]                       level_write_busy,
+
+  // stage M
+  output logic [OID_W-1:0]                 lookup_order_id,
+  output logic [WAYS-1:0][BANK_SLOT_W-1:0] lookup_slot,
+  input  logic [WAYS-1:0]                  slot_valid,
+  input  logic                             stash_hit,
+  input  logic [4:0]                       stash_hit_index,
+  input  record_t                          stash_hit_record,
+  input  logic                             stash_free,
+  input  logic [4:0]                       stash_free_index,
+  input  logic                             stash_swept,
+  input  logic [WAYS-1:0]                  buffer_hit,
+  input  record_change_t [WAYS-1:0]        buffer_entry,
+  input  logic [4:0]                       buffer_free,
+  input  logic [7:0][127:0]                record_rdata,
+  output logic                             level_read,
+  output logic [LEVEL_W-1:0]               level_index,
+  input  logic [3:0][127:0]                level_rdata,
+  output logic [1:0][LEVEL_W-1:0]          queue_lookup_level,
+  input  logic [1:0]                       queue_hit,
+  input  level_t [1:0]                     queue_entry,
+  input  logic [2:0]                       queue_count,
+
+  // stage U
+  input  logic [LEVELS-1:0]                level_valid,
+  input  logic [LEVELS-1:0]                level_side,
+  output logic                             hint_valid,
+  output pointer_t [3:0]                   hint_pointer,
+  output logic                             set_valid,
+  output pointer_t                         set_pointer,
+  output logic                             clear_valid,
+  output pointer_t                         clear_pointer,
+  output record_change_t [3:0]             change,
+  output logic [1:0]                       level_write,
+  output logic [1:0][LEVEL_W-1:0]          level_write_index,
+  output logic [1:0]                       level_write_valid,
+  output logic [1:0]                       level_write_side,
+  output level_change_t [1:0]              queue_push,
+
+  // reorder buffer
+  output logic                             reserve,
+  output event_header_t                    reserve_header,
+  input  logic                             reserve_ok,
+  input  logic [TICKET_W-1:0]              reserve_ticket,
+  output logic                             deliver,
+  output logic [TICKET_W-1:0]              deliver_ticket,
+  output logic                             deliver_message_valid,
+  output message_t                         deliver_message,
+  output logic [2:0]                       deliver_status,
+
+  // sweep dispatcher
+  input  logic                             dispatcher_busy,
+  input  logic                             sweep_active,
+  input  logic [INSTR_W-1:0]               swept_instrument,
+  input  logic [LEVEL_W-1:0]               swept_first,
+  input  logic [10:0]                      swept_end,
+  output logic                             sweep_start,
+  output logic                             sweep_prepare,
+  output command_t                         sweep_command,
+  output logic                             front_busy
+);
+
+  function automatic logic [2:0] buffer_need(input logic [2:0] kind);
+    case (kind)
+      CMD_ACCEPT, CMD_CANCEL: buffer_need = 3'd2;
+      CMD_AMEND:              buffer_need = 3'd4;
+      default:                buffer_need = 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] queue_need(input logic [2:0] kind);
+    case (kind)
+      CMD_ACCEPT, CMD_CANCEL: queue_need = 2'd1;
+      CMD_AMEND:              queue_need = 2'd2;
+      default:                queue_need = 2'd0;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // stage I
+
+  logic                 park_valid;
+  logic [TICKET_W-1:0]  u_ticket;
+  command_t             park_command;
+  logic [WAYS-1:0][8:0] park_hash;
+  logic [TICKET_W-1:0]  park_ticket;
+  logic                 m_valid;
+  logic                 u_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  command_t             u_command;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // the candidate: the parked event once its sweep is over, else the head register, else
+  // on a quiet shard the input register
+  logic                 park_go;
+  logic                 quiet;
+  logic                 from_fast;
+  command_t             candidate;
+  logic [WAYS-1:0][8:0] candidate_hash;
+  logic [WAYS-1:0][8:0] fast_hash;
+  logic                 candidate_valid;
+
+  assign park_go = park_valid & ~sweep_active;
+  assign quiet = ~sweep_active & ~dispatcher_busy & buffer_idle;
+  assign from_fast = ~park_go & ~head_valid;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_hash
+    assign fast_hash[w] = way_hash(fast_command.order_id, w);
+  end
+
+  assign candidate = park_go ? park_command : head_valid ? head_command : fast_command;
+  assign candidate_hash = park_go ? park_hash : head_valid ? head_hash : fast_hash;
+  assign candidate_valid = park_go | head_valid | (fast_valid & quiet);
+
+  logic lookup_kind;
+  logic sweep_kind;
+  logic held;
+  logic parked_order;
+  logic buffer_room;
+  logic queue_room;
+  logic new_level_free;
+
+  assign lookup_kind = (candidate.kind == CMD_ACCEPT) | (candidate.kind == CMD_CANCEL)
+                       | (candidate.kind == CMD_AMEND);
+  assign sweep_kind = (candidate.kind == CMD_FILL) | (candidate.kind == CMD_PURGE);
+  assign held = sweep_active & ((candidate.instrument == swept_instrument)
+                                | (park_valid & (candidate.instrument == park_command.instrument)));
+  assign parked_order = park_valid & (candidate.order_id == park_command.order_id);
+
+  assign buffer_room = {1'b0, buffer_free}
+                       >= 6'(buffer_need(u_valid ? u_command.kind : 3'd7)) + 6'(buffer_need(candidate.kind));
+  assign queue_room = 4'(queue_count) + 4'(queue_need(u_valid ? u_command.kind : 3'd7))
+                      + 4'(queue_need(candidate.kind)) <= 4'd4;
+
+  // an amend reads its new level in stage I, after any level write to that bank
+  assign new_level_free = (candidate.kind != CMD_AMEND) | ~level_write_busy[candidate.new_level[1:0]];
+
+  // The valid bits of the head's way slots are looked up a cycle ahead. A bit that has
+  // just been set is missed, but stage M then finds that record whole in the write
+  // buffer, so the read is not needed.
+  logic [WAYS-1:0] head_slot_valid;
+
+  always_ff @(posedge clk) begin
+    head_slot_valid <= head_load ? issue_slot_valid[1] : issue_slot_valid[0];
+  end
+
+  // The banks of a registered candidate are claimed before the issue decision, so that
+  // the buffer and the engines arbitrate against registers. A claim that fails twice in
+  // a row is dropped for one cycle, which lets them drain whatever the candidate waits for.
+  logic claim;
+  logic claim_skip;
+
+  assign claim = (park_go | head_valid) & lookup_kind & ~m_valid & ~claim_skip & ~dispatcher_busy;
+
+  always_comb begin
+    way_claim = '0;
+    for (int w = 0; w < WAYS; w++)
+      if (claim & (park_go | head_slot_valid[w]))
+        way_claim[2 * w + int'(candidate_hash[w][8])] = 1'b1;
+  end
+
+  logic issue;
+  logic park_now;
+  logic fill_go;
+
+  // An accept of another instrument during a sweep may meet an order that the sweep is
+  // about to retire, and stage U then parks it until the sweep ends. Nothing issues while
+  // such an accept is in stage U, and the next one waits for a free park register.
+  logic bounce_possible;
+  logic accept_blocked;
+
+  assign bounce_possible = u_valid & (u_command.kind == CMD_ACCEPT) & sweep_active;
+  assign accept_blocked = sweep_active & park_valid & (candidate.kind == CMD_ACCEPT);
+
+  always_comb begin
+    issue = 1'b0;
+    park_now = 1'b0;
+    fill_go = 1'b0;
+    if (candidate_valid & ~m_valid & ~dispatcher_busy & ~bounce_possible) begin
+      if (park_go) begin
+        issue = claim & buffer_room & queue_room & new_level_free;
+      end else if (sweep_kind) begin
+        // a sweep starts on a quiet front end, with both write structures drained
+        fill_go = ~u_valid & ~park_valid & ~sweep_active & buffer_idle & (queue_count == 3'd0);
+      end else if (held) begin
+        park_now = ~park_valid & ~parked_order & reserve_ok;
+      end else if (~parked_order & ~accept_blocked) begin
+        issue = (claim | from_fast | ~lookup_kind) & reserve_ok & buffer_room & queue_room & new_level_free;
+      end
+    end
+  end
+
+  logic claim_waited;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_waited <= 1'b0;
+      claim_skip <= 1'b0;
+    end else begin
+      claim_waited <= claim & ~issue;
+      claim_skip <= claim & ~issue & claim_waited;
+    end
+  end
+
+  logic taken;
+
+  assign taken = (issue & ~park_go) | park_now | fill_go;
+  assign pop = taken & ~from_fast;
+  assign take_fast = taken & from_fast;
+  assign reserve = (issue & ~park_go) | park_now;
+  assign reserve_header.seq_num = candidate.seq_num;
+  assign reserve_header.instrument = candidate.instrument;
+  assign reserve_header.side = candidate.side;
+  assign reserve_header.feed = candidate.feed;
+  assign reserve_header.order_id = candidate.order_id;
+  assign reserve_header.quantity = candidate.quantity;
+
+  // A parked event is never a sweep, so the dispatcher looks only at the head register or
+  // the input register, chosen by a register.
+  logic queue_sweep;
+
+  assign sweep_command = head_valid ? head_command : fast_command;
+  assign queue_sweep = (sweep_command.kind == CMD_FILL) | (sweep_command.kind == CMD_PURGE);
+  assign sweep_start = fill_go;
+  assign sweep_prepare = queue_sweep & (head_valid | fast_valid) & ~dispatcher_busy;
+
+  // Reads go out for the candidate before the issue decision is known and are simply
+  // unused when it waits. A way whose slot is empty holds nothing to compare, so its
+  // bank stays free.
+  logic read_slot;
+
+  assign read_slot = ~m_valid & ~dispatcher_busy & (claim | (from_fast & fast_valid & quiet & lookup_kind));
+  assign way_index = candidate_hash;
+  assign way_read = {WAYS{read_slot}} & (park_go | from_fast ? {WAYS{1'b1}} : head_slot_valid);
+  assign new_level_read = read_slot & (candidate.kind == CMD_AMEND) & new_level_free;
+  assign new_level_index = candidate.new_level;
+
+  // park register, loaded from the head or by an accept bounced in stage U
+  logic                 bounce;
+  logic [WAYS-1:0][8:0] bounce_hash;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_bounce_hash
+    assign bounce_hash[w] = way_hash(u_command.order_id, w);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else begin
+      if (park_now | bounce)
+        park_valid <= 1'b1;
+      else if (issue & park_go)
+        park_valid <= 1'b0;
+    end
+  end
+
+  shard_register #(.WIDTH(CMD_W + WAYS * 9 + TICKET_W)) u_park (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (park_now | bounce),
+    .d       (bounce ? {u_command, bounce_hash, u_ticket} : {candidate, candidate_hash, reserve_ticket}),
+    .q       ({park_command, park_hash, park_ticket})
+  );
+
+  // ---------------------------------------------------------------------------
+  // stage M
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  command_t                         m_command;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TICKET_W-1:0]              m_ticket;
+  logic [WAYS-1:0][BANK_SLOT_W-1:0] m_slot;
+  logic [WAYS-1:0][8:0]             m_hash;
+  logic [WAYS-1:0]                  m_read;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_slot
+    assign issue_slot[0][w] = {2'(w), head_hash[w]};
+    assign issue_slot[1][w] = {2'(w), hash_next[w]};
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_m_slot
+    assign m_slot[w] = {2'(w), m_hash[w]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_valid <= 1'b0;
+    else
+      m_valid <= issue;
+  end
+
+  // the feed went with the ticket, so the register leaves it out
+  logic [CMD_W-2:0] m_command_kept;
+
+  shard_register #(.WIDTH(CMD_W - 1 + TICKET_W + WAYS * 9 + WAYS)) u_m_stage (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue),
+    .d       ({candidate[CMD_W-1:59], candidate[57:0], park_go ? park_ticket : reserve_ticket, candidate_hash, way_read}),
+    .q       ({m_command_kept, m_ticket, m_hash, m_read})
+  );
+
+  assign m_command = command_t'({m_command_kept[CMD_W-2:58], 1'b0, m_command_kept[57:0]});
+
+  assign lookup_order_id = m_command.order_id;
+  assign front_busy = m_valid;
+  assign lookup_slot = m_slot;
+
+  // way records merged with the write buffer
+  // The order identifier and level of a slot come either from a whole record waiting in
+  // the write buffer or from the bank. Both compares run side by side, so that the bank
+  // data passes only one compare and a select on its way to the level bank address.
+  record_t [WAYS-1:0]            way_record;
+  logic [WAYS-1:0]               way_hit;
+  logic [WAYS-1:0]               buffered;
+  logic [WAYS-1:0]               buffered_match;
+  logic [WAYS-1:0]               bank_match;
+  logic [WAYS-1:0][LEVEL_W-1:0]  way_level;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      record_t bank_record;
+      bank_record = record_t'(record_rdata[{2'(w), m_slot[w][8]}]);
+      buffered[w] = buffer_hit[w] & buffer_entry[w].whole;
+      buffered_match[w] = buffered[w] & (buffer_entry[w].record.order_id == m_command.order_id);
+      bank_match[w] = m_read[w] & (bank_record.order_id == m_command.order_id);
+      way_hit[w] = slot_valid[w] & (buffered[w] ? buffered_match[w] : bank_match[w]);
+      way_level[w] = buffered[w] ? buffer_entry[w].record.level : bank_record.level;
+
+      way_record[w] = bank_record;
+      if (buffer_hit[w]) begin
+        if (buffer_entry[w].whole)
+          way_record[w] = buffer_entry[w].record;
+        if (buffer_entry[w].set_next)
+          way_record[w].next = buffer_entry[w].record.next;
+        if (buffer_entry[w].set_previous)
+          way_record[w].prev = buffer_entry[w].record.prev;
+      end
+    end
+  end
+
+  logic               found;
+  pointer_t           found_pointer;
+  record_t            found_record;
+  logic [LEVEL_W-1:0] found_level;
+  logic               free_ok;
+  pointer_t           free_pointer;
+
+  always_comb begin
+    found = stash_hit | (|way_hit);
+    found_pointer = stash_hit ? {7'b1000000, stash_hit_index} : '0;
+    found_record = stash_hit ? stash_hit_record : '0;
+    found_level = stash_hit ? stash_hit_record.level : '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_hit[w]) begin
+        found_pointer = found_pointer | {1'b0, m_slot[w]};
+        found_record = found_record | way_record[w];
+        found_level = found_level | way_level[w];
+      end
+    end
+    free_ok = stash_free;
+    free_pointer = {7'b1000000, stash_free_index};
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (~slot_valid[w]) begin
+        free_ok = 1'b1;
+        free_pointer = {1'b0, m_slot[w]};
+      end
+    end
+  end
+
+  // slots of the ladder under sweep, for the accepts that stage U may bounce
+  logic [WAYS-1:0] way_swept;
+  logic            found_swept;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++)
+      way_swept[w] = (way_level[w] >= swept_first) & ({1'b0, way_level[w]} < swept_end);
+    found_swept = found & (found_level >= swept_first) & ({1'b0, found_level} < swept_end);
+  end
+
+  assign level_read = m_valid & ((m_command.kind == CMD_ACCEPT)
+                      | (((m_command.kind == CMD_CANCEL) | (m_command.kind == CMD_AMEND)) & found));
+  assign level_index = (m_command.kind == CMD_ACCEPT) ? m_command.level : found_level;
+
+  // the amend's new level, read in stage I
+  /* verilator lint_off UNUSEDSIGNAL */
+  level_t new_level_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign queue_lookup_level[1] = m_command.new_level;
+  assign new_level_entry = queue_hit[1] ? queue_entry[1] : level_t'(level_rdata[m_command.new_level[1:0]]);
+
+  // ---------------------------------------------------------------------------
+  // stage U
+
+  logic                u_found;
+  pointer_t            u_found_pointer;
+  record_t             u_found_record;
+  logic                u_free_ok;
+  pointer_t            u_free_pointer;
+  logic [LEVEL_W-1:0]  u_level;
+  level_t              u_new_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      u_valid <= 1'b0;
+    else
+      u_valid <= m_valid;
+  end
+
+  // stage U uses neither the command's level and feed nor the new level's owner, so the
+  // register leaves them out
+  logic [CMD_W-LEVEL_W-2:0] u_command_kept;
+  logic [100:0]             u_new_kept;
+
+  logic [WAYS-1:0]  u_way_taken;
+  logic [WAYS-1:0]  u_way_swept;
+  logic             u_found_swept;
+  logic             u_stash_swept;
+
+  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + 2 * WAYS + 2))
+    u_u_stage (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (m_valid),
+    .d       ({m_command[CMD_W-1:109], m_command[98:59], m_command[57:0], m_ticket, found, found_pointer,
+               found_record, free_ok, free_pointer, level_index, new_level_entry[100:0], slot_valid, way_swept,
+               found_swept, stash_swept}),
+    .q       ({u_command_kept, u_ticket, u_found, u_found_pointer, u_found_record, u_free_ok, u_free_pointer, u_level,
+               u_new_kept, u_way_taken, u_way_swept, u_found_swept, u_stash_swept})
+  );
+
+  assign u_command = command_t'({u_command_kept[CMD_W-LEVEL_W-2:98], u_level, u_command_kept[97:58], 1'b0,
+                                 u_command_kept[57:0]});
+  assign u_new_entry = level_t'({27'b0, u_new_kept});
+
+  level_t level_entry;
+  logic   level_present;
+  logic   level_bid_ask;
+  logic   new_present;
+  logic   new_bid_ask;
+
+  assign queue_lookup_level[0] = u_level;
+  assign level_entry = queue_hit[0] ? queue_entry[0] : level_t'(level_rdata[u_level[1:0]]);
+  assign level_present = level_valid[u_level];
+  assign level_bid_ask = level_side[u_level];
+  assign new_present = level_valid[u_command.new_level];
+  assign new_bid_ask = level_side[u_command.new_level];
+
+  // slots and levels that stage U can change, known from registers
+  assign hint_valid = u_valid & ((u_command.kind == CMD_ACCEPT) | (u_command.kind == CMD_CANCEL)
+                                 | (u_command.kind == CMD_AMEND));
+  assign hint_pointer[0] = u_free_pointer;
+  assign hint_pointer[1] = u_found_pointer;
+  assign hint_pointer[2] = u_found_record.prev;
+  assign hint_pointer[3] = u_found_record.next;
+
+  // ladder check: a record of another instrument is an unknown order
+  logic [LEVEL_W-1:0] ladder_offset;
+  logic               in_ladder;
+
+  assign ladder_offset = u_found_record.level - u_command.first_level;
+  assign in_ladder = (u_found_record.level >= u_command.first_level) & ({1'b0, ladder_offset} < u_command.level_count);
+
+  // One adder on the bank data gives the level's new sum for every kind: an accept adds
+  // its quantity, a cancel or a move to another level takes the order's, and a change
+  // within one level adds the difference.
+  logic             same_level;
+  logic [AGG_W-1:0] level_sum;
+
+  logic [QTY_W-1:0] level_gain;
+  logic [QTY_W-1:0] level_loss;
+
+  // one three-operand sum, so the bank data meets a single carry chain
+  assign same_level = (u_command.new_level == u_found_record.level);
+  assign level_gain = (u_command.kind == CMD_ACCEPT) ? u_command.quantity
+                    : ((u_command.kind == CMD_AMEND) & same_level) ? u_command.new_quantity : '0;
+  assign level_loss = (u_command.kind == CMD_ACCEPT) ? '0 : u_found_record.quantity;
+  assign level_sum = (((u_command.kind == CMD_ACCEPT) & ~level_present) ? '0 : level_entry.aggregate)
+                     + AGG_W'(level_gain) - AGG_W'(level_loss);
+
+  // unlink of the found record from its level
+  logic   unlink_head;
+  logic   unlink_tail;
+  logic   unlink_empty;
+  level_t unlinked;
+
+  always_comb begin
+    unlink_head = (level_entry.head == u_found_pointer);
+    unlink_tail = (level_entry.tail == u_found_pointer);
+    unlink_empty = (level_entry.orders == COUNT_W'(1));
+    unlinked = level_entry;
+    unlinked.orders = level_entry.orders - COUNT_W'(1);
+    unlinked.aggregate = level_sum;
+    if (unlink_head & ~unlink_tail)
+      unlinked.head = u_found_record.next;
+    if (unlink_tail & ~unlink_head)
+      unlinked.tail = u_found_record.prev;
+  end
+
+  // link at the tail of the amend's new level (the same level after the unlink)
+  level_t target;
+  logic   target_present;
+  level_t linked;
+
+  always_comb begin
+    target = same_level ? unlinked : u_new_entry;
+    target_present = same_level ? ~unlink_empty : new_present;
+    linked = target;
+    linked.reserved = '0;
+    linked.instrument = u_command.instrument;
+    linked.arrivals = (target_present ? target.arrivals : '0) + PRIO_W'(1);
+    linked.head = target_present ? target.head : u_found_pointer;
+    linked.tail = u_found_pointer;
+    // within one level the unlink and the link cancel out in the count
+    if (same_level) begin
+      linked.orders = unlink_empty ? COUNT_W'(1) : level_entry.orders;
+      linked.aggregate = unlink_empty ? AGG_W'(u_command.new_quantity) : level_sum;
+    end else begin
+      linked.orders = (new_present ? u_new_entry.orders : '0) + COUNT_W'(1);
+      linked.aggregate = (new_present ? u_new_entry.aggregate : '0) + AGG_W'(u_command.new_quantity);
+    end
+  end
+
+  // an accept whose outcome the sweep could still change waits in the park register
+  assign bounce = bounce_possible & (u_found_swept | (|(u_way_taken & u_way_swept))
+                                     | ((&u_way_taken) & u_stash_swept));
+
+  // outcome
+  logic [2:0]  status;
+  logic        message_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  message_t    message;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PRICE_W-1:0] level_price;
+
+  assign level_price = u_command.aux_price + (PRICE_W'(ladder_offset) << u_command.tick_log2);
+
+  always_comb begin
+    level_t added;
+    level_t shrunk;
+    record_t record;
+
+    status = ST_OK;
+    message_valid = 1'b0;
+    message = '0;
+    message.seq_num = u_command.seq_num;
+    message.instrument = u_command.instrument;
+    message.order_id = u_command.order_id;
+
+    set_valid = 1'b0;
+    set_pointer = u_free_pointer;
+    clear_valid = 1'b0;
+    clear_pointer = u_found_pointer;
+    change = '0;
+    level_write = '0;
+    level_write_index[0] = u_level;
+    level_write_index[1] = u_command.new_level;
+    level_write_valid = '0;
+    level_write_side = '0;
+    queue_push = '0;
+    queue_push[0].level = u_level;
+    queue_push[1].level = u_command.new_level;
+
+    added = level_entry;
+    shrunk = level_entry;
+    record = u_found_record;
+
+    if (u_valid & ~bounce) begin
+      case (u_command.kind)
+
+        CMD_ACCEPT: begin
+          if (u_found) begin
+            status = ST_DUPLICATE;
+          end else if (level_present & (level_bid_ask != u_command.side)) begin
+            status = ST_SIDE_CONFLICT;
+          end else if (~u_free_ok) begin
+            status = ST_TABLE_FULL;
+          end else begin
+            added.reserved = '0;
+            added.instrument = u_command.instrument;
+            added.arrivals = (level_present ? level_entry.arrivals : '0) + PRIO_W'(1);
+            added.head = level_present ? level_entry.head : u_free_pointer;
+            added.tail = u_free_pointer;
+            added.orders = (level_present ? level_entry.orders : '0) + COUNT_W'(1);
+            added.aggregate = level_sum;
+
+            record.order_id = u_command.order_id;
+            record.quantity = u_command.quantity;
+            record.prio = level_present ? level_entry.arrivals : '0;
+            record.next = '0;
+            record.prev = level_present ? level_entry.tail : '0;
+            record.level = u_level;
+
+            set_valid = 1'b1;
+            change[2].valid = 1'b1;
+            change[2].whole = 1'b1;
+            change[2].pointer = u_free_pointer;
+            change[2].record = record;
+            change[0].valid = level_present;
+            change[0].set_next = 1'b1;
+            change[0].pointer = level_entry.tail;
+            change[0].record.next = u_free_pointer;
+
+            level_write[0] = 1'b1;
+            level_write_valid[0] = 1'b1;
+            level_write_side[0] = u_command.side;
+            queue_push[0].valid = 1'b1;
+            queue_push[0].entry = added;
+
+            message_valid = 1'b1;
+            message.kind = MSG_ADD;
+            message.side = u_command.side;
+            message.cause = 2'd0;
+            message.price = u_command.price;
+            message.quantity = u_command.quantity;
+            message.change_quantity = u_command.quantity;
+            message.prio = record.prio;
+            message.level_orders = added.orders;
+            message.level_quantity = added.aggregate;
+          end
+        end
+
+        CMD_CANCEL: begin
+          if (~u_found | ~in_ladder) begin
+            status = ST_UNKNOWN_ORDER;
+          end else begin
+            clear_valid = 1'b1;
+            change[2].valid = 1'b1;
+            change[2].discard = 1'b1;
+            change[2].pointer = u_found_pointer;
+            change[0].valid = ~unlink_head & ~unlink_tail;
+            change[0].set_next = 1'b1;
+            change[0].pointer = u_found_record.prev;
+            change[0].record.next = u_found_record.next;
+            change[1].valid = ~unlink_head & ~unlink_tail;
+            change[1].set_previous = 1'b1;
+            change[1].pointer = u_found_record.next;
+            change[1].record.prev = u_found_record.prev;
+
+            level_write[0] = unlink_empty;
+            queue_push[0].valid = ~unlink_empty;
+            queue_push[0].entry = unlinked;
+
+            message_valid = 1'b1;
+            message.kind = MSG_DELETE;
+            message.side = level_bid_ask;
+            message.cause = 2'd3;
+            message.price = level_price;
+            message.quantity = '0;
+            message.change_quantity = u_found_record.quantity;
+            message.prio = u_found_record.prio;
+            message.level_orders = unlinked.orders;
+            message.level_quantity = unlinked.aggregate;
+          end
+        end
+
+        CMD_AMEND: begin
+          if (u_command.new_quantity == '0) begin
+            status = ST_BAD_AMEND;
+          end else if (~u_found | ~in_ladder) begin
+            status = ST_UNKNOWN_ORDER;
+          end else if (same_level & (u_command.new_quantity <= u_found_record.quantity)) begin
+            // smaller or equal quantity keeps the place
+            shrunk.aggregate = level_sum;
+            record.quantity = u_command.new_quantity;
+            change[2].valid = 1'b1;
+            change[2].whole = 1'b1;
+            change[2].pointer = u_found_pointer;
+            change[2].record = record;
+            queue_push[0].valid = 1'b1;
+            queue_push[0].entry = shrunk;
+
+            message_valid = 1'b1;
+            message.kind = MSG_MODIFY;
+            message.side = level_bid_ask;
+            message.cause = 2'd2;
+            message.price = u_command.aux_price;
+            message.quantity = u_command.new_quantity;
+            message.change_quantity = u_found_record.quantity - u_command.new_quantity;
+            message.prio = u_found_record.prio;
+            message.level_orders = level_entry.orders;
+            message.level_quantity = shrunk.aggregate;
+          end else if (~same_level & new_present & (new_bid_ask != level_bid_ask)) begin
+            status = ST_SIDE_CONFLICT;
+          end else begin
+            // leave the old level, join the tail of the new one
+            record.quantity = u_command.new_quantity;
+            record.prio = target_present ? target.arrivals : '0;
+            record.next = '0;
+            record.prev = target_present ? target.tail : '0;
+            record.level = u_command.new_level;
+
+            change[0].valid = ~unlink_head & ~unlink_tail;
+            change[0].set_next = 1'b1;
+            change[0].pointer = u_found_record.prev;
+            change[0].record.next = u_found_record.next;
+            change[1].valid = ~unlink_head & ~unlink_tail;
+            change[1].set_previous = 1'b1;
+            change[1].pointer = u_found_record.next;
+            change[1].record.prev = u_found_record.prev;
+            change[2].valid = 1'b1;
+            change[2].whole = 1'b1;
+            change[2].pointer = u_found_pointer;
+            change[2].record = record;
+            if (change[1].valid & target_present & (target.tail == u_found_record.next)) begin
+              change[1].set_next = 1'b1;
+              change[1].record.next = u_found_pointer;
+            end else begin
+              change[3].valid = target_present;
+              change[3].set_next = 1'b1;
+              change[3].pointer = target.tail;
+              change[3].record.next = u_found_pointer;
+            end
+
+            level_write[0] = ~same_level & unlink_empty;
+            level_write[1] = 1'b1;
+            level_write_valid[1] = 1'b1;
+            level_write_side[1] = level_bid_ask;
+            queue_push[0].valid = ~same_level & ~unlink_empty;
+            queue_push[0].entry = unlinked;
+            queue_push[1].valid = 1'b1;
+            queue_push[1].entry = linked;
+
+            message_valid = 1'b1;
+            message.kind = MSG_MODIFY;
+            message.side = level_bid_ask;
+            message.cause = 2'd2;
+            message.price = u_command.aux_price;
+            message.quantity = u_command.new_quantity;
+            message.change_quantity = (u_command.new_quantity > u_found_record.quantity)
+                                      ? u_command.new_quantity - u_found_record.quantity
+                                      : u_found_record.quantity - u_command.new_quantity;
+            message.prio = record.prio;
+            message.level_orders = linked.orders;
+            message.level_quantity = linked.aggregate;
+          end
+        end
+
+        default: begin
+          status = ST_UNKNOWN_ORDER;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // stage O
+
+  logic o_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      o_valid <= 1'b0;
+    else
+      o_valid <= u_valid & ~bounce;
+  end
+
+  // a message's cause bit 1 always equals its kind bit 1, so the register keeps one of them
+  message_t held_message;
+
+  shard_register #(.WIDTH(TICKET_W + 1 + $bits(message_t) - 1 + 3)) u_o_stage (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (u_valid),
+    .d       ({u_ticket, message_valid, message[255:5], message[3:0], status}),
+    .q       ({deliver_ticket, deliver_message_valid, held_message[255:5], held_message[3:0], deliver_status})
+  );
+
+  assign held_message[4] = held_message[1];
+  assign deliver_message = held_message;
+
+  assign deliver = o_valid;
+
+endmodule

@@ -1,0 +1,471 @@
+// Record write buffer. Stage U leaves every record change here, one entry per slot: a
+// whole record is written as it is, while a pointer change first reads its slot and
+// merges the bank data under its own fields. Each of two ports serves four banks (even or
+// odd) with a write and a read a cycle, chosen a cycle ahead and fired only in banks that
+// stage I has not claimed. Stage M merges the entry for each way slot into the bank data,
+// so the banks may lag the front end.
+module shard_record_buffer
+  import mbo_pkg::*;
+  import shard_pkg::*;
+#(
+  parameter int ENTRIES = 8
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  input  logic [WAYS-1:0][BANK_SLOT_W-1:0] lookup_slot,
+  output logic [WAYS-1:0]                  lookup_hit,
+  output record_change_t [WAYS-1:0]        lookup_entry,
+
+  input  record_change_t [3:0]             change_in,
+
+  output logic [1:0]                       read_request,
+  output logic [1:0][BANK_SLOT_W-1:0]      read_slot,
+  input  logic [1:0]                       read_fire,
+  input  logic [7:0][127:0]                bank_rdata,
+  output logic [1:0]                       write_request,
+  output logic [1:0][BANK_SLOT_W-1:0]      write_slot,
+  output record_t [1:0]                    write_data,
+  input  logic [1:0]                       write_fire,
+
+  output logic [4:0]                       free_count,
+  output logic                             idle
+);
+
+  localparam int INDEX_W = $clog2(ENTRIES);
+
+  typedef struct packed {
+    logic [LEVEL_W-1:0] level;
+    logic [PRIO_W-1:0]  prio;
+    logic [QTY_W-1:0]   quantity;
+    logic [OID_W-1:0]   order_id;
+  } rest_t;
+
+
+  // Changes land a cycle after stage U, and stage M merges them from this register meanwhile.
+  // Each change keeps only the fields of its role: 0 and 3 set a next pointer, 1 sets a
+  // previous pointer and maybe a next one, 2 writes a whole record or drops a slot.
+  typedef struct packed {
+    logic [BANK_SLOT_W-1:0] slot0;
+    pointer_t               next0;
+    logic [BANK_SLOT_W-1:0] slot1;
+    logic                   next1_set;
+    pointer_t               next1;
+    pointer_t               previous1;
+    logic [BANK_SLOT_W-1:0] slot2;
+    logic                   discard2;
+    record_t                record2;
+    logic [BANK_SLOT_W-1:0] slot3;
+    pointer_t               next3;
+  } held_t;
+
+  logic [3:0]           change_valid;
+  held_t                held;
+  record_change_t [3:0] change;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      change_valid <= '0;
+    else
+      for (int c = 0; c < 4; c++)
+        change_valid[c] <= change_in[c].valid & ~change_in[c].pointer[11];
+  end
+
+  shard_register #(.WIDTH($bits(held_t))) u_change (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (|{change_in[0].valid, change_in[1].valid, change_in[2].valid, change_in[3].valid}),
+    .d       ({change_in[0].pointer[10:0], change_in[0].record.next,
+               change_in[1].pointer[10:0], change_in[1].set_next, change_in[1].record.next, change_in[1].record.prev,
+               change_in[2].pointer[10:0], change_in[2].discard, change_in[2].record,
+               change_in[3].pointer[10:0], change_in[3].record.next}),
+    .q       (held)
+  );
+
+  always_comb begin
+    change = '0;
+    for (int c = 0; c < 4; c++)
+      change[c].valid = change_valid[c];
+    change[0].set_next = 1'b1;
+    change[0].pointer = {1'b0, held.slot0};
+    change[0].record.next = held.next0;
+    change[1].set_next = held.next1_set;
+    change[1].set_previous = 1'b1;
+    change[1].pointer = {1'b0, held.slot1};
+    change[1].record.next = held.next1;
+    change[1].record.prev = held.previous1;
+    change[2].discard = held.discard2;
+    change[2].whole = ~held.discard2;
+    change[2].pointer = {1'b0, held.slot2};
+    change[2].record = held.record2;
+    change[3].set_next = 1'b1;
+    change[3].pointer = {1'b0, held.slot3};
+    change[3].record.next = held.next3;
+  end
+
+  logic [ENTRIES-1:0]                  valid;
+  logic [ENTRIES-1:0]                  reading;
+  logic [ENTRIES-1:0]                  reading_port;
+  logic [ENTRIES-1:0]                  whole;
+  logic [ENTRIES-1:0]                  set_next;
+  logic [ENTRIES-1:0]                  set_previous;
+  logic [ENTRIES-1:0][BANK_SLOT_W-1:0] slot;
+  rest_t [ENTRIES-1:0]                 rest;
+  pointer_t [ENTRIES-1:0]              next;
+  pointer_t [ENTRIES-1:0]              previous;
+  record_t [ENTRIES-1:0]               record;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_record
+    assign record[i] = '{level: rest[i].level, prev: previous[i], next: next[i], prio: rest[i].prio,
+                         quantity: rest[i].quantity, order_id: rest[i].order_id};
+  end
+
+  // ports chosen last cycle
+  logic [1:0]               read_q;
+  logic [1:0][INDEX_W-1:0]  read_index_q;
+  logic [1:0]               write_q;
+  logic [1:0][INDEX_W-1:0]  write_index_q;
+  logic [1:0][2:0]          data_bank_q;
+
+  // a port chosen last cycle still checks its entry, which may have changed since
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    assign read_request[p] = read_q[p] & valid[read_index_q[p]] & ~whole[read_index_q[p]] & ~reading[read_index_q[p]];
+    assign read_slot[p] = slot[read_index_q[p]];
+    assign write_request[p] = write_q[p] & valid[write_index_q[p]] & whole[write_index_q[p]];
+    assign write_slot[p] = slot[write_index_q[p]];
+    assign write_data[p] = record[write_index_q[p]];
+  end
+
+  // lookup for stage M: bank data, under the entry, under a change still in the register.
+  // A slot has at most one entry and one change, so the matches are plain one-hot sums.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [ENTRIES-1:0] entry_match;
+      logic [3:0]         change_match;
+      logic               entry_whole;
+      logic               entry_next;
+      logic               entry_previous;
+      record_t            entry_record;
+      logic               change_whole;
+      logic               change_next;
+      logic               change_previous;
+      logic               change_discard;
+      record_t            change_record;
+      pointer_t           change_next_value;
+      pointer_t           change_previous_value;
+
+      entry_whole = 1'b0;
+      entry_next = 1'b0;
+      entry_previous = 1'b0;
+      entry_record = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_match[i] = valid[i] & (slot[i] == lookup_slot[w]);
+        entry_whole = entry_whole | (entry_match[i] & whole[i]);
+        entry_next = entry_next | (entry_match[i] & set_next[i]);
+        entry_previous = entry_previous | (entry_match[i] & set_previous[i]);
+        entry_record = entry_record | (entry_match[i] ? record[i] : '0);
+      end
+
+      change_whole = 1'b0;
+      change_next = 1'b0;
+      change_previous = 1'b0;
+      change_discard = 1'b0;
+      change_record = '0;
+      change_next_value = '0;
+      change_previous_value = '0;
+      for (int c = 0; c < 4; c++) begin
+        change_match[c] = change[c].valid & (change[c].pointer[10:0] == lookup_slot[w]);
+        change_whole = change_whole | (change_match[c] & change[c].whole);
+        change_next = change_next | (change_match[c] & change[c].set_next);
+        change_previous = change_previous | (change_match[c] & change[c].set_previous);
+        change_discard = change_discard | (change_match[c] & change[c].discard);
+        change_record = change_record | ((change_match[c] & change[c].whole) ? change[c].record : '0);
+        change_next_value = change_next_value | ((change_match[c] & change[c].set_next) ? change[c].record.next : '0);
+        change_previous_value = change_previous_value
+                                | ((change_match[c] & change[c].set_previous) ? change[c].record.prev : '0);
+      end
+
+      lookup_hit[w] = ((|entry_match) | (|change_match)) & ~change_discard;
+      lookup_entry[w].valid = lookup_hit[w];
+      lookup_entry[w].discard = 1'b0;
+      lookup_entry[w].whole = entry_whole | change_whole;
+      lookup_entry[w].set_next = entry_next | change_next | change_whole;
+      lookup_entry[w].set_previous = entry_previous | change_previous | change_whole;
+      lookup_entry[w].pointer = {1'b0, lookup_slot[w]};
+      lookup_entry[w].record = change_whole ? change_record : entry_record;
+      if (change_next)
+        lookup_entry[w].record.next = change_next_value;
+      if (change_previous)
+        lookup_entry[w].record.prev = change_previous_value;
+    end
+  end
+
+  // read data of the reads that fired last cycle
+  record_t [1:0] port_data;
+
+  for (genvar p = 0; p < 2; p++) begin : g_data
+    assign port_data[p] = record_t'(bank_rdata[data_bank_q[p]]);
+  end
+
+  // changes: merge into the entry of the same slot, else take a free entry. One event
+  // never names a slot twice, so an entry takes at most one change a cycle.
+  logic [3:0]              change_bank;
+  logic [3:0]              change_hit;
+  logic [3:0][INDEX_W-1:0] change_index;
+
+  // The k-th change that needs an entry takes the k-th free one, found by counting rather
+  // than one search after another.
+  logic [3:0]                allocating;
+  logic [ENTRIES-1:0][2:0]   free_rank;
+  logic [3:0][1:0]           change_rank;
+
+  always_comb begin
+    logic [2:0] seen;
+    seen = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_rank[i] = seen;
+      if (~valid[i] & (seen != 3'd4))
+        seen = seen + 3'd1;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] rank;
+    rank = '0;
+    for (int c = 0; c < 4; c++) begin
+      change_bank[c] = change[c].valid;
+      change_hit[c] = 1'b0;
+      change_index[c] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (valid[i] & (slot[i] == change[c].pointer[10:0])) begin
+          change_hit[c] = 1'b1;
+          change_index[c] = change_index[c] | INDEX_W'(i);
+        end
+      end
+      allocating[c] = change_bank[c] & ~change_hit[c] & ~change[c].discard;
+      change_rank[c] = rank;
+      rank = rank + 2'(allocating[c]);
+      if (allocating[c])
+        for (int i = 0; i < ENTRIES; i++)
+          if (~valid[i] & (free_rank[i] == {1'b0, change_rank[c]}))
+            change_index[c] = change_index[c] | INDEX_W'(i);
+    end
+  end
+
+  // next state of every entry
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] reading_next;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [3:0]             target;
+    logic                   allocated;
+    logic                   dropped;
+    logic                   merge;
+    logic                   rest_load;
+    logic                   next_load;
+    logic                   previous_load;
+    logic                   meta_load;
+    logic                   whole_next;
+    logic                   set_next_next;
+    logic                   set_previous_next;
+    logic [BANK_SLOT_W-1:0] slot_next;
+    rest_t                  rest_next;
+    pointer_t               next_next;
+    pointer_t               previous_next;
+    logic                   port_next;
+
+    always_comb begin
+      for (int c = 0; c < 4; c++)
+        target[c] = change_bank[c] & ~change[c].discard & (change_index[c] == INDEX_W'(i));
+      allocated = |(target & ~change_hit);
+      dropped = change_bank[2] & change[2].discard & change_hit[2] & (change_index[2] == INDEX_W'(i));
+      merge = valid[i] & reading[i] & ~whole[i];
+
+      // bank data first, then the change on top
+      rest_load = target[2] | merge;
+      if (target[2])
+        rest_next = '{level: change[2].record.level, prio: change[2].record.prio,
+                      quantity: change[2].record.quantity, order_id: change[2].record.order_id};
+      else
+        rest_next = '{level: port_data[reading_port[i]].level, prio: port_data[reading_port[i]].prio,
+                      quantity: port_data[reading_port[i]].quantity, order_id: port_data[reading_port[i]].order_id};
+
+      next_load = target[0] | (target[1] & change[1].set_next) | target[2] | target[3] | (merge & ~set_next[i]);
+      next_next = port_data[reading_port[i]].next;
+      if (target[0])
+        next_next = change[0].record.next;
+      if (target[1] & change[1].set_next)
+        next_next = change[1].record.next;
+      if (target[2])
+        next_next = change[2].record.next;
+      if (target[3])
+        next_next = change[3].record.next;
+
+      previous_load = (target[1] & change[1].set_previous) | target[2] | (merge & ~set_previous[i]);
+      previous_next = port_data[reading_port[i]].prev;
+      if (target[1] & change[1].set_previous)
+        previous_next = change[1].record.prev;
+      if (target[2])
+        previous_next = change[2].record.prev;
+
+      whole_next = (whole[i] & ~allocated) | merge | target[2];
+      set_next_next = (set_next[i] & ~allocated) | target[0] | (target[1] & change[1].set_next) | target[3];
+      set_previous_next = (set_previous[i] & ~allocated) | (target[1] & change[1].set_previous);
+      slot_next = slot[i];
+      for (int c = 0; c < 4; c++)
+        if (target[c])
+          slot_next = change[c].pointer[10:0];
+      meta_load = (|target) | merge;
+
+      valid_next[i] = (valid[i] & ~dropped) | (|target);
+      reading_next[i] = 1'b0;
+      port_next = reading_port[i];
+      for (int p = 0; p < 2; p++) begin
+        if (read_request[p] & read_fire[p] & (read_index_q[p] == INDEX_W'(i))) begin
+          reading_next[i] = 1'b1;
+          port_next = 1'(p);
+        end
+        // a change that lands in the cycle of the write keeps the entry for another write
+        if (write_request[p] & write_fire[p] & (write_index_q[p] == INDEX_W'(i)) & ~(|target))
+          valid_next[i] = 1'b0;
+      end
+    end
+
+    shard_register #(.WIDTH($bits(rest_t))) u_rest (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (rest_load),
+      .d       (rest_next),
+      .q       (rest[i])
+    );
+
+    shard_register #(.WIDTH(PTR_W)) u_next (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (next_load),
+      .d       (next_next),
+      .q       (next[i])
+    );
+
+    shard_register #(.WIDTH(PTR_W)) u_previous (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (previous_load),
+      .d       (previous_next),
+      .q       (previous[i])
+    );
+
+    shard_register #(.WIDTH(3 + BANK_SLOT_W)) u_meta (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (meta_load),
+      .d       ({whole_next, set_next_next, set_previous_next, slot_next}),
+      .q       ({whole[i], set_next[i], set_previous[i], slot[i]})
+    );
+
+    always_ff @(posedge clk) begin
+      reading_port[i] <= port_next;
+    end
+  end
+
+  // Port choice for the next cycle: port p serves the banks of parity p, a write first and a
+  // read in another bank of the same parity, so that the four choices do not wait on each
+  // other. Parity rather than halves puts the two banks of a way on different ports.
+  logic [1:0]              read_choice;
+  logic [1:0][INDEX_W-1:0] read_choice_index;
+  logic [1:0]              write_choice;
+  logic [1:0][INDEX_W-1:0] write_choice_index;
+
+  always_comb begin
+    logic [ENTRIES-1:0]      write_ready;
+    logic [ENTRIES-1:0]      read_ready;
+    logic [ENTRIES-1:0][7:0] entry_bank;
+    for (int i = 0; i < ENTRIES; i++) begin
+      write_ready[i] = valid[i] & (whole[i] | reading[i]);
+      read_ready[i] = valid[i] & ~whole[i] & ~reading[i];
+      entry_bank[i] = 8'b1 << slot[i][10:8];
+    end
+    for (int p = 0; p < 2; p++) begin
+      logic [ENTRIES-1:0] write_pick;
+      logic [7:0]         write_bank;
+      logic               taken_write;
+      logic               taken_read;
+      write_pick = '0;
+      taken_write = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        write_pick[i] = write_ready[i] & (slot[i][8] == 1'(p)) & ~taken_write;
+        taken_write = taken_write | (write_ready[i] & (slot[i][8] == 1'(p)));
+      end
+      write_bank = '0;
+      write_choice_index[p] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        write_bank = write_bank | (write_pick[i] ? entry_bank[i] : 8'b0);
+        write_choice_index[p] = write_choice_index[p] | (write_pick[i] ? INDEX_W'(i) : '0);
+      end
+      write_choice[p] = taken_write;
+      read_choice_index[p] = '0;
+      taken_read = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (read_ready[i] & (slot[i][8] == 1'(p)) & ~(|(entry_bank[i] & write_bank)) & ~taken_read) begin
+          read_choice_index[p] = INDEX_W'(i);
+          taken_read = 1'b1;
+        end
+      end
+      read_choice[p] = taken_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      reading <= '0;
+      read_q <= '0;
+      write_q <= '0;
+    end else begin
+      valid <= valid_next;
+      reading <= reading_next;
+      read_q <= read_choice;
+      write_q <= write_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_index_q <= read_choice_index;
+    write_index_q <= write_choice_index;
+    for (int p = 0; p < 2; p++)
+      data_bank_q[p] <= slot[read_index_q[p]][10:8];
+  end
+
+  assign idle = ~(|valid) & ~(|change_valid);
+
+  // free entries, counted ahead so that the front end's issue check starts from a register
+  logic [4:0] free_next;
+
+  // Changes entering the register now take their entries a cycle later. Counting each as a
+  // new entry is conservative, since some merge into an existing one
+  // Entries freed this cycle still count as used, which keeps the count off the
+  // bank arbitration.
+  always_comb begin
+    free_next = 5'(ENTRIES);
+    for (int i = 0; i < ENTRIES; i++)
+      free_next = free_next - 5'(valid[i]);
+    for (int c = 0; c < 4; c++) begin
+      free_next = free_next - 5'(change[c].valid && !change[c].discard);
+      free_next = free_next - 5'(change_in[c].valid && !change_in[c].pointer[11] && !change_in[c].discard);
+    end
+  end
+
+  // every need is even, so only pairs of free entries are kept
+  logic [3:0] free_pairs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_pairs <= 4'(ENTRIES / 2);
+    else
+      free_pairs <= free_next[4:1];
+  end
+
+  assign free_count = {free_pairs, 1'b0};
+
+endmodule

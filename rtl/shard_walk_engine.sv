@@ -1,0 +1,251 @@
+// Walk engine. It walks one level of a sweep from its head, one resting order per two
+// cycles: the record read returns and is registered, and in the next cycle the delta is
+// built from the register while the next pointer goes through engine arbitration as the
+// following read. A fully filled order becomes a delete, the last partly filled one a
+// modify that is written back with its new quantity, and the level entry is written
+// back once at the end. A built delta waits in a register for the reorder buffer.
+module shard_walk_engine
+  import mbo_pkg::*;
+  import shard_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              start,
+  input  logic              start_read,
+  input  walk_job_t         job_in,
+  output logic              idle,
+
+  output logic              request,
+  output pointer_t          request_pointer,
+  output logic              request_write,
+  output record_t           request_record,
+  input  logic              grant,
+  input  logic [7:0][127:0] record_rdata,
+  input  record_t           stash_rdata,
+
+  output logic              finish_request,
+  output logic              finish_write,
+  output level_change_t     finish_level,
+  input  logic              finish_grant,
+
+  output logic              delta_valid,
+  output delta_t            delta,
+  output logic              delta_retire,
+  output pointer_t          delta_pointer,
+  input  logic              delta_taken
+);
+
+  typedef enum logic [2:0] {
+    IDLE   = 3'd0,
+    READ   = 3'd1,
+    DATA   = 3'd2,
+    LAST   = 3'd3,
+    WRITE  = 3'd4,
+    FINISH = 3'd5,
+    DRAIN  = 3'd6
+  } state_t;
+
+  // what the engine keeps of its job
+  typedef struct packed {
+    logic [LEVEL_W-1:0]  level;
+    pointer_t            tail;
+    logic [PRIO_W-1:0]   arrivals;
+    logic [INSTR_W-1:0]  owner;
+    logic                purge;
+    logic [TICKET_W-1:0] ticket;
+    logic [SLOT_W-1:0]   base;
+    logic [SEQ_W-1:0]    seq_num;
+    logic [INSTR_W-1:0]  instrument;
+    logic                side;
+    logic [PRICE_W-1:0]  price;
+  } kept_t;
+
+  // per-order part of a delta, the rest coming from the job
+  typedef struct packed {
+    logic               ticket_last;
+    logic [SLOT_W-1:0]  slot;
+    logic               retire;
+    pointer_t           pointer;
+    logic [AGG_W-1:0]   level_quantity;
+    logic [COUNT_W-1:0] level_orders;
+    logic [PRIO_W-1:0]  prio;
+    logic [QTY_W-1:0]   change_quantity;
+    logic [QTY_W-1:0]   quantity;
+    logic [OID_W-1:0]   order_id;
+  } queued_t;
+
+  state_t             state;
+  kept_t              job;
+  pointer_t           pointer;
+  logic [QTY_W-1:0]   remaining;
+  logic [COUNT_W-1:0] orders;
+  logic [AGG_W-1:0]   aggregate;
+  logic [SLOT_W-1:0]  index;
+  pointer_t           head;
+  logic [QTY_W-1:0]   left;
+
+  logic               pending;
+  record_t            held;
+  pointer_t           held_pointer;
+  logic               held_full;
+  logic               held_last;
+
+  logic               queue_valid;
+  queued_t            queue;
+
+  shard_register #(.WIDTH($bits(kept_t))) u_job (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (start),
+    .d       ({job_in.level, job_in.entry.tail, job_in.entry.arrivals, job_in.entry.instrument, job_in.purge,
+               job_in.ticket, job_in.base, job_in.seq_num, job_in.instrument, job_in.side, job_in.price}),
+    .q       (job)
+  );
+
+  // read data: only the compare that decides the next read is made here
+  logic    data_cycle;
+  record_t record;
+  logic    full;
+  logic    last;
+
+  assign data_cycle = (state == DATA);
+  assign record = pointer[11] ? stash_rdata : record_t'(record_rdata[pointer[10:8]]);
+  assign full = job.purge | (remaining >= record.quantity);
+  assign last = (pointer == job.tail) | (~job.purge & (remaining <= record.quantity));
+
+  shard_register #(.WIDTH($bits(record_t) + PTR_W + 2)) u_held (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (data_cycle),
+    .d       ({record, pointer, full, last}),
+    .q       ({held, held_pointer, held_full, held_last})
+  );
+
+  // the delta of the held record, built in the cycle after its read
+  logic             build;
+  logic [QTY_W-1:0] amount;
+  queued_t          built;
+
+  assign build = pending & ~queue_valid;
+  assign amount = held_full ? held.quantity : remaining;
+
+  always_comb begin
+    built.ticket_last = held_last;
+    built.slot = job.base + index;
+    built.retire = held_full;
+    built.pointer = held_pointer;
+    built.level_quantity = aggregate - AGG_W'(amount);
+    built.level_orders = orders - COUNT_W'(held_full);
+    built.prio = held.prio;
+    built.change_quantity = amount;
+    built.quantity = held_full ? '0 : held.quantity - remaining;
+    built.order_id = held.order_id;
+  end
+
+  // requests
+  assign idle = (state == IDLE);
+  assign request = ((state == READ) & (~pending | build)) | (state == WRITE);
+  assign request_pointer = (state == WRITE) ? held_pointer : pointer;
+  assign request_write = (state == WRITE);
+
+  always_comb begin
+    request_record = held;
+    request_record.quantity = left;
+  end
+
+  assign finish_request = (state == FINISH);
+  assign finish_write = (orders != '0);
+  assign finish_level.valid = (orders != '0);
+  assign finish_level.level = job.level;
+  assign finish_level.entry.reserved = '0;
+  assign finish_level.entry.instrument = job.owner;
+  assign finish_level.entry.arrivals = job.arrivals;
+  assign finish_level.entry.tail = job.tail;
+  assign finish_level.entry.head = head;
+  assign finish_level.entry.orders = orders;
+  assign finish_level.entry.aggregate = aggregate;
+
+  // the delta waiting for the reorder buffer
+  assign delta_valid = queue_valid;
+  assign delta.ticket = job.ticket;
+  assign delta.slot = queue.slot;
+  assign delta.ticket_last = queue.ticket_last;
+  assign delta.message.seq_num = job.seq_num;
+  assign delta.message.level_quantity = queue.level_quantity;
+  assign delta.message.level_orders = queue.level_orders;
+  assign delta.message.prio = queue.prio;
+  assign delta.message.change_quantity = queue.change_quantity;
+  assign delta.message.quantity = queue.quantity;
+  assign delta.message.price = job.price;
+  assign delta.message.order_id = queue.order_id;
+  assign delta.message.instrument = job.instrument;
+  assign delta.message.cause = job.purge ? 2'd3 : 2'd1;
+  assign delta.message.side = job.side;
+  assign delta.message.kind = queue.retire ? MSG_DELETE : MSG_MODIFY;
+  assign delta_retire = queue.retire;
+  assign delta_pointer = queue.pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queue_valid <= 1'b0;
+    else if (build)
+      queue_valid <= 1'b1;
+    else if (delta_taken)
+      queue_valid <= 1'b0;
+  end
+
+  shard_register #(.WIDTH($bits(queued_t))) u_queued (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (build),
+    .d       (built),
+    .q       (queue)
+  );
+
+  // walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pending <= 1'b0;
+    end else begin
+      if (data_cycle)
+        pending <= 1'b1;
+      else if (build)
+        pending <= 1'b0;
+      case (state)
+        IDLE:   if (start) state <= start_read ? DATA : READ;
+        READ:   if (grant) state <= DATA;
+        DATA:   state <= last ? LAST : READ;
+        LAST:   if (~pending) state <= held_full ? FINISH : WRITE;
+        WRITE:  if (grant) state <= FINISH;
+        FINISH: if (finish_grant) state <= DRAIN;
+        DRAIN:  if (~queue_valid) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pointer <= job_in.entry.head;
+      remaining <= job_in.take;
+      orders <= job_in.entry.orders;
+      aggregate <= job_in.entry.aggregate;
+      index <= '0;
+    end else begin
+      if (data_cycle & ~last)
+        pointer <= record.next;
+      if (build) begin
+        remaining <= remaining - amount;
+        orders <= built.level_orders;
+        aggregate <= built.level_quantity;
+        index <= index + SLOT_W'(1);
+        head <= held_full ? held.next : held_pointer;
+        left <= held.quantity - remaining;
+      end
+    end
+  end
+
+endmodule
