@@ -1,0 +1,16 @@
+# Tool commands for the Makefile. Only this folder names the tools.
+
+THREADS ?= 8
+
+# synthesis: gatesyn reads the script, then LEVEL RTL_LIST OUT_DIR
+SYNTH = THREADS=$(THREADS) gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# place and route: laypnr runs one flow script and exits
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# simulation and equivalence
+SIM = poppy sim
+EQUIV = eqcheck
+
+PYTHON ?= python3
