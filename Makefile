@@ -1,0 +1,142 @@
+# Celadon-MBO build: synthesis and layout of the shard and the top
+
+include tools/tools.mk
+
+SHARD = mbo_shard
+TOP = celadon_mbo
+BUILD = build
+
+# The shard reads the shared modules and its own; the top reads all.
+RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SHARD_RTL ?= $(filter rtl/mbo_% rtl/shard_% $(RTL_PACKAGES),$(RTL_FILES))
+TOP_RTL ?= $(RTL_FILES)
+
+COMMON_FLOW = flow/common/libraries.tcl flow/common/stage.tcl flow/common/scan.tcl
+SHARD_SDC = $(sort $(wildcard constraints/$(SHARD)/*.sdc constraints/$(SHARD)/modes/*.sdc))
+TOP_SDC = $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/modes/*.sdc))
+
+.PHONY: all synth-shard synth-top floorplan-shard floorplan-top pdn-shard pdn-top \
+	place-shard place-top abstract-shard bumps check-shard check-top slvt \
+	cts-shard cts-top route-shard route-top eco-shard eco-top clean
+
+all: check-shard check-top slvt
+
+# A stage runs only when the content of its inputs differs from the hash in its
+# stamp; dates do not count. $(1) stamp, $(2) inputs, $(3) command, $(4) log.
+define stage
+	@mkdir -p $(dir $(1)) $(dir $(strip $(4)))
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-32); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+		echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+		rm -f $(1); echo "$(notdir $(1)): running, log in $(strip $(4))"; \
+		if $(3) > $(4) 2>&1; then echo $$hash > $(1); \
+		else tail -20 $(4); echo "$(notdir $(1)): failed"; exit 1; fi; \
+	fi
+endef
+
+# synthesis
+$(BUILD)/$(SHARD)/synth/rtl.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(SHARD_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/$(TOP)/synth/rtl.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(TOP_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth-shard: $(BUILD)/$(SHARD)/synth/rtl.f
+	$(call stage,$(BUILD)/$(SHARD)/stamps/synth,$(SHARD_RTL) $< $(SYNTH_SCRIPT) flow/common/libraries.tcl $(SHARD_SDC),\
+		$(SYNTH) $(SYNTH_SCRIPT) $(SHARD) $< $(BUILD)/$(SHARD)/synth,$(BUILD)/$(SHARD)/logs/synth.log)
+
+synth-top: $(BUILD)/$(TOP)/synth/rtl.f
+	$(call stage,$(BUILD)/$(TOP)/stamps/synth,$(TOP_RTL) $< $(SYNTH_SCRIPT) flow/common/libraries.tcl $(TOP_SDC),\
+		$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $< $(BUILD)/$(TOP)/synth,$(BUILD)/$(TOP)/logs/synth.log)
+
+# shard layout
+floorplan-shard: synth-shard
+	$(call stage,$(BUILD)/$(SHARD)/stamps/floorplan,$(BUILD)/$(SHARD)/synth/synth.v $(COMMON_FLOW) $(SHARD_SDC) \
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/floorplan.tcl,\
+		$(PNR) flow/$(SHARD)/floorplan.tcl,$(BUILD)/$(SHARD)/logs/floorplan.log)
+
+pdn-shard: floorplan-shard
+	$(call stage,$(BUILD)/$(SHARD)/stamps/pdn,$(BUILD)/$(SHARD)/floorplan.odb $(COMMON_FLOW) $(SHARD_SDC) \
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/pdn.tcl,\
+		$(PNR) flow/$(SHARD)/pdn.tcl,$(BUILD)/$(SHARD)/logs/pdn.log)
+
+place-shard: pdn-shard
+	$(call stage,$(BUILD)/$(SHARD)/stamps/place,$(BUILD)/$(SHARD)/pdn.odb $(COMMON_FLOW) $(SHARD_SDC) \
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/place.tcl,\
+		$(PNR) flow/$(SHARD)/place.tcl,$(BUILD)/$(SHARD)/logs/place.log)
+
+# The views come from the placed shard until the shard is routed, and from its
+# clock tree (ABSTRACT_STAGE=cts) for the top's clock tree, since a placed
+# shard shows its whole clock net at its pin. Each corner is written in a run
+# of its own.
+ABSTRACT_STAGE ?= place
+abstract-shard: $(ABSTRACT_STAGE)-shard
+	$(call stage,$(BUILD)/$(SHARD)/stamps/abstract_ss,$(BUILD)/$(SHARD)/$(ABSTRACT_STAGE).odb $(COMMON_FLOW) $(SHARD_SDC) \
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/abstract.tcl,\
+		VIEW_CORNER=SS VIEW_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/$(SHARD)/abstract.tcl,$(BUILD)/$(SHARD)/logs/abstract_ss.log)
+	$(call stage,$(BUILD)/$(SHARD)/stamps/abstract_ff,$(BUILD)/$(SHARD)/$(ABSTRACT_STAGE).odb $(COMMON_FLOW) $(SHARD_SDC) \
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/abstract.tcl,\
+		VIEW_CORNER=FF VIEW_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/$(SHARD)/abstract.tcl,$(BUILD)/$(SHARD)/logs/abstract_ff.log)
+
+# top layout
+SHARD_VIEWS = $(BUILD)/$(SHARD)/abstract/$(SHARD).lef $(BUILD)/$(SHARD)/abstract/$(SHARD)_ss.lib \
+	$(BUILD)/$(SHARD)/abstract/$(SHARD)_ff.lib
+
+floorplan-top: synth-top abstract-shard
+	$(call stage,$(BUILD)/$(TOP)/stamps/floorplan,$(BUILD)/$(TOP)/synth/synth.v $(SHARD_VIEWS) $(COMMON_FLOW) $(TOP_SDC) \
+		flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl,\
+		$(PNR) flow/$(TOP)/floorplan.tcl,$(BUILD)/$(TOP)/logs/floorplan.log)
+
+bumps: floorplan-top
+	$(call stage,$(BUILD)/$(TOP)/stamps/bumps,$(BUILD)/$(TOP)/floorplan.def scripts/bump_map.py,\
+		$(PYTHON) scripts/bump_map.py map --def $(BUILD)/$(TOP)/floorplan.def --csv $(BUILD)/$(TOP)/bumps.csv,\
+		$(BUILD)/$(TOP)/logs/bumps.log)
+
+pdn-top: floorplan-top bumps
+	$(call stage,$(BUILD)/$(TOP)/stamps/pdn,$(BUILD)/$(TOP)/floorplan.odb $(SHARD_VIEWS) $(COMMON_FLOW) $(TOP_SDC) \
+		flow/$(TOP)/setup.tcl flow/$(TOP)/pdn.tcl,\
+		$(PNR) flow/$(TOP)/pdn.tcl,$(BUILD)/$(TOP)/logs/pdn.log)
+	$(call stage,$(BUILD)/$(TOP)/stamps/sources,$(BUILD)/$(TOP)/pdn.def $(BUILD)/$(TOP)/bumps.csv scripts/bump_map.py,\
+		$(PYTHON) scripts/bump_map.py sources --def $(BUILD)/$(TOP)/pdn.def --csv $(BUILD)/$(TOP)/bumps.csv \
+		--out $(BUILD)/$(TOP)/bump_sources.toml,$(BUILD)/$(TOP)/logs/sources.log)
+
+place-top: pdn-top
+	$(call stage,$(BUILD)/$(TOP)/stamps/place,$(BUILD)/$(TOP)/pdn.odb $(SHARD_VIEWS) $(COMMON_FLOW) $(TOP_SDC) \
+		flow/$(TOP)/setup.tcl flow/$(TOP)/place.tcl,\
+		$(PNR) flow/$(TOP)/place.tcl,$(BUILD)/$(TOP)/logs/place.log)
+
+# clock tree, routing and ECO, after placement; not yet part of all
+define later_stage
+$(1)-$(2): $(3)
+	$$(call stage,$$(BUILD)/$(4)/stamps/$(1),$$(BUILD)/$(4)/$(5).odb $$(COMMON_FLOW) $$($(6)_SDC) \
+		flow/$(4)/setup.tcl flow/$(4)/$(1).tcl,\
+		$$(PNR) flow/$(4)/$(1).tcl,$$(BUILD)/$(4)/logs/$(1).log)
+endef
+$(eval $(call later_stage,cts,shard,place-shard,$(SHARD),place,SHARD))
+$(eval $(call later_stage,route,shard,cts-shard,$(SHARD),cts,SHARD))
+$(eval $(call later_stage,eco,shard,route-shard,$(SHARD),route,SHARD))
+$(eval $(call later_stage,cts,top,place-top,$(TOP),place,TOP))
+$(eval $(call later_stage,route,top,cts-top,$(TOP),cts,TOP))
+$(eval $(call later_stage,eco,top,route-top,$(TOP),route,TOP))
+
+# checks of the placed levels against the floorplan and scan targets
+check-shard: place-shard
+	$(PYTHON) scripts/check_layout.py --level $(SHARD) --def $(BUILD)/$(SHARD)/place.def
+
+check-top: place-top
+	$(PYTHON) scripts/check_layout.py --level $(TOP) --def $(BUILD)/$(TOP)/place.def
+
+slvt: synth-shard synth-top place-shard place-top
+	$(PYTHON) scripts/slvt_share.py --max 28 $(BUILD)/$(SHARD)/synth/synth.v $(BUILD)/$(SHARD)/place.def \
+		$(BUILD)/$(TOP)/synth/synth.v $(BUILD)/$(TOP)/place.def
+
+clean:
+	rm -rf $(BUILD)/$(SHARD) $(BUILD)/$(TOP)
+
+FORCE:

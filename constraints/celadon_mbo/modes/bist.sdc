@@ -1,0 +1,16 @@
+# top, memory BIST at speed
+
+set clock_period 833
+source constraints/celadon_mbo/clocks.sdc
+
+source constraints/celadon_mbo/test_controls.sdc
+# BIST runs with the chains still and test_mode low (QN high).
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 $test_mode_pins
+
+# The SRAM wrappers take the BIST port (active high, QN low).
+set_case_analysis 0 $bist_active_pins
+
+source constraints/celadon_mbo/environment.sdc
+source constraints/celadon_mbo/ports.sdc
+source constraints/celadon_mbo/crossings.sdc

@@ -1,0 +1,133 @@
+# top floorplan: the band, four shards, the top logic strip, pins, taps, scan flops
+
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/celadon_mbo/setup.tcl
+
+read_views $level SS
+read_verilog build/$level/synth/synth.v
+link_design $level
+read_constraints $level func
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+# own cells and macros; the shards are footprints, not the top's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq "mbo_shard"} continue
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set shards [instances_of mbo_shard]
+if {[llength $shards] != 4} {
+    error "floorplan: expected 4 shards, found [llength $shards]"
+}
+lassign [master_size mbo_shard] shard_width shard_height
+
+# From north: end strip, shard 0, channel, shard 1, top logic strip, shard 2,
+# channel, shard 3, end strip. The shards span the band, so the top's rows run
+# from edge to edge with no core margin. The 5 um channels hold the repeaters
+# of the outer shards' M7 runs and the 3 um end strips the port buffers. The
+# strip takes the rest of the top's own area, and no less than two directory
+# SRAMs or a feed buffer with their keep-outs (96 um).
+set width $shard_width
+set end_strip [expr {11 * $row_height}]
+set channel [expr {18 * $row_height}]
+set own_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set strip [expr {$own_area / $width - 2 * $end_strip - 2 * $channel}]
+set strip [snap [expr {max($strip, 96.0)}] $row_height]
+set height [expr {4 * $shard_height + 2 * $channel + 2 * $end_strip + $strip}]
+set own [expr {$width * ($height - 4 * $shard_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.2f x %.2f um, strip %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $width $height $strip [expr {100 * ($cell_area + $macro_area) / $own}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+set y_shard0 [expr {$height - $end_strip - $shard_height}]
+set y_shard1 [expr {$y_shard0 - $channel - $shard_height}]
+set y_strip [expr {$y_shard1 - $strip}]
+set y_shard2 [expr {$y_strip - $shard_height}]
+set y_shard3 [expr {$y_shard2 - $channel - $shard_height}]
+
+# The four directory SRAMs stand two by two at the strip's west end, next to
+# the event parser, and the two feed buffers at its east end. Each has its pin
+# channel on its west side, where the M4 pins are.
+set pin_channel 9.0
+set directory [instances_of fakeram_256x64]
+set feed_buffers [instances_of fakeram7_256x256]
+if {[llength $directory] != 4 || [llength $feed_buffers] != 2} {
+    error "floorplan: expected 4 directory and 2 feed buffer SRAMs, found [llength $directory] and [llength $feed_buffers]"
+}
+lassign [master_size fakeram_256x64] directory_width directory_height
+lassign [master_size fakeram7_256x256] feed_width feed_height
+set strip_top [expr {$y_strip + $strip}]
+set strip_middle [expr {$y_strip + $strip / 2}]
+set index 0
+foreach name $directory {
+    set x [snap [expr {6.0 + $pin_channel + ($index % 2) * ($directory_width + $pin_channel)}] $site_width]
+    set y [expr {$index < 2 ? $strip_middle + 2.0 : $strip_middle - 2.0 - $directory_height}]
+    set y [snap $y $row_height]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    incr index
+}
+set index 0
+foreach name $feed_buffers {
+    set x [snap [expr {$width - 6.0 - (2 - $index) * ($feed_width + $pin_channel) + $pin_channel}] $site_width]
+    set y [snap [expr {$strip_middle - $feed_height / 2}] $row_height]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    incr index
+}
+foreach name [concat $directory $feed_buffers] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Shards 2 and 3 are mirrored about the x axis, so that every shard's pin edge
+# faces the strip. With MX the origin given is still the lower left corner.
+foreach name $shards y [list $y_shard0 $y_shard1 $y_shard2 $y_shard3] orientation {R0 R0 MX MX} {
+    place_macro -macro_name $name -location [list 0 $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# rows stop 2 um short of the SRAMs and the shards
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# Pins: events north and feeds south on M7, which runs along the band; TAP,
+# clock and reset on the strip's west edge; each shard's scan pins on the west
+# edge next to its pin edge, so that its chains need no long run. The west
+# pins are on M4, because the grid's M6 straps, built later, would cross them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_io_pin_constraint -pin_names [get_ports {ev_*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {feed*}] -region bottom:*
+set strip_west "left:[expr {$y_strip + 2}]-[expr {$strip_top - 2}]"
+set_io_pin_constraint -pin_names [get_ports [concat {clk rst_n tck tms tdi tdo} $scan_enable $scan_in_ports $scan_out_ports]] \
+    -region $strip_west
+foreach shard {0 1 2 3} edge [list \
+        [list [expr {$y_shard1 + $shard_height}] $y_shard0] \
+        [list [expr {$strip_top - 20}] $strip_top] \
+        [list $y_strip [expr {$y_strip + 20}]] \
+        [list [expr {$y_shard3 + $shard_height}] $y_shard2]] {
+    set first [expr {4 * $shard}]
+    set names {}
+    for {set bit $first} {$bit < $first + 4} {incr bit} {
+        lappend names scan_in\[$bit\] scan_out\[$bit\]
+    }
+    lassign $edge bottom top
+    set_io_pin_constraint -pin_names [get_ports $names] -region left:[expr {$bottom + 0.5}]-[expr {$top - 0.5}]
+}
+place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+scan_swap $scan_enable $scan_exclude
+
+save_stage $level floorplan

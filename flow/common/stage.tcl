@@ -1,0 +1,88 @@
+# procs shared by the stages of both levels
+
+source flow/common/libraries.tcl
+
+# views of one corner (SS or FF); the top also reads the shard's abstract
+proc read_views {level corner} {
+    global tech_lef cell_lefs lef_dir lib_dir level_macros
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $level_macros($level) {
+        read_lef $lef_dir/$macro.lef
+    }
+    if {$level eq "celadon_mbo"} {
+        read_lef build/mbo_shard/abstract/mbo_shard.lef
+    }
+    read_libraries $level $corner
+}
+
+# timing views alone, for a stage that reads a database
+proc read_libraries {level corner} {
+    global lib_dir level_macros
+    foreach lib [cell_liberty $corner] {
+        read_liberty $lib
+    }
+    foreach macro $level_macros($level) {
+        read_liberty $lib_dir/$macro.lib
+    }
+    if {$level eq "celadon_mbo"} {
+        read_liberty build/mbo_shard/abstract/mbo_shard_[string tolower $corner].lib
+    }
+}
+
+# a mode's constraints, wire estimates and barred cells
+proc read_constraints {level mode} {
+    global platform_dir layout_dont_use
+    read_sdc constraints/$level/modes/$mode.sdc
+    source $platform_dir/setRC.tcl
+    set_dont_use $layout_dont_use
+}
+
+# a value rounded up to a step of the site grid
+proc snap {value step} {
+    expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+# instance names of one master, in natural order
+proc instances_of {master_name} {
+    lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        $inst getName
+    }]
+}
+
+# width and height of a master in um
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# a stage starts from the database of the one before
+proc open_stage {level stage {mode func}} {
+    read_libraries $level SS
+    read_db build/$level/$stage.odb
+    read_constraints $level $mode
+}
+
+proc save_stage {level stage} {
+    write_db build/$level/$stage.odb
+    write_def build/$level/$stage.def
+}
+
+proc report_stage {level stage} {
+    set reports build/$level/reports
+    file mkdir $reports
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/$stage.ends.rpt
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 10 > $reports/$stage.hold.rpt
+    report_design_area > $reports/$stage.area.rpt
+    set summary [format "%s %s: wns %.1f ps, tns %.1f ps, hold %.1f ps" $level $stage \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+    puts $summary
+    set channel [open $reports/$stage.summary w]
+    puts $channel $summary
+    close $channel
+}

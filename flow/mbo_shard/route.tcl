@@ -1,0 +1,28 @@
+# shard routing on M2 to M6
+
+source flow/common/stage.tcl
+source flow/mbo_shard/setup.tcl
+set ::clock_tree_built 1
+open_stage $level cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+file mkdir build/$level/reports
+global_route -congestion_report_file build/$level/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc build/$level/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
+filler_placement {FILLER* DECAP*}
+check_placement
+
+# saved ahead of extraction, which drops the router's patches
+save_stage $level route
+
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage $level route

@@ -1,0 +1,35 @@
+run,date,level,stage,rtl,cells_synth,cells_placed,area_um2,outline_um,utilization_pct,slvt_pct_synth,slvt_pct_placed,wns_ps,tns_ps,hold_ps,overflow,drc,result
+shard-a,2026-12-20,mbo_shard,place,in progress 16:29,138752,164340,,185.00 x 334.26,68.7,11.7,15.1,-661.1,-4398093,15.0,not routed,not routed,first real RTL; paths of 40 to 62 cells
+shard-b,2026-12-20,mbo_shard,place,in progress 16:36,122596,144736,36876,185.00 x 320.22,68.5,14.3,15.9,-608.1,-3683158,14.8,not routed,not routed,same flow on newer RTL
+top-a,2026-12-20,celadon_mbo,place,in progress 16:38,35388,41115,14751,185.00 x 1408.86,70.7,2.2,7.9,-320.1,-381073,37.3,not routed,not routed,shard-b views; feed tready and rst_n port paths over 700 um
+top-b,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,-397.5,-509409,37.5,not routed,not routed,repeaters in channels and end strips; repair pulled them into the strip
+top-c,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,-421.7,-541080,37.3,not routed,not routed,repeaters fixed after legalization; most were legalized into the strip
+top-d,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,-695.6,-253510,18.5,not routed,not routed,rows to 0.54 um of the shards; top logic spread into the channels
+top-e,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,-1174.2,-552991,38.8,not routed,not routed,soft blockages on channels; strip overfull and cells moved up to 332 um
+top-f,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,-912.8,-366287,39.9,not routed,not routed,as top-e with placement density 0.85
+top-g,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,,,,not routed,not routed,30% partial blockages; legalization failed (DPL-0038)
+top-h,2026-12-20,celadon_mbo,place,in progress 16:38,35388,,,185.00 x 1408.86,,,,-812.8,-432693,36.0,not routed,not routed,as top-f with 300 um wire limit; 13131 repair buffers
+shard-c,2026-12-20,mbo_shard,place,in progress 17:10,132021,158151,38200,185.00 x 331.56,69.0,12.4,14.8,-649.8,-2874024,15.1,not routed,not routed,layout check passes; early sign-off sdc fails only on driver and load entries of the configuration
+shard-c-cts,2026-12-20,mbo_shard,cts,in progress 17:10,132021,,,185.00 x 331.56,,,,-664.9,-3518895,0.8,not routed,not routed,tree of 4014 buffers; latency 438 to 462 ps; skew 24 ps
+top-i,2026-12-20,celadon_mbo,place,in progress 17:10,35388,42631,14751,185.00 x 1408.86,71.2,2.2,7.9,-353.0,-413234,12.5,not routed,not routed,top-a's flow; layout check fails at 71.2% utilization
+shard-d,2026-12-20,mbo_shard,place,in progress 17:43,135470,162739,38731,185.00 x 336.15,69.1,6.3,15.3,-385.0,-1945664,13.6,not routed,not routed,RTL with shorter paths; first full make
+top-j,2026-12-20,celadon_mbo,place,in progress 17:43,35964,41351,14792,185.00 x 1472.85,70.5,2.5,11.1,-409.8,-437663,23.9,not routed,not routed,shard-d views; feed tready port paths lead
+shard-e,2026-12-20,mbo_shard,place,in progress 17:52,129276,157602,37658,185.00 x 326.97,,8.1,17.4,-327.1,-1450991,13.6,not routed,not routed,SLVT buffers and inverters allowed in repair
+shard-f,2026-12-20,mbo_shard,place,in progress 17:52,129276,156900,37658,185.00 x 326.97,69.5,8.1,10.0,-319.4,-1865560,13.4,not routed,not routed,same netlist with SLVT buffers and inverters barred in layout
+top-k,2026-12-20,celadon_mbo,place,in progress 17:52,35954,42533,14792,185.00 x 1436.13,71.4,2.5,6.2,-356.6,-404145,18.9,not routed,not routed,shard-f views; layout check fails at 71.4%
+shard-f-grt,2026-12-20,mbo_shard,global route,in progress 17:52,129276,156900,37658,185.00 x 326.97,69.5,8.1,10.0,-444.7,-2445117,,0,not routed,trial global route of shard-f on M2 to M6; 39.5% of resources used; 2.24 m of wire
+shard-g,2026-12-20,mbo_shard,place,in progress 18:14,,,37462,185.00 x 321.57,,,,-263.8,-1393093,13.7,not routed,not routed,make ABSTRACT_STAGE=cts cts-top
+shard-g-cts,2026-12-20,mbo_shard,cts,in progress 18:14,,,,185.00 x 321.57,,,,-291.8,-1646617,0.8,not routed,not routed,tree latency 442 to 465 ps; skew 23.6 ps; views written from this stage
+top-l,2026-12-20,celadon_mbo,place,in progress 18:14,35964,,14792,185.00 x 1414.53,,,,-339.9,-392208,20.1,not routed,not routed,shard-g-cts views
+top-l-cts,2026-12-20,celadon_mbo,cts,in progress 18:14,35964,,14792,185.00 x 1414.53,,,,-1300.3,-2468645,0.2,not routed,not routed,shard clock pins hung on the root; tree 273 to 297 ps; hold repair left a 3 ns slew on ev_tready
+shard-h,2026-12-20,mbo_shard,place,in progress 18:24,125582,149866,37081,185.00 x 321.84,69.0,11.0,13.1,-284.8,-1366048,17.4,not routed,not routed,make all; four chains of 5433 and 5434 flops; layout check passes
+top-m,2026-12-20,celadon_mbo,place,in progress 18:24,35964,43191,14792,185.00 x 1415.61,71.2,2.5,4.9,-373.3,-421435,17.0,not routed,not routed,make all with shard-h views; register paths -30 ps; ports lead; layout check fails at 71.2%
+shard-i-route,2026-12-20,mbo_shard,route,in progress 18:30,,,,185.00 x 321.84,,,,-311.5,-2257483,-4.6,GRT-9012: 19% of the die over 100% demand and no edge short,0,route.tcl on a copy of the clock-tree database; 1.82 m of wire; 2.08 M vias; 3 minutes of detailed routing
+shard-i-eco,2026-12-20,mbo_shard,eco,in progress 18:30,,,,185.00 x 321.84,,,,-311.5,-2254328,0.8,,,eco.tcl on the routed copy: hold mended and setup unchanged
+shard-j,2026-12-20,mbo_shard,place,in progress 18:43,123810,149070,36935,185.00 x 320.76,69.2,11.1,11.2,-306.4,-1837122,14.7,not routed,not routed,last make all; layout check passes
+top-n,2026-12-20,celadon_mbo,place,in progress 18:43,35964,42261,14792,185.00 x 1411.29,71.2,2.5,5.0,-396.3,-426006,22.5,not routed,not routed,last make all with shard-j views; layout check fails at 71.2%
+shard-k,2026-12-20,mbo_shard,place,in progress 18:56,125065,151572,37038,185.00 x 321.57,69.3,8.2,12.5,-236.7,-1291721,13.5,not routed,not routed,last make all; four chains of 5458 and 5459 flops; layout check passes
+top-o,2026-12-20,celadon_mbo,place,in progress 18:56,35841,42857,14781,185.00 x 1414.53,71.1,2.3,4.1,-395.0,-465127,27.2,not routed,not routed,last make all; scan pins of u_shard1 and u_shard2 moved to their own sides of the strip; register paths -90 ps
+top-route-trial,2026-12-20,celadon_mbo,route,in progress 18:30,35964,,14792,185.00 x 1414.53,,,,-820.5,-563059,-105.5,GRT-9012: 26% of the die over 100% demand and 2 edges short,3715,route.tcl on a copy of top-l-cts; 1.08 of 1.76 m of wire on M7; 2325 LEF and 844 short markers mostly on M2 M4 and M6 in the strip; west pins on M6 met the grid's M6 straps
+shard-l,2026-12-20,mbo_shard,place,in progress 19:10,126084,151278,37145,185.00 x 322.38,69.1,8.1,10.0,-260.5,-1187526,13.9,not routed,not routed,last make all; four chains of 5458 and 5459 flops; layout check passes
+top-p,2026-12-20,celadon_mbo,place,in progress 19:10,35841,41614,14781,185.00 x 1417.77,71.0,2.3,5.3,-347.5,-374335,25.1,not routed,not routed,last make all; west pins moved to M4 off the M6 straps; register paths -65 ps; layout check fails at 71.0%

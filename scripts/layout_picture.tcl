@@ -1,0 +1,21 @@
+# Picture of a placed or routed level for the README: openroad, offscreen.
+# Usage: openroad -exit scripts/layout_picture.tcl with LEVEL, STAGE and IMAGE in the environment.
+
+source flow/common/libraries.tcl
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro [concat $level_macros(mbo_shard) $level_macros(celadon_mbo)] {
+    read_lef $lef_dir/$macro.lef
+}
+if {$level eq "celadon_mbo"} {
+    read_lef build/mbo_shard/abstract/mbo_shard.lef
+}
+read_def build/$level/$stage.def
+
+save_image -width 300 $::env(IMAGE)
