@@ -83,6 +83,9 @@ abstract-shard: $(ABSTRACT_STAGE)-shard
 	$(call stage,$(BUILD)/$(SHARD)/stamps/abstract_ff,$(BUILD)/$(SHARD)/$(ABSTRACT_STAGE).odb $(COMMON_FLOW) $(SHARD_SDC) \
 		flow/$(SHARD)/setup.tcl flow/$(SHARD)/abstract.tcl,\
 		VIEW_CORNER=FF VIEW_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/$(SHARD)/abstract.tcl,$(BUILD)/$(SHARD)/logs/abstract_ff.log)
+	$(call stage,$(BUILD)/$(SHARD)/stamps/abstract_tt,$(BUILD)/$(SHARD)/$(ABSTRACT_STAGE).odb $(COMMON_FLOW) $(SHARD_SDC) \
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/abstract.tcl,\
+		VIEW_CORNER=TT VIEW_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/$(SHARD)/abstract.tcl,$(BUILD)/$(SHARD)/logs/abstract_tt.log)
 
 # top layout
 SHARD_VIEWS = $(BUILD)/$(SHARD)/abstract/$(SHARD).lef $(BUILD)/$(SHARD)/abstract/$(SHARD)_ss.lib \
@@ -140,3 +143,5 @@ clean:
 	rm -rf $(BUILD)/$(SHARD) $(BUILD)/$(TOP)
 
 FORCE:
+
+include ci.mk

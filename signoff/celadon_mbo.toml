@@ -19,6 +19,15 @@ sdc = ["constraints/celadon_mbo/modes/shift.sdc"]
 name = "bist"
 sdc = ["constraints/celadon_mbo/modes/bist.sdc"]
 
+# drivers and loads of every port, and the scan pins' share of the cycle;
+# the event, feed and TAP budgets are the locked ones
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
@@ -39,7 +48,7 @@ model = ["models/fakeram7_64x256.v"]
 name = "mbo_shard"
 lef = "build/mbo_shard/abstract/mbo_shard.lef"
 gds = "build/mbo_shard/final/final.gds"
-lib = { slow = "build/mbo_shard/abstract/mbo_shard_ss.lib", fast = "build/mbo_shard/abstract/mbo_shard_ff.lib" }
+lib = { slow = "build/mbo_shard/abstract/mbo_shard_ss.lib", typical = "build/mbo_shard/abstract/mbo_shard_tt.lib", fast = "build/mbo_shard/abstract/mbo_shard_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -26,12 +26,16 @@ name = "*"
 input_ns = [0.0, 0.683]
 output_ns = [0.0, 0.683]
 modes = ["func", "bist"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.85]
 output_ns = [0.0, 4.85]
 modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[macro]]
 name = "fakeram_256x128"
