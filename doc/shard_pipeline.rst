@@ -52,10 +52,12 @@ I      t       head register (or park register, or input           reorder buffe
 M      t+1     way data merged with the record write buffer and    --
                its change register; stash; record valid bits;
                level bank at the event's level (accept: command
-               level, cancel and amend: record level)
+               level, cancel and amend: record level); level
+               valid and side bits of the accept's level and the
+               amend's new level
 U      t+2     level data merged with the level write queue;       record valid bits, stash, level valid and side
-               level valid and side bits; the amend's new level    bits, change register of the record write
-               from stage M                                        buffer, push register of the level write queue,
+               side bit of a found order's level; the amend's new  bits, change register of the record write
+               level from stage M                                  buffer, push register of the level write queue,
                                                                    delta register
 O      t+3     delta register, reorder buffer state                reorder buffer slot or output register (bypass)
 =====  ======  ==================================================  ==================================================
@@ -218,14 +220,21 @@ D.previous to A.
 Timing
 ------
 
-In stage M the order identifier compare runs twice side by side, once on the
-bank data and once on a whole record from the buffer, so that bank data
-passes one compare and a select before it becomes a cancel's level bank
-address. In stage U the level data passes the forwarding select and one
+In stage M the order identifier compare runs on the bank data and, beside the
+slot compares, on every whole record in the buffer and its change register,
+so that bank data passes one compare and a select before it becomes a
+cancel's level bank address, and buffered data passes no compare after its
+select. In stage U the level data passes the forwarding select and one
 adder before the delta register. Within one level an amend's count and sum
 follow from the change of quantity, so no second adder comes after the
 first. These two paths and the walk engines' loop are the longest of the
 shard.
+
+The valid and side bits of an accept's level and of an amend's new level are
+selected in stage M from registered indexes and carried to stage U, so the
+1,024-way selects stay off the adder. Stage U of the event ahead has written
+them by then, and between stages M and U only an engine can clear a level
+bit, for a level of the swept ladder, which these events never name.
 
 An accept, cancel or amend reaches the output register four cycles after the
 command register takes it on the fast path, and five through the head

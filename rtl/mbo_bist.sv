@@ -138,19 +138,29 @@ module mbo_bist #(
       mem_ce[m] = op_valid & (~SHALLOW[m] | (mem_addr[7:6] == 2'b00));
   end
 
-  // compare a cycle after each read
+  // Compare a cycle after each read. Every deep macro reads in the same cycles, and so does
+  // every shallow one, so one flag each is enough.
+  logic              check_deep;
+  logic              check_shallow;
   logic [MACROS-1:0] check;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      check      <= '0;
-      mem_expect <= 1'b0;
-      fail       <= '0;
+      check_deep    <= 1'b0;
+      check_shallow <= 1'b0;
+      mem_expect    <= 1'b0;
+      fail          <= '0;
     end else begin
-      check      <= mem_ce & {MACROS{~mem_we}};
-      mem_expect <= mem_wdata;
-      fail       <= fail | (check & mismatch);
+      check_deep    <= op_valid & ~mem_we;
+      check_shallow <= op_valid & (mem_addr[7:6] == 2'b00) & ~mem_we;
+      mem_expect    <= mem_wdata;
+      fail          <= fail | (check & mismatch);
     end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++)
+      check[m] = SHALLOW[m] ? check_shallow : check_deep;
   end
 
 endmodule

@@ -129,6 +129,7 @@ module mbo_shard
   logic                             stash_free;
   logic [4:0]                       stash_free_index;
   logic [WAYS-1:0]                  buffer_hit;
+  logic [WAYS-1:0]                  buffer_match;
   record_change_t [WAYS-1:0]        buffer_entry;
   logic [4:0]                       buffer_free;
   logic                             front_level_read;
@@ -162,12 +163,14 @@ module mbo_shard
   logic                             dispatcher_busy;
   logic                             sweep_active;
   logic [INSTR_W-1:0]               swept_instrument;
+  logic [SEQ_W-1:0]                 swept_seq_num;
   logic [LEVEL_W-1:0]               swept_first;
   logic [10:0]                      swept_end;
   logic                             stash_swept;
   logic                             sweep_start;
-  logic                             sweep_prepare;
   command_t                         sweep_command;
+  logic [10:0]                      sweep_low;
+  logic [10:0]                      sweep_high;
   logic                             front_busy;
 
   shard_front_end u_front (
@@ -202,6 +205,7 @@ module mbo_shard
     .stash_free_index      (stash_free_index),
     .stash_swept           (stash_swept),
     .buffer_hit            (buffer_hit),
+    .buffer_match          (buffer_match),
     .buffer_entry          (buffer_entry),
     .buffer_free           (buffer_free),
     .record_rdata          (record_rdata),
@@ -241,8 +245,9 @@ module mbo_shard
     .swept_first           (swept_first),
     .swept_end             (swept_end),
     .sweep_start           (sweep_start),
-    .sweep_prepare         (sweep_prepare),
     .sweep_command         (sweep_command),
+    .sweep_low             (sweep_low),
+    .sweep_high            (sweep_high),
     .front_busy            (front_busy)
   );
 
@@ -335,6 +340,9 @@ module mbo_shard
     .lookup_slot   (lookup_slot),
     .lookup_hit    (buffer_hit),
     .lookup_entry  (buffer_entry),
+    .lookup_order_id (lookup_order_id),
+    .lookup_match  (buffer_match),
+    .change_hint   (hint_valid),
     .change_in     (change),
     .read_request  (buffer_read_request),
     .read_slot     (buffer_read_slot),
@@ -351,11 +359,13 @@ module mbo_shard
   logic [1:0]          queue_request;
   level_change_t [1:0] queue_write;
   logic [1:0]          queue_fire;
+  logic [3:0]          queue_banks;
 
   shard_level_queue u_level_queue (
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
+    .push_hint     (hint_valid),
     .push          (queue_push),
     .lookup_level  (queue_lookup_level),
     .lookup_hit    (queue_hit),
@@ -363,6 +373,7 @@ module mbo_shard
     .write_request (queue_request),
     .write_entry   (queue_write),
     .write_fire    (queue_fire),
+    .write_banks   (queue_banks),
     .count         (queue_count)
   );
 
@@ -381,6 +392,7 @@ module mbo_shard
   logic [ENGINES-1:0]   engine_idle;
   logic [ENGINES-1:0]   engine_start;
   walk_job_t            job;
+  logic [PRICE_W-1:0]   job_price;
   logic                 head_read;
   pointer_t             head_pointer;
   logic                 head_grant;
@@ -390,11 +402,13 @@ module mbo_shard
     .rst_n            (reset_n),
     .scan_en          (scan_en),
     .start            (sweep_start),
-    .prepare          (sweep_prepare),
     .command          (sweep_command),
+    .command_low      (sweep_low),
+    .command_high     (sweep_high),
     .busy             (dispatcher_busy),
     .sweep_active     (sweep_active),
     .swept_instrument (swept_instrument),
+    .swept_seq_num    (swept_seq_num),
     .swept_first      (swept_first),
     .swept_end        (swept_end),
     .level_valid      (level_valid),
@@ -415,7 +429,8 @@ module mbo_shard
     .head_read        (head_read),
     .head_pointer     (head_pointer),
     .engine_start     (engine_start),
-    .job              (job)
+    .job              (job),
+    .job_price        (job_price)
   );
 
   logic [ENGINES-1:0]          engine_request;
@@ -436,6 +451,9 @@ module mbo_shard
       .start           (engine_start[e]),
       .start_read      (head_grant),
       .job_in          (job),
+      .sweep_seq_num   (swept_seq_num),
+      .sweep_instrument (swept_instrument),
+      .job_price       (job_price),
       .idle            (engine_idle[e]),
       .request         (engine_request[e]),
       .request_pointer (engine_pointer[e]),
@@ -516,6 +534,7 @@ module mbo_shard
     .front_busy           (front_busy),
     .queue_request        (queue_request),
     .queue_entry          (queue_write),
+    .queue_banks          (queue_banks),
     .queue_fire           (queue_fire),
     .dispatch_read        (dispatch_read),
     .dispatch_busy        (dispatcher_busy),

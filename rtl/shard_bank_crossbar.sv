@@ -46,6 +46,7 @@ module shard_bank_crossbar
   input  logic                        front_busy,
   input  logic [1:0]                  queue_request,
   input  level_change_t [1:0]         queue_entry,
+  input  logic [3:0]                  queue_banks,
   output logic [1:0]                  queue_fire,
   input  logic                        dispatch_read,
   input  logic                        dispatch_busy,
@@ -220,12 +221,9 @@ module shard_bank_crossbar
 
   always_comb begin
     levels_busy = front_busy | dispatch_busy;
-    queue_bank = '0;
-    for (int k = 0; k < 2; k++) begin
+    queue_bank = queue_banks;
+    for (int k = 0; k < 2; k++)
       queue_fire[k] = queue_request[k] & ~levels_busy;
-      if (queue_request[k])
-        queue_bank[queue_entry[k].level[1:0]] = 1'b1;
-    end
   end
 
   // one engine finishes a level a cycle
@@ -257,17 +255,27 @@ module shard_bank_crossbar
   end
 
   // While stage M may read, it alone drives the level banks, so the late bank choice of
-  // its read only selects between two addresses.
+  // its read only selects between two addresses. Write data follows the requests: the
+  // queue's two requests name different banks, and a finishing engine is granted only a
+  // bank that neither names.
   for (genvar b = 0; b < 4; b++) begin : g_level
     logic       other_ce;
     logic       other_we;
     logic [7:0] other_addr;
 
     always_comb begin
+      if (queue_request[0] & (queue_entry[0].level[1:0] == 2'(b)))
+        level_wdata[b] = queue_entry[0].entry;
+      else if (queue_request[1] & (queue_entry[1].level[1:0] == 2'(b)))
+        level_wdata[b] = queue_entry[1].entry;
+      else
+        level_wdata[b] = finished.entry;
+    end
+
+    always_comb begin
       other_ce = 1'b0;
       other_we = 1'b0;
       other_addr = '0;
-      level_wdata[b] = '0;
       if (dispatch_read & (dispatch_index[1:0] == 2'(b))) begin
         other_ce = 1'b1;
         other_addr = dispatch_index[9:2];
@@ -275,17 +283,14 @@ module shard_bank_crossbar
         other_ce = 1'b1;
         other_we = 1'b1;
         other_addr = queue_entry[0].level[9:2];
-        level_wdata[b] = queue_entry[0].entry;
       end else if (queue_fire[1] & (queue_entry[1].level[1:0] == 2'(b))) begin
         other_ce = 1'b1;
         other_we = 1'b1;
         other_addr = queue_entry[1].level[9:2];
-        level_wdata[b] = queue_entry[1].entry;
       end else if ((|finish_grant) & finished.valid & (finished.level[1:0] == 2'(b))) begin
         other_ce = 1'b1;
         other_we = 1'b1;
         other_addr = finished.level[9:2];
-        level_wdata[b] = finished.entry;
       end else if (front_new_read & (front_new_index[1:0] == 2'(b))) begin
         other_ce = 1'b1;
         other_addr = front_new_index[9:2];

@@ -31,14 +31,18 @@ module shard_command_queue
   // the input register goes to the head, behind the entries, unless taken at once
   assign fast_valid = in_valid & empty & ~head_valid;
 
-  logic     from_entries;
-  logic     push;
-  command_t head_next;
+  logic                 from_entries;
+  logic                 push;
+  command_t             oldest;
+  command_t             head_next;
+  logic [WAYS-1:0][8:0] oldest_hash;
+  logic [WAYS-1:0][8:0] in_hash;
 
   assign head_load = (~head_valid | pop) & (~empty | (in_valid & ~take_fast));
   assign from_entries = ~empty;
   assign push = in_valid & ~take_fast & ~(head_load & empty);
-  assign head_next = from_entries ? command_t'(entry[first]) : in_command;
+  assign oldest = command_t'(entry[first]);
+  assign head_next = from_entries ? oldest : in_command;
 
   for (genvar i = 0; i < CMD_QUEUE; i++) begin : g_entry
     shard_register #(.WIDTH(CMD_W)) u_entry (
@@ -50,8 +54,11 @@ module shard_command_queue
     );
   end
 
+  // both hashes are made before the late choice of the source
   for (genvar w = 0; w < WAYS; w++) begin : g_hash
-    assign hash_next[w] = way_hash(head_next.order_id, w);
+    assign oldest_hash[w] = way_hash(oldest.order_id, w);
+    assign in_hash[w] = way_hash(in_command.order_id, w);
+    assign hash_next[w] = from_entries ? oldest_hash[w] : in_hash[w];
   end
 
   shard_register #(.WIDTH(CMD_W + WAYS * 9)) u_head (

@@ -14,13 +14,15 @@ module shard_dispatcher
   input  logic                scan_en,
 
   input  logic                start,
-  input  logic                prepare,
   /* verilator lint_off UNUSEDSIGNAL */
   input  command_t            command,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [10:0]         command_low,
+  input  logic [10:0]         command_high,
   output logic                busy,
   output logic                sweep_active,
   output logic [INSTR_W-1:0]  swept_instrument,
+  output logic [SEQ_W-1:0]    swept_seq_num,
   output logic [LEVEL_W-1:0]  swept_first,
   output logic [10:0]         swept_end,
 
@@ -44,7 +46,8 @@ module shard_dispatcher
   output logic                head_read,
   output pointer_t            head_pointer,
   output logic [ENGINES-1:0]  engine_start,
-  output walk_job_t           job
+  output walk_job_t           job,
+  output logic [PRICE_W-1:0]  job_price
 );
 
   localparam int GROUPS = LEVELS / 32;
@@ -68,12 +71,13 @@ module shard_dispatcher
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // the first set bit in the sweep's direction
+  // The first set bit in the sweep's direction. A downward search reverses the word, so one
+  // encoder serves both directions.
   function automatic logic [4:0] first_set(input logic [31:0] value, input logic upward);
-    logic [31:0] reversed;
+    logic [31:0] oriented;
     for (int b = 0; b < 32; b++)
-      reversed[b] = value[31 - b];
-    first_set = upward ? lowest_set(value) : 5'd31 - lowest_set(reversed);
+      oriented[b] = upward ? value[b] : value[31 - b];
+    first_set = lowest_set(oriented) ^ {5{~upward}};
   endfunction
 
   // levels at or above a bound, built from two 32-bit codes
@@ -113,8 +117,8 @@ module shard_dispatcher
   assign start_purge = (command.kind == CMD_PURGE);
   assign start_ascending = start_purge | command.side;
   assign ladder_end = {1'b0, command.first_level} + command.level_count;
-  assign start_low = start_ascending ? {1'b0, command.first_level} : {1'b0, command.level};
-  assign start_high = (start_ascending & ~start_purge) ? {1'b0, command.level} + 11'd1 : ladder_end;
+  assign start_low = command_low;
+  assign start_high = command_high;
 
   // stage A: groups holding a candidate
   logic [10:0]       search_low;
@@ -124,8 +128,11 @@ module shard_dispatcher
   logic [LEVELS-1:0] candidate;
   logic [GROUPS-1:0] group_any;
 
-  // the first stage A runs on the command whenever a sweep is the candidate, before the
-  // start decision is known
+  // While no sweep runs, stage A runs on the command, before the start decision is known.
+  // Its result is used only at a start, which reloads it, or during a sweep.
+  logic prepare;
+
+  assign prepare = ~busy;
   assign search_low = prepare ? start_low : low;
   assign search_high = prepare ? start_high : high;
   assign search_purge = prepare ? start_purge : purge;
@@ -196,10 +203,18 @@ module shard_dispatcher
   logic [QTY_W-1:0]   data_take;
   logic               data_last;
   level_t             data_entry;
+  logic               data_covers;
+  logic [QTY_W-1:0]   data_rest;
+  logic [QTY_W-1:0]   hold_rest;
+  logic [QTY_W-1:0]   rest;
 
+  // The quantity left after the level is made beside the compare, not behind the take.
   assign data_entry = level_t'(level_rdata[data_level[1:0]]);
-  assign data_take = (AGG_W'(remaining) <= data_entry.aggregate) ? remaining : QTY_W'(data_entry.aggregate);
-  assign data_last = ~purge & (AGG_W'(remaining) <= data_entry.aggregate);
+  assign data_covers = (AGG_W'(remaining) <= data_entry.aggregate);
+  assign data_take = data_covers ? remaining : QTY_W'(data_entry.aggregate);
+  assign data_last = ~purge & data_covers;
+  assign data_rest = data_covers ? '0 : remaining - QTY_W'(data_entry.aggregate);
+  assign rest = hold_valid ? hold_rest : data_rest;
 
   // the head record is read as the level data arrives, ahead of the engine that takes it
   assign head_read = data_valid & ~hold_valid;
@@ -241,10 +256,13 @@ module shard_dispatcher
   assign job.purge = purge;
   assign job.ticket = reserve_ticket;
   assign job.base = reserve_base;
-  assign job.seq_num = header.seq_num;
-  assign job.instrument = header.instrument;
   assign job.side = job_side;
-  assign job.price = base_price + (PRICE_W'(job_level - first_level) << tick_log2);
+
+  // The price of the level on offer is registered every cycle, so an engine takes it in the
+  // cycle after its start, long before its first delta.
+  always_ff @(posedge clk) begin
+    job_price <= base_price + (PRICE_W'(job_level - first_level) << tick_log2);
+  end
 
   // a search that ends on an empty range closes the last ticket it made
   assign close = finishing & ticket_made;
@@ -304,7 +322,7 @@ module shard_dispatcher
       high <= start_high;
     end else begin
       if (handoff)
-        remaining <= remaining - take;
+        remaining <= rest;
       if (b_go & group_found) begin
         if (ascending)
           low <= {1'b0, found_level} + 11'd1;
@@ -326,12 +344,13 @@ module shard_dispatcher
 
   assign hold_entry = level_t'({17'b0, hold_stored});
 
-  shard_register #(.WIDTH(111 + LEVEL_W + QTY_W + 2)) u_hold (
+  shard_register #(.WIDTH(111 + LEVEL_W + 2 * QTY_W + 2)) u_hold (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (data_valid & ~handoff),
-    .d       ({data_entry[110:0], data_level, data_take, data_last, purge ? level_side[data_level] : header.side}),
-    .q       ({hold_stored, hold_level, hold_take, hold_last, hold_side})
+    .d       ({data_entry[110:0], data_level, data_take, data_rest, data_last,
+               purge ? level_side[data_level] : header.side}),
+    .q       ({hold_stored, hold_level, hold_take, hold_rest, hold_last, hold_side})
   );
 
   shard_register #(.WIDTH($bits(event_header_t) + PRICE_W + LEVEL_W + 4 + 11)) u_sweep (
@@ -347,6 +366,7 @@ module shard_dispatcher
   assign swept_first = first_level;
 
   assign swept_instrument = header.instrument;
+  assign swept_seq_num = header.seq_num;
   assign ascending = purge | header.side;
   assign a_pending = data_valid;
 

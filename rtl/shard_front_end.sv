@@ -43,6 +43,7 @@ module shard_front_end
   input  logic [4:0]                       stash_free_index,
   input  logic                             stash_swept,
   input  logic [WAYS-1:0]                  buffer_hit,
+  input  logic [WAYS-1:0]                  buffer_match,
   input  record_change_t [WAYS-1:0]        buffer_entry,
   input  logic [4:0]                       buffer_free,
   input  logic [7:0][127:0]                record_rdata,
@@ -88,8 +89,9 @@ module shard_front_end
   input  logic [LEVEL_W-1:0]               swept_first,
   input  logic [10:0]                      swept_end,
   output logic                             sweep_start,
-  output logic                             sweep_prepare,
   output command_t                         sweep_command,
+  output logic [10:0]                      sweep_low,
+  output logic [10:0]                      sweep_high,
   output logic                             front_busy
 );
 
@@ -171,11 +173,19 @@ module shard_front_end
   // The valid bits of the head's way slots are looked up a cycle ahead. A bit that has
   // just been set is missed, but stage M then finds that record whole in the write
   // buffer, so the read is not needed.
+  // Both lookups are registered and the late head load picks between them afterwards.
   logic [WAYS-1:0] head_slot_valid;
+  logic [WAYS-1:0] next_slot_valid;
+  logic [WAYS-1:0] kept_slot_valid;
+  logic            head_loaded;
 
   always_ff @(posedge clk) begin
-    head_slot_valid <= head_load ? issue_slot_valid[1] : issue_slot_valid[0];
+    next_slot_valid <= issue_slot_valid[1];
+    kept_slot_valid <= issue_slot_valid[0];
+    head_loaded <= head_load;
   end
+
+  assign head_slot_valid = head_loaded ? next_slot_valid : kept_slot_valid;
 
   // The banks of a registered candidate are claimed before the issue decision, so that
   // the buffer and the engines arbitrate against registers. A claim that fails twice in
@@ -249,13 +259,31 @@ module shard_front_end
   assign reserve_header.quantity = candidate.quantity;
 
   // A parked event is never a sweep, so the dispatcher looks only at the head register or
-  // the input register, chosen by a register.
-  logic queue_sweep;
+  // the input register, chosen by a register. The first level range of a sweep is made
+  // from each register before the choice, which keeps the adders off the first search.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [21:0] sweep_range(input command_t sweep);
+    logic        purge;
+    logic        ascending;
+    logic [10:0] ladder_end;
+    purge = (sweep.kind == CMD_PURGE);
+    ascending = purge | sweep.side;
+    ladder_end = {1'b0, sweep.first_level} + sweep.level_count;
+    sweep_range[21:11] = ascending ? {1'b0, sweep.first_level} : {1'b0, sweep.level};
+    sweep_range[10:0] = (ascending & ~purge) ? {1'b0, sweep.level} + 11'd1 : ladder_end;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [21:0] head_range;
+  logic [21:0] fast_range;
+
+  assign head_range = sweep_range(head_command);
+  assign fast_range = sweep_range(fast_command);
 
   assign sweep_command = head_valid ? head_command : fast_command;
-  assign queue_sweep = (sweep_command.kind == CMD_FILL) | (sweep_command.kind == CMD_PURGE);
+  assign {sweep_low, sweep_high} = head_valid ? head_range : fast_range;
+
   assign sweep_start = fill_go;
-  assign sweep_prepare = queue_sweep & (head_valid | fast_valid) & ~dispatcher_busy;
 
   // Reads go out for the candidate before the issue decision is known and are simply
   // unused when it waits. A way whose slot is empty holds nothing to compare, so its
@@ -355,7 +383,7 @@ module shard_front_end
       record_t bank_record;
       bank_record = record_t'(record_rdata[{2'(w), m_slot[w][8]}]);
       buffered[w] = buffer_hit[w] & buffer_entry[w].whole;
-      buffered_match[w] = buffered[w] & (buffer_entry[w].record.order_id == m_command.order_id);
+      buffered_match[w] = buffer_match[w];
       bank_match[w] = m_read[w] & (bank_record.order_id == m_command.order_id);
       way_hit[w] = slot_valid[w] & (buffered[w] ? buffered_match[w] : bank_match[w]);
       way_level[w] = buffered[w] ? buffer_entry[w].record.level : bank_record.level;
@@ -420,6 +448,19 @@ module shard_front_end
   level_t new_level_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Valid and side bits of the accept's level and the amend's new level, taken here from
+  // registered indexes. Stage U of the event ahead has written them, and only an engine's
+  // clear of a swept level, which these events never name, can change them before stage U.
+  logic m_level_present;
+  logic m_level_side;
+  logic m_new_present;
+  logic m_new_side;
+
+  assign m_level_present = level_valid[m_command.level];
+  assign m_level_side = level_side[m_command.level];
+  assign m_new_present = level_valid[m_command.new_level];
+  assign m_new_side = level_side[m_command.new_level];
+
   assign queue_lookup_level[1] = m_command.new_level;
   assign new_level_entry = queue_hit[1] ? queue_entry[1] : level_t'(level_rdata[m_command.new_level[1:0]]);
 
@@ -451,16 +492,22 @@ module shard_front_end
   logic             u_found_swept;
   logic             u_stash_swept;
 
-  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + 2 * WAYS + 2))
+  logic u_level_present;
+  logic u_level_side;
+  logic u_new_present;
+  logic u_new_side;
+
+  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + 2 * WAYS + 6))
     u_u_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (m_valid),
     .d       ({m_command[CMD_W-1:109], m_command[98:59], m_command[57:0], m_ticket, found, found_pointer,
                found_record, free_ok, free_pointer, level_index, new_level_entry[100:0], slot_valid, way_swept,
-               found_swept, stash_swept}),
+               found_swept, stash_swept, m_level_present, m_level_side, m_new_present, m_new_side}),
     .q       ({u_command_kept, u_ticket, u_found, u_found_pointer, u_found_record, u_free_ok, u_free_pointer, u_level,
-               u_new_kept, u_way_taken, u_way_swept, u_found_swept, u_stash_swept})
+               u_new_kept, u_way_taken, u_way_swept, u_found_swept, u_stash_swept, u_level_present, u_level_side,
+               u_new_present, u_new_side})
   );
 
   assign u_command = command_t'({u_command_kept[CMD_W-LEVEL_W-2:98], u_level, u_command_kept[97:58], 1'b0,
@@ -475,10 +522,11 @@ module shard_front_end
 
   assign queue_lookup_level[0] = u_level;
   assign level_entry = queue_hit[0] ? queue_entry[0] : level_t'(level_rdata[u_level[1:0]]);
-  assign level_present = level_valid[u_level];
+  // an accept's level comes from stage M, a found order's level is read here
+  assign level_present = u_level_present;
   assign level_bid_ask = level_side[u_level];
-  assign new_present = level_valid[u_command.new_level];
-  assign new_bid_ask = level_side[u_command.new_level];
+  assign new_present = u_new_present;
+  assign new_bid_ask = u_new_side;
 
   // slots and levels that stage U can change, known from registers
   assign hint_valid = u_valid & ((u_command.kind == CMD_ACCEPT) | (u_command.kind == CMD_CANCEL)
@@ -569,6 +617,58 @@ module shard_front_end
 
   assign level_price = u_command.aux_price + (PRICE_W'(ladder_offset) << u_command.tick_log2);
 
+  // The delta is built by kind alone. Its register is read only with the valid flag, so a
+  // rejected event may leave any fields, and the late outcome stays off the level sums.
+  logic             amend_keeps;
+  logic [QTY_W-1:0] amend_change;
+
+  assign amend_keeps = same_level & (u_command.new_quantity <= u_found_record.quantity);
+  assign amend_change = (u_command.new_quantity > u_found_record.quantity)
+                        ? u_command.new_quantity - u_found_record.quantity
+                        : u_found_record.quantity - u_command.new_quantity;
+
+  always_comb begin
+    message = '0;
+    message.seq_num = u_command.seq_num;
+    message.instrument = u_command.instrument;
+    message.order_id = u_command.order_id;
+    case (u_command.kind)
+      CMD_ACCEPT: begin
+        message.kind = MSG_ADD;
+        message.side = u_command.side;
+        message.cause = 2'd0;
+        message.price = u_command.price;
+        message.quantity = u_command.quantity;
+        message.change_quantity = u_command.quantity;
+        message.prio = level_present ? level_entry.arrivals : '0;
+        message.level_orders = (level_present ? level_entry.orders : '0) + COUNT_W'(1);
+        message.level_quantity = level_sum;
+      end
+      CMD_CANCEL: begin
+        message.kind = MSG_DELETE;
+        message.side = level_bid_ask;
+        message.cause = 2'd3;
+        message.price = level_price;
+        message.quantity = '0;
+        message.change_quantity = u_found_record.quantity;
+        message.prio = u_found_record.prio;
+        message.level_orders = unlinked.orders;
+        message.level_quantity = level_sum;
+      end
+      default: begin
+        message.kind = MSG_MODIFY;
+        message.side = level_bid_ask;
+        message.cause = 2'd2;
+        message.price = u_command.aux_price;
+        message.quantity = u_command.new_quantity;
+        message.change_quantity = amend_change;
+        message.prio = amend_keeps ? u_found_record.prio : target_present ? target.arrivals : '0;
+        message.level_orders = amend_keeps ? level_entry.orders : linked.orders;
+        message.level_quantity = amend_keeps ? level_sum : linked.aggregate;
+      end
+    endcase
+  end
+
   always_comb begin
     level_t added;
     level_t shrunk;
@@ -576,10 +676,6 @@ module shard_front_end
 
     status = ST_OK;
     message_valid = 1'b0;
-    message = '0;
-    message.seq_num = u_command.seq_num;
-    message.instrument = u_command.instrument;
-    message.order_id = u_command.order_id;
 
     set_valid = 1'b0;
     set_pointer = u_free_pointer;
@@ -605,7 +701,7 @@ module shard_front_end
         CMD_ACCEPT: begin
           if (u_found) begin
             status = ST_DUPLICATE;
-          end else if (level_present & (level_bid_ask != u_command.side)) begin
+          end else if (level_present & (u_level_side != u_command.side)) begin
             status = ST_SIDE_CONFLICT;
           end else if (~u_free_ok) begin
             status = ST_TABLE_FULL;
@@ -642,15 +738,6 @@ module shard_front_end
             queue_push[0].entry = added;
 
             message_valid = 1'b1;
-            message.kind = MSG_ADD;
-            message.side = u_command.side;
-            message.cause = 2'd0;
-            message.price = u_command.price;
-            message.quantity = u_command.quantity;
-            message.change_quantity = u_command.quantity;
-            message.prio = record.prio;
-            message.level_orders = added.orders;
-            message.level_quantity = added.aggregate;
           end
         end
 
@@ -676,15 +763,6 @@ module shard_front_end
             queue_push[0].entry = unlinked;
 
             message_valid = 1'b1;
-            message.kind = MSG_DELETE;
-            message.side = level_bid_ask;
-            message.cause = 2'd3;
-            message.price = level_price;
-            message.quantity = '0;
-            message.change_quantity = u_found_record.quantity;
-            message.prio = u_found_record.prio;
-            message.level_orders = unlinked.orders;
-            message.level_quantity = unlinked.aggregate;
           end
         end
 
@@ -705,15 +783,6 @@ module shard_front_end
             queue_push[0].entry = shrunk;
 
             message_valid = 1'b1;
-            message.kind = MSG_MODIFY;
-            message.side = level_bid_ask;
-            message.cause = 2'd2;
-            message.price = u_command.aux_price;
-            message.quantity = u_command.new_quantity;
-            message.change_quantity = u_found_record.quantity - u_command.new_quantity;
-            message.prio = u_found_record.prio;
-            message.level_orders = level_entry.orders;
-            message.level_quantity = shrunk.aggregate;
           end else if (~same_level & new_present & (new_bid_ask != level_bid_ask)) begin
             status = ST_SIDE_CONFLICT;
           end else begin
@@ -756,17 +825,6 @@ module shard_front_end
             queue_push[1].entry = linked;
 
             message_valid = 1'b1;
-            message.kind = MSG_MODIFY;
-            message.side = level_bid_ask;
-            message.cause = 2'd2;
-            message.price = u_command.aux_price;
-            message.quantity = u_command.new_quantity;
-            message.change_quantity = (u_command.new_quantity > u_found_record.quantity)
-                                      ? u_command.new_quantity - u_found_record.quantity
-                                      : u_found_record.quantity - u_command.new_quantity;
-            message.prio = record.prio;
-            message.level_orders = linked.orders;
-            message.level_quantity = linked.aggregate;
           end
         end
 

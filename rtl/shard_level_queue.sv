@@ -9,6 +9,7 @@ module shard_level_queue
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    push_hint,
   input  level_change_t [1:0]     push,
   input  logic [1:0][LEVEL_W-1:0] lookup_level,
   output logic [1:0]              lookup_hit,
@@ -16,6 +17,7 @@ module shard_level_queue
   output logic [1:0]              write_request,
   output level_change_t [1:0]     write_entry,
   input  logic [1:0]              write_fire,
+  output logic [3:0]              write_banks,
   output logic [2:0]              count
 );
 
@@ -41,10 +43,11 @@ module shard_level_queue
       pushed <= {push[1].valid, push[0].valid};
   end
 
+  // the register opens for every event in stage U, since an entry is read only while pushed
   shard_register #(.WIDTH(2 * $bits(stored_t))) u_pushed (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (push[0].valid | push[1].valid),
+    .enable  (push_hint),
     .d       ({push[1].level, push[1].entry[STORED-1:0], push[0].level, push[0].entry[STORED-1:0]}),
     .q       (pushed_entry)
   );
@@ -73,6 +76,15 @@ module shard_level_queue
   assign write_request[0] = valid[0];
   assign write_request[1] = valid[1] & (stored[1].level[1:0] != stored[0].level[1:0]);
 
+  // Banks the two requests name. The second entry needs no compare here: in the first
+  // entry's bank it adds nothing, since the first entry is valid whenever the second is.
+  always_comb begin
+    write_banks = '0;
+    for (int p = 0; p < 2; p++)
+      if (valid[p])
+        write_banks[stored[p].level[1:0]] = 1'b1;
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_write
     assign write_entry[p].valid = write_request[p];
     assign write_entry[p].level = stored[p].level;
@@ -84,7 +96,6 @@ module shard_level_queue
   stored_t [DEPTH+1:0] candidate;
   logic [DEPTH-1:0]    valid_next;
   stored_t [DEPTH-1:0] stored_next;
-  logic [DEPTH-1:0]    load;
 
   always_comb begin
     int position;
@@ -98,23 +109,27 @@ module shard_level_queue
     end
     valid_next = '0;
     stored_next = stored;
-    load = '0;
     position = 0;
     for (int i = 0; i < DEPTH + 2; i++) begin
       if (keep[i] && position < DEPTH) begin
         valid_next[position] = 1'b1;
         stored_next[position] = candidate[i];
-        load[position] = (i != position);
         position = position + 1;
       end
     end
   end
 
+  // The clocks open whenever the queue may move, which is known from registers. An entry
+  // that does not move is loaded with its own value.
+  logic moving;
+
+  assign moving = (|pushed) | (|write_request);
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     shard_register #(.WIDTH($bits(stored_t))) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (load[i]),
+      .enable  (moving),
       .d       (stored_next[i]),
       .q       (stored[i])
     );

@@ -40,7 +40,9 @@ package shard_pkg;
     level_t entry;
   } level_change_t;
 
-  // one level of a sweep, handed to a walk engine
+  // One level of a sweep, handed to a walk engine. The event's sequence number and
+  // instrument stay in the dispatcher, since one sweep runs at a time, and the level's
+  // price follows a cycle after the job.
   typedef struct packed {
     logic [LEVEL_W-1:0] level;
     level_t entry;
@@ -48,10 +50,7 @@ package shard_pkg;
     logic purge;
     logic [TICKET_W-1:0] ticket;
     logic [SLOT_W-1:0] base;
-    logic [SEQ_W-1:0] seq_num;
-    logic [INSTR_W-1:0] instrument;
     logic side;
-    logic [PRICE_W-1:0] price;
   } walk_job_t;
 
   // one delta on its way to the reorder buffer
@@ -61,5 +60,36 @@ package shard_pkg;
     logic ticket_last;
     message_t message;
   } delta_t;
+
+  // Difference of two level sums as a parallel prefix (Sklansky) network, written out so
+  // that synthesis keeps it as written rather than sizing the carry chain to the slack.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [AGG_W-1:0] difference(input logic [AGG_W-1:0] minuend,
+                                                  input logic [AGG_W-1:0] subtrahend);
+    logic [AGG_W-1:0] propagate;
+    logic [AGG_W-1:0] generate_bit;
+    logic [AGG_W-1:0] group_generate;
+    logic [AGG_W-1:0] group_propagate;
+    logic [AGG_W-1:0] carry;
+    propagate = minuend ^ ~subtrahend;
+    generate_bit = minuend & ~subtrahend;
+    // the carry into bit 0 is set, so bit 0 generates whenever it propagates
+    group_generate = generate_bit;
+    group_generate[0] = generate_bit[0] | propagate[0];
+    group_propagate = propagate;
+    for (int level = 0; (1 << level) < AGG_W; level++) begin
+      for (int i = 0; i < AGG_W; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    carry = {group_generate[AGG_W-2:0], 1'b1};
+    difference = propagate ^ carry;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

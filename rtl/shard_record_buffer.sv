@@ -17,7 +17,10 @@ module shard_record_buffer
   input  logic [WAYS-1:0][BANK_SLOT_W-1:0] lookup_slot,
   output logic [WAYS-1:0]                  lookup_hit,
   output record_change_t [WAYS-1:0]        lookup_entry,
+  input  logic [OID_W-1:0]                 lookup_order_id,
+  output logic [WAYS-1:0]                  lookup_match,
 
+  input  logic                             change_hint,
   input  record_change_t [3:0]             change_in,
 
   output logic [1:0]                       read_request,
@@ -72,10 +75,11 @@ module shard_record_buffer
         change_valid[c] <= change_in[c].valid & ~change_in[c].pointer[11];
   end
 
+  // the register opens for every event in stage U, since a change is read only while valid
   shard_register #(.WIDTH($bits(held_t))) u_change (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (|{change_in[0].valid, change_in[1].valid, change_in[2].valid, change_in[3].valid}),
+    .enable  (change_hint),
     .d       ({change_in[0].pointer[10:0], change_in[0].record.next,
                change_in[1].pointer[10:0], change_in[1].set_next, change_in[1].record.next, change_in[1].record.prev,
                change_in[2].pointer[10:0], change_in[2].discard, change_in[2].record,
@@ -123,22 +127,38 @@ module shard_record_buffer
 
   // ports chosen last cycle
   logic [1:0]               read_q;
-  logic [1:0][INDEX_W-1:0]  read_index_q;
   logic [1:0]               write_q;
   logic [1:0][INDEX_W-1:0]  write_index_q;
   logic [1:0][2:0]          data_bank_q;
+  logic [1:0][ENTRIES-1:0]  read_pick_q;
+  logic [1:0][ENTRIES-1:0]  write_pick_q;
+  logic [1:0][BANK_SLOT_W-1:0] read_slot_q;
+  logic [1:0][BANK_SLOT_W-1:0] write_slot_q;
 
-  // a port chosen last cycle still checks its entry, which may have changed since
+  // A port chosen last cycle still checks its entry, which may have changed since. Its slot
+  // is registered with the choice: an entry that was valid then keeps its slot until it is
+  // freed, which the check sees.
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign read_request[p] = read_q[p] & valid[read_index_q[p]] & ~whole[read_index_q[p]] & ~reading[read_index_q[p]];
-    assign read_slot[p] = slot[read_index_q[p]];
-    assign write_request[p] = write_q[p] & valid[write_index_q[p]] & whole[write_index_q[p]];
-    assign write_slot[p] = slot[write_index_q[p]];
+    assign read_request[p] = read_q[p] & (|(read_pick_q[p] & valid & ~whole & ~reading));
+    assign read_slot[p] = read_slot_q[p];
+    assign write_request[p] = write_q[p] & (|(write_pick_q[p] & valid & whole));
+    assign write_slot[p] = write_slot_q[p];
     assign write_data[p] = record[write_index_q[p]];
   end
 
   // lookup for stage M: bank data, under the entry, under a change still in the register.
   // A slot has at most one entry and one change, so the matches are plain one-hot sums.
+  // The order identifier of every whole record is compared beside the slot compares, so
+  // that a match needs no compare behind the select.
+  logic [ENTRIES-1:0] entry_same_order;
+  logic               change_same_order;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      entry_same_order[i] = whole[i] & (rest[i].order_id == lookup_order_id);
+    change_same_order = (change[2].record.order_id == lookup_order_id);
+  end
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       logic [ENTRIES-1:0] entry_match;
@@ -187,6 +207,8 @@ module shard_record_buffer
       end
 
       lookup_hit[w] = ((|entry_match) | (|change_match)) & ~change_discard;
+      lookup_match[w] = ~change_discard & ((change_match[2] & change[2].whole) ? change_same_order
+                                                                              : (|(entry_match & entry_same_order)));
       lookup_entry[w].valid = lookup_hit[w];
       lookup_entry[w].discard = 1'b0;
       lookup_entry[w].whole = entry_whole | change_whole;
@@ -322,45 +344,52 @@ module shard_record_buffer
       reading_next[i] = 1'b0;
       port_next = reading_port[i];
       for (int p = 0; p < 2; p++) begin
-        if (read_request[p] & read_fire[p] & (read_index_q[p] == INDEX_W'(i))) begin
+        if (read_request[p] & read_fire[p] & read_pick_q[p][i]) begin
           reading_next[i] = 1'b1;
           port_next = 1'(p);
         end
         // a change that lands in the cycle of the write keeps the entry for another write
-        if (write_request[p] & write_fire[p] & (write_index_q[p] == INDEX_W'(i)) & ~(|target))
+        if (write_request[p] & write_fire[p] & write_pick_q[p][i] & ~(|target))
           valid_next[i] = 1'b0;
       end
     end
 
+    // The clocks open for any change in the register or a merge, which registers tell
+    // early, and the late decisions hold a field by loading its own value.
+    logic clock_open;
+
+    assign clock_open = (|change_valid) | merge;
+
     shard_register #(.WIDTH($bits(rest_t))) u_rest (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (rest_load),
-      .d       (rest_next),
+      .enable  (clock_open),
+      .d       (rest_load ? rest_next : rest[i]),
       .q       (rest[i])
     );
 
     shard_register #(.WIDTH(PTR_W)) u_next (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (next_load),
-      .d       (next_next),
+      .enable  (clock_open),
+      .d       (next_load ? next_next : next[i]),
       .q       (next[i])
     );
 
     shard_register #(.WIDTH(PTR_W)) u_previous (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (previous_load),
-      .d       (previous_next),
+      .enable  (clock_open),
+      .d       (previous_load ? previous_next : previous[i]),
       .q       (previous[i])
     );
 
     shard_register #(.WIDTH(3 + BANK_SLOT_W)) u_meta (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (meta_load),
-      .d       ({whole_next, set_next_next, set_previous_next, slot_next}),
+      .enable  (clock_open),
+      .d       (meta_load ? {whole_next, set_next_next, set_previous_next, slot_next}
+                          : {whole[i], set_next[i], set_previous[i], slot[i]}),
       .q       ({whole[i], set_next[i], set_previous[i], slot[i]})
     );
 
@@ -431,10 +460,15 @@ module shard_record_buffer
   end
 
   always_ff @(posedge clk) begin
-    read_index_q <= read_choice_index;
     write_index_q <= write_choice_index;
+    for (int p = 0; p < 2; p++) begin
+      read_pick_q[p] <= ENTRIES'(1) << read_choice_index[p];
+      write_pick_q[p] <= ENTRIES'(1) << write_choice_index[p];
+      read_slot_q[p] <= slot[read_choice_index[p]];
+      write_slot_q[p] <= slot[write_choice_index[p]];
+    end
     for (int p = 0; p < 2; p++)
-      data_bank_q[p] <= slot[read_index_q[p]][10:8];
+      data_bank_q[p] <= read_slot_q[p][10:8];
   end
 
   assign idle = ~(|valid) & ~(|change_valid);

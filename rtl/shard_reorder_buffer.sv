@@ -61,6 +61,7 @@ module shard_reorder_buffer
     event_header_t     header;
     logic [2:0]        status;
     logic [SLOT_W-1:0] base;
+    logic [SLOT_W-1:0] end_slot;
     logic [7:0]        size;
     logic              complete;
     logic              empty;
@@ -100,27 +101,34 @@ module shard_reorder_buffer
   assign reserve_ticket = alloc_pointer[TICKET_W-1:0];
   assign reserve_base = reserve_pointer[SLOT_W-1:0];
 
-  logic    allocate;
-  ticket_t allocated;
+  logic       allocate;
+  logic [7:0] reserve_step;
+  ticket_t    allocated;
+
+  // The front end reserves only while the dispatcher is idle, so the dispatcher's request,
+  // which is known early, picks the fields of a new ticket. The slot after a ticket's
+  // reservation comes from the same sum that moves the reserve pointer.
+  assign reserve_step = dispatch_reserve ? dispatch_count[7:0] : 8'd1;
 
   always_comb begin
     allocate = (front_reserve & front_ok) | (dispatch_reserve & dispatch_ok);
     allocated.base = reserve_pointer[SLOT_W-1:0];
+    allocated.end_slot = reserve_pointer[SLOT_W-1:0] + reserve_step[SLOT_W-1:0];
     allocated.status = ST_OK;
-    if (front_reserve) begin
-      allocated.header = front_header;
-      allocated.size = 8'd1;
-      allocated.complete = 1'b0;
-      allocated.empty = 1'b0;
-      allocated.last = 1'b1;
-      allocated.stream = 1'b0;
-    end else begin
+    if (dispatch_reserve) begin
       allocated.header = dispatch_header;
       allocated.size = dispatch_stream ? 8'd0 : dispatch_count[7:0];
       allocated.complete = (dispatch_count == '0);
       allocated.empty = (dispatch_count == '0);
       allocated.last = dispatch_last;
       allocated.stream = dispatch_stream;
+    end else begin
+      allocated.header = front_header;
+      allocated.size = 8'd1;
+      allocated.complete = 1'b0;
+      allocated.empty = 1'b0;
+      allocated.last = 1'b1;
+      allocated.stream = 1'b0;
     end
   end
 
@@ -174,11 +182,14 @@ module shard_reorder_buffer
 
   // release this cycle: a read of a written slot, or a marker for an empty ticket
   logic release_read;
+  logic release_ready;
   logic release_marker;
   logic room;
 
+  // Engines never write beside the front end, so their check leaves out its macro conflict.
   assign room = ({1'b0, occupied} + 3'(read_q)) <= 3'd2;
-  assign release_read = current_valid & ~current.empty & written[slot] & room & ~(front_write & (front_slot[0] == slot[0]));
+  assign release_ready = current_valid & ~current.empty & written[slot] & room;
+  assign release_read = release_ready & ~(front_write & (front_slot[0] == slot[0]));
   assign release_marker = current_valid & current.complete & current.empty & room;
 
   logic [ENGINES-1:0] engine_ready;
@@ -190,7 +201,7 @@ module shard_reorder_buffer
     logic preferred;
     for (int e = 0; e < ENGINES; e++) begin
       engine_ready[e] = engine_valid[e] & ~front_write
-                        & ~(release_read & (engine_delta[e].slot[0] == slot[0]))
+                        & ~(release_ready & (engine_delta[e].slot[0] == slot[0]))
                         & ~(ticket[engine_delta[e].ticket].stream & (used == 8'd128));
     end
     engine_pick = '0;
@@ -421,13 +432,18 @@ module shard_reorder_buffer
   assign release_last = release_marker | bypass_marker
                         | (release_read & slot_last[slot]) | (bypass & write_last);
 
-  // a finished ticket gives back the slots it reserved and did not use
-  logic [SLOT_W-1:0] remaining_slots;
-  logic [7:0]        skip;
+  // A finished ticket gives back the slots it reserved and did not use, so the pointer moves
+  // to the slot after its reservation, wrapping once when that is not ahead of it.
+  logic [7:0] finished_pointer;
 
-  assign remaining_slots = current.base + current.size[SLOT_W-1:0] - slot;
-  assign skip = current.stream ? 8'd1 : (current.size == 8'd0) ? 8'd0
-              : (remaining_slots == '0) ? 8'd128 : {1'b0, remaining_slots};
+  always_comb begin
+    if (current.stream)
+      finished_pointer = release_pointer + 8'd1;
+    else if (current.size == 8'd0)
+      finished_pointer = release_pointer;
+    else
+      finished_pointer = {release_pointer[7] ^ (current.end_slot <= slot), current.end_slot};
+  end
 
   logic complete_front;
   logic complete_engine;
@@ -452,7 +468,7 @@ module shard_reorder_buffer
         if (dispatch_reserve & dispatch_stream)
           streaming <= 1'b1;
         else
-          reserve_pointer <= reserve_pointer + (front_reserve ? 8'd1 : dispatch_count[7:0]);
+          reserve_pointer <= reserve_pointer + reserve_step;
       end
       if (engine_write & ticket[picked.ticket].stream) begin
         reserve_pointer <= reserve_pointer + 8'd1;
@@ -468,7 +484,7 @@ module shard_reorder_buffer
       if (release_step) begin
         if (release_last) begin
           release_ticket <= release_ticket + 1'b1;
-          release_pointer <= release_pointer + skip;
+          release_pointer <= finished_pointer;
         end else begin
           release_pointer <= release_pointer + 8'd1;
         end
@@ -495,13 +511,18 @@ module shard_reorder_buffer
     logic    touch;
     ticket_t next;
 
+    // The ticket at the allocation pointer is free unless all are in use, and nothing else
+    // names a free ticket, so its data is the new ticket whether or not the allocation
+    // goes ahead, and only the late enable waits for it.
+    logic free_slot;
+
+    assign free_slot = (alloc_pointer[TICKET_W-1:0] == TICKET_W'(t)) & ~tickets_full;
+
     always_comb begin
       touch = 1'b0;
       next = ticket[t];
-      if (allocate & (alloc_pointer[TICKET_W-1:0] == TICKET_W'(t))) begin
+      if (allocate & (alloc_pointer[TICKET_W-1:0] == TICKET_W'(t)))
         touch = 1'b1;
-        next = allocated;
-      end
       if (close & (close_ticket == TICKET_W'(t))) begin
         touch = 1'b1;
         next.last = 1'b1;
@@ -525,7 +546,7 @@ module shard_reorder_buffer
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (touch),
-      .d       (next),
+      .d       (free_slot ? allocated : next),
       .q       (ticket[t])
     );
   end

@@ -15,6 +15,9 @@ module shard_walk_engine
   input  logic              start,
   input  logic              start_read,
   input  walk_job_t         job_in,
+  input  logic [SEQ_W-1:0]  sweep_seq_num,
+  input  logic [INSTR_W-1:0] sweep_instrument,
+  input  logic [PRICE_W-1:0] job_price,
   output logic              idle,
 
   output logic              request,
@@ -55,11 +58,7 @@ module shard_walk_engine
     logic [INSTR_W-1:0]  owner;
     logic                purge;
     logic [TICKET_W-1:0] ticket;
-    logic [SLOT_W-1:0]   base;
-    logic [SEQ_W-1:0]    seq_num;
-    logic [INSTR_W-1:0]  instrument;
     logic                side;
-    logic [PRICE_W-1:0]  price;
   } kept_t;
 
   // per-order part of a delta, the rest coming from the job
@@ -82,7 +81,8 @@ module shard_walk_engine
   logic [QTY_W-1:0]   remaining;
   logic [COUNT_W-1:0] orders;
   logic [AGG_W-1:0]   aggregate;
-  logic [SLOT_W-1:0]  index;
+  logic [COUNT_W-1:0] orders_less;
+  logic [SLOT_W-1:0]  slot;
   pointer_t           head;
   logic [QTY_W-1:0]   left;
 
@@ -100,8 +100,27 @@ module shard_walk_engine
     .scan_en (scan_en),
     .enable  (start),
     .d       ({job_in.level, job_in.entry.tail, job_in.entry.arrivals, job_in.entry.instrument, job_in.purge,
-               job_in.ticket, job_in.base, job_in.seq_num, job_in.instrument, job_in.side, job_in.price}),
+               job_in.ticket, job_in.side}),
     .q       (job)
+  );
+
+  // the level's price comes from the dispatcher a cycle after the start
+  logic               started;
+  logic [PRICE_W-1:0] price;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      started <= 1'b0;
+    else
+      started <= start;
+  end
+
+  shard_register #(.WIDTH(PRICE_W)) u_price (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (started),
+    .d       (job_price),
+    .q       (price)
   );
 
   // read data: only the compare that decides the next read is made here
@@ -123,24 +142,41 @@ module shard_walk_engine
     .q       ({held, held_pointer, held_full, held_last})
   );
 
-  // the delta of the held record, built in the cycle after its read
+  // The delta of the held record is built in the cycle after its read. Both outcomes are
+  // computed side by side and the full flag only picks one, so that no adder waits for it.
   logic             build;
   logic [QTY_W-1:0] amount;
+  logic [QTY_W-1:0] unfilled;
+  logic [QTY_W-1:0] remaining_next;
+  logic [AGG_W-1:0] aggregate_full;
+  logic [AGG_W-1:0] aggregate_part;
   queued_t          built;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [AGG_W-1:0] unfilled_wide;
+  logic [AGG_W-1:0] left_over_wide;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign build = pending & ~queue_valid;
+  assign orders_less = orders - COUNT_W'(1);
   assign amount = held_full ? held.quantity : remaining;
+  assign unfilled_wide = difference(AGG_W'(held.quantity), AGG_W'(remaining));
+  assign left_over_wide = difference(AGG_W'(remaining), AGG_W'(held.quantity));
+  assign unfilled = unfilled_wide[QTY_W-1:0];
+  assign remaining_next = held_full ? left_over_wide[QTY_W-1:0] : '0;
+  assign aggregate_full = difference(aggregate, AGG_W'(held.quantity));
+  assign aggregate_part = difference(aggregate, AGG_W'(remaining));
 
   always_comb begin
     built.ticket_last = held_last;
-    built.slot = job.base + index;
+    built.slot = slot;
     built.retire = held_full;
     built.pointer = held_pointer;
-    built.level_quantity = aggregate - AGG_W'(amount);
-    built.level_orders = orders - COUNT_W'(held_full);
+    built.level_quantity = held_full ? aggregate_full : aggregate_part;
+    built.level_orders = held_full ? orders_less : orders;
     built.prio = held.prio;
     built.change_quantity = amount;
-    built.quantity = held_full ? '0 : held.quantity - remaining;
+    built.quantity = held_full ? '0 : unfilled;
     built.order_id = held.order_id;
   end
 
@@ -172,15 +208,15 @@ module shard_walk_engine
   assign delta.ticket = job.ticket;
   assign delta.slot = queue.slot;
   assign delta.ticket_last = queue.ticket_last;
-  assign delta.message.seq_num = job.seq_num;
+  assign delta.message.seq_num = sweep_seq_num;
   assign delta.message.level_quantity = queue.level_quantity;
   assign delta.message.level_orders = queue.level_orders;
   assign delta.message.prio = queue.prio;
   assign delta.message.change_quantity = queue.change_quantity;
   assign delta.message.quantity = queue.quantity;
-  assign delta.message.price = job.price;
+  assign delta.message.price = price;
   assign delta.message.order_id = queue.order_id;
-  assign delta.message.instrument = job.instrument;
+  assign delta.message.instrument = sweep_instrument;
   assign delta.message.cause = job.purge ? 2'd3 : 2'd1;
   assign delta.message.side = job.side;
   assign delta.message.kind = queue.retire ? MSG_DELETE : MSG_MODIFY;
@@ -233,17 +269,19 @@ module shard_walk_engine
       remaining <= job_in.take;
       orders <= job_in.entry.orders;
       aggregate <= job_in.entry.aggregate;
-      index <= '0;
+      slot <= job_in.base;
     end else begin
-      if (data_cycle & ~last)
+      // after the level's last order the pointer is never read again, so it loads
+      // without waiting for the last compare
+      if (data_cycle)
         pointer <= record.next;
       if (build) begin
-        remaining <= remaining - amount;
+        remaining <= remaining_next;
         orders <= built.level_orders;
         aggregate <= built.level_quantity;
-        index <= index + SLOT_W'(1);
+        slot <= slot + SLOT_W'(1);
         head <= held_full ? held.next : held_pointer;
-        left <= held.quantity - remaining;
+        left <= unfilled;
       end
     end
   end

@@ -151,10 +151,11 @@ module top_feed
       end
     end
 
-    // The flag at the write pointer is free, so it follows the message register whether or not
-    // the write goes ahead this cycle.
+    // The flag at the write pointer is free unless the buffer is full, so it follows the
+    // message register whether or not the write goes ahead. A full buffer's write pointer
+    // names its oldest message, whose flag must stay.
     always_ff @(posedge clk) begin
-      if (message_valid && (target == 1'(f)))
+      if (message_valid && (target == 1'(f)) && !full[f])
         last_flags[f][write_pointer[f]] <= message_last;
     end
   end
