@@ -131,8 +131,8 @@ no message. It is applied only when
 Any other configuration packet is rejected and counted. Disabling an enabled
 instrument also purges its book: the owning shard deletes every resting order
 of the instrument, in level order from the ladder's first level, and
-publishes a delete for each on the instrument's feed (cause cancel), under the
-configuration packet's own sequence number. A purge of an empty book
+publishes a delete for each on the feed of the entry being replaced (cause
+cancel), under the configuration packet's own sequence number. A purge of an empty book
 publishes nothing. A disabled instrument therefore never has resting orders,
 and a new ladder never meets old orders.
 
@@ -207,6 +207,16 @@ a modify that keeps its priority. Messages leave in level order from the best
 level and, within a level, from the head. A fill larger than the book at its
 limit retires all that qualifies, and the rest of its quantity is dropped
 without notice.
+
+Rejects
+~~~~~~~
+
+An event that meets several reasons is counted under the first that applies,
+in this order. At the top: invalid kind, disabled instrument, price outside
+the ladder. In the shard, for an accept: duplicate, side conflict, table full.
+For an amend: new quantity 0, unknown order, side conflict. A cancel or amend
+of an order that rests under another instrument is an unknown order. An
+accept of quantity 0 is not rejected.
 
 Events that make no message
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,12 +473,9 @@ Where requests meet
   next beat.
 * An event for the instrument under sweep waits until the sweep ends; events
   for other instruments go on around it.
-* An accept that reuses the identifier of an order that a running sweep of
-  another instrument in the same shard is retiring is free to end either way:
-  it is rejected as a duplicate, or it is added. Which one depends on timing.
-  The matching core avoids this by not reusing an identifier within a
-  session. In the same way, whether such an accept can take the record slot
-  that the sweep is freeing shows only as usable capacity.
+* An accept for another instrument whose order identifier, hash slots or
+  stash entry meet an order that a running sweep is retiring waits until the
+  sweep ends, so it too takes effect in sequence order.
 * Each feed has a 256-message buffer. Backpressure on one feed stops the
   other one only once that buffer is full and the sequencer reaches a message
   for the stopped feed. Messages are never dropped or reordered.

@@ -1,0 +1,1716 @@
+`timescale 1ns/100fs
+
+// Self-checking testbench for celadon_mbo
+module celadon_mbo_tb;
+  import mbo_pkg::*;
+  import mbo_ref_pkg::*;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ev_tvalid = 1'b0;
+  logic [255:0] ev_tdata = '0;
+  wire ev_tready;
+  wire feed0_tvalid;
+  logic feed0_tready = 1'b1;
+  wire [255:0] feed0_tdata;
+  wire feed0_tlast;
+  wire feed1_tvalid;
+  logic feed1_tready = 1'b1;
+  wire [255:0] feed1_tdata;
+  wire feed1_tlast;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  celadon_mbo dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ev_tvalid(ev_tvalid),
+    .ev_tready(ev_tready),
+    .ev_tdata(ev_tdata),
+    .feed0_tvalid(feed0_tvalid),
+    .feed0_tready(feed0_tready),
+    .feed0_tdata(feed0_tdata),
+    .feed0_tlast(feed0_tlast),
+    .feed1_tvalid(feed1_tvalid),
+    .feed1_tready(feed1_tready),
+    .feed1_tdata(feed1_tdata),
+    .feed1_tlast(feed1_tlast),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  int period_ps = 833;
+  bit clock_ready = 1'b0;
+  bit checking = 1'b0;
+  mbo_ref model;
+  mbo_stimulus stim;
+
+  // figures
+  int latency_max = 0;
+  int latency_last = -1;
+  int latency_kind_max [4] = '{0, 0, 0, 0};
+
+  // backpressure has a random stream of its own
+  logic [63:0] ready_state = 64'h1319_8A2E_0370_7344;
+
+  function automatic logic [63:0] next_ready_random();
+    ready_state = ready_state ^ (ready_state >> 12);
+    ready_state = ready_state ^ (ready_state << 25);
+    ready_state = ready_state ^ (ready_state >> 27);
+    return ready_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  // reporting
+  function automatic string describe(message_t message);
+    return $sformatf("kind %0d side %0d cause %0d instrument %0d order_id %h price %0d quantity %0d change %0d prio %0d level_orders %0d level_quantity %0d seq %0d",
+                     message.kind, message.side, message.cause, message.instrument, message.order_id, message.price,
+                     message.quantity, message.change_quantity, message.prio, message.level_orders,
+                     message.level_quantity, message.seq_num);
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish(0);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR test %s seed %0d time %0.3f ns cycle %0d: %s", test_name, seed, $realtime, cycle, text);
+    if (errors >= 20) finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("case at cycle %0d: %s", cycle, text);
+  endfunction
+
+  // clocks
+  initial begin
+    int high_ps;
+    wait (clock_ready);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  bit tck_running = 1'b0;
+
+  initial begin
+    forever begin
+      wait (tck_running);
+      #10.0 tck = 1'b1;
+      #10.0 tck = 1'b0;
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // Event driver. Beats are offered from the stimulus queue, one at a time,
+  // and held until taken. A beat marked on_ready is first offered in a cycle
+  // in which ev_tready is already high, and must then be taken at the next edge.
+  beat_t current;
+  bit offering = 1'b0;
+  bit taken_flag = 1'b0;
+  int idle_count = 0;
+  int ready_percent [2] = '{100, 100};
+
+  function automatic logic ready_value(int feed);
+    logic [63:0] value;
+    if (ready_percent[feed] >= 100) return 1'b1;
+    if (ready_percent[feed] <= 0) return 1'b0;
+    value = next_ready_random();
+    return (value[40:33] % 100) < ready_percent[feed];
+  endfunction
+
+  always @(negedge clk) begin
+    if (taken_flag) begin
+      taken_flag = 1'b0;
+      offering = 1'b0;
+    end
+    if (rst_n === 1'b1 && !offering && stim.beats.size() != 0) begin
+      if (idle_count < stim.beats[0].gap) idle_count++;
+      else if (!stim.beats[0].on_ready || ev_tready === 1'b1) begin
+        current = stim.beats.pop_front();
+        offering = 1'b1;
+        idle_count = 0;
+      end
+    end
+    ev_tvalid = offering;
+    if (offering) ev_tdata = current.data;
+    feed0_tready = ready_value(0);
+    feed1_tready = ready_value(1);
+  end
+
+  // Expected messages, one queue per feed, with the edge that took the event
+  typedef struct {
+    message_t message;
+    bit last;
+    bit first;
+    int probe;
+    int kind;
+    int index;
+    int count;
+    longint taken;
+  } expected_t;
+
+  expected_t expected0 [$];
+  expected_t expected1 [$];
+  longint events_taken = 0;
+  longint last_activity = 0;
+  longint transfers [2] = '{0, 0};
+  longint transfer_log [2][$];
+  bit transfer_logging [2] = '{1'b0, 1'b0};
+  bit holding [2] = '{1'b0, 1'b0};
+  logic [255:0] held_data [2] = '{'0, '0};
+  logic held_last [2] = '{1'b0, 1'b0};
+  bit first_seen [2] = '{1'b0, 1'b0};
+  longint take_log [$];
+  bit take_logging = 1'b0;
+  longint release_cycle = 0;
+  bit awaiting_ready = 1'b0;
+  longint take_forbidden_from = -1;
+  int first_full_occupancy = -1;
+
+  function automatic int expected_size(int feed);
+    return feed == 0 ? expected0.size() : expected1.size();
+  endfunction
+
+  function automatic void take_event(beat_t beat);
+    result_t outcome;
+    event_t event_beat;
+    event_beat = event_t'(beat.data);
+    outcome = model.apply(beat.data);
+    events_taken++;
+    last_activity = cycle;
+    if (take_logging) take_log.push_back(cycle);
+    if (outcome == RESULT_TABLE_FULL && first_full_occupancy < 0)
+      first_full_occupancy = model.books[model.event_shard].occupancy;
+    foreach (model.deltas[index]) begin
+      expected_t item;
+      item.message = model.deltas[index].message;
+      item.last = model.deltas[index].last;
+      item.first = (index == 0);
+      item.probe = beat.probe;
+      item.kind = int'(event_beat.kind);
+      item.index = index + 1;
+      item.count = model.deltas.size();
+      item.taken = cycle;
+      if (model.deltas[index].feed == 1'b0) expected0.push_back(item);
+      else expected1.push_back(item);
+    end
+  endfunction
+
+  function automatic void check_transfer(int feed, logic [255:0] data, logic last);
+    expected_t item;
+    message_t seen;
+    transfers[feed]++;
+    if (transfer_logging[feed]) transfer_log[feed].push_back(cycle);
+    last_activity = cycle;
+    first_seen[feed] = 1'b0;
+    seen = message_t'(data);
+    if (expected_size(feed) == 0) begin
+      fail($sformatf("feed %0d published an unexpected message (tlast %0b): %s", feed, last, describe(seen)));
+      return;
+    end
+    item = (feed == 0) ? expected0.pop_front() : expected1.pop_front();
+    if (data !== item.message || last !== item.last) begin
+      fail($sformatf("feed %0d message %0d of %0d of an event taken at cycle %0d differs\n  expected tlast %0b %s\n  seen     tlast %0b %s",
+                     feed, item.index, item.count, item.taken, item.last, describe(item.message), last, describe(seen)));
+    end
+  endfunction
+
+  function automatic void sample_feed(int feed, logic valid, logic ready, logic [255:0] data, logic last);
+    expected_t head;
+    int latency;
+    if (rst_n !== 1'b1) begin
+      if (valid !== 1'b0) fail($sformatf("feed%0d_tvalid not low during core reset", feed));
+      holding[feed] = 1'b0;
+      first_seen[feed] = 1'b0;
+      return;
+    end
+    if (valid !== 1'b0 && valid !== 1'b1) begin
+      fail($sformatf("feed%0d_tvalid unknown after reset", feed));
+      return;
+    end
+    if (holding[feed] && (valid !== 1'b1 || data !== held_data[feed] || last !== held_last[feed]))
+      fail($sformatf("feed %0d changed or withdrew a message before its transfer", feed));
+    holding[feed] = 1'b0;
+    if (valid !== 1'b1) return;
+
+    // latency from the edge that took the event to the edge that raised tvalid
+    if (!first_seen[feed] && expected_size(feed) != 0) begin
+      head = (feed == 0) ? expected0[0] : expected1[0];
+      if (head.first) begin
+        first_seen[feed] = 1'b1;
+        if (head.probe != 0) begin
+          latency = int'(cycle - 1 - head.taken);
+          latency_last = latency;
+          if (head.probe == 1) begin
+            if (latency > latency_max) latency_max = latency;
+            if (latency > latency_kind_max[head.kind & 3]) latency_kind_max[head.kind & 3] = latency;
+          end
+        end
+      end
+    end
+    if (ready === 1'b1) check_transfer(feed, data, last);
+    else begin
+      holding[feed] = 1'b1;
+      held_data[feed] = data;
+      held_last[feed] = last;
+    end
+  endfunction
+
+  function automatic void sample_event_port();
+    if (rst_n !== 1'b1) begin
+      if (ev_tready !== 1'b0) fail("ev_tready not low during core reset");
+      return;
+    end
+    if (ev_tready !== 1'b0 && ev_tready !== 1'b1) fail("ev_tready unknown after reset");
+    if (awaiting_ready && ev_tready === 1'b1) begin
+      awaiting_ready = 1'b0;
+      if (cycle - release_cycle < 256)
+        fail($sformatf("ev_tready rose %0d edges after reset, before the 256-cycle directory sweep", cycle - release_cycle));
+    end
+    if (!offering) return;
+    if (ev_tready === 1'b1) begin
+      if (take_forbidden_from >= 0 && cycle >= take_forbidden_from)
+        fail("event beat taken while BIST holds the event port");
+      take_event(current);
+      taken_flag = 1'b1;
+    end else if (current.on_ready) begin
+      fail("beat offered in the first cycle with ev_tready high was not taken");
+      current.on_ready = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (checking) begin
+      sample_event_port();
+      sample_feed(0, feed0_tvalid, feed0_tready, feed0_tdata, feed0_tlast);
+      sample_feed(1, feed1_tvalid, feed1_tready, feed1_tdata, feed1_tlast);
+    end
+  end
+
+  // Traffic helpers. Test code wakes a quarter period after the rising edge,
+  // after the sampler and before the driver, so that both simulators agree.
+  task automatic tick();
+    @(posedge clk);
+    #(real'(period_ps) / 4000.0);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_sent(int limit = 100000);
+    longint start;
+    start = cycle;
+    while (stim.beats.size() != 0 || offering) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail("event beats were not taken: event port stalled");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_room(int room = 8);
+    while (stim.beats.size() >= room) tick();
+  endtask
+
+  task automatic drain(int quiet = 48, int limit = 60000);
+    longint start;
+    start = cycle;
+    forever begin
+      tick();
+      if (stim.beats.size() == 0 && !offering && expected0.size() == 0 && expected1.size() == 0 &&
+          cycle - last_activity >= quiet) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("drain timed out: %0d beats waiting, %0d and %0d messages expected on feeds 0 and 1",
+                       stim.beats.size() + int'(offering), expected0.size(), expected1.size()));
+        if (expected0.size() != 0) $display("  feed 0 waits for %s", describe(expected0[0].message));
+        if (expected1.size() != 0) $display("  feed 1 waits for %s", describe(expected1[0].message));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic set_ready(int percent0, int percent1);
+    tick();
+    ready_percent[0] = percent0;
+    ready_percent[1] = percent1;
+  endtask
+
+  // Resets
+  task automatic clear_traffic();
+    stim.clear();
+    offering = 1'b0;
+    taken_flag = 1'b0;
+    idle_count = 0;
+    ev_tvalid = 1'b0;
+    expected0.delete();
+    expected1.delete();
+    holding = '{1'b0, 1'b0};
+    first_seen = '{1'b0, 1'b0};
+    model.reset();
+  endtask
+
+  task automatic release_reset();
+    @(negedge clk);
+    #(real'(period_ps) / 4000.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    awaiting_ready = 1'b1;
+  endtask
+
+  // rst_n falls 1 ps into the run, before the first clk edge: asynchronously
+  // reset flops from a random or all-ones start need that edge to clear,
+  // tck-side ones above all while tck is stopped
+  task automatic start_up();
+    #0.001;
+    rst_n = 1'b0;
+    tck_running = 1'b0;
+    repeat (3) tick();
+    checking = 1'b1;
+    repeat (12) tick();
+    release_reset();
+  endtask
+
+  // Core reset away from the clock edges; the ports must close at once
+  task automatic core_reset(int hold = 10, bit at_once = 1'b0);
+    if (!at_once) begin
+      @(posedge clk);
+      #(real'(period_ps) / 4000.0);
+    end
+    rst_n = 1'b0;
+    #0.001;
+    if (ev_tready !== 1'b0) fail("ev_tready did not fall at once with rst_n");
+    if (feed0_tvalid !== 1'b0) fail("feed0_tvalid did not fall at once with rst_n");
+    if (feed1_tvalid !== 1'b0) fail("feed1_tvalid did not fall at once with rst_n");
+    clear_traffic();
+    take_forbidden_from = -1;
+    repeat (hold) tick();
+    release_reset();
+  endtask
+
+  // TAP driver: tms and tdi change on the falling edge, tdo is read on the rising edge
+  bit tap_known = 1'b0;
+
+  // The controller is followed from tms once five tms-high edges have put it in
+  // Test-Logic-Reset, and tdo may change only on a falling edge in a shift state.
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  bit tap_tracked = 1'b0;
+  int tms_high_run = 0;
+  bit shift_at_fall = 1'b0;
+  bit fall_seen = 1'b0;
+  logic tdo_before_fall = 1'b0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  always @(negedge tck) begin
+    tdo_before_fall = tdo;
+    shift_at_fall = (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR);
+    fall_seen = 1'b1;
+  end
+
+  always @(posedge tck) begin
+    if (tap_tracked && fall_seen && !shift_at_fall && tdo !== tdo_before_fall)
+      fail($sformatf("tdo changed from %b to %b on a falling edge outside the shift states", tdo_before_fall, tdo));
+    if (tap_tracked && fall_seen && shift_at_fall && tdo !== 1'b0 && tdo !== 1'b1) fail("tdo unknown in a shift state");
+    tap_state = tap_next(tap_state, tms);
+    tms_high_run = (tms === 1'b1) ? tms_high_run + 1 : 0;
+    if (tms_high_run >= 5) begin
+      tap_state = TAP_RESET;
+      tap_tracked = 1'b1;
+    end
+  end
+
+  task automatic tck_start();
+    if (!tck_running) begin
+      // tck edges fall half a picosecond off the clk edges, so no edge of
+      // one clock meets an edge of the other
+      #(real'(stim.random_range(0, 19000)) / 1000.0 + 0.0005);
+      tck_running = 1'b1;
+    end
+  endtask
+
+  task automatic tck_stop();
+    @(negedge tck);
+    tck_running = 1'b0;
+    #20.0;
+  endtask
+
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    tck_start();
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_known = 1'b1;
+  endtask
+
+  task automatic shift_ir(logic [3:0] code);
+    bit bit_out;
+    logic [3:0] captured;
+    if (!tap_known) tap_reset();
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, code[index], bit_out);
+      captured[index] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, not 0001", captured));
+  endtask
+
+  task automatic shift_dr(int width, logic [127:0] data_in, output logic [127:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int index = 0; index < width; index++) begin
+      tap_step(index == width - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+  endtask
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SCAN_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1001;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1010;
+  localparam logic [3:0] IR_STATUS = 4'b1011;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1CE1_A001;
+
+  task automatic check_counters(logic [127:0] seen, logic [127:0] expected, string where);
+    if (seen !== expected) begin
+      for (int counter = 0; counter < 8; counter++) begin
+        if (seen[counter*16 +: 16] !== expected[counter*16 +: 16])
+          fail($sformatf("STATUS counter %0d %s: expected %0d, read %0d", counter, where,
+                         expected[counter*16 +: 16], seen[counter*16 +: 16]));
+      end
+    end
+  endtask
+
+  // STATUS against the model
+  task automatic check_status(string where);
+    logic [127:0] seen;
+    drain();
+    shift_ir(IR_STATUS);
+    shift_dr(128, '0, seen);
+    check_counters(seen, model.status_word(), where);
+    $display("STATUS %s: %0d %0d %0d %0d %0d %0d %0d %0d", where, seen[15:0], seen[31:16], seen[47:32], seen[63:48],
+             seen[79:64], seen[95:80], seen[111:96], seen[127:112]);
+  endtask
+
+  task automatic check_bypass(string where);
+    logic [127:0] pattern;
+    logic [127:0] seen;
+    pattern = {64'h0, stim.next_random()};
+    shift_dr(24, pattern, seen);
+    if (seen[0] !== 1'b0 || seen[23:1] !== pattern[22:0])
+      fail($sformatf("BYPASS %s: shifted %h, read %h", where, pattern[23:0], seen[23:0]));
+  endtask
+
+  task automatic check_idcode(string where);
+    logic [127:0] seen;
+    shift_dr(32, '0, seen);
+    if (seen[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %s read %h", where, seen[31:0]));
+  endtask
+
+  // IDCODE in two parts around Pause-DR, then an instruction scan that goes
+  // from Update-DR straight to Select-DR and through Pause-IR with no shift
+  // before it
+  task automatic check_paused_scans();
+    bit bit_out;
+    logic [31:0] seen;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int index = 0; index < 13; index++) begin
+      tap_step(index == 12, 1'b0, bit_out);
+      seen[index] = bit_out;
+    end
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int index = 13; index < 32; index++) begin
+      tap_step(index == 31, 1'b0, bit_out);
+      seen[index] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    if (seen !== IDCODE_VALUE) fail($sformatf("IDCODE read around Pause-DR: %h", seen));
+
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, IR_BYPASS[index], bit_out);
+      captured[index] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b before Pause-IR", captured));
+    check_bypass("after a paused instruction scan");
+  endtask
+
+  task automatic read_register(logic [3:0] code, int width, output logic [127:0] seen);
+    shift_ir(code);
+    shift_dr(width, '0, seen);
+  endtask
+
+  // BIST through the TAP
+  task automatic run_bist(bit algorithm, string where);
+    logic [127:0] seen;
+    int polls;
+    shift_ir(IR_BIST_CTRL);
+    shift_dr(2, {126'b0, algorithm, 1'b1}, seen);
+    take_forbidden_from = cycle + 8;
+    // poll done alone, one bit a shift, then read the flags
+    shift_ir(IR_BIST_STATUS);
+    polls = 0;
+    do begin
+      shift_dr(1, '0, seen);
+      polls++;
+    end while (seen[0] !== 1'b1 && polls < 400);
+    if (seen[0] !== 1'b1) fail($sformatf("BIST %s: done not set after %0d polls", where, polls));
+    shift_dr(63, '0, seen);
+    if (seen[0] !== 1'b1) fail($sformatf("BIST %s: done fell before the flags were read", where));
+    if (seen[62:1] !== '0) fail($sformatf("BIST %s: fail flags %h", where, seen[62:1]));
+    if (expected0.size() != 0 || expected1.size() != 0)
+      fail($sformatf("BIST %s finished with %0d and %0d accepted messages unpublished", where, expected0.size(),
+                     expected1.size()));
+    read_register(IR_BIST_CTRL, 2, seen);
+    if (seen[1:0] !== {algorithm, 1'b0})
+      fail($sformatf("BIST_CTRL %s captured %b after the test, expected algorithm %0b and start clear", where,
+                     seen[1:0], algorithm));
+    $display("BIST %s: algorithm %0d done after %0d polls, no fail flag", where, algorithm, polls);
+  endtask
+
+  // Random traffic, generated just in time so that it sees the model's books
+  int traffic_instruments [$];
+  bit traffic_on = 1'b0;
+
+  task automatic run_traffic(int count, int mix, int room = 6);
+    for (int index = 0; index < count && traffic_on; index++) begin
+      wait_room(room);
+      if (!traffic_on) break;
+      stim.random_event(traffic_instruments[stim.random_range(0, traffic_instruments.size() - 1)], mix);
+    end
+  endtask
+
+  task automatic background_traffic(int mix);
+    traffic_on = 1'b1;
+    fork
+      begin
+        while (traffic_on) begin
+          if (stim.beats.size() < 4 && rst_n === 1'b1)
+            stim.random_event(traffic_instruments[stim.random_range(0, traffic_instruments.size() - 1)], mix);
+          else tick();
+        end
+      end
+    join_none
+  endtask
+
+  // event rate of a batch
+  function automatic int take_rate();
+    if (take_log.size() < 2) return 0;
+    return int'((longint'(take_log.size() - 1) * 1000) / (take_log[take_log.size() - 1] - take_log[0]));
+  endfunction
+
+  // Tests
+  // sustained workload, rates, latency and the power window
+  task automatic test_workload();
+    int rate;
+    int fill_instruments [3];
+    logic [OID_W-1:0] ids [$];
+    logic [OID_W-1:0] order_id;
+    longint from_ns;
+    longint to_ns;
+    cycle_limit = 60000;
+    for (int shard = 0; shard < 4; shard++) begin
+      stim.configure(16 * shard + 3, shard, shard & 1, 10000 + 1000 * shard, 0, 0, 64, shard == 0);
+      stim.configure(16 * shard + 5, shard, ~shard & 1, 50000, 1, 64, 64);
+      traffic_instruments.push_back(16 * shard + 3);
+      traffic_instruments.push_back(16 * shard + 5);
+    end
+    traffic_on = 1'b1;
+    run_traffic(500, 0);
+    drain();
+
+    note("shard event rate with every event for shard 0");
+    traffic_instruments = '{3, 5};
+    take_log.delete();
+    take_logging = 1'b1;
+    run_traffic(400, 0, 8);
+    wait_sent();
+    take_logging = 1'b0;
+    rate = take_rate();
+    $display("FIGURE shard_events_per_kcycle %0d", rate);
+    if (rate < 500) fail($sformatf("shard event rate %0d per 1000 cycles, below 500", rate));
+    drain();
+
+    note("the top takes a beat a cycle with events spread over the four shards");
+    take_log.delete();
+    take_logging = 1'b1;
+    for (int index = 0; index < 200; index++) begin
+      stim.add_random(16 * (index % 4) + 3 + 2 * ((index / 4) % 2), 0, 0, 0, 31, 1, 500);
+      wait_room(8);
+    end
+    wait_sent();
+    take_logging = 1'b0;
+    rate = take_rate();
+    $display("FIGURE top_events_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("top took %0d event beats per 1000 cycles with no queue full", rate));
+    drain();
+
+    note("latency of isolated events on every shard");
+    for (int shard = 0; shard < 4; shard++) begin
+      int instrument;
+      instrument = 16 * shard + 3;
+      order_id = stim.fresh_id();
+      stim.add(instrument, 0, order_id, 10, 100, 0, 1);
+      drain(24);
+      stim.amend(instrument, 0, order_id, 10, 50, 0, 1);
+      drain(24);
+      stim.amend(instrument, 0, order_id, 12, 80, 0, 1);
+      drain(24);
+      stim.fill(instrument, 0, stim.price_at(instrument, 0), 1, 0, 1);
+      drain(24);
+      stim.cancel(instrument, 0, order_id, 0, 1);
+      drain(24);
+    end
+    $display("latency by kind: accept %0d, fill %0d, amend %0d, cancel %0d", latency_kind_max[0], latency_kind_max[1],
+             latency_kind_max[2], latency_kind_max[3]);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 16) fail($sformatf("event to first message latency %0d cycles, above 16", latency_max));
+
+    note("one-order fills on other instruments of shard 1 between accepts");
+    for (int index = 0; index < 3; index++) begin
+      fill_instruments[index] = 16 + 7 + 2 * index;
+      stim.configure(fill_instruments[index], 1, index & 1, 100, 0, 128 + 8 * index, 8);
+      stim.build_level(fill_instruments[index], 0, 4, 50, 10, 10, ids);
+    end
+    drain();
+    take_log.delete();
+    take_logging = 1'b1;
+    for (int index = 0; index < 300; index++) begin
+      wait_room(8);
+      if (index % 2 == 0) stim.add_random(19, 0, 0, 0, 31, 1, 500);
+      else stim.fill(fill_instruments[(index / 2) % 3], 0, stim.price_at(fill_instruments[(index / 2) % 3], 4), 10);
+    end
+    wait_sent();
+    take_logging = 1'b0;
+    rate = take_rate();
+    $display("FIGURE r12_shard_events_per_kcycle %0d", rate);
+    if (rate < 450) fail($sformatf("shard event rate with fills on other instruments %0d per 1000 cycles, below 450", rate));
+    drain();
+
+    note("four shards sweep at once while both feeds stream");
+    for (int shard = 0; shard < 4; shard++) stim.configure(16 * shard + 13, shard, shard & 1, 200000, 0, 200, 32);
+    for (int level = 0; level < 12; level++) begin
+      for (int index = 0; index < 24; index++) begin
+        for (int shard = 0; shard < 4; shard++) stim.add(16 * shard + 13, 0, stim.fresh_id(), 31 - level, stim.random_range(1, 50));
+        wait_room(8);
+      end
+    end
+    drain();
+    for (int shard = 0; shard < 4; shard++) stim.fill(16 * shard + 13, 0, stim.price_at(16 * shard + 13, 0) - 1, 1000000);
+    begin
+      longint mark0;
+      longint mark1;
+      mark0 = transfers[0];
+      mark1 = transfers[1];
+      while (transfers[0] == mark0 || transfers[1] == mark1) tick();
+      from_ns = longint'($realtime);
+      while (expected0.size() != 0 && expected1.size() != 0) tick();
+      to_ns = longint'($realtime);
+    end
+    $display("FIGURE power_from_ns %0d", from_ns);
+    $display("FIGURE power_to_ns %0d", to_ns);
+    drain();
+    check_status("end of workload");
+  endtask
+
+  // sweeps
+  task automatic test_sweep();
+    logic [OID_W-1:0] ids [$];
+    logic [OID_W-1:0] swept [$];
+    longint quantity;
+    int rate;
+    cycle_limit = 60000;
+    stim.configure(101, 2, 1, 1000, 2, 100, 40, 1);
+    stim.configure(102, 0, 0, 500, 0, 0, 16);
+    stim.configure(103, 3, 1, 7, 3, 300, 12);
+    stim.configure(104, 1, 0, 2000, 1, 500, 10);
+    stim.configure(105, 2, 0, 30000, 0, 200, 10);
+
+    note("several levels, the last one partly filled");
+    for (int step = 10; step <= 15; step++) stim.build_level(101, 0, step, 3, 5, 40, ids);
+    drain();
+    quantity = 3;
+    for (int step = 13; step <= 15; step++) quantity += model.books[2].aggregate[stim.level_of(101, step)];
+    stim.fill(101, 0, stim.price_at(101, 12), quantity);
+    stim.fill(101, 0, stim.price_at(101, 10) + 1, 1000000);
+    stim.fill(101, 0, stim.price_at(101, 10), 1000000);
+    drain();
+
+    note("a level deeper than the reorder buffer, then a short one");
+    stim.build_level(101, 1, 30, 150, 1, 1, ids);
+    stim.build_level(101, 1, 31, 5, 1, 3, ids);
+    drain();
+    stim.fill(101, 1, stim.price_at(101, 31), 152);
+    drain();
+    stim.build_level(101, 1, 33, 140, 1, 2, ids);
+    stim.build_level(101, 1, 34, 4, 1, 1, ids);
+    drain();
+    stim.fill(101, 1, stim.price_at(101, 45), 1000000);
+    drain();
+
+    note("limits beyond either end, rounding, and a fill deeper than the book");
+    for (int step = 0; step < 3; step++) stim.build_level(104, 0, step, 2, 1, 20, ids);
+    for (int step = 7; step < 10; step++) stim.build_level(104, 1, step, 2, 1, 20, ids);
+    drain();
+    stim.fill(104, 0, stim.price_at(104, 9) + 1, 100);
+    stim.fill(104, 1, stim.price_at(104, 0) - 1, 100);
+    stim.fill(104, 0, stim.price_at(104, 1) - 1, 1000000);
+    stim.fill(104, 1, stim.price_at(104, 8) + 1, 1000000);
+    stim.fill(104, 1, stim.price_at(104, 100), 1000000);
+    stim.fill(104, 0, 0, 1000000);
+    drain();
+
+    note("fills that take nothing");
+    stim.build_level(104, 0, 3, 3, 5, 9, ids);
+    drain();
+    stim.fill(104, 0, stim.price_at(104, 3), 0);
+    stim.fill(104, 1, stim.price_at(104, 9), 50);
+    stim.fill(104, 0, stim.price_at(104, 5), 50);
+    stim.fill(104, 0, stim.price_at(104, 3), 1000000);
+    drain();
+
+    note("200, 64 and 64 orders on three levels of one shard");
+    stim.build_level(102, 1, 0, 200, 1, 9, ids);
+    stim.build_level(102, 1, 1, 64, 1, 9, ids);
+    stim.build_level(102, 1, 2, 64, 1, 9, ids);
+    drain();
+    stim.fill(102, 1, stim.price_at(102, 2), 1000000);
+    drain();
+
+    note("six levels of 20 orders in one fill");
+    stim.build_levels(103, 0, 5, 6, 20, 1, 30);
+    drain();
+    stim.fill(103, 0, stim.price_at(103, 0), 1000000);
+    drain();
+
+    note("a long sweep leaves the shard at about one delta a cycle");
+    stim.build_levels(103, 1, 6, 6, 40, 1, 20);
+    drain();
+    transfer_log[1].delete();
+    transfer_logging[1] = 1'b1;
+    stim.fill(103, 1, stim.price_at(103, 11), 1000000);
+    drain();
+    transfer_logging[1] = 1'b0;
+    rate = int'((longint'(transfer_log[1].size() - 1) * 1000) /
+                (transfer_log[1][transfer_log[1].size() - 1] - transfer_log[1][0]));
+    $display("FIGURE sweep_deltas_per_kcycle %0d", rate);
+    if (transfer_log[1].size() != 240) fail($sformatf("long sweep published %0d messages, not 240", transfer_log[1].size()));
+    if (rate < 800) fail($sformatf("long sweep left the shard at %0d deltas per 1000 cycles", rate));
+
+    note("events beside and behind a sweep");
+    swept.delete();
+    stim.build_level(101, 0, 20, 130, 1, 1, swept);
+    stim.build_level(105, 0, 2, 4, 1, 9, ids);
+    drain();
+    stim.fill(101, 0, stim.price_at(101, 0), 1000000);
+    stim.add(105, 0, stim.fresh_id(), 2, 10);
+    stim.add(102, 0, stim.fresh_id(), 5, 10);
+    stim.add(101, 0, stim.fresh_id(), 20, 7);
+    stim.cancel(101, 0, swept[100]);
+    stim.fill(105, 0, stim.price_at(105, 0), 12);
+    stim.amend(101, 0, swept[129], 21, 3);
+    stim.fill(101, 0, stim.price_at(101, 0), 1000000);
+    drain();
+    check_status("after sweeps");
+  endtask
+
+  // amends, priorities and events that meet
+  task automatic test_amend();
+    logic [OID_W-1:0] orders [10];
+    logic [OID_W-1:0] ids [$];
+    logic [OID_W-1:0] deep [$];
+    logic [OID_W-1:0] shallow [$];
+    logic [OID_W-1:0] order_id;
+    logic [OID_W-1:0] a_id;
+    logic [OID_W-1:0] b_id;
+    logic [OID_W-1:0] c_id;
+    logic [OID_W-1:0] d_id;
+    int slot;
+    int tries;
+    cycle_limit = 40000;
+    stim.configure(201, 1, 1, 100, 0, 10, 20, 1);
+    stim.configure(202, 3, 0, 100, 0, 40, 20);
+    stim.configure(203, 1, 0, 500, 0, 40, 8);
+
+    note("amends that keep and lose priority");
+    for (int index = 0; index < 4; index++) begin
+      orders[index] = stim.fresh_id();
+      stim.add(201, 0, orders[index], 5, 10 * (index + 1));
+    end
+    stim.amend(201, 0, orders[1], 5, 15);
+    stim.amend(201, 0, orders[1], 5, 15);
+    stim.amend(201, 0, orders[2], 5, 35);
+    stim.amend(201, 0, orders[0], 3, 10);
+    stim.amend(201, 0, orders[3], 3, 5);
+    stim.fill(201, 0, stim.price_at(201, 5), 20);
+    stim.fill(201, 0, stim.price_at(201, 0), 1000000);
+    drain();
+
+    note("the only order of its level");
+    orders[4] = stim.fresh_id();
+    stim.add(201, 0, orders[4], 7, 10);
+    stim.amend(201, 0, orders[4], 7, 12);
+    stim.amend(201, 0, orders[4], 6, 12);
+    stim.amend(201, 0, orders[4], 6, 11);
+    stim.cancel(201, 0, orders[4]);
+    drain();
+
+    note("side conflicts, bad amends and unknown orders");
+    orders[5] = stim.fresh_id();
+    orders[6] = stim.fresh_id();
+    stim.add(201, 1, orders[5], 15, 10);
+    stim.add(201, 0, orders[6], 4, 10);
+    stim.amend(201, 0, orders[6], 15, 10);
+    stim.amend(201, 0, orders[6], 4, 0);
+    stim.amend(201, 0, stim.fresh_id(), 4, 5);
+    stim.amend(203, 0, orders[6], 2, 5);
+    stim.amend(202, 0, orders[6], 2, 5);
+    stim.amend(201, 1, orders[5], 16, 10);
+    stim.amend(201, 0, orders[6], 15, 3);
+    stim.cancel(201, 1, orders[5]);
+    stim.cancel(201, 0, orders[6]);
+    drain();
+
+    note("an amend that moves an order to a level under sweep");
+    stim.build_level(201, 0, 12, 150, 1, 1, deep);
+    stim.build_level(201, 0, 11, 10, 1, 1, shallow);
+    orders[7] = stim.fresh_id();
+    stim.add(201, 0, orders[7], 9, 4);
+    drain();
+    stim.fill(201, 0, stim.price_at(201, 11), 155);
+    stim.amend(201, 0, orders[7], 11, 3);
+    stim.add(201, 0, stim.fresh_id(), 12, 2);
+    stim.amend(201, 0, shallow[0], 11, 1);
+    stim.cancel(201, 0, shallow[7]);
+    stim.amend(201, 0, shallow[8], 12, 1);
+    stim.fill(201, 0, stim.price_at(201, 0), 1000000);
+    drain();
+
+    note("several events for one order in consecutive beats");
+    order_id = stim.fresh_id();
+    stim.add(201, 1, order_id, 14, 10);
+    stim.amend(201, 1, order_id, 14, 20);
+    stim.amend(201, 1, order_id, 16, 20);
+    stim.amend(201, 1, order_id, 16, 5);
+    stim.cancel(201, 1, order_id);
+    stim.add(201, 1, order_id, 17, 8);
+    stim.cancel(201, 1, order_id);
+    stim.cancel(201, 1, order_id);
+    stim.add(202, 1, order_id, 14, 9);
+    stim.add(201, 1, order_id, 14, 9);
+    stim.add(201, 1, order_id, 15, 9);
+    stim.add(203, 1, order_id, 5, 9);
+    stim.cancel(202, 1, order_id);
+    stim.cancel(201, 1, order_id);
+    drain();
+
+    note("cancels of neighbouring records");
+    ids.delete();
+    stim.build_level(201, 1, 16, 6, 1, 50, ids);
+    stim.cancel(201, 1, ids[1]);
+    stim.cancel(201, 1, ids[2]);
+    stim.cancel(201, 1, ids[0]);
+    stim.cancel(201, 1, ids[3]);
+    stim.cancel(201, 1, ids[5]);
+    stim.cancel(201, 1, ids[4]);
+    stim.add(201, 1, stim.fresh_id(), 16, 5);
+    ids.delete();
+    stim.build_level(201, 1, 17, 5, 1, 50, ids);
+    stim.cancel(201, 1, ids[4]);
+    stim.cancel(201, 1, ids[3]);
+    stim.cancel(201, 1, ids[1]);
+    stim.fill(201, 1, stim.price_at(201, 17), 1000000);
+    drain();
+
+    note("arrival counts restart only when a level empties");
+    ids.delete();
+    stim.build_level(201, 1, 18, 7, 1, 9, ids);
+    for (int index = 0; index < 6; index++) stim.cancel(201, 1, ids[index]);
+    stim.add(201, 1, stim.fresh_id(), 18, 4);
+    stim.cancel(201, 1, ids[6]);
+    stim.fill(201, 1, stim.price_at(201, 18), 1000000);
+    stim.add(201, 1, stim.fresh_id(), 18, 4);
+    stim.add(201, 1, stim.fresh_id(), 18, 4);
+    stim.fill(201, 1, stim.price_at(201, 18), 1000000);
+    stim.add(201, 1, stim.fresh_id(), 18, 4);
+    stim.build_level(203, 0, 2, 3, 1, 9, ids);
+    stim.disable_instrument(203);
+    stim.configure(203, 1, 1, 500, 0, 40, 8);
+    stim.add(203, 0, stim.fresh_id(), 2, 6);
+    stim.fill(201, 1, stim.price_at(201, 19), 1000000);
+    drain();
+
+    note("a retired record slot taken by an order on another level");
+    a_id = stim.fresh_id();
+    b_id = stim.fresh_id();
+    d_id = stim.fresh_id();
+    stim.add(201, 1, a_id, 19, 5);
+    stim.add(201, 1, b_id, 19, 6);
+    stim.add(201, 1, d_id, 19, 7);
+    drain();
+    slot = model.books[1].orders[a_id].slot;
+    stim.fill(201, 1, stim.price_at(201, 19), 5);
+    drain();
+    tries = 0;
+    do begin
+      c_id = OID_W'(stim.next_random());
+      tries++;
+    end while ((stim.id_used.exists(c_id) || model.books[1].free_slot(c_id) != slot) && tries < 200000);
+    if (model.books[1].free_slot(c_id) != slot) fail("bench found no order id for the retired slot");
+    stim.id_used[c_id] = 1'b1;
+    stim.add(201, 1, c_id, 14, 9);
+    stim.cancel(201, 1, b_id);
+    stim.fill(201, 1, stim.price_at(201, 14), 1000000);
+    stim.fill(201, 1, stim.price_at(201, 19), 1000000);
+    drain();
+    $display("retired slot %0d reused by order %h", slot, c_id);
+    check_status("end of amends");
+  endtask
+
+  // rejects, configuration and STATUS
+  task automatic test_errors();
+    logic [OID_W-1:0] ids [$];
+    logic [OID_W-1:0] order_id;
+    logic [OID_W-1:0] other_id;
+    logic [127:0] first_copy;
+    logic [127:0] seen;
+    cycle_limit = 60000;
+    stim.configure(301, 0, 0, 1000, 2, 0, 50, 1);
+    stim.configure(302, 1, 1, 0, 0, 0, 1);
+    stim.configure(303, 2, 0, 1 << 20, 15, 0, 3);
+    stim.configure(304, 3, 1, 1, 0, 0, 1024);
+    stim.configure(305, 0, 1, 5000, 0, 50, 10);
+
+    note("prices outside the ladder, and the ends of ladders of any length");
+    order_id = stim.fresh_id();
+    stim.add_price(301, 0, stim.fresh_id(), 999, 1);
+    stim.add_price(301, 0, stim.fresh_id(), 1001, 1);
+    stim.add_price(301, 0, stim.fresh_id(), 1000 + 50 * 4, 1);
+    stim.add_price(301, 0, stim.fresh_id(), 32'hFFFF_FFF0, 1);
+    stim.add_price(302, 0, stim.fresh_id(), 1, 1);
+    stim.add_price(303, 1, stim.fresh_id(), (1 << 20) + (1 << 14), 1);
+    stim.add_price(303, 1, stim.fresh_id(), (1 << 20) + 3 * (1 << 15), 1);
+    stim.add_price(304, 0, stim.fresh_id(), 0, 1);
+    stim.add_price(304, 0, stim.fresh_id(), 1025, 1);
+    stim.add(302, 0, stim.fresh_id(), 0, 5);
+    stim.add(303, 1, stim.fresh_id(), 2, 5);
+    stim.add(303, 1, stim.fresh_id(), 0, 6);
+    stim.add(304, 0, stim.fresh_id(), 1023, 5);
+    stim.add(304, 0, stim.fresh_id(), 0, 5);
+    stim.add(301, 0, order_id, 49, 5);
+    stim.amend_price(301, 0, order_id, 1002, 5);
+    stim.amend_price(301, 0, order_id, 900, 5);
+    stim.fill(303, 1, stim.price_at(303, 0), 3);
+    stim.fill(304, 0, stim.price_at(304, 1023), 2);
+    stim.fill(302, 0, 5, 1);
+    drain();
+
+    note("disabled instruments");
+    stim.add_price(999, 0, stim.fresh_id(), 0, 1);
+    stim.cancel(999, 0, order_id);
+    stim.fill(999, 0, 0, 1);
+    stim.amend_price(999, 0, order_id, 0, 1);
+    stim.add_price(0, 1, stim.fresh_id(), 0, 1);
+
+    note("invalid kinds");
+    stim.invalid_kind(5, 301);
+    stim.invalid_kind(6, 302);
+    stim.invalid_kind(7, 304);
+
+    note("configuration rejects");
+    stim.send_config(301, stim.make_entry(0, 1'b1, 1'b0, 1000, 2, 0, 50));
+    stim.send_config(306, stim.make_entry(2, 1'b1, 1'b0, 0, 0, 0, 0));
+    stim.send_config(306, stim.make_entry(2, 1'b1, 1'b0, 0, 0, 0, 1025));
+    stim.send_config(306, stim.make_entry(2, 1'b1, 1'b0, 0, 0, 1000, 25));
+    stim.send_config(306, stim.make_entry(2, 1'b0, 1'b0, 0, 0, 500, 0));
+    stim.send_config(306, stim.make_entry(2, 1'b0, 1'b0, 0, 0, 500, 10));
+    stim.add_price(306, 0, stim.fresh_id(), 0, 1);
+    stim.configure(306, 2, 1, 0, 0, 1014, 10);
+    stim.add(306, 0, stim.fresh_id(), 9, 1);
+    drain();
+
+    note("configuration of an instrument with resting orders, effective from the next beat");
+    ids.delete();
+    stim.build_level(305, 0, 2, 3, 1, 9, ids);
+    stim.build_level(305, 0, 0, 2, 1, 9, ids);
+    stim.build_level(305, 1, 8, 2, 1, 9, ids);
+    stim.disable_instrument(305);
+    stim.add(305, 0, stim.fresh_id(), 3, 1);
+    stim.configure(305, 0, 0, 7000, 0, 60, 5);
+    stim.add(305, 0, stim.fresh_id(), 1, 3);
+    stim.cancel(305, 0, ids[0]);
+
+    note("an enabled instrument with an empty book is disabled too");
+    stim.disable_instrument(302);
+    stim.configure(302, 1, 0, 0, 0, 0, 1);
+    stim.add(302, 1, stim.fresh_id(), 0, 2);
+    drain();
+
+    note("unknown orders, duplicates, side conflicts and bad amends");
+    other_id = stim.fresh_id();
+    stim.add(305, 0, other_id, 2, 4);
+    stim.cancel(301, 0, stim.fresh_id());
+    stim.cancel(305, 0, order_id);
+    stim.cancel(302, 0, order_id);
+    stim.cancel(301, 0, order_id);
+    stim.cancel(301, 0, order_id);
+    stim.amend(301, 0, stim.fresh_id(), 3, 5);
+    stim.amend(301, 0, other_id, 3, 5);
+    stim.add(301, 0, other_id, 3, 5);
+    stim.add(305, 0, other_id, 3, 5);
+    stim.add(304, 0, other_id, 3, 5);
+    stim.add(301, 1, stim.fresh_id(), 10, 5);
+    stim.add(301, 0, stim.fresh_id(), 10, 5);
+    stim.add(301, 1, stim.fresh_id(), 10, 5);
+    stim.amend(305, 0, other_id, 2, 0);
+    stim.amend(305, 0, other_id, 4, 0);
+    ids.delete();
+    stim.build_level(301, 1, 20, 2, 1, 9, ids);
+    stim.amend(301, 1, ids[0], 10, 5);
+    drain();
+
+    note("edges of the fields: instruments 0 and 1023, order ids 0 and all ones, full quantities");
+    stim.configure(0, 1, 0, 100, 0, 300, 4);
+    stim.configure(1023, 2, 1, 32'hFFFF_0000, 4, 500, 16);
+    stim.id_used[40'h0] = 1'b1;
+    stim.id_used[40'hFF_FFFF_FFFF] = 1'b1;
+    stim.add(0, 0, 40'h0, 1, 24'hFF_FFFF);
+    stim.add(1023, 1, 40'hFF_FFFF_FFFF, 15, 24'hFF_FFFF);
+    stim.add(1023, 1, stim.fresh_id(), 15, 24'hFF_FFFF);
+    stim.add(1023, 1, stim.fresh_id(), 15, 24'hFF_FFFE);
+    stim.add(0, 0, 40'hFF_FFFF_FFFF, 1, 5);
+    stim.amend(1023, 1, 40'hFF_FFFF_FFFF, 14, 24'hFF_FFFF);
+    stim.fill(1023, 1, 32'hFFFF_FFFF, 24'hFF_FFFF);
+    stim.fill(1023, 1, 32'hFFFF_FFFF, 24'hFF_FFFF);
+    stim.cancel(0, 0, 40'h0);
+    stim.cancel(0, 0, 40'hFF_FFFF_FFFF);
+    stim.fill(1023, 1, 32'hFFFF_FFFF, 24'hFF_FFFF);
+    drain();
+
+    note("events without messages interleaved across shards");
+    stim.configure(311, 1, 1, 300, 0, 100, 16);
+    stim.configure(312, 2, 0, 300, 0, 100, 16);
+    stim.configure(313, 3, 1, 300, 0, 100, 16);
+    drain();
+    for (int index = 0; index < 96; index++) begin
+      int instrument;
+      instrument = (index % 4 == 0) ? 301 : 310 + index % 4;
+      case (stim.random_range(0, 5))
+        0: stim.add_random(instrument, 0, 0, 0, 7, 1, 9);
+        1: stim.cancel(instrument, 0, stim.fresh_id());
+        2: stim.amend_random(instrument, 0, stim.fresh_id(), 0, 7, 1, 9);
+        3: stim.fill(instrument, 1, stim.price_at(instrument, 15), 10);
+        4: stim.fill(instrument, 0, stim.price_at(instrument, 0), 0);
+        default: stim.fill(instrument, 0, stim.price_at(instrument, 15) + 1, 5);
+      endcase
+      if (stim.beats.size() > 16) wait_room(8);
+    end
+    drain();
+
+    note("STATUS holds the copy taken when the instruction was loaded");
+    shift_ir(IR_STATUS);
+    shift_dr(128, '0, first_copy);
+    check_counters(first_copy, model.status_word(), "first copy");
+    stim.invalid_kind(5, 301);
+    stim.invalid_kind(6, 301);
+    stim.invalid_kind(7, 301);
+    drain();
+    shift_dr(48, '0, seen);
+    check_counters({first_copy[127:48], seen[47:0]}, first_copy, "without reloading the instruction");
+    shift_ir(IR_STATUS);
+    shift_dr(128, '0, seen);
+    check_counters(seen, model.status_word(), "after reloading the instruction");
+    if (seen[47:32] != first_copy[47:32] + 3) fail("STATUS invalid kind counter did not count three more");
+  endtask
+
+  // order table capacity
+  task automatic test_table_full();
+    logic [OID_W-1:0] kernel [3];
+    logic [OID_W-1:0] crafted [$];
+    logic [OID_W-1:0] rejected [$];
+    logic [OID_W-1:0] in_stash;
+    logic [OID_W-1:0] in_way;
+    int full_before;
+    cycle_limit = 60000;
+    stim.configure(401, 1, 0, 0, 0, 0, 1024, 1);
+    stim.configure(402, 3, 1, 0, 0, 0, 64);
+
+    note("random order ids until the first reject");
+    while (first_full_occupancy < 0) begin
+      wait_room(8);
+      stim.add_random(401, 0, 0, 0, 1023, 1, 100);
+    end
+    for (int index = 0; index < 40; index++) begin
+      wait_room(8);
+      stim.add_random(401, 0, 0, 0, 1023, 1, 100);
+    end
+    drain();
+    $display("FIGURE table_occupancy_at_first_reject %0d", first_full_occupancy);
+    if (first_full_occupancy < 1024)
+      fail($sformatf("first table-full reject at %0d orders", first_full_occupancy));
+    for (int index = 0; index < 64; index++) begin
+      logic [OID_W-1:0] order_id;
+      order_id = stim.pick_order(401);
+      stim.doomed[order_id] = 1'b1;
+      stim.cancel(401, 0, order_id);
+      wait_room(8);
+    end
+    for (int index = 0; index < 80; index++) begin
+      wait_room(8);
+      stim.add_random(401, 0, 0, 0, 1023, 1, 100);
+    end
+    drain();
+
+    note("nine groups of eight ids that share all four slots");
+    kernel[0] = 40'h00_0003_FFFF;
+    kernel[1] = 40'h00_07FC_01FF;
+    kernel[2] = 40'h0F_F800_01FF;
+    for (int group = 0; group < 9; group++) begin
+      logic [OID_W-1:0] base;
+      base = stim.fresh_id();
+      for (int member = 0; member < 8; member++) begin
+        logic [OID_W-1:0] order_id;
+        order_id = base;
+        for (int bit_index = 0; bit_index < 3; bit_index++) if (member[bit_index]) order_id ^= kernel[bit_index];
+        for (int way = 0; way < 4; way++)
+          if (way_hash(order_id, way) != way_hash(base, way)) fail("bench: order ids do not share their hashes");
+        stim.id_used[order_id] = 1'b1;
+        crafted.push_back(order_id);
+      end
+    end
+    full_before = model.counters[COUNT_TABLE_FULL];
+    foreach (crafted[index]) begin
+      stim.add_random(402, 0, crafted[index], 0, 31, 1, 50);
+      wait_room(8);
+    end
+    drain();
+    $display("crafted sets: %0d table-full rejects", model.counters[COUNT_TABLE_FULL] - full_before);
+    if (model.counters[COUNT_TABLE_FULL] - full_before < 4) fail("bench: crafted sets did not fill a set and the stash");
+
+    note("a freed stash entry and a freed way slot are taken again");
+    in_stash = '0;
+    in_way = '0;
+    foreach (crafted[index]) begin
+      if (!model.books[3].orders.exists(crafted[index])) rejected.push_back(crafted[index]);
+      else if (model.books[3].orders[crafted[index]].slot >= RECORDS) in_stash = crafted[index];
+      else if (index >= 64) in_way = crafted[index];
+    end
+    stim.cancel(402, 0, in_stash);
+    stim.add(402, 0, rejected[0], 40, 7);
+    stim.add(402, 0, rejected[1], 40, 8);
+    stim.cancel(402, 0, in_way);
+    stim.add(402, 0, rejected[1], 41, 9);
+    stim.add(402, 0, rejected[2], 41, 9);
+    stim.fill(402, 0, stim.price_at(402, 40), 100);
+    drain();
+    check_status("after full sets");
+  endtask
+
+  // a cycle inside a packet with both ports open
+  task automatic wait_mid_packet(int feed, int started);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      #(real'(period_ps) / 4000.0);
+      if (((feed == 0) ? feed0_tvalid : feed1_tvalid) === 1'b1 && ev_tready === 1'b1 &&
+          transfers[feed] >= started && expected_size(feed) > 4) begin
+        if ((feed == 0 ? expected0[0].first : expected1[0].first) == 1'b0) break;
+      end
+      if (cycle - start > 5000) begin
+        fail("no cycle with a feed inside a packet and ev_tready high");
+        break;
+      end
+    end
+  endtask
+
+  task automatic setup_traffic(bit first_on_ready);
+    traffic_instruments.delete();
+    for (int shard = 0; shard < 4; shard++) begin
+      stim.configure(16 * shard + 3, shard, shard & 1, 10000, 0, 0, 48, first_on_ready && shard == 0);
+      stim.configure(16 * shard + 5, shard, ~shard & 1, 20000, 2, 64, 48);
+      traffic_instruments.push_back(16 * shard + 3);
+      traffic_instruments.push_back(16 * shard + 5);
+    end
+  endtask
+
+  // core reset alone
+  task automatic test_core_reset();
+    logic [127:0] seen;
+    logic [OID_W-1:0] ids [$];
+    longint mark;
+    cycle_limit = 60000;
+    tap_reset();
+    shift_ir(IR_SCAN_CTRL);
+    shift_dr(1, 128'd1, seen);
+    if (seen[0] !== 1'b0) fail("test_mode set after Test-Logic-Reset");
+    shift_dr(1, 128'd1, seen);
+    if (seen[0] !== 1'b1) fail("SCAN_CTRL did not capture test_mode after writing it");
+    shift_ir(IR_BYPASS);
+    tck_stop();
+
+    setup_traffic(1'b1);
+    traffic_on = 1'b1;
+    run_traffic(300, 1);
+    stim.build_level(3, 0, 20, 120, 1, 9, ids);
+    drain();
+
+    note("reset while a sweep's packet is half out on a throttled feed");
+    set_ready(60, 100);
+    mark = transfers[0];
+    stim.fill(3, 0, stim.price_at(3, 0), 1000000);
+    traffic_instruments.delete(0);
+    background_traffic(0);
+    wait_mid_packet(0, int'(mark) + 10);
+    traffic_on = 1'b0;
+    core_reset(10, 1'b1);
+    set_ready(100, 100);
+    setup_traffic(1'b1);
+    traffic_on = 1'b1;
+    run_traffic(200, 0);
+    drain();
+
+    note("the TAP kept its instruction and lost test_mode");
+    tck_start();
+    check_bypass("after a core reset");
+    read_register(IR_SCAN_CTRL, 1, seen);
+    if (seen[0] !== 1'b0) fail("test_mode not cleared by the core reset");
+    read_register(IR_BIST_CTRL, 2, seen);
+    if (seen[0] !== 1'b0) fail("BIST start set after the core reset");
+    check_status("after the first core reset");
+
+    note("reset in mid-packet with every port open and tck running");
+    stim.build_level(5, 0, 10, 100, 1, 9, ids);
+    drain();
+    mark = transfers[1];
+    stim.fill(5, 0, stim.price_at(5, 0), 1000000);
+    traffic_instruments.delete(1);
+    background_traffic(0);
+    wait_mid_packet(1, int'(mark) + 20);
+    traffic_on = 1'b0;
+    core_reset(10, 1'b1);
+    setup_traffic(1'b1);
+    traffic_on = 1'b1;
+    run_traffic(300, 1);
+    drain();
+  endtask
+
+  // test access port
+  task automatic test_tap();
+    logic [127:0] seen;
+    cycle_limit = 60000;
+    tap_reset();
+    check_idcode("from Test-Logic-Reset");
+    shift_ir(IR_IDCODE);
+    check_paused_scans();
+    shift_ir(IR_BYPASS);
+    check_bypass("code 1111");
+    shift_ir(4'b0000);
+    check_bypass("code 0000");
+    shift_ir(IR_SCAN_CTRL);
+    shift_dr(1, 128'd1, seen);
+    if (seen[0] !== 1'b0) fail("test_mode set after Test-Logic-Reset");
+    shift_dr(1, 128'd0, seen);
+    if (seen[0] !== 1'b1) fail("SCAN_CTRL did not capture the test_mode written");
+    read_register(IR_BIST_CTRL, 2, seen);
+    if (seen[0] !== 1'b0) fail("BIST start set without a start");
+
+    note("TAP accesses beside traffic");
+    setup_traffic(1'b1);
+    set_ready(80, 90);
+    background_traffic(1);
+    shift_ir(IR_SCAN_CTRL);
+    shift_dr(1, 128'd1, seen);
+
+    note("five tms-high cycles in the middle of a DR shift");
+    shift_ir(IR_STATUS);
+    begin
+      bit bit_out;
+      tap_step(1'b1, 1'b0, bit_out);
+      tap_step(1'b0, 1'b0, bit_out);
+      tap_step(1'b0, 1'b0, bit_out);
+      for (int index = 0; index < 60; index++) tap_step(1'b0, 1'b0, bit_out);
+    end
+    tap_reset();
+    check_idcode("right after a TAP reset");
+    read_register(IR_SCAN_CTRL, 1, seen);
+    if (seen[0] !== 1'b0) fail("test_mode not cleared by Test-Logic-Reset");
+    read_register(IR_BIST_CTRL, 2, seen);
+    if (seen[0] !== 1'b0) fail("BIST start set after Test-Logic-Reset");
+    cycles(150);
+    traffic_on = 1'b0;
+    set_ready(100, 100);
+    drain();
+  endtask
+
+  // feed backpressure
+  task automatic test_backpressure();
+    logic [OID_W-1:0] ids [$];
+    int rate;
+    cycle_limit = 60000;
+    stim.configure(501, 0, 0, 100, 0, 0, 32, 1);
+    stim.configure(502, 2, 1, 100, 0, 0, 32);
+    stim.configure(503, 1, 0, 100, 0, 0, 32);
+    stim.configure(504, 3, 1, 100, 0, 0, 32);
+    stim.build_level(501, 0, 20, 200, 1, 1, ids);
+    drain();
+
+    note("a backlog of 200 messages drains at one a cycle");
+    set_ready(0, 100);
+    stim.fill(501, 0, stim.price_at(501, 0), 1000000);
+    cycles(700);
+    latency_last = -1;
+    stim.add(502, 0, stim.fresh_id(), 3, 5, 0, 2);
+    cycles(300);
+    if (latency_last < 0 || latency_last > 16)
+      fail($sformatf("feed 1 message took %0d cycles while feed 0 was stopped", latency_last));
+    if (expected0.size() != 200) fail($sformatf("%0d messages expected on the stopped feed, not 200", expected0.size()));
+    transfer_log[0].delete();
+    transfer_logging[0] = 1'b1;
+    set_ready(100, 100);
+    drain();
+    transfer_logging[0] = 1'b0;
+    rate = int'((longint'(transfer_log[0].size() - 1) * 1000) /
+                (transfer_log[0][transfer_log[0].size() - 1] - transfer_log[0][0]));
+    $display("FIGURE feed_drain_per_kcycle %0d", rate);
+    if (transfer_log[0][transfer_log[0].size() - 1] - transfer_log[0][0] != transfer_log[0].size() - 1)
+      fail($sformatf("backlogged feed drained %0d messages in %0d cycles", transfer_log[0].size(),
+                     transfer_log[0][transfer_log[0].size() - 1] - transfer_log[0][0] + 1));
+
+    note("short drops during sweeps on both feeds, with events on every shard");
+    stim.build_levels(503, 1, 20, 8, 25, 1, 9);
+    stim.build_levels(504, 0, 10, 6, 20, 1, 9);
+    drain();
+    set_ready(70, 60);
+    stim.fill(503, 1, stim.price_at(503, 31), 1000000);
+    stim.fill(504, 0, stim.price_at(504, 0), 1000000);
+    traffic_instruments = '{501, 502, 503, 504};
+    traffic_on = 1'b1;
+    run_traffic(400, 1);
+    drain();
+
+    note("long stops on both feeds with events interleaved across shards");
+    stim.build_levels(501, 0, 10, 4, 30, 1, 9);
+    stim.build_levels(502, 1, 20, 4, 30, 1, 9);
+    drain();
+    set_ready(0, 0);
+    stim.fill(501, 0, stim.price_at(501, 0), 1000000);
+    stim.fill(502, 1, stim.price_at(502, 31), 1000000);
+    background_traffic(1);
+    cycles(1500);
+    if (ev_tready !== 1'b0) fail("ev_tready still high with both feeds stopped for 1500 cycles");
+    set_ready(100, 100);
+    cycles(600);
+    traffic_on = 1'b0;
+    drain();
+
+    note("bursts of stops, one feed at a time");
+    background_traffic(1);
+    for (int burst = 0; burst < 8; burst++) begin
+      set_ready(burst & 1 ? 0 : 100, burst & 1 ? 100 : 0);
+      cycles(stim.random_range(20, 200));
+    end
+    traffic_on = 1'b0;
+    set_ready(100, 100);
+    drain();
+    check_status("after backpressure");
+  endtask
+
+  // memory BIST
+  task automatic test_bist();
+    logic [127:0] seen;
+    cycle_limit = 80000;
+    tap_reset();
+    setup_traffic(1'b1);
+    traffic_on = 1'b1;
+    run_traffic(80, 0);
+    drain();
+    run_bist(1'b0, "idle");
+    core_reset(10, 1'b0);
+    read_register(IR_BIST_STATUS, 63, seen);
+    if (seen[62:0] !== '0) fail($sformatf("BIST_STATUS %h after the core reset", seen[62:0]));
+    setup_traffic(1'b1);
+    traffic_on = 1'b1;
+    run_traffic(100, 1);
+    drain();
+
+    note("start in mid-traffic: everything taken is published first");
+    set_ready(80, 70);
+    background_traffic(1);
+    cycles(300);
+    run_bist(1'b1, "in mid-traffic");
+    traffic_on = 1'b0;
+    core_reset(10, 1'b0);
+    set_ready(100, 100);
+    setup_traffic(1'b1);
+    traffic_on = 1'b1;
+    run_traffic(100, 1);
+    drain();
+  endtask
+
+  // random traffic
+  task automatic test_random();
+    int percent [4][2] = '{'{100, 100}, '{70, 90}, '{30, 100}, '{100, 20}};
+    cycle_limit = 80000;
+    traffic_instruments.delete();
+    for (int index = 0; index < 12; index++) begin
+      int instrument;
+      int feed;
+      int base;
+      int tick;
+      int count;
+      instrument = 600 + 7 * index;
+      feed = stim.random_range(0, 1);
+      base = stim.random_range(1, 100000);
+      tick = stim.random_range(0, 3);
+      count = stim.random_range(2, 100);
+      stim.configure(instrument, index % 4, feed, base, tick, (index / 4) * 120, count, index == 0);
+      traffic_instruments.push_back(instrument);
+    end
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      set_ready(percent[phase][0], percent[phase][1]);
+      run_traffic(250, 1);
+    end
+    set_ready(100, 100);
+    drain();
+    check_status("end of random run");
+  endtask
+
+  // protocol model counterexamples
+  task automatic test_model_cases();
+    logic [OID_W-1:0] ids [$];
+    logic [OID_W-1:0] a_id;
+    logic [OID_W-1:0] b_id;
+    logic [OID_W-1:0] d_id;
+    logic [OID_W-1:0] e_id;
+    logic [OID_W-1:0] c_id;
+    cycle_limit = 60000;
+    stim.configure(711, 0, 0, 1000, 0, 0, 16, 1);
+    stim.configure(712, 0, 1, 1000, 0, 16, 16);
+    stim.configure(713, 1, 1, 500, 1, 100, 12);
+    stim.configure(714, 1, 0, 800, 0, 200, 8);
+    stim.configure(715, 2, 0, 300, 0, 0, 8);
+    stim.configure(716, 3, 1, 300, 0, 0, 8);
+
+    note("reorder buffer: a reservation never takes the last free slot");
+    for (int variant = 0; variant < 4; variant++) begin
+      int deep;
+      deep = (variant % 2 == 0) ? 10 : 200;
+      stim.build_level(711, 0, 10, deep, 1, 1, ids);
+      stim.build_level(711, 0, 9, 64, 1, 1, ids);
+      stim.build_level(711, 0, 8, 64, 1, 1, ids);
+      stim.build_level(712, 1, 12, 2, 1, 9, ids);
+      drain();
+      if (variant >= 2) set_ready(0, 100);
+      stim.add(712, 1, stim.fresh_id(), 13, 4);
+      stim.cancel(712, 1, ids[ids.size() - 1]);
+      stim.fill(711, 0, stim.price_at(711, 8), deep + 128);
+      if (variant >= 2) begin
+        cycles(300);
+        set_ready(100, 100);
+      end
+      drain();
+      if (stim.book_quantity(711, 0) != 0) fail("bids left on instrument 711 after the fill");
+    end
+
+    note("unlink of a new head whose previous record still holds an order (amend)");
+    for (int variant = 0; variant < 4; variant++) begin
+      a_id = stim.fresh_id();
+      b_id = stim.fresh_id();
+      d_id = stim.fresh_id();
+      e_id = stim.fresh_id();
+      stim.add(713, 0, a_id, 6, 1);
+      stim.add(713, 0, b_id, 6, 1);
+      stim.add(713, 0, d_id, 6, 1);
+      drain();
+      stim.amend(713, 0, a_id, 2, 1);
+      if (variant < 2) stim.cancel(713, 0, b_id, variant == 1 ? 10 : 0);
+      else stim.amend(713, 0, b_id, 2, 1, variant == 3 ? 10 : 0);
+      stim.add(713, 0, e_id, 6, 1);
+      stim.fill(713, 0, stim.price_at(713, 2), 1000);
+      drain();
+    end
+
+    note("unlink of a new head whose previous record was retired by a fill and reused");
+    for (int variant = 0; variant < 2; variant++) begin
+      a_id = stim.fresh_id();
+      b_id = stim.fresh_id();
+      d_id = stim.fresh_id();
+      e_id = stim.fresh_id();
+      stim.add(713, 0, a_id, 7, 2);
+      stim.add(713, 0, b_id, 7, 1);
+      stim.add(713, 0, d_id, 7, 1);
+      drain();
+      stim.fill(713, 0, stim.price_at(713, 7), 2);
+      if (variant == 0) drain();
+      stim.add(714, 0, a_id, 3, 5);
+      stim.cancel(713, 0, b_id);
+      stim.add(714, 0, e_id, 3, 6);
+      stim.fill(713, 0, stim.price_at(713, 7), 1);
+      stim.cancel(714, 0, a_id);
+      stim.fill(714, 0, stim.price_at(714, 0), 1000);
+      drain();
+    end
+
+    note("accept for another instrument with the identifier of an order being swept");
+    for (int variant = 0; variant < 2; variant++) begin
+      ids.delete();
+      stim.build_level(713, 0, 8, 40, 1, 1, ids);
+      drain();
+      stim.fill(713, 0, stim.price_at(713, 8), 40);
+      stim.add(714, 1, ids[39], 6, 3, variant == 1 ? 100 : 0);
+      stim.cancel(714, 1, ids[39]);
+      drain();
+    end
+
+    note("deep levels and events of zero, one and two messages with both feeds stopped");
+    stim.build_level(711, 0, 12, 60, 1, 1, ids);
+    stim.build_level(711, 0, 11, 60, 1, 1, ids);
+    stim.build_level(715, 0, 3, 40, 1, 1, ids);
+    stim.build_level(716, 1, 6, 4, 1, 2, ids);
+    drain();
+    set_ready(0, 0);
+    stim.fill(711, 0, stim.price_at(711, 0), 1000000);
+    stim.fill(715, 0, stim.price_at(715, 0), 1000000);
+    for (int index = 0; index < 40; index++) begin
+      int instrument;
+      instrument = (index % 4 == 0) ? 712 : 713 + index % 4;
+      case (index % 3)
+        0: stim.add(instrument, 1, stim.fresh_id(), 7, 2);
+        1: stim.cancel(instrument, 0, stim.fresh_id());
+        default: stim.fill(instrument, 1, stim.price_at(instrument, 7), 3);
+      endcase
+    end
+    cycles(1500);
+    set_ready(100, 100);
+    drain();
+    check_status("end of model cases");
+  endtask
+
+  initial begin
+    real period_ns;
+    period_ns = 0.833;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    ready_state = ready_state ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    model = new();
+    stim = new(model, seed);
+    $display("test %s seed %0d clk period %0d ps", test_name, seed, period_ps);
+    clock_ready = 1'b1;
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "sweep": test_sweep();
+      "amend": test_amend();
+      "errors": test_errors();
+      "table_full": test_table_full();
+      "core_reset": test_core_reset();
+      "tap": test_tap();
+      "backpressure": test_backpressure();
+      "bist": test_bist();
+      "random": test_random();
+      "model_cases": test_model_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    cycles(200);
+    $display("events taken %0d, messages %0d on feed 0 and %0d on feed 1", events_taken, transfers[0], transfers[1]);
+    finish_run();
+  end
+
+endmodule
