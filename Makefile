@@ -13,6 +13,9 @@ SHARD_RTL ?= $(filter rtl/mbo_% rtl/shard_% $(RTL_PACKAGES),$(RTL_FILES))
 TOP_RTL ?= $(RTL_FILES)
 
 COMMON_FLOW = flow/common/libraries.tcl flow/common/stage.tcl flow/common/scan.tcl
+
+# Both floorplans size the band from both synthesized netlists.
+BAND = flow/common/band.tcl $(BUILD)/$(SHARD)/synth/synth.v $(BUILD)/$(TOP)/synth/synth.v
 SHARD_SDC = $(sort $(wildcard constraints/$(SHARD)/*.sdc constraints/$(SHARD)/modes/*.sdc))
 TOP_SDC = $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/modes/*.sdc))
 
@@ -56,8 +59,8 @@ synth-top: $(BUILD)/$(TOP)/synth/rtl.f
 		$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $< $(BUILD)/$(TOP)/synth,$(BUILD)/$(TOP)/logs/synth.log)
 
 # shard layout
-floorplan-shard: synth-shard
-	$(call stage,$(BUILD)/$(SHARD)/stamps/floorplan,$(BUILD)/$(SHARD)/synth/synth.v $(COMMON_FLOW) $(SHARD_SDC) \
+floorplan-shard: synth-shard synth-top
+	$(call stage,$(BUILD)/$(SHARD)/stamps/floorplan,$(BAND) $(COMMON_FLOW) $(SHARD_SDC) \
 		flow/$(SHARD)/setup.tcl flow/$(SHARD)/floorplan.tcl,\
 		$(PNR) flow/$(SHARD)/floorplan.tcl,$(BUILD)/$(SHARD)/logs/floorplan.log)
 
@@ -92,8 +95,8 @@ SHARD_VIEWS = $(BUILD)/$(SHARD)/abstract/$(SHARD).lef $(BUILD)/$(SHARD)/abstract
 	$(BUILD)/$(SHARD)/abstract/$(SHARD)_ff.lib
 
 floorplan-top: synth-top abstract-shard
-	$(call stage,$(BUILD)/$(TOP)/stamps/floorplan,$(BUILD)/$(TOP)/synth/synth.v $(SHARD_VIEWS) $(COMMON_FLOW) $(TOP_SDC) \
-		flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl,\
+	$(call stage,$(BUILD)/$(TOP)/stamps/floorplan,$(BAND) $(SHARD_VIEWS) $(COMMON_FLOW) $(TOP_SDC) \
+		flow/$(TOP)/setup.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/floorplan.tcl,\
 		$(PNR) flow/$(TOP)/floorplan.tcl,$(BUILD)/$(TOP)/logs/floorplan.log)
 
 bumps: floorplan-top
@@ -111,14 +114,14 @@ pdn-top: floorplan-top bumps
 
 place-top: pdn-top
 	$(call stage,$(BUILD)/$(TOP)/stamps/place,$(BUILD)/$(TOP)/pdn.odb $(SHARD_VIEWS) $(COMMON_FLOW) $(TOP_SDC) \
-		flow/$(TOP)/setup.tcl flow/$(TOP)/place.tcl,\
+		flow/$(TOP)/setup.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/place.tcl,\
 		$(PNR) flow/$(TOP)/place.tcl,$(BUILD)/$(TOP)/logs/place.log)
 
 # clock tree, routing and ECO, after placement; not yet part of all
 define later_stage
 $(1)-$(2): $(3)
 	$$(call stage,$$(BUILD)/$(4)/stamps/$(1),$$(BUILD)/$(4)/$(5).odb $$(COMMON_FLOW) $$($(6)_SDC) \
-		flow/$(4)/setup.tcl flow/$(4)/$(1).tcl,\
+		flow/$(4)/setup.tcl $$(wildcard flow/$(4)/fences.tcl) flow/$(4)/$(1).tcl,\
 		$$(PNR) flow/$(4)/$(1).tcl,$$(BUILD)/$(4)/logs/$(1).log)
 endef
 $(eval $(call later_stage,cts,shard,place-shard,$(SHARD),place,SHARD))

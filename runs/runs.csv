@@ -33,3 +33,27 @@ top-o,2026-12-20,celadon_mbo,place,in progress 18:56,35841,42857,14781,185.00 x 
 top-route-trial,2026-12-20,celadon_mbo,route,in progress 18:30,35964,,14792,185.00 x 1414.53,,,,-820.5,-563059,-105.5,GRT-9012: 26% of the die over 100% demand and 2 edges short,3715,route.tcl on a copy of top-l-cts; 1.08 of 1.76 m of wire on M7; 2325 LEF and 844 short markers mostly on M2 M4 and M6 in the strip; west pins on M6 met the grid's M6 straps
 shard-l,2026-12-20,mbo_shard,place,in progress 19:10,126084,151278,37145,185.00 x 322.38,69.1,8.1,10.0,-260.5,-1187526,13.9,not routed,not routed,last make all; four chains of 5458 and 5459 flops; layout check passes
 top-p,2026-12-20,celadon_mbo,place,in progress 19:10,35841,41614,14781,185.00 x 1417.77,71.0,2.3,5.3,-347.5,-374335,25.1,not routed,not routed,last make all; west pins moved to M4 off the M6 straps; register paths -65 ps; layout check fails at 71.0%
+shard-m,2026-12-20,mbo_shard,place,in progress 19:28,129522,156970,37504,220.43 x 300.51,63.0,7.8,12.3,-197.7,-1254626,13.5,not routed,not routed,band outline derived from both netlists; width 220.43 um; layout check passes
+top-q,2026-12-20,celadon_mbo,place,in progress 19:28,35788,50755,14762,220.43 x 1323.54,67.9,0.9,3.2,-1554.6,-1415317,14.5,not routed,not routed,6.00:1 band; feed stages and event register fenced in the end strips and the rest in the strip; repair buffers legalized into the far channel
+shard-n,2026-12-20,mbo_shard,place,in progress 19:35,126725,152411,37314,219.89 x 299.43,62.9,8.6,10.7,-216.8,-1193395,14.6,not routed,not routed,same flow on newer RTL; layout check passes
+top-r,2026-12-20,celadon_mbo,place,in progress 19:35,35798,50902,14762,219.89 x 1319.49,68.0,0.9,3.0,-2285.0,-1896853,14.5,not routed,not routed,loose cells join the nearest fence; tready logic still fenced into the strip
+top-s,2026-12-20,celadon_mbo,place,in progress 19:35,35798,,14762,219.89 x 1319.49,,,,-805.2,-790552,15.9,not routed,not routed,tready logic to the next register fenced with the feed stages; BUFx8 repeaters halfway across; one cell legalized into the north channel
+top-t,2026-12-20,celadon_mbo,place,in progress 19:35,35798,,14762,219.89 x 1319.49,,,,,,,not routed,not routed,channels fenced at the floorplan; placer's own buffers found no rows (GPL-0303)
+top-u,2026-12-20,celadon_mbo,place,in progress 19:35,35798,,14762,219.89 x 1319.49,,,,,,,not routed,not routed,channels fenced after timed placement; reset branch; 6.48 um channels overfull after repair (DPL-0036)
+shard-p0,2026-12-20,mbo_shard,place,commit 7e94df2,123810,,,185.00 x 320.76,,,,-306.4,-1837000,,not routed,not routed,shard paths record: RTL as in shard-j
+shard-p1,2026-12-20,mbo_shard,place,in progress,125356,,,,,,,-210.1,-1195000,,not routed,not routed,engine outcomes side by side; stage M reads valid and side bits
+shard-p2,2026-12-20,mbo_shard,place,in progress,126084,,,,,,,-260.5,-1188000,,not routed,not routed,reorder end slot; record buffer port slots registered
+shard-p3,2026-12-20,mbo_shard,place,in progress,128393,,,,,,,-226.1,-1242000,,not routed,not routed,head slot-valid lookups registered
+shard-p4,2026-12-20,mbo_shard,place,in progress,129747,,,,,,,-199.2,-1157000,,not routed,not routed,one find-first encoder both ways
+shard-p5,2026-12-20,mbo_shard,place,in progress,129543,,,,,,,-244.2,-1132000,,not routed,not routed,order-id compares beside slot compares
+shard-p6,2026-12-20,mbo_shard,place,in progress,128696,,,,,,,-247.0,-1077000,,not routed,not routed,engines take sequence and instrument from the dispatcher
+shard-p7,2026-12-20,mbo_shard,place,commit c7119f0,126932,,,,,,,-227.9,-1142000,15.6,not routed,not routed,level-queue bank set without compare; reorder tickets by allocation pointer
+top-v,2026-12-20,celadon_mbo,place,in progress 19:35,35798,,14762,219.89 x 1325.16,64.2,,,-695.2,-295024,14.7,not routed,not routed,channels of 9.72 um; loose cells join the nearest fence; growth 1.47 measured here
+top-w,2026-12-20,celadon_mbo,place,in progress 19:35,35798,,14762,219.89 x 1325.16,66.0,,,-1953.0,-622184,14.4,not routed,not routed,reset branches kept from repair; the placer put the south branch's repeater in the north channel
+top-x,2026-12-20,celadon_mbo,place,in progress 19:35,35798,,14762,219.89 x 1325.16,,,,-1949.3,-686625,17.0,not routed,not routed,branch repeaters moved into their own channels; synchronous resets of the feed stages cross the shards up to eight times
+shard-o,2026-12-20,mbo_shard,place,in progress 20:02,126932,153285,37260,220.37 x 298.35,63.0,6.8,8.6,-251.0,-1161090,14.6,not routed,not routed,top growth 1.47 in the band; four chains of 5388 and 5389 flops; layout check passes
+top-y,2026-12-20,celadon_mbo,place,in progress 20:02,35798,53761,14762,220.37 x 1323.00,63.3,0.9,4.5,-1006.6,-276999,14.3,not routed,not routed,make all with shard-o views; layout check passes at 6.00:1
+top-z,2026-12-20,celadon_mbo,place,in progress 20:02,35798,,14762,220.37 x 1323.00,,,,-1174.2,-458541,15.1,not routed,not routed,inverters of the reset tree copied for the end strips' registers; dropped
+top-aa,2026-12-20,celadon_mbo,place,in progress 20:02,35798,,14762,220.37 x 1323.00,63.4,,,-623.2,-177077,14.9,not routed,not routed,a loose cell over a shard joins its driver's fence
+top-ab,2026-12-20,celadon_mbo,place,in progress 20:02,35798,45857,14762,220.37 x 1323.00,61.4,0.9,5.6,-388.1,-91767,17.1,not routed,not routed,make all; timed placement adds no buffers; ports: feed tready -136 ps; rst_n to feed tvalid -388 ps and to ev_tready -302 ps; scan ports false in func and bist; layout check passes
+top-ac,2026-12-20,celadon_mbo,place,in progress 20:02,35798,45868,14762,220.37 x 1323.00,61.4,0.9,5.4,-263.0,-89719,17.0,not routed,not routed,last make all; reset branch repeaters under their loads; ports: feed tready -139 ps; rst_n to feed1_tvalid -263 ps and to ev_tready -165 ps; scan ports false in func and bist; layout check passes at 6.00:1

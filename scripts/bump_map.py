@@ -27,7 +27,10 @@ def make_map(args):
     _, (x0, y0, x1, y1) = die_box(read_def(args.def_path), args.def_path)
     width, height = x1 - x0, y1 - y0
     rows = int(height // args.pitch)
-    if rows < 1 or (args.columns - 1) * args.pitch > width:
+    # as many columns as the band's width holds, unless given
+    if args.columns is None:
+        args.columns = int(width // args.pitch)
+    if rows < 1 or args.columns < 1 or (args.columns - 1) * args.pitch > width:
         sys.exit(f"bump_map: {args.columns} columns at {args.pitch} um do not fit {width:.2f} x {height:.2f} um")
     x_first = x0 + (width - (args.columns - 1) * args.pitch) / 2
     y_first = y0 + (height - (rows - 1) * args.pitch) / 2
@@ -91,7 +94,7 @@ def main():
     grid = commands.add_parser("map", help="VDD and VSS bumps alternating on a grid centred on the die, as CSV")
     grid.add_argument("--def", dest="def_path", required=True, help="floorplan DEF of the band")
     grid.add_argument("--pitch", type=float, default=50.0)
-    grid.add_argument("--columns", type=int, default=3)
+    grid.add_argument("--columns", type=int, help="default: as many as the die's width holds at the pitch")
     grid.add_argument("--csv", required=True)
     feed = commands.add_parser("sources", help="points on each bump's M9 straps under its pad, as TOML for [power]")
     feed.add_argument("--def", dest="def_path", required=True, help="DEF with the power grid")

@@ -19,6 +19,7 @@ TARGETS = {
         "utilization": (0.60, 0.70),
         "pins": {"ev_": ("top", "M7"), "feed": ("bottom", "M7"), "*": ("left", "M4")},
         "orientation": {"fakeram": ["N"], "mbo_shard": ["N", "N", "FS", "FS"]},
+        "band": {"aspect": (5.9, 6.1), "max_channel": 10.0},
         "top_signal_layer": "M7",
         "top_supply_layer": "M9",
     },
@@ -207,6 +208,29 @@ def check(level, def_path, lefs):
         print(f"orientation {kind}: {' '.join(orientations)}")
         if orientations != expected:
             misses.append(f"{kind} orientations {orientations}, wanted {expected}")
+
+    # band: length over width, shards north to south across the whole width,
+    # and the channels between the outer and inner shards
+    if "band" in targets:
+        band = targets["band"]
+        aspect = (y1 - y0) / (x1 - x0)
+        shards = sorted((m for m in macros if m[1] == "mbo_shard"), key=lambda m: natural(m[0]))
+        north_to_south = sorted(shards, key=lambda m: -m[3])
+        channels = [north_to_south[0][3] - north_to_south[1][5], north_to_south[2][3] - north_to_south[3][5]] \
+            if len(shards) == 4 else []
+        print(f"band: {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.2f}:1, channels "
+              f"{' and '.join(f'{c:.2f}' for c in channels)} um")
+        low, high = band["aspect"]
+        if not low <= aspect <= high:
+            misses.append(f"band aspect {aspect:.2f}:1 is outside {low} to {high}")
+        if [m[0] for m in north_to_south] != [m[0] for m in shards]:
+            misses.append(f"shards from north to south are {[m[0] for m in north_to_south]}")
+        for shard in shards:
+            if abs(shard[2] - x0) > 1e-3 or abs(shard[4] - x1) > 1e-3:
+                misses.append(f"{shard[0]} does not span the band's width")
+        for gap in channels:
+            if not 0 <= gap <= band["max_channel"]:
+                misses.append(f"channel of {gap:.2f} um between shards, wanted 0 to {band['max_channel']} um")
 
     # scan chains: from each scan_in port through SI pins to its scan_out port
     chains = trace_chains(layout, settings["scan_in_ports"], settings["scan_out_ports"])

@@ -19,8 +19,7 @@ set_output_delay {*}$outside -max 375 $feed_outputs
 set_output_delay {*}$outside -min 0 $feed_outputs
 
 # Scan pins, west edge: the tester gets 40% of the cycle on each side, which is
-# 2 ns in shift. In the other modes scan_en holds the chains still, but the pins
-# keep a delay so that no port is left unconstrained.
+# 2 ns in shift. The functional and BIST modes cut the chain ports off below.
 set scan_budget [expr {0.4 * $clock_period}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs

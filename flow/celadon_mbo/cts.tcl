@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/celadon_mbo/setup.tcl
+source flow/celadon_mbo/fences.tcl
 open_stage $level place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
@@ -39,6 +40,7 @@ foreach {name iterm} $shard_clocks {
     $iterm connect $net
 }
 global_connect
+adopt_loose_cells
 detailed_placement
 
 # Port budgets now count from the mean arrival of the tree.
@@ -50,6 +52,7 @@ repair_timing -hold -hold_margin 10
 
 # hold buffers can leave slow edges behind them, on port nets most of all
 repair_design
+adopt_loose_cells
 detailed_placement
 check_placement
 

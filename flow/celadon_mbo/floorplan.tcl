@@ -2,7 +2,9 @@
 
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/band.tcl
 source flow/celadon_mbo/setup.tcl
+source flow/celadon_mbo/fences.tcl
 
 read_views $level SS
 read_verilog build/$level/synth/synth.v
@@ -10,51 +12,66 @@ link_design $level
 read_constraints $level func
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
 
-# own cells and macros; the shards are footprints, not the top's area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] eq "mbo_shard"} continue
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+scan_swap $scan_enable $scan_exclude
+
 set shards [instances_of mbo_shard]
 if {[llength $shards] != 4} {
     error "floorplan: expected 4 shards, found [llength $shards]"
 }
 lassign [master_size mbo_shard] shard_width shard_height
 
-# From north: end strip, shard 0, channel, shard 1, top logic strip, shard 2,
-# channel, shard 3, end strip. The shards span the band, so the top's rows run
-# from edge to edge with no core margin. The 5 um channels hold the repeaters
-# of the outer shards' M7 runs and the 3 um end strips the port buffers. The
-# strip takes the rest of the top's own area, and no less than two directory
-# SRAMs or a feed buffer with their keep-outs (96 um).
+# The top's own area puts its placed cells and macros at the target
+# utilization. The shards span the band, so that area is a length of the
+# band at the shard's width, and the top's rows run from edge to edge.
+lassign [netlist_area build/$level/synth/synth.v mbo_shard] cell_area macro_area
 set width $shard_width
-set end_strip [expr {11 * $row_height}]
-set channel [expr {18 * $row_height}]
-set own_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set strip [expr {$own_area / $width - 2 * $end_strip - 2 * $channel}]
-set strip [snap [expr {max($strip, 96.0)}] $row_height]
-set height [expr {4 * $shard_height + 2 * $channel + 2 * $end_strip + $strip}]
+set own_area [expr {($macro_area + $cell_area * $placed_growth($level)) / $target_utilization}]
+set own_length [expr {$own_area / $width}]
+
+# End strips: the event input register and ev_tready north, the feeds' output
+# stages south, each with the logic that serves only it and the port buffers.
+# Each strip is the 2 um keep-out from its shard plus rows for its cells,
+# grown as the top's cells grow, at the fence density; at least eight rows,
+# on the rows' grid so that no row is lost.
+set buffer_area [expr {[lindex [master_size BUFx4_ASAP7_75t_R] 0] * $row_height}]
+foreach end {north south} {
+    set members($end) [fence_members $fence_registers($end) $fence_ports($end)]
+    set area [llength [get_ports $fence_ports($end)]]
+    set area [expr {$area * $buffer_area}]
+    foreach inst $members($end) {
+        lassign [master_size [[$inst getMaster] getName]] cell_width cell_height
+        set area [expr {$area + $cell_width * $cell_height}]
+    }
+    set rows [expr {max($area * $placed_growth($level) / ($fence_density * $width), 8 * $row_height)}]
+    set end_strip($end) [snap [expr {$keep_out + $rows}] $row_height]
+    puts [format "floorplan: %s end strip %.2f um for %d cells and port buffers, %.0f um2" \
+        $end $end_strip($end) [llength $members($end)] $area]
+}
+
+# From north: end strip, shard 0, channel, shard 1, top logic strip, shard 2,
+# channel, shard 3, end strip. The channels hold the repeaters of the wires
+# that cross two shards and the buffers that repair puts over the shards
+# beside them, so they take the most that the band allows, 9.72 um (5.72 um
+# of rows within the keep-outs). The strip takes the rest of the top's
+# length, no less than a feed buffer SRAM with its keep-outs and a row each
+# side.
+set channel [expr {36 * $row_height}]
+set tallest [lindex [master_size fakeram7_256x256] 1]
+set strip [expr {$own_length - $end_strip(north) - $end_strip(south) - 2 * $channel}]
+set strip [snap [expr {max($strip, $tallest + 2 * $keep_out + 4.0)}] $row_height]
+set height [expr {4 * $shard_height + 2 * $channel + $end_strip(north) + $end_strip(south) + $strip}]
 set own [expr {$width * ($height - 4 * $shard_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.2f x %.2f um, strip %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $width $height $strip [expr {100 * ($cell_area + $macro_area) / $own}]]
+puts [format "floorplan: outline %.3f x %.2f um (%.2f:1), strip %.2f um, channels %.2f um, synthesized cells and macros at %.1f%%" \
+    $width $height [expr {$height / $width}] $strip $channel [expr {100 * ($cell_area + $macro_area) / $own}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
     -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-set y_shard0 [expr {$height - $end_strip - $shard_height}]
+set y_shard0 [expr {$height - $end_strip(north) - $shard_height}]
 set y_shard1 [expr {$y_shard0 - $channel - $shard_height}]
 set y_strip [expr {$y_shard1 - $strip}]
 set y_shard2 [expr {$y_strip - $shard_height}]
@@ -128,6 +145,20 @@ foreach shard {0 1 2 3} edge [list \
 }
 place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
-scan_swap $scan_enable $scan_exclude
+# reset branches to the fence gates
+reset_branch $members(north) ev_tready rst_n BUFx12f_ASAP7_75t_R north_reset
+reset_branch $members(south) feed*_tvalid rst_n BUFx12f_ASAP7_75t_R south_reset
+
+# Fences: the port registers in the end strips and every other cell of the
+# top in the strip, which keeps the top's logic out of the channels. The
+# channels get their own fences at placement.
+make_fence north_end [list 0 [expr {$y_shard0 + $shard_height}] $width $height] $members(north)
+make_fence south_end [list 0 0 $width $y_shard3] $members(south)
+set strip_members [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+    if {[string match *_reset_repeater [$inst getName]]} continue
+    set inst
+}]
+make_fence strip [list 0 $y_strip $width $strip_top] $strip_members
 
 save_stage $level floorplan

@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/celadon_mbo/setup.tcl
+source flow/celadon_mbo/fences.tcl
 open_stage $level pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -14,19 +15,55 @@ set_wire_rc -signal -layers {M4 M7}
 global_placement -density 0.6 -skip_io
 scan_stitch $scan_in_ports $scan_out_ports
 
-global_placement -timing_driven -density 0.6 -skip_initial_place
-
+# The timed placement adds no buffers of its own: they would belong to no
+# fence, and the only rows outside the fences are the channels.
+global_placement -timing_driven -density 0.6 -skip_initial_place -keep_resize_below_overflow 0
 buffer_ports
+
+# The channels are fenced after the timed placement: while it runs, the reset
+# branches' repeaters belong to no fence and need rows outside every fence.
+channel_fence north_channel u_shard0 u_shard1 north_reset_repeater
+channel_fence south_channel u_shard2 u_shard3 south_reset_repeater
+adopt_loose_cells
+detailed_placement
+
+# repeaters in the channels for the wires between the strip and the band's ends,
+# found on legal places
+channel_repeaters u_shard0 u_shard1 north_channel BUFx8_ASAP7_75t_R
+channel_repeaters u_shard2 u_shard3 south_channel BUFx8_ASAP7_75t_R
 estimate_parasitics -placement
 
-# Wires over 150 um get repeaters, and scan_en, held by case analysis, gets
-# its buffer tree too.
-repair_design -max_wire_length 150 -case_ports
+# Wires up to a shard's length stay whole, because no repeater can stand
+# over a shard; scan_en, held by case analysis, gets its buffer tree too.
+lassign [master_size mbo_shard] shard_width shard_height
+set max_wire [expr {ceil($shard_height) + 10}]
+repair_design -max_wire_length $max_wire -case_ports
+adopt_loose_cells
 detailed_placement
 repair_timing -setup -setup_margin 0
+adopt_loose_cells
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_stage $level place
+
+# worst path of each port interface
+set ports_report build/$level/reports/place.ports.rpt
+file delete $ports_report
+foreach {from to} {
+    {feed0_tready feed1_tready} {}
+    {} {feed0_* feed1_*}
+    {ev_tvalid ev_tdata*} {}
+    {} ev_tready
+    rst_n {}
+    {scan_in*} {}
+    {} {scan_out*}
+} {
+    set ends {}
+    if {$from ne ""} { lappend ends -from [get_ports $from] }
+    if {$to ne ""} { lappend ends -to [get_ports $to] }
+    report_checks {*}$ends -path_delay max -fields {fanout cap} >> $ports_report
+}
+
 save_stage $level place

@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/celadon_mbo/setup.tcl
+source flow/celadon_mbo/fences.tcl
 set ::clock_tree_built 1
 open_stage $level cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,6 +12,7 @@ global_route -congestion_report_file build/$level/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+adopt_loose_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/band.tcl
 source flow/mbo_shard/setup.tcl
 
 read_views $level SS
@@ -10,22 +11,8 @@ link_design $level
 read_constraints $level func
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
-
-# cell and macro area of the synthesized netlist
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
 
 # macros by master
 set banks [instances_of fakeram_256x128]
@@ -46,13 +33,14 @@ set engine_strip_min 12.0
 set height_min [expr {2 * $core_margin + $port_strip + $reorder_height + $reorder_gap
     + 2 * $bank_height + $engine_strip_min}]
 
-# outline: height from the target utilization, never less than the stack needs
-set height [expr {($cell_area + $macro_area) / ($target_utilization * $band_width)}]
-set height [snap [expr {max($height, $height_min) - 2 * $core_margin}] $row_height]
-set height [expr {$height + 2 * $core_margin}]
-set width $band_width
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, outline %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+# Outline: the band's width, and the height that puts the shard's placed
+# cells and macros at the target utilization, never less than the stack needs.
+lassign [band_outline $target_utilization] width shard_area
+set height [expr {max($shard_area / $width, $height_min) - 2 * $core_margin}]
+set height [expr {[snap $height $row_height] + 2 * $core_margin}]
+lassign [netlist_area build/$level/synth/synth.v {}] cell_area macro_area
+puts [format "floorplan: outline %.3f x %.2f um, synthesized cells and macros at %.1f%%" $width $height \
+    [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 set core_top [expr {$height - $core_margin}]
 set core_right [expr {$width - $core_margin}]

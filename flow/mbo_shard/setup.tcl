@@ -2,8 +2,6 @@
 
 set level mbo_shard
 
-# the band's width, which every level shares
-set band_width 185.004
 set target_utilization 0.63
 set core_margin 1.08
 

@@ -16,3 +16,9 @@ set_case_analysis 1 $bist_active_pins
 source constraints/celadon_mbo/environment.sdc
 source constraints/celadon_mbo/ports.sdc
 source constraints/celadon_mbo/crossings.sdc
+
+# scan_en is held low in this mode, so no flop takes scan_in, and the tester
+# reads scan_out only while it shifts. The chain ends are timed in the shift
+# mode, whose 5 ns cycle also covers the capture edge.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

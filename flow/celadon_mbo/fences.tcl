@@ -1,0 +1,349 @@
+# fences of the top: port registers in the end strips, repeaters in the channels
+
+# name without the netlist's escapes, as the patterns are written
+proc plain_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
+# The registers named by patterns, the logic between the end's input ports
+# and the next registers, and the logic that serves only them: a cell joins
+# when every load of its outputs is a member or a port of ports, and at least
+# one of its inputs comes from a member or from such a port, or it drives such
+# ports alone, and so does an inverter or buffer on a member's output. That
+# takes in the tready logic, the output stages' muxes and the fence gates, and
+# leaves the logic that feeds them from the strip where it is.
+proc fence_members {patterns ports} {
+    set block [ord::get_db_block]
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict set members $inst 1
+                break
+            }
+        }
+    }
+    if {[dict size $members] == 0} {
+        error "fence_members: nothing matches $patterns"
+    }
+    set end_ports {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $ports {
+            if {[string match $pattern [$bterm getName]]} {
+                dict set end_ports [$bterm getName] 1
+            }
+        }
+    }
+
+    set registers [dict size $members]
+
+    # the logic that the end's inputs reach before a register
+    set front {}
+    foreach name [dict keys $end_ports] {
+        set net [[$block findBTerm $name] getNet]
+        if {$net ne "NULL" && [[$block findBTerm $name] getIoType] eq "INPUT"} {
+            lappend front $net
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$iterm isInputSignal] || [dict exists $members $inst]} continue
+                if {[$master isBlock] || [$master isSequential]} continue
+                dict set members $inst 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst]} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} continue
+            set loads 0
+            set outside 0
+            set port_loads 0
+            set inputs 0
+            set fed 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[$iterm isOutputSignal]} {
+                    foreach load [$net getITerms] {
+                        if {[$load getInst] eq $inst} continue
+                        incr loads
+                        if {![dict exists $members [$load getInst]]} { incr outside }
+                    }
+                    foreach bterm [$net getBTerms] {
+                        incr loads
+                        incr port_loads
+                        if {![dict exists $end_ports [$bterm getName]]} { incr outside }
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    incr inputs
+                    foreach driver [$net getITerms] {
+                        if {[$driver isOutputSignal] && [dict exists $members [$driver getInst]]} { set fed 1 }
+                    }
+                    foreach bterm [$net getBTerms] {
+                        if {[dict exists $end_ports [$bterm getName]]} { set fed 1 }
+                    }
+                }
+            }
+            if {($loads > 0 && $outside == 0 && ($fed || $port_loads == $loads)) || ($fed && $inputs == 1)} {
+                dict set members $inst 1
+                set grown 1
+            }
+        }
+    }
+    puts "fence: [dict size $members] cells for $patterns, $registers of them matched"
+    dict keys $members
+}
+
+# a fence over a channel, the band's width between two shards; the cells
+# named in members move into it under the middle of their loads and join it
+proc channel_fence {name north_shard south_shard members} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set low [[[$block findInst $south_shard] getBBox] yMax]
+    set high [[[$block findInst $north_shard] getBBox] yMin]
+    set group [make_fence $name [lmap value [list [$die xMin] $low [$die xMax] $high] {
+        expr {double($value) / $dbu}
+    }] {}]
+    foreach member $members {
+        set inst [$block findInst $member]
+        set x_sum 0
+        set count 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr x_sum $x
+            incr count
+        }
+        $inst setLocation [expr {$x_sum / max($count, 1)}] [expr {($low + $high) / 2}]
+        $group addInst $inst
+    }
+}
+
+# an exclusive region over one box (um) with its group
+proc make_fence {name box members} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    return $group
+}
+
+# Repair and port buffers join no group, and the legalizer would give a loose
+# cell any free rows, up to a shard and a half away. So before each
+# legalization every loose cell joins the fence that it stands in. One over a
+# shard joins its driver's fence: given the nearest fence instead, the buffers
+# that repair strings along a wire over a shard went to both sides of it in
+# turn, and the wire crossed the shard up to eight times.
+proc adopt_loose_cells {} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend spans [list [lindex [$region getGroups] 0] [$box yMin] [$box yMax]]
+        }
+    }
+    set adopted {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        lassign [$inst getLocation] x y
+        set nearest ""
+        set best ""
+        foreach span $spans {
+            lassign $span group low high
+            set distance [expr {$y < $low ? $low - $y : ($y >= $high ? $y - $high : 0)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $group
+            }
+        }
+        if {$best > 0} {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set driver [[$iterm getNet] getFirstDriverInst]
+                if {$driver ne "NULL" && $driver ne "" && [$driver getGroup] ne "NULL"} {
+                    set nearest [$driver getGroup]
+                    lassign [$driver getLocation] x y
+                    $inst setLocation $x $y
+                }
+                break
+            }
+        }
+        $nearest addInst $inst
+        dict incr adopted [$nearest getName]
+    }
+    set use {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set area 0.0
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        lappend use [format "%s %.0f%%" [$region getName] \
+            [expr {100 * $area / (double([$box dx]) * [$box dy])}]]
+    }
+    puts "fence: loose cells joined [expr {[dict size $adopted] ? $adopted : 0}]; fences filled [join $use {, }]"
+}
+
+# One repeater in a channel for every net that runs from beyond one of its
+# shards to beyond the other: no cell can stand over a shard, so without it
+# the wire crosses both unbuffered. The channel lies between the shards
+# north and south (instance names), and the repeater stands in it halfway
+# across between the driver and the middle of the far loads, in the channel's
+# fence.
+proc channel_repeaters {north_shard south_shard channel cell} {
+    set block [ord::get_db_block]
+    set group [lindex [[$block findRegion $channel] getGroups] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set north_box [[$block findInst $north_shard] getBBox]
+    set south_box [[$block findInst $south_shard] getBBox]
+    set north [$north_box yMax]
+    set south [$south_box yMin]
+    set middle [expr {([$north_box yMin] + [$south_box yMax]) / 2.0 / $dbu}]
+
+    set crossings {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            set pin "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                set driver $y
+                set driver_x $x
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list pin $pin $x $y]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set pin_box [$bterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [$pin_box yMin]
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver $y
+                set driver_x $x
+            } else {
+                lappend loads [list port [$bterm getName] $x $y]
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        if {$driver >= $north} {
+            set far [lmap load $loads { if {[lindex $load 3] <= $south} { set load } else { continue } }]
+        } elseif {$driver <= $south} {
+            set far [lmap load $loads { if {[lindex $load 3] >= $north} { set load } else { continue } }]
+        } else {
+            continue
+        }
+        if {[llength $far]} {
+            lappend crossings [list $driver_x $far]
+        }
+    }
+
+    foreach crossing $crossings {
+        lassign $crossing driver_x far
+        set x_sum 0.0
+        set pins {}
+        foreach load $far {
+            lassign $load kind pin x
+            set x_sum [expr {$x_sum + $x}]
+            lappend pins [expr {$kind eq "pin" ? [get_pins $pin] : [get_ports $pin]}]
+        }
+        set x [expr {($driver_x + $x_sum / [llength $far]) / 2.0 / $dbu}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $middle] \
+            -buffer_name ${channel}_repeater -net_name ${channel}_wire]
+        $group addInst [$block findInst [get_full_name $buffer]]
+    }
+    puts "fence: [llength $crossings] repeaters between $north_shard and $south_shard"
+}
+
+# The fence gates take the reset from the top's synchronizer, whose net also
+# reaches every register of the strip, so a gate at a band's end would sit at
+# the far leaf of that tree. The members of a fence that read the reset get a
+# branch of their own instead: a buffer at the root and a repeater, both kept
+# from repair, which would otherwise drop them and string weak buffers along
+# the wire. The repeater belongs to no fence, so the placer can only put it in
+# a channel. The reset net is the input of a port's driving gate whose driver
+# reads the reset port.
+proc reset_branch {members ports reset_port cell name} {
+    set block [ord::get_db_block]
+    set inside {}
+    foreach inst $members {
+        dict set inside $inst 1
+    }
+    set reset ""
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set port_net [$bterm getNet]
+        if {$port_net eq "NULL" || ![string match $ports [$bterm getName]]} continue
+        foreach driver [$port_net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            foreach iterm [[$driver getInst] getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                foreach candidate [$net getITerms] {
+                    if {![$candidate isOutputSignal]} continue
+                    foreach pin [[$candidate getInst] getITerms] {
+                        set source [$pin getNet]
+                        if {[$pin isInputSignal] && $source ne "NULL"
+                            && $reset_port in [lmap bterm [$source getBTerms] { $bterm getName }]} {
+                            set reset $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$reset eq ""} {
+        error "reset_branch: no reset net into the drivers of $ports"
+    }
+    set loads [lmap iterm [$reset getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $inside [$iterm getInst]]} continue
+        set iterm
+    }]
+    set master [[ord::get_db] findMaster $cell]
+    set root [odb::dbInst_create $block $master ${name}_root]
+    set repeater [odb::dbInst_create $block $master ${name}_repeater]
+    set trunk [odb::dbNet_create $block ${name}_trunk]
+    set branch [odb::dbNet_create $block $name]
+    [$root findITerm A] connect $reset
+    [$root findITerm Y] connect $trunk
+    [$repeater findITerm A] connect $trunk
+    [$repeater findITerm Y] connect $branch
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    foreach object [list $root $repeater $trunk $branch] {
+        $object setDoNotTouch 1
+    }
+    puts "fence: reset net [$reset getName] gives $name its own branch to [llength $loads] loads"
+}
