@@ -148,3 +148,8 @@ clean:
 FORCE:
 
 include ci.mk
+
+# README picture of the placed top, north to the right
+picture: place-top
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) STAGE=place IMAGE=$(BUILD)/$(TOP)/place.png openroad -exit scripts/layout_picture.tcl
+	convert $(BUILD)/$(TOP)/place.png -rotate 90 -colors 64 doc/images/$(TOP)_place.png

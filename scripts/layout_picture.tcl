@@ -1,4 +1,4 @@
-# Picture of a placed or routed level for the README: openroad, offscreen.
+# Picture of a placed or routed level for the README (make picture)
 # Usage: openroad -exit scripts/layout_picture.tcl with LEVEL, STAGE and IMAGE in the environment.
 
 source flow/common/libraries.tcl
@@ -18,4 +18,4 @@ if {$level eq "celadon_mbo"} {
 }
 read_def build/$level/$stage.def
 
-save_image -width 300 $::env(IMAGE)
+save_image -width 160 $::env(IMAGE)

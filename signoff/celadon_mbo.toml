@@ -7,6 +7,12 @@ synth = "build/celadon_mbo/synth/synth.v"
 def = "build/celadon_mbo/final/final.def"
 gds = "build/celadon_mbo/final/final.gds"
 
+# the workload run marks a window with every shard sweeping and both feeds streaming
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/celadon_mbo/modes/func.sdc"]

@@ -7,6 +7,12 @@ synth = "build/mbo_shard/synth/synth.v"
 def = "build/mbo_shard/final/final.def"
 gds = "build/mbo_shard/final/final.gds"
 
+# the workload run marks a window with every shard sweeping and both feeds streaming
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mbo_shard/modes/func.sdc"]
@@ -44,6 +50,15 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# the top's memories, for the bench that tests the shard where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
