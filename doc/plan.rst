@@ -401,8 +401,18 @@ channels, which is the tightest part of the top.
 The first placements (*First placements of the shard and the top*) bear this
 out. Once repair had grown the top's cells, its strip held them at over 85%.
 The shard synthesized to between 122,600 and 138,800 cells, nearly twice the
-71,000 planned, which stretches it to 185 x 332 um and the band to 1,409 um
-until the shard's logic comes down. The figures of this plan stay at the
+71,000 planned, which stretched it to 185 x 332 um and the band to 1,409 um,
+or 7.7:1.
+
+The floorplan scripts therefore derive the band from the synthesized
+netlists of both levels rather than from these estimates. They take each
+level's cell area and macro area, multiply the cell area by the growth that
+placement was seen to add (1.21 for the shard, 1.47 for the top), and size
+the band at 63% utilization and 6:1. At 126,932 shard cells this gives a band
+of 220.4 x 1,323 um, shards of 220.4 x 298.4 um, a strip of 92.9 um set by
+the 84 um feed buffer macros and their keep-outs, channels of 9.72 um, and
+end strips of 4.3 um (north) and 13.0 um (south) for the port registers
+(*Band outline from both netlists*). The figures of this plan stay at the
 specification's counts.
 
 Shard
