@@ -1,6 +1,7 @@
 // Celadon-MBO top level: event parser, directory, dispatch, sequencer, feed buffers, reject
-// counters, BIST control, the TAP and the four book shards. The core reset is synchronized here,
-// and its asynchronous assertion fences ev_tready and both feeds' tvalid at once.
+// counters, BIST control, the TAP and the four book shards. The core reset is synchronized here.
+// The parser and the feeds fence ev_tready and both feeds' tvalid with synchronizers of their own,
+// so that rst_n forces the ports low at once.
 module celadon_mbo
   import mbo_pkg::*;
 (
@@ -66,8 +67,11 @@ module celadon_mbo
   top_parser u_parser (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_async   (rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .ev_tvalid     (ev_tvalid),
+    .ev_tready     (ev_tready),
     .ev_tdata      (ev_tdata[173:0]),
     .ready         (ready),
     .hold          (hold),
@@ -85,8 +89,6 @@ module celadon_mbo
     .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[3:0])
   );
-
-  assign ev_tready = ready & core_rst_n;
 
   // dispatch
   logic [SHARDS-1:0] cmd_valid;
@@ -146,7 +148,6 @@ module celadon_mbo
   );
 
   // feeds
-  logic [1:0]   feed_valid;
   logic [255:0] feed_data [2];
   logic [1:0]   feed_last;
   logic         feed_busy;
@@ -154,13 +155,15 @@ module celadon_mbo
   top_feed u_feed (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_async   (rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .message_valid (message_valid),
     .message       (message),
     .message_feed  (message_feed),
     .message_last  (message_last),
     .message_taken (message_taken),
-    .feed_valid    (feed_valid),
+    .feed_tvalid   ({feed1_tvalid, feed0_tvalid}),
     .feed_ready    ({feed1_tready, feed0_tready}),
     .feed_data     (feed_data),
     .feed_last     (feed_last),
@@ -174,10 +177,8 @@ module celadon_mbo
     .bist_mismatch (bist_mismatch[5:4])
   );
 
-  assign feed0_tvalid = feed_valid[0] & core_rst_n;
   assign feed0_tdata  = feed_data[0];
   assign feed0_tlast  = feed_last[0];
-  assign feed1_tvalid = feed_valid[1] & core_rst_n;
   assign feed1_tdata  = feed_data[1];
   assign feed1_tlast  = feed_last[1];
 

@@ -8,6 +8,8 @@ module top_feed
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_n_async,
+  input  logic          test_mode,
   input  logic          scan_en,
 
   input  logic          message_valid,
@@ -16,7 +18,7 @@ module top_feed
   input  logic          message_last,
   output logic          message_taken,
 
-  output logic [1:0]    feed_valid,
+  output logic [1:0]    feed_tvalid,
   input  logic [1:0]    feed_ready,
   output logic [255:0]  feed_data [2],
   output logic [1:0]    feed_last,
@@ -41,6 +43,7 @@ module top_feed
   logic [1:0]   inflight_macro;
   logic [1:0]   inflight_last;
   logic [1:0]   occupancy [2];
+  logic [1:0]   feed_valid;
   logic [1:0]   read_request;
   logic [1:0]   read_grant;
   logic [1:0]   read_macro;
@@ -167,6 +170,7 @@ module top_feed
     logic         pop;
     logic [1:0]   slot;
     logic [1:0]   load;
+    logic [1:0]   shift;
     logic [2:0]   stage_load;
     logic [256:0] stage [3];
 
@@ -193,7 +197,7 @@ module top_feed
       );
 
       if (e < 2) begin : g_shift
-        assign next = load[e] ? stage[e+1] : {incoming_last, incoming};
+        assign next = shift[e] ? stage[e+1] : {incoming_last, incoming};
       end else begin : g_tail
         assign next = {incoming_last, incoming};
       end
@@ -215,10 +219,36 @@ module top_feed
       end
     end
 
+    // A loading stage shifts exactly when an entry stands behind it (occupancy above e + 1).
+    // That select gets registers of its own, so that tready stays off the 257 muxes and the
+    // strip's reads of occupancy share no gate with them.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        shift <= 2'b00;
+      else
+        shift <= {(occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop}) == 2'd3,
+                  (occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop}) >= 2'd2};
+    end
+
     assign feed_data[f] = stage[0][255:0];
     // tlast is held low with tvalid, so it is never unknown after reset
     assign feed_last[f] = stage[0][256] & feed_valid[f];
   end
+
+  // port fence
+  // The end keeps a reset synchronizer of its own beside the fence gates, so that neither the
+  // assertion nor the release crosses the band from the core synchronizer. The name keeps it in
+  // the south end's fence and off the scan chains.
+  logic fence_rst_n;
+
+  mbo_reset_sync feed_valid_sync (
+    .clk        (clk),
+    .rst_n      (rst_n_async),
+    .test_mode  (test_mode),
+    .rst_n_sync (fence_rst_n)
+  );
+
+  assign feed_tvalid = feed_valid & {2{fence_rst_n}};
 
   assign busy = (|buffered) | (|inflight)
               | (occupancy[0] != 2'd0) | (occupancy[1] != 2'd0);

@@ -8,9 +8,12 @@ module top_parser
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_n_async,
+  input  logic          test_mode,
   input  logic          scan_en,
 
   input  logic          ev_tvalid,
+  output logic          ev_tready,
   input  logic [173:0]  ev_tdata,
   output logic          ready,
 
@@ -58,6 +61,21 @@ module top_parser
       config_wait <= take_config;
     end
   end
+
+  // port fence
+  // The end keeps a reset synchronizer of its own beside the fence gate, so that neither the
+  // assertion nor the release crosses the band from the core synchronizer. The name keeps it in
+  // the north end's fence and off the scan chains.
+  logic fence_rst_n;
+
+  mbo_reset_sync ready_sync (
+    .clk        (clk),
+    .rst_n      (rst_n_async),
+    .test_mode  (test_mode),
+    .rst_n_sync (fence_rst_n)
+  );
+
+  assign ev_tready = ready & fence_rst_n;
 
   // directory sweep
   always_ff @(posedge clk) begin

@@ -145,10 +145,6 @@ foreach shard {0 1 2 3} edge [list \
 }
 place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
-# reset branches to the fence gates
-reset_branch $members(north) ev_tready rst_n BUFx12f_ASAP7_75t_R north_reset
-reset_branch $members(south) feed*_tvalid rst_n BUFx12f_ASAP7_75t_R south_reset
-
 # Fences: the port registers in the end strips and every other cell of the
 # top in the strip, which keeps the top's logic out of the channels. The
 # channels get their own fences at placement.
@@ -156,7 +152,6 @@ make_fence north_end [list 0 [expr {$y_shard0 + $shard_height}] $width $height] 
 make_fence south_end [list 0 0 $width $y_shard3] $members(south)
 set strip_members [lmap inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
-    if {[string match *_reset_repeater [$inst getName]]} continue
     set inst
 }]
 make_fence strip [list 0 $y_strip $width $strip_top] $strip_members

@@ -20,10 +20,10 @@ scan_stitch $scan_in_ports $scan_out_ports
 global_placement -timing_driven -density 0.6 -skip_initial_place -keep_resize_below_overflow 0
 buffer_ports
 
-# The channels are fenced after the timed placement: while it runs, the reset
-# branches' repeaters belong to no fence and need rows outside every fence.
-channel_fence north_channel u_shard0 u_shard1 north_reset_repeater
-channel_fence south_channel u_shard2 u_shard3 south_reset_repeater
+# The channels are fenced after the timed placement, and their fences then
+# take only the repeaters below.
+channel_fence north_channel u_shard0 u_shard1 {}
+channel_fence south_channel u_shard2 u_shard3 {}
 adopt_loose_cells
 detailed_placement
 
