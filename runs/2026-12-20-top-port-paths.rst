@@ -155,3 +155,42 @@ needs their arcs.
 Not checked: the shift mode at the top, hold, the clock tree and routing at
 the new outline, and sign-off's exceptions check on the two new false paths.
 The figures rest on ideal clocks and the placed shard's views.
+
+The RTL changes
+---------------
+
+Two of the three changes above went into the RTL. The shifting stages of
+each feed's output stage now take their select from registers
+``shift[e]``, loaded with ``occupancy > e + 1`` of the next cycle and reset
+with it, inside the south fence. A first version read ``occupancy`` into the
+select directly, and synthesis shared one gate between that select and the
+strip's bypass check, so the select crossed the band twice (WNS -464 ps, TNS
+-334 ns); the registered select does not. The old and new feed stage ran
+side by side for four seeds of 200,000 cycles with random backpressure and
+matched every cycle, and a deliberately wrong select was caught at cycle 38.
+Each end now has its own ``mbo_reset_sync`` with the same ``test_mode``
+bypass, driving only its fence gates, so the flow's reset branches were
+removed. Every bench run gives the same log as before, apart from run time.
+
+The third change, a strip-side count of free stage entries with a fourth
+entry, matched the old messages and the bench too, but placed at -393 ps:
+next-state cells that mix ``enqueue`` with ``occupancy`` went into the strip
+fence, so ``occupancy`` still crossed the band and back. It was taken out.
+
+========================================  ===========  ===========
+Path                                      top-ac (ps)  top-ad (ps)
+========================================  ===========  ===========
+WNS                                       -263         -206
+TNS (ns)                                  -90          -108
+``feedN_tready`` to the output stages     -139         +152
+``rst_n`` to ``feed1_tvalid``             -263         -115
+``rst_n`` to ``ev_tready``                -165         -151
+synchronizer to ``ev_tready``             -150         +237
+``ev_tdata`` to the event register        +203         +33
+worst register path                       -237         -206
+========================================  ===========  ===========
+
+Run top-ad was made on a copy of the tree with these RTL changes and the
+reset branches removed. What remains of ``rst_n`` is two unbuffered crossings
+of a shard of about 125 ps each, a repeater sizing question for the flow, and
+most of the TNS is the ``occupancy`` paths into the strip.

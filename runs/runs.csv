@@ -57,3 +57,6 @@ top-z,2026-12-20,celadon_mbo,place,in progress 20:02,35798,,14762,220.37 x 1323.
 top-aa,2026-12-20,celadon_mbo,place,in progress 20:02,35798,,14762,220.37 x 1323.00,63.4,,,-623.2,-177077,14.9,not routed,not routed,a loose cell over a shard joins its driver's fence
 top-ab,2026-12-20,celadon_mbo,place,in progress 20:02,35798,45857,14762,220.37 x 1323.00,61.4,0.9,5.6,-388.1,-91767,17.1,not routed,not routed,make all; timed placement adds no buffers; ports: feed tready -136 ps; rst_n to feed tvalid -388 ps and to ev_tready -302 ps; scan ports false in func and bist; layout check passes
 top-ac,2026-12-20,celadon_mbo,place,in progress 20:02,35798,45868,14762,220.37 x 1323.00,61.4,0.9,5.4,-263.0,-89719,17.0,not routed,not routed,last make all; reset branch repeaters under their loads; ports: feed tready -139 ps; rst_n to feed1_tvalid -263 ps and to ev_tready -165 ps; scan ports false in func and bist; layout check passes at 6.00:1
+top-ad,2026-12-20,celadon_mbo,place,commit 7b9b38a,,,,220.37 x 1323.00,,,,-206.5,-108400,16.7,not routed,not routed,feed stage select registered; a reset synchronizer at each end; reset branches removed; on a copy of the tree
+shard-r,2026-12-20,mbo_shard,place,commit 7b9b38a,126911,152273,,220.43 x 298.35,62.8,6.8,8.2,-242.4,-1320173,15.0,not routed,not routed,landing check run from a clean clone; layout check passes
+top-ae,2026-12-20,celadon_mbo,place,commit 7b9b38a,35889,45891,,220.43 x 1323.00,61.6,2.1,5.3,-206.5,-108407,16.7,not routed,not routed,landing check run from a clean clone; layout check passes at 6.00:1

@@ -10,7 +10,7 @@ levels: the `mbo_shard` block, hardened once and placed four times, under the
 
 ![placed top](doc/images/celadon_mbo_place.png)
 
-The placed top of run top-ac, with north to the right: `u_shard3`,
+The placed top of run top-ae, with north to the right: `u_shard3`,
 `u_shard2`, the top strip, `u_shard1` and `u_shard0` (`make picture`).
 
 **The design is not signed off.** Both levels are placed at full size; neither
@@ -18,18 +18,18 @@ meets the clock at placement, and nothing is routed yet.
 
 ## Targets and results
 
-Figures come from commit `12311ac` (runs shard-o and top-ac in `runs/runs.csv`, and the bench runs of CI on that commit). Timing is
+Figures come from commit `7b9b38a` (runs shard-r and top-ae in `runs/runs.csv`, made by `make check` from a clean clone, and the bench runs of that check). Timing is
 at placement, at SS with estimated wires, ideal clocks, 5% derates and 25 ps
 of setup uncertainty; SRAM arcs rest on their typical-only model, so these
 figures are estimates.
 
 | Target | Specification | Shard | Top |
 |---|---|---|---|
-| core clock at SS, placed | 833 ps, WNS within 5% (-42 ps) | -251 ps, TNS -1,161 ns | -263 ps, TNS -90 ns |
-| SLVT share of cells, placed | at most 28% | 8.6% | 5.4% |
-| utilization, placed | 63% | 63.0% | 61.4% |
+| core clock at SS, placed | 833 ps, WNS within 5% (-42 ps) | -242 ps, TNS -1,320 ns | -207 ps, TNS -108 ns |
+| SLVT share of cells, placed | at most 28% | 8.2% | 5.3% |
+| utilization, placed | 63% | 62.8% | 61.6% |
 | outline | 6:1 band, channels at most 10 µm | 220.4 x 298.4 µm | 220.4 x 1,323.0 µm (6.00:1), channels 9.72 µm |
-| cells after synthesis | plan 71,000 (shard), 38,000 (top) | 126,932 | 35,798 |
+| cells after synthesis | plan 71,000 (shard), 38,000 (top) | 126,911 | 35,889 |
 | event to first message | at most 16 cycles | 14 cycles, the bench's `+test=workload` | |
 | shard event rate | one event per two cycles (500 per 1,000) | 503 on accepts and cancels over few levels; 177 with one-order fills beside them | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
@@ -45,14 +45,15 @@ whole RTL at full size, the reference model and the self-checking testbench
 synthesis and placement of both levels with scan chains and clock gates, and
 the landing checks.
 
-Open, each with its figure in `signoff/pending`:
+Open (the bench's misses and the project's own open items stand in
+`signoff/pending` with their figures):
 
 - Timing. Neither level meets the clock at placement. The shard's worst
   paths are logic depth in the RTL (the dispatcher's find-first, the reorder
-  buffer's staging, the front end's update stage); the top's are its reset
-  fences and the feed output stages' `tready` fan-out
+  buffer's staging, the front end's update stage); the top's are the
+  reset's crossings to the band's ends and the feed stages' `occupancy`
   (`runs/2026-12-20-shard-paths.rst`, `runs/2026-12-20-top-port-paths.rst`).
-- Size. The shard synthesizes to 126,932 cells, under the specification's
+- Size. The shard synthesizes to 126,911 cells, under the specification's
   ceiling of 142,000 but over the plan's 71,000 and over the 110,000 that a
   whole sign-off run fits on this machine.
 - Rates. A shard takes 177 events per 1,000 cycles when accepts alternate
