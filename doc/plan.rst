@@ -106,7 +106,7 @@ order and, within a sweep, in level order.
      - finds the best level with one find-first over the valid and side bits
        and gives each level, with its quantity, to a free engine
    * - Walk engines
-     - ``WALK_ENGINES`` engines (6)
+     - ``WALK_ENGINES`` engines (2, chosen at trial synthesis)
      - walk a level from its head, retiring one order every two cycles, and
        write the level back once
    * - Reorder buffer

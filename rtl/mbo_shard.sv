@@ -5,7 +5,7 @@ module mbo_shard
   import mbo_pkg::*;
   import shard_pkg::*;
 #(
-  parameter int WALK_ENGINES = 6
+  parameter int WALK_ENGINES = 2
 ) (
   input  logic          clk,
   input  logic          rst_n,
