@@ -60,3 +60,4 @@ top-ac,2026-12-20,celadon_mbo,place,in progress 20:02,35798,45868,14762,220.37 x
 top-ad,2026-12-20,celadon_mbo,place,commit 7b9b38a,,,,220.37 x 1323.00,,,,-206.5,-108400,16.7,not routed,not routed,feed stage select registered; a reset synchronizer at each end; reset branches removed; on a copy of the tree
 shard-r,2026-12-20,mbo_shard,place,commit 7b9b38a,126911,152273,,220.43 x 298.35,62.8,6.8,8.2,-242.4,-1320173,15.0,not routed,not routed,landing check run from a clean clone; layout check passes
 top-ae,2026-12-20,celadon_mbo,place,commit 7b9b38a,35889,45891,,220.43 x 1323.00,61.6,2.1,5.3,-206.5,-108407,16.7,not routed,not routed,landing check run from a clean clone; layout check passes at 6.00:1
+shard-s,2026-12-20,mbo_shard,place,commit b714384,115622,,35509,,,,,-215.6,-764812,13.9,not routed,not routed,WALK_ENGINES 2 (from 6); bench long-sweep rate 744
