@@ -192,6 +192,10 @@ value crosses only where it is held steady long before it is read.
      - ``mbo_reset_sync``, asserted at once and released on the second edge,
        bypassed while ``test_mode`` is set
    * - ``rst_n``
+     - pin to ``clk`` at each end of the band
+     - a two-stage ``mbo_sync`` in the end strip, cleared at once and
+       released on the second edge, beside the gates that fence the ports
+   * - ``rst_n``
      - pin to ``tck``
      - a reset synchronizer on ``tck`` that clears ``test_mode`` and BIST
        start at once, also while ``tck`` is stopped
@@ -230,23 +234,32 @@ Reset
 -----
 
 The core reset ``rst_n`` is synchronized by ``mbo_reset_sync`` at the top.
-Its output is asserted asynchronously and forces ``ev_tready``,
-``feed0_tvalid`` and ``feed1_tvalid`` low at once through a gate after their
-registers, so that no port takes a transfer while the logic behind it is in
-reset. ASAP7's scan flip-flop has no asynchronous reset, so every other
-register of the top resets synchronously from the synchronized reset. The
-top drives each shard's ``rst_n`` from a register, and the shard registers
-it again at its edge, so a shard enters and leaves reset two cycles after
-the top's registers. That lag is harmless because the top sends no command
-during the 256-cycle directory sweep, and a beat that a shard sends during
-the lag meets a return queue that is itself in reset. The shards' registers
-need one edge in reset after those two, so a core reset must last at least
-4 ``clk`` cycles, which leaves one to spare.
+ASAP7's scan flip-flop has no asynchronous reset, so every register of the
+top resets synchronously from the synchronized reset. The top drives each
+shard's ``rst_n`` from a register, and the shard registers it again at its
+edge, so a shard enters and leaves reset two cycles after the top's
+registers. That lag is harmless because the top sends no command during the
+256-cycle directory sweep, and a beat that a shard sends during the lag
+meets a return queue that is itself in reset. The shards' registers need one
+edge in reset after those two, so a core reset must last at least 4 ``clk``
+cycles, which leaves one to spare.
 
-While ``test_mode`` is set, the synchronizer is bypassed and ``rst_n`` drives
-the reset directly, so that scan patterns control it. Note that a low
+The ports are fenced at the band's ends, two shards away from the reset pin,
+so that no port takes a transfer while the logic behind it is in reset. A
+gate after the registers of ``ev_tready``, ``feed0_tvalid`` and
+``feed1_tvalid`` takes both the pin itself and a two-stage ``mbo_sync`` of
+its own in the same end strip. When ``rst_n`` falls, the pin forces the
+ports low at once, without a clock edge, and they can rise again only after
+the end's synchronizer releases on the second edge. Neither the assertion
+nor the release therefore has to cross the band from the core synchronizer
+within a cycle.
+
+While ``test_mode`` is set, the core synchronizer is bypassed and ``rst_n``
+drives the reset directly, so that scan patterns control it. Note that a low
 ``rst_n`` also clears ``test_mode`` through the ``tck`` reset synchronizer,
-so ``rst_n`` stays high throughout scan test.
+so ``rst_n`` stays high throughout scan test. The end synchronizers
+therefore need no bypass, since their output equals the pin whenever
+``test_mode`` is set.
 
 The TAP has no TRST pin. Five ``tck`` edges with ``tms`` high reset it, and
 a five-bit history of ``tms`` forces Test-Logic-Reset, so that a four-state

@@ -50,7 +50,7 @@ module celadon_mbo
   // parser and directory
   logic          ready;
   logic          hold;
-  logic [2:0]    room;
+  logic [4:0]    room_over;
   logic          command_valid;
   logic [1:0]    command_shard;
   command_t      command;
@@ -68,14 +68,13 @@ module celadon_mbo
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rst_n_async   (rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .ev_tvalid     (ev_tvalid),
     .ev_tready     (ev_tready),
     .ev_tdata      (ev_tdata[173:0]),
     .ready         (ready),
     .hold          (hold),
-    .room          (room),
+    .room_over     (room_over),
     .command_valid (command_valid),
     .command_shard (command_shard),
     .command       (command),
@@ -106,7 +105,7 @@ module celadon_mbo
     .command_valid (command_valid),
     .command_shard (command_shard),
     .command       (command),
-    .room          (room),
+    .room_over     (room_over),
     .cmd_valid     (cmd_valid),
     .cmd_data      (cmd_data),
     .cmd_credit    (cmd_credit),
@@ -156,7 +155,6 @@ module celadon_mbo
     .clk           (clk),
     .rst_n         (core_rst_n),
     .rst_n_async   (rst_n),
-    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .message_valid (message_valid),
     .message       (message),

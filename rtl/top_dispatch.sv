@@ -14,7 +14,7 @@ module top_dispatch
   input  logic                command_valid,
   input  logic [1:0]          command_shard,
   input  command_t            command,
-  output logic [2:0]          room,
+  output logic [4:0]          room_over,
 
   output logic [SHARDS-1:0]   cmd_valid,
   output logic [CMD_W-1:0]    cmd_data [SHARDS],
@@ -29,13 +29,35 @@ module top_dispatch
   localparam int PTR = $clog2(ORDER_DEPTH);
 
   // sequence numbers
-  logic [SEQ_W-1:0] sequence_number;
+  // The count steps in chunks of 11 bits. A chunk steps when every chunk below it is all ones,
+  // which a register per chunk keeps, so that no carry runs through all 44 bits in one cycle.
+  localparam int CHUNK = 11;
+  localparam int CHUNKS = SEQ_W / CHUNK;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      sequence_number <= '0;
-    else if (command_valid)
-      sequence_number <= sequence_number + SEQ_W'(1);
+  logic [SEQ_W-1:0]  sequence_number;
+  logic [CHUNKS-1:0] chunk_full;
+
+  for (genvar c = 0; c < CHUNKS; c++) begin : g_sequence
+    logic             step;
+    logic [CHUNK-1:0] next;
+
+    if (c == 0) begin : g_first
+      assign step = command_valid;
+    end else begin : g_upper
+      assign step = command_valid & (&chunk_full[c-1:0]);
+    end
+
+    assign next = sequence_number[c*CHUNK +: CHUNK] + CHUNK'(1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sequence_number[c*CHUNK +: CHUNK] <= '0;
+        chunk_full[c]                     <= 1'b0;
+      end else if (step) begin
+        sequence_number[c*CHUNK +: CHUNK] <= next;
+        chunk_full[c]                     <= &next;
+      end
+    end
   end
 
   // command registers toward the shards
@@ -86,14 +108,26 @@ module top_dispatch
       credit_return <= cmd_credit;
   end
 
+  // Each count also keeps its comparisons with 0 to 5 in registers (credit_above), so that the
+  // room checks below take only the send of this cycle.
+  logic [5:0] credit_above [SHARDS];
+
   for (genvar s = 0; s < SHARDS; s++) begin : g_credit
+    logic [3:0] credit_next;
+
     assign credit_left[s] = credit[s] - {3'd0, command_valid & (command_shard == 2'(s))};
+    assign credit_next    = credit_left[s] + {3'd0, credit_return[s]};
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         credit[s] <= 4'(CMD_QUEUE);
-      else
-        credit[s] <= credit_left[s] + {3'd0, credit_return[s]};
+        for (int p = 0; p < 6; p++)
+          credit_above[s][p] <= CMD_QUEUE > p;
+      end else begin
+        credit[s] <= credit_next;
+        for (int p = 0; p < 6; p++)
+          credit_above[s][p] <= credit_next > 4'(p);
+      end
     end
   end
 
@@ -148,13 +182,26 @@ module top_dispatch
   // only read while no more than 7 slots are unused
   assign order_free = unused_slots[2:0] - {2'b00, command_valid};
 
-  // room for new beats, saturated at 7
-  always_comb begin
-    room = many_unused ? 3'd7 : order_free;
-    for (int s = 0; s < SHARDS; s++) begin
-      if (credit_left[s] < {1'b0, room})
-        room = credit_left[s][2:0];
+  // room for new beats
+  // The room is the least of the queue's room (saturated at 7) and every shard's credits, and the
+  // parser only asks whether it exceeds the 0 to 4 beats that may still come. So each count is
+  // checked against all of them side by side, rather than through a chain of minimums.
+  logic [2:0] queue_room;
+
+  assign queue_room = many_unused ? 3'd7 : order_free;
+
+  for (genvar p = 0; p < 5; p++) begin : g_room
+    logic [SHARDS-1:0] credit_over;
+
+    // A send leaves credit - 1, which is above p when the credit is above p + 1, or when it
+    // was 0 and wraps.
+    for (genvar s = 0; s < SHARDS; s++) begin : g_over
+      assign credit_over[s] = (command_valid & (command_shard == 2'(s)))
+                            ? (~credit_above[s][0] | credit_above[s][p+1])
+                            : credit_above[s][p];
     end
+
+    assign room_over[p] = (queue_room > 3'(p)) & (&credit_over);
   end
 
   assign busy = order_valid | (|cmd_valid);

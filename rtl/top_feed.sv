@@ -2,14 +2,14 @@
 // reads and writes of a feed both alternate between the macros. Reads win a macro over the write
 // from the message register, which then waits a cycle and falls out of step with the reads. A
 // message for a feed with nothing buffered skips the macros and goes straight to the feed's
-// three-entry output stage, whose head drives the port.
+// three-entry output stage, whose head drives the port. The output stages stand at the south end
+// of the band, and the strip decides its reads and bypasses from a count of its own.
 module top_feed
   import mbo_pkg::*;
 (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          rst_n_async,
-  input  logic          test_mode,
   input  logic          scan_en,
 
   input  logic          message_valid,
@@ -40,9 +40,9 @@ module top_feed
   logic [1:0]   full;
   logic [255:0] last_flags [2];
   logic [1:0]   inflight;
-  logic [1:0]   inflight_macro;
   logic [1:0]   inflight_last;
   logic [1:0]   occupancy [2];
+  logic [1:0]   used [2];
   logic [1:0]   feed_valid;
   logic [1:0]   read_request;
   logic [1:0]   read_grant;
@@ -53,7 +53,7 @@ module top_feed
 
   // read requests and grants
   for (genvar f = 0; f < 2; f++) begin : g_request
-    assign read_request[f] = buffered[f] & ({1'b0, occupancy[f]} + {2'b00, inflight[f]} < 3'd3);
+    assign read_request[f] = buffered[f] & ({1'b0, used[f]} + {2'b00, inflight[f]} < 3'd3);
     assign read_macro[f]   = read_pointer[f][0];
   end
 
@@ -84,7 +84,7 @@ module top_feed
   logic [1:0] enqueue;
 
   assign target        = message_feed;
-  assign bypass        = ~buffered[target] & ~inflight[target] & (occupancy[target] != 2'd3);
+  assign bypass        = ~buffered[target] & ~inflight[target] & (used[target] != 2'd3);
   assign write_macro   = write_pointer[target][0];
   assign write_ok      = ~full[target] & ~macro_read[write_macro];
   assign message_taken = message_valid & (bypass | write_ok);
@@ -92,6 +92,32 @@ module top_feed
 
   for (genvar f = 0; f < 2; f++) begin : g_enqueue
     assign enqueue[f] = inflight[f] | (message_valid & bypass & (target == 1'(f)));
+  end
+
+  // strip copy of the stage occupancy
+  // The stages and their count stand at the south end, and the bypass and read decisions taken
+  // from the count feed back into it within the cycle. So the strip keeps an exact copy, from what
+  // it enqueued less last cycle's pop, which it rebuilds from a register on feed_ready.
+  for (genvar f = 0; f < 2; f++) begin : g_count
+    logic [1:0] entries;
+    logic       valid_last;
+    logic       ready_last;
+
+    assign used[f] = entries - {1'b0, valid_last & ready_last};
+
+    always_ff @(posedge clk) begin
+      ready_last <= feed_ready[f];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entries    <= 2'd0;
+        valid_last <= 1'b0;
+      end else begin
+        entries    <= used[f] + {1'b0, enqueue[f]};
+        valid_last <= used[f] != 2'd0;
+      end
+    end
   end
 
   // buffer macros
@@ -126,9 +152,26 @@ module top_feed
   for (genvar f = 0; f < 2; f++) begin : g_pointer
     logic       feed_write;
     logic [8:0] stored_next;
+    logic       empty_next;
+    logic       full_next;
 
     assign feed_write  = write & (target == 1'(f));
     assign stored_next = stored[f] + {8'd0, feed_write} - {8'd0, read_grant[f]};
+
+    // The write and the grant come late in the cycle, so they only pick among compares of the
+    // count as it stands.
+    always_comb begin
+      if (feed_write == read_grant[f]) begin
+        empty_next = stored[f] == 9'd0;
+        full_next  = stored[f] == 9'd256;
+      end else if (read_grant[f]) begin
+        empty_next = stored[f] == 9'd1;
+        full_next  = stored[f] == 9'd257;
+      end else begin
+        empty_next = stored[f] == 9'd511;
+        full_next  = stored[f] == 9'd255;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -138,7 +181,6 @@ module top_feed
         buffered[f]       <= 1'b0;
         full[f]           <= 1'b0;
         inflight[f]       <= 1'b0;
-        inflight_macro[f] <= 1'b0;
         inflight_last[f]  <= 1'b0;
       end else begin
         if (feed_write)
@@ -146,10 +188,9 @@ module top_feed
         if (read_grant[f])
           read_pointer[f] <= read_pointer[f] + 8'd1;
         stored[f]         <= stored_next;
-        buffered[f]       <= stored_next != 9'd0;
-        full[f]           <= stored_next == 9'd256;
+        buffered[f]       <= ~empty_next;
+        full[f]           <= full_next;
         inflight[f]       <= read_grant[f];
-        inflight_macro[f] <= read_macro[f];
         inflight_last[f]  <= last_flags[f][read_pointer[f]];
       end
     end
@@ -163,6 +204,23 @@ module top_feed
     end
   end
 
+  // data selects of the output stages
+  // A stage takes the read data of macro m when from_macro[m] is set, else the message. The selects
+  // repeat inflight and its macro once for every 32 bits, because one register cannot drive the
+  // 257 muxes of a feed within the cycle.
+  logic [1:0] from_macro [2][9];
+
+  for (genvar f = 0; f < 2; f++) begin : g_select
+    for (genvar g = 0; g < 9; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          from_macro[f][g] <= 2'b00;
+        else
+          from_macro[f][g] <= {read_grant[f] & read_macro[f], read_grant[f] & ~read_macro[f]};
+      end
+    end
+  end
+
   // output stages
   for (genvar f = 0; f < 2; f++) begin : g_output
     logic [255:0] incoming;
@@ -173,16 +231,28 @@ module top_feed
     logic [1:0]   shift;
     logic [2:0]   stage_load;
     logic [256:0] stage [3];
+    logic         arriving;
 
-    assign incoming      = inflight[f] ? read_data[inflight_macro[f]] : message;
-    assign incoming_last = inflight[f] ? inflight_last[f] : message_last;
+    // The stage works out its own enqueue, the same as enqueue[f] but from its own count and the
+    // strip's registers, so that the strip's bypass logic does not lie on its paths.
+    assign arriving = inflight[f]
+                    | (message_valid & (message_feed == 1'(f)) & ~buffered[f] & ~inflight[f]
+                       & (occupancy[f] != 2'd3));
+
+    for (genvar g = 0; g < 8; g++) begin : g_incoming
+      assign incoming[32*g +: 32] = from_macro[f][g][0] ? read_data[0][32*g +: 32]
+                                  : from_macro[f][g][1] ? read_data[1][32*g +: 32]
+                                  : message[32*g +: 32];
+    end
+
+    assign incoming_last = (from_macro[f][8] != 2'b00) ? inflight_last[f] : message_last;
     assign pop           = feed_valid[f] & feed_ready[f];
     assign slot          = occupancy[f] - {1'b0, pop};
     assign load          = {pop & (occupancy[f] == 2'd3), pop & (occupancy[f] >= 2'd2)};
 
-    assign stage_load[0] = load[0] | (enqueue[f] & (slot == 2'd0));
-    assign stage_load[1] = load[1] | (enqueue[f] & (slot == 2'd1));
-    assign stage_load[2] = enqueue[f] & (slot == 2'd2);
+    assign stage_load[0] = load[0] | (arriving & (slot == 2'd0));
+    assign stage_load[1] = load[1] | (arriving & (slot == 2'd1));
+    assign stage_load[2] = arriving & (slot == 2'd2);
 
     for (genvar e = 0; e < 3; e++) begin : g_stage
       logic         load_clk;
@@ -214,8 +284,8 @@ module top_feed
         occupancy[f]  <= 2'd0;
         feed_valid[f] <= 1'b0;
       end else begin
-        occupancy[f]  <= occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop};
-        feed_valid[f] <= (occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop}) != 2'd0;
+        occupancy[f]  <= occupancy[f] + {1'b0, arriving} - {1'b0, pop};
+        feed_valid[f] <= (occupancy[f] + {1'b0, arriving} - {1'b0, pop}) != 2'd0;
       end
     end
 
@@ -226,8 +296,8 @@ module top_feed
       if (!rst_n)
         shift <= 2'b00;
       else
-        shift <= {(occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop}) == 2'd3,
-                  (occupancy[f] + {1'b0, enqueue[f]} - {1'b0, pop}) >= 2'd2};
+        shift <= {(occupancy[f] + {1'b0, arriving} - {1'b0, pop}) == 2'd3,
+                  (occupancy[f] + {1'b0, arriving} - {1'b0, pop}) >= 2'd2};
     end
 
     assign feed_data[f] = stage[0][255:0];
@@ -236,21 +306,22 @@ module top_feed
   end
 
   // port fence
-  // The end keeps a reset synchronizer of its own beside the fence gates, so that neither the
-  // assertion nor the release crosses the band from the core synchronizer. The name keeps it in
+  // The end keeps a synchronizer of its own for the release, so that it never crosses the band,
+  // and the pin itself takes tvalid down, which is the quickest way from the pin. Test mode needs
+  // no bypass here, because a low pin also clears test_mode. The name keeps the synchronizer in
   // the south end's fence and off the scan chains.
-  logic fence_rst_n;
+  logic released;
 
-  mbo_reset_sync feed_valid_sync (
-    .clk        (clk),
-    .rst_n      (rst_n_async),
-    .test_mode  (test_mode),
-    .rst_n_sync (fence_rst_n)
+  mbo_sync #(.STAGES(2)) feed_valid_sync (
+    .clk   (clk),
+    .rst_n (rst_n_async),
+    .d     (1'b1),
+    .q     (released)
   );
 
-  assign feed_tvalid = feed_valid & {2{fence_rst_n}};
+  assign feed_tvalid = feed_valid & {2{released & rst_n_async}};
 
   assign busy = (|buffered) | (|inflight)
-              | (occupancy[0] != 2'd0) | (occupancy[1] != 2'd0);
+              | (used[0] != 2'd0) | (used[1] != 2'd0);
 
 endmodule

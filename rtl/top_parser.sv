@@ -9,7 +9,6 @@ module top_parser
   input  logic          clk,
   input  logic          rst_n,
   input  logic          rst_n_async,
-  input  logic          test_mode,
   input  logic          scan_en,
 
   input  logic          ev_tvalid,
@@ -18,7 +17,7 @@ module top_parser
   output logic          ready,
 
   input  logic          hold,
-  input  logic [2:0]    room,
+  input  logic [4:0]    room_over,
 
   output logic          command_valid,
   output logic [1:0]    command_shard,
@@ -44,38 +43,48 @@ module top_parser
   logic         valid0;
   logic         valid1;
   logic         valid2;
+  logic         north_valid1;
+  logic         north_valid2;
   logic [2:0]   pending;
 
   assign take        = ev_tvalid & ready;
   assign take_config = take & (ev_tdata[2:0] == EV_CONFIG);
-  assign pending     = {2'b00, ready} + {2'b00, valid0} + {2'b00, valid1} + {2'b00, valid2};
+  assign pending     = {2'b00, ready} + {2'b00, valid0}
+                     + {2'b00, north_valid1} + {2'b00, north_valid2};
 
   // A configuration packet holds the port for two cycles, so that the next beat reads the
-  // directory after the packet's write instead of needing a forwarding path.
+  // directory after the packet's write instead of needing a forwarding path. Dispatch checks its
+  // room against every count of pending beats, and the north end picks the answer from copies of
+  // valid1 and valid2 of its own, so that no pending beat crosses the band and back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready       <= 1'b0;
-      config_wait <= 1'b0;
+      ready        <= 1'b0;
+      config_wait  <= 1'b0;
+      north_valid1 <= 1'b0;
+      north_valid2 <= 1'b0;
     end else begin
-      ready       <= ~sweeping & ~hold & ~take_config & ~config_wait & (room > pending);
-      config_wait <= take_config;
+      ready        <= ~sweeping & ~hold & ~take_config & ~config_wait & room_over[pending];
+      config_wait  <= take_config;
+      north_valid1 <= valid0;
+      north_valid2 <= north_valid1;
     end
   end
 
   // port fence
-  // The end keeps a reset synchronizer of its own beside the fence gate, so that neither the
-  // assertion nor the release crosses the band from the core synchronizer. The name keeps it in
-  // the north end's fence and off the scan chains.
-  logic fence_rst_n;
+  // The end keeps a synchronizer of its own for the release, so that it never crosses the band,
+  // and the pin itself takes ev_tready down, which is the quickest way from the pin. Test mode
+  // needs no bypass here, because a low pin also clears test_mode. The name keeps the
+  // synchronizer in the north end's fence and off the scan chains.
+  logic released;
 
-  mbo_reset_sync ready_sync (
-    .clk        (clk),
-    .rst_n      (rst_n_async),
-    .test_mode  (test_mode),
-    .rst_n_sync (fence_rst_n)
+  mbo_sync #(.STAGES(2)) ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n_async),
+    .d     (1'b1),
+    .q     (released)
   );
 
-  assign ev_tready = ready & fence_rst_n;
+  assign ev_tready = ready & released & rst_n_async;
 
   // directory sweep
   always_ff @(posedge clk) begin

@@ -61,3 +61,10 @@ top-ad,2026-12-20,celadon_mbo,place,commit 7b9b38a,,,,220.37 x 1323.00,,,,-206.5
 shard-r,2026-12-20,mbo_shard,place,commit 7b9b38a,126911,152273,,220.43 x 298.35,62.8,6.8,8.2,-242.4,-1320173,15.0,not routed,not routed,landing check run from a clean clone; layout check passes
 top-ae,2026-12-20,celadon_mbo,place,commit 7b9b38a,35889,45891,,220.43 x 1323.00,61.6,2.1,5.3,-206.5,-108407,16.7,not routed,not routed,landing check run from a clean clone; layout check passes at 6.00:1
 shard-s,2026-12-20,mbo_shard,place,commit b714384,115622,,35509,,,,,-215.6,-764812,13.9,not routed,not routed,WALK_ENGINES 2 (from 6); bench long-sweep rate 744
+top-af,2026-12-20,celadon_mbo,place,in progress 22:42,35899,,,215.24 x 1291.68,,,,-216.8,-46122,17.4,not routed,not routed,two walk engines; occupancy to the strip and back -217 ps; rst_n to ev_tready -149 ps and to feed tvalid -118 ps
+top-ag,2026-12-20,celadon_mbo,place,in progress 23:00,,,,215.24 x 1291.68,,,,-143.9,-2057,17.8,not routed,not routed,strip copy of the stage count from a register on tready; end fences take the pin beside a plain synchronizer
+top-ah,2026-12-20,celadon_mbo,place,in progress 23:21,,,,215.24 x 1291.68,,,,-130.9,-4021,17.4,not routed,not routed,stage's own enqueue at the south end; room checks side by side; sequence number in 11-bit chunks
+top-ai,2026-12-20,celadon_mbo,place,in progress 23:27,,,,215.24 x 1291.68,,,,-132.2,-19075,17.0,not routed,not routed,credit comparisons in registers; fences grow over several cells; stage data selects -85 ps
+top-aj,2026-12-20,celadon_mbo,place,in progress 23:31,,,,215.24 x 1291.68,,,,-70.4,-352,17.1,not routed,not routed,reset branches from the pin; data select copied per 32 bits; pending picked at the north end; first try stopped at RSZ-3017
+top-ak,2026-12-20,celadon_mbo,place,in progress 23:38,,,,215.24 x 1291.68,,,,-99.4,-131,17.1,not routed,not routed,north copies of valid1 and valid2; buffered and full from late select; ready | valid0 shared with the BIST drain check
+top-al,2026-12-20,celadon_mbo,place,in progress 23:43,35618,45679,,215.24 x 1291.68,61.5,0.5,4.5,-9.2,-17,18.3,not routed,not routed,cells fed only by fence members join the fence; ready -9 ps; layout check passes at 6.00:1

@@ -7,11 +7,15 @@ proc plain_name {inst} {
 
 # The registers named by patterns, the logic between the end's input ports
 # and the next registers, and the logic that serves only them: a cell joins
-# when every load of its outputs is a member or a port of ports, and at least
-# one of its inputs comes from a member or from such a port, or it drives such
-# ports alone, and so does an inverter or buffer on a member's output. That
-# takes in the tready logic, the output stages' muxes and the fence gates, and
-# leaves the logic that feeds them from the strip where it is.
+# when every load of its outputs is a member or a port of ports, and a member
+# or such a port lies somewhere in its fan-in, or it drives such ports alone.
+# That takes in the tready logic, the output stages' muxes, the fence gates
+# and next-state logic that mixes a member's value with the strip's signals
+# over several cells, and leaves the logic that feeds them from the strip
+# alone where it is. A cell whose inputs all come from members joins too,
+# even when the strip uses it: left in the strip, a gate that synthesis
+# shared between both sides (ready | valid0 for the pending count and for the
+# BIST drain) made the end's own path cross the band and back.
 proc fence_members {patterns ports} {
     set block [ord::get_db_block]
     set members {}
@@ -65,6 +69,42 @@ proc fence_members {patterns ports} {
         set front $next
     }
 
+    # cells with a member or an end input port in their fan-in
+    set reached {}
+    set front {}
+    foreach inst [dict keys $members] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend front [$iterm getNet]
+            }
+        }
+    }
+    foreach name [dict keys $end_ports] {
+        set bterm [$block findBTerm $name]
+        if {[$bterm getNet] ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            lappend front [$bterm getNet]
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [dict exists $reached $inst]} continue
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential]} continue
+                dict set reached $inst 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+
     set grown 1
     while {$grown} {
         set grown 0
@@ -76,6 +116,7 @@ proc fence_members {patterns ports} {
             set outside 0
             set port_loads 0
             set inputs 0
+            set from_members 0
             set fed 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -93,15 +134,19 @@ proc fence_members {patterns ports} {
                     }
                 } elseif {[$iterm isInputSignal]} {
                     incr inputs
+                    set member_input 0
                     foreach driver [$net getITerms] {
-                        if {[$driver isOutputSignal] && [dict exists $members [$driver getInst]]} { set fed 1 }
+                        if {[$driver isOutputSignal] && [dict exists $members [$driver getInst]]} { set member_input 1 }
                     }
                     foreach bterm [$net getBTerms] {
-                        if {[dict exists $end_ports [$bterm getName]]} { set fed 1 }
+                        if {[dict exists $end_ports [$bterm getName]]} { set member_input 1 }
                     }
+                    incr from_members $member_input
+                    set fed [expr {$fed || $member_input}]
                 }
             }
-            if {($loads > 0 && $outside == 0 && ($fed || $port_loads == $loads)) || ($fed && $inputs == 1)} {
+            set in_cone [expr {$fed || [dict exists $reached $inst]}]
+            if {($loads > 0 && $outside == 0 && ($in_cone || $port_loads == $loads)) || ($inputs > 0 && $from_members == $inputs)} {
                 dict set members $inst 1
                 set grown 1
             }
@@ -283,4 +328,69 @@ proc channel_repeaters {north_shard south_shard channel cell} {
         $group addInst [$block findInst [get_full_name $buffer]]
     }
     puts "fence: [llength $crossings] repeaters between $north_shard and $south_shard"
+}
+
+# The reset pin reaches each end's synchronizer and fence gates through that
+# end's channel repeater. Left to repair, the wire to each repeater had three
+# weak buffers in front of its driver and three cells in the channel, which
+# cost the feeds' tvalid gates 75 ps. So the port buffer drives three cells
+# beside the pin instead: a driver of the given cell for each channel repeater
+# and one for the strip's own loads. The repeaters become the given cell too,
+# and repair leaves the branches alone.
+proc reset_branches {port cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set strip [lindex [[$block findRegion strip] getGroups] 0]
+    set bterm [$block findBTerm $port]
+    set pin_box [$bterm getBBox]
+    set x [expr {double([$pin_box xMax]) / $dbu + 2.0}]
+    set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set port_net [$iterm getNet]
+        }
+    }
+
+    set own {}
+    set branches {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+        set group [$inst getGroup]
+        if {$group ne "NULL" && [$group getName] in {north_channel south_channel}} {
+            lappend branches [list [$group getName] $inst $pin]
+        } else {
+            lappend own $pin
+        }
+    }
+
+    foreach branch $branches {
+        lassign $branch channel repeater pin
+        set driver [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+            -buffer_name ${channel}_reset_driver -net_name ${channel}_reset_wire]
+        set driver [$block findInst [get_full_name $driver]]
+        $strip addInst $driver
+        $repeater swapMaster $master
+        foreach inst [list $driver $repeater] {
+            $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$iterm getNet] setDoNotTouch 1
+                }
+            }
+        }
+    }
+    set driver [insert_buffer -buffer_cell $cell -load_pins $own -location [list $x $y] \
+        -buffer_name reset_driver -net_name reset_wire]
+    $strip addInst [$block findInst [get_full_name $driver]]
+    $port_net setDoNotTouch 1
+    puts "fence: [llength $branches] reset branches from $port"
 }

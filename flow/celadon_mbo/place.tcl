@@ -31,6 +31,9 @@ detailed_placement
 # found on legal places
 channel_repeaters u_shard0 u_shard1 north_channel BUFx8_ASAP7_75t_R
 channel_repeaters u_shard2 u_shard3 south_channel BUFx8_ASAP7_75t_R
+
+# the reset pin's own drivers toward both ends
+reset_branches rst_n BUFx24_ASAP7_75t_L
 estimate_parasitics -placement
 
 # Wires up to a shard's length stay whole, because no repeater can stand

@@ -14,7 +14,7 @@ set scan_out_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set scan_exclude {*sync*}
 
 # fences: registers that serve the band's end ports, kept in the end strips
-set fence_registers(north) {u_parser.beat0* u_parser.valid0* u_parser.ready* u_parser.config_wait* u_parser.u_gate0.*}
+set fence_registers(north) {u_parser.beat0* u_parser.valid0* u_parser.ready* u_parser.config_wait* u_parser.u_gate0.* u_parser.north_*}
 set fence_ports(north) {ev_*}
 set fence_registers(south) {u_feed.g_output* u_feed.occupancy* u_feed.feed_valid*}
 set fence_ports(south) {feed*}
