@@ -328,8 +328,8 @@ Throughput and latency
 * A shard takes one event every two cycles when all events go to it and none
   is a fill (at least 500 events per 1,000 cycles).
 * From the edge that takes an event to the edge that raises ``tvalid`` with
-  its first message, with no contention: 12 cycles for an accept, cancel or
-  amend, and at most 14 for a fill. The specification's limit is 16.
+  its first message, with no contention: 13 cycles for an accept, cancel or
+  amend, and at most 15 for a fill. The specification's limit is 16.
 * A long sweep leaves the shard at about one delta a cycle.
 
 Capacity

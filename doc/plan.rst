@@ -112,7 +112,7 @@ order and, within a sweep, in level order.
    * - Reorder buffer
      - 2 x ``fakeram7_64x256``
      - 128 delta slots, even and odd slots in different macros, one write and
-       one release a cycle beside the bypass
+       one release a cycle beside the bypass, and an 8-entry release queue
    * - Return output
      - return register, 4 return credits
      - packs up to two deltas of one event with the header into a 640-bit beat
@@ -136,18 +136,18 @@ command build and register                     1
 top to shard (one M7 run)                      1
 shard lookup (hash, record and level read)     2
 update and delta build                         1
-reorder buffer bypass                          1
+reorder buffer bypass and release queue        2
 shard to sequencer                             1
 merge and message format                       1
 feed buffer bypass and output register         1
-total for an accept, cancel or amend           12
+total for an accept, cancel or amend           13
 =============================================  ======
 
-An accept, cancel or amend takes 12 cycles against the specification's 16. A
-fill adds a level read and a head record read, so it takes 14. Registers on
-the top's side of the shard pins would add two more cycles and leave a fill
-no margin, so every M7 run between the top and a shard has to fit in one
-cycle.
+An accept, cancel or amend takes 13 cycles against the specification's 16. A
+fill adds a level read and a head record read, so it takes 15. Registers on
+the top's side of the shard pins would add two more cycles and take a fill
+past the limit, so every M7 run between the top and a shard has to fit in
+one cycle.
 
 Clocks
 ------

@@ -59,7 +59,7 @@ U      t+2     level data merged with the level write queue;       record valid 
                side bit of a found order's level; the amend's new  bits, change register of the record write
                level from stage M                                  buffer, push register of the level write queue,
                                                                    delta register
-O      t+3     delta register, reorder buffer state                reorder buffer slot or output register (bypass)
+O      t+3     delta register, reorder buffer state                reorder buffer slot or release queue (bypass)
 =====  ======  ==================================================  ==================================================
 
 Stage U decides the outcome. For an accept it picks the slot (the first free
@@ -147,9 +147,9 @@ Only these paths carry state around the tables:
   register, field by field,
 * level data in stages M and U from the level write queue and its push
   register,
-* the delta in stage O straight into the output register, when its ticket is
-  at the head of the reorder buffer, nothing is waiting ahead of it and a
-  return credit is free.
+* the delta in stage O straight into the reorder buffer's release queue,
+  when its slot is the one under release and has not been written (see
+  *Reorder buffer*).
 
 The flip-flop tables (record and level valid bits, side bits, stash) need no
 bypass, because stage U of one event writes them before stage M of the next.
@@ -199,6 +199,72 @@ the park register is free for it, an accept issues during a sweep only while
 the park register is empty, and nothing issues in the cycle in which such an
 accept is in stage U.
 
+Reorder buffer
+--------------
+
+Every event, and every level of a sweep, takes a ticket at issue (or at
+hand-off to an engine) and reserves its slots in a ring of 128 slots, even
+slots in one macro and odd slots in the other. Deltas are written to their
+own slots in any order and released in ring order. A release moves one item
+a cycle into an 8-entry release queue, and the beat stage packs return beats
+from the head of that queue. The stages are:
+
+=======  ===============================================  =====================================
+Stage    Work                                             Writes
+=======  ===============================================  =====================================
+write    one delta a cycle, from stage O first, then      macro and slot flags, or the queue
+         from an engine                                   tail (bypass)
+release  one item a cycle: a read of the slot under       macro read, queue tail, flags of the
+         release, a marker for an empty ticket, or the    slot under release
+         delta written to that slot in this cycle
+read     the macro data of the last cycle's read          the queue entry taken at release
+beat     up to two deltas of one event from the queue     return register, return credits
+         head, once the head is filled and a credit is
+         free
+=======  ===============================================  =====================================
+
+Each release takes the entry at the queue's tail, so the queue holds items
+in ring order even though a bypass or marker fills its entry at once and a
+read fills its entry a cycle later. The beat stage waits at an entry that is
+taken but not yet filled. It reads only the queue entries and the ticket
+registers, so no macro output or write decision reaches the return register
+in the same cycle. On the read path an entry stays taken for four cycles
+(release, data, beat, and the count update). Reads stop while four or more
+entries are taken, because the beat stage cannot use more and an engine
+could use the macro instead. Bypasses and markers may take every entry.
+
+A level whose release waits only for the delta of its last slot steps past
+that slot and keeps the queue entry for it, so that the next ticket's reads
+start without waiting for the engine. When that delta comes, it fills the
+kept entry and is not marked as written. Only one entry is kept at a time.
+In a long sweep this hides the read latency at each change from a level
+that an engine is still walking to one that is already in the macros.
+
+Each macro has one port, so a write and a read in the same macro cannot
+share a cycle. A write from stage O wins over the read, which waits a cycle.
+An engine waits whenever a read may take its macro. The check for that uses
+the registered written flag of the slot under release and leaves out the
+ticket's empty flag, which only holds an engine back while a marker waits. A
+bypassed delta is also written to its macro, where nothing reads it, so the
+macro enables do not wait for the bypass decision.
+
+These hazards are covered:
+
+* The written and last flags of the slot under release are registers. When
+  the release pointer moves, they are loaded from the slot it moves to, and
+  a write to that slot in the same cycle is folded in.
+* A deliver writes its ticket's status in the cycle in which its bypass fills
+  the queue, so the beat stage, a cycle later, reads the new status from the
+  ticket.
+* Reservations are checked against a registered free count. It follows the
+  reserve pointer at once and the release pointer a cycle late, so it is
+  never above the true count and the slot rule of *Stalls* still holds.
+* A front-end ticket has one slot, so while it is the ticket under release
+  the release pointer is on that slot and its bypass needs no slot compare.
+* A slot that the release has stepped past counts as used until its late
+  delta arrives, so no reservation can take it in the meantime. That delta
+  is matched by ticket as well as slot.
+
 Examples
 --------
 
@@ -236,6 +302,6 @@ selected in stage M from registered indexes and carried to stage U, so the
 them by then, and between stages M and U only an engine can clear a level
 bit, for a level of the swept ladder, which these events never name.
 
-An accept, cancel or amend reaches the output register four cycles after the
-command register takes it on the fast path, and five through the head
-register.
+An accept, cancel or amend reaches the return register five cycles after the
+command register takes it on the fast path, and six through the head
+register. One of these cycles is spent in the reorder buffer's release queue.

@@ -1,10 +1,12 @@
 // Delta reorder buffer. Every event, and every level of a sweep, takes a ticket in event
 // order and reserves its slots in a 128-slot ring over two 64x256 macros (even and odd
-// slots). Deltas are written to their own slots, one a cycle, and released in ring order
-// into return beats of one event each, with last on the event's final delta. A delta
-// for the slot being released goes straight to the beat instead. A reservation never
-// takes the last free slot unless no older ticket is unfinished, and a level too deep
-// for the ring then takes its slots one at a time as the oldest unfinished ticket.
+// slots). Deltas are written to their own slots, one a cycle, and the release stage moves
+// one item a cycle in ring order (a macro read, a marker for an empty ticket, or the delta
+// for the slot under release, which skips the macro) into a small queue. The beat stage
+// packs return beats from the queue's registers alone, one event each, with last on the
+// event's final delta. A reservation never takes the last free slot unless no older ticket
+// is unfinished, and a level too deep for the ring then takes its slots one at a time as
+// the oldest unfinished ticket.
 module shard_reorder_buffer
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -67,53 +69,83 @@ module shard_reorder_buffer
     logic              empty;
     logic              last;
     logic              stream;
+    logic              level;
   } ticket_t;
 
   ticket_t [TICKETS-1:0] ticket;
   logic [TICKET_W:0] alloc_pointer;
   logic [TICKET_W:0] release_ticket;
+  logic [TICKETS-1:0] release_hot;
   logic [TICKET_W:0] free_pointer;
+  logic [TICKET_W:0] held;
   logic [7:0]        reserve_pointer;
   logic [7:0]        release_pointer;
+  logic [7:0]        free_slots;
   logic [4:0]        unfinished;
   logic              streaming;
 
-  logic [7:0] used;
-  logic [8:0] free_slots;
-  logic       tickets_full;
-  logic       no_unfinished;
+  logic tickets_full;
+  logic no_unfinished;
 
-  assign used = reserve_pointer - release_pointer;
-  assign free_slots = 9'd128 - 9'(used);
-  assign tickets_full = (alloc_pointer - free_pointer) == (TICKET_W + 1)'(TICKETS);
-
+  assign tickets_full = held[TICKET_W];
   assign no_unfinished = (unfinished == '0);
 
-  // one slot always stays for the oldest unfinished ticket
+  // Reservations are checked against a registered free count that follows the reserve
+  // pointer at once and the release pointer a cycle late. The count is never above the
+  // true one, so the rules below still hold, and the compare with a dispatch count stays
+  // short.
   logic dispatch_fits;
   logic dispatch_stream;
 
-  assign front_ok = ~tickets_full & ~streaming & ((free_slots >= 9'd2) | ((free_slots >= 9'd1) & no_unfinished));
-  assign dispatch_fits = ({1'b0, dispatch_count} < {4'b0, free_slots})
-                         | (no_unfinished & ({1'b0, dispatch_count} <= {4'b0, free_slots}));
-  assign dispatch_stream = ~dispatch_fits & no_unfinished;
-  assign dispatch_ok = ~tickets_full & ~streaming & (dispatch_fits | dispatch_stream);
+  assign front_ok = ~tickets_full & ~streaming & ((free_slots >= 8'd2) | ((free_slots != 8'd0) & no_unfinished));
+  assign dispatch_fits = (dispatch_count[11:8] == '0) & (dispatch_count[7:0] < free_slots);
+  assign dispatch_stream = no_unfinished & ((dispatch_count[11:8] != '0) | (dispatch_count[7:0] > free_slots));
+  assign dispatch_ok = ~tickets_full & ~streaming & (dispatch_fits | no_unfinished);
   assign reserve_ticket = alloc_pointer[TICKET_W-1:0];
   assign reserve_base = reserve_pointer[SLOT_W-1:0];
+
+  // Sums with a dispatch count as a parallel prefix (Sklansky) network. The count comes
+  // from a level read late in the cycle, and synthesis would otherwise size a ripple
+  // carry to the slack it sees in this unit alone.
+  function automatic logic [7:0] prefix_sum(input logic [7:0] augend, input logic [7:0] addend,
+                                            input logic carry_in);
+    logic [7:0] propagate;
+    logic [7:0] group_generate;
+    logic [7:0] group_propagate;
+    propagate = augend ^ addend;
+    group_generate = augend & addend;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int level = 0; level < 3; level++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    prefix_sum = propagate ^ {group_generate[6:0], carry_in};
+  endfunction
 
   logic       allocate;
   logic [7:0] reserve_step;
   ticket_t    allocated;
 
-  // The front end reserves only while the dispatcher is idle, so the dispatcher's request,
-  // which is known early, picks the fields of a new ticket. The slot after a ticket's
-  // reservation comes from the same sum that moves the reserve pointer.
+  // The front end reserves only while the dispatcher is idle, so the dispatcher's request
+  // picks the fields of a new ticket. The slot after a ticket's reservation comes from the
+  // same sum that moves the reserve pointer.
   assign reserve_step = dispatch_reserve ? dispatch_count[7:0] : 8'd1;
+
+  logic [7:0] reserved_end;
+
+  assign reserved_end = prefix_sum(reserve_pointer, reserve_step, 1'b0);
 
   always_comb begin
     allocate = (front_reserve & front_ok) | (dispatch_reserve & dispatch_ok);
     allocated.base = reserve_pointer[SLOT_W-1:0];
-    allocated.end_slot = reserve_pointer[SLOT_W-1:0] + reserve_step[SLOT_W-1:0];
+    allocated.end_slot = reserved_end[SLOT_W-1:0];
     allocated.status = ST_OK;
     if (dispatch_reserve) begin
       allocated.header = dispatch_header;
@@ -122,6 +154,7 @@ module shard_reorder_buffer
       allocated.empty = (dispatch_count == '0);
       allocated.last = dispatch_last;
       allocated.stream = dispatch_stream;
+      allocated.level = 1'b1;
     end else begin
       allocated.header = front_header;
       allocated.size = 8'd1;
@@ -129,85 +162,93 @@ module shard_reorder_buffer
       allocated.empty = 1'b0;
       allocated.last = 1'b1;
       allocated.stream = 1'b0;
+      allocated.level = 1'b0;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // release side state and staging
+  // release state
 
-  typedef struct packed {
-    logic                marker;
-    logic                ticket_last;
-    logic [TICKET_W-1:0] ticket;
-    message_t            message;
-  } item_t;
-
-  localparam int STAGE = 3;
-
-  logic [STAGE-1:0] stage_valid;
-  item_t [STAGE-1:0] stage;
-  logic             read_q;
-  logic             read_parity_q;
-  logic             read_marker_q;
-  logic             read_last_q;
-  logic [TICKET_W-1:0] read_ticket_q;
-  logic [SLOTS-1:0] written;
-  logic [SLOTS-1:0] slot_last;
-  logic [2:0]       credits;
+  localparam int QUEUE = 8;
+  localparam int READ_LIMIT = 4;
 
   /* verilator lint_off UNUSEDSIGNAL */
   ticket_t            current;
   ticket_t            owner0;
-  ticket_t            owner1;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SLOT_W-1:0]  slot;
+  logic [SLOT_W-1:0]  slot_after;
   logic               current_valid;
-  logic [1:0]         occupied;
+  logic               more_tickets;
+  logic [SLOTS-1:0]   written;
+  logic [SLOTS-1:0]   slot_last;
+  logic               slot_written;
+  logic               slot_final;
+  logic [3:0]         queue_count;
+  logic               queue_room;
+  logic               queue_low;
 
-  assign current = ticket[release_ticket[TICKET_W-1:0]];
-  assign current_valid = (release_ticket != alloc_pointer);
+  always_comb begin
+    current = '0;
+    for (int t = 0; t < TICKETS; t++)
+      if (release_hot[t])
+        current = current | ticket[t];
+  end
+
   assign slot = release_pointer[SLOT_W-1:0];
-  assign occupied = 2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2]);
+  assign slot_after = slot + 1'b1;
 
   // ---------------------------------------------------------------------------
   // write port: the front end first, then one engine
 
   logic                front_write;
   logic [SLOT_W-1:0]   front_slot;
-  logic                quiet;
+  logic                front_current;
 
   assign front_slot = ticket[deliver_ticket].base;
   assign front_write = deliver & deliver_message_valid;
-  assign quiet = (occupied == 2'd0) & ~read_q;
+  assign front_current = (deliver_ticket == release_ticket[TICKET_W-1:0]);
 
   // release this cycle: a read of a written slot, or a marker for an empty ticket
-  logic release_read;
   logic release_ready;
+  logic release_read;
   logic release_marker;
-  logic room;
 
-  // Engines never write beside the front end, so their check leaves out its macro conflict.
-  assign room = ({1'b0, occupied} + 3'(read_q)) <= 3'd2;
-  assign release_ready = current_valid & ~current.empty & written[slot] & room;
+  // Reads stop while the queue holds more than the beat stage can use, which leaves the
+  // macros to the engines. Engines never write beside the front end, so their check
+  // leaves out its macro conflict.
+  assign release_ready = current_valid & ~current.empty & slot_written & queue_low;
   assign release_read = release_ready & ~(front_write & (front_slot[0] == slot[0]));
-  assign release_marker = current_valid & current.complete & current.empty & room;
+  assign release_marker = current_valid & current.complete & current.empty & queue_room;
+
+  // An engine stays off the macro that a read may use this cycle. The check leaves out
+  // the ticket's empty flag, which only holds an engine back while a marker waits.
+  // A streaming ticket's writes wait while the ring is full.
+  logic read_claim;
+
+  assign read_claim = current_valid & slot_written & queue_low;
 
   logic [ENGINES-1:0] engine_ready;
+  logic [ENGINES-1:0] engine_current;
+  logic [ENGINES-1:0] engine_stream;
   logic [ENGINES-1:0] engine_pick;
   logic               engine_write;
+  logic               stream_write;
   delta_t             picked;
 
   always_comb begin
     logic preferred;
     for (int e = 0; e < ENGINES; e++) begin
+      engine_current[e] = (engine_delta[e].ticket == release_ticket[TICKET_W-1:0]);
+      engine_stream[e] = ticket[engine_delta[e].ticket].stream;
       engine_ready[e] = engine_valid[e] & ~front_write
-                        & ~(release_ready & (engine_delta[e].slot[0] == slot[0]))
-                        & ~(ticket[engine_delta[e].ticket].stream & (used == 8'd128));
+                        & ~(read_claim & (engine_delta[e].slot[0] == slot[0]))
+                        & ~(engine_stream[e] & (free_slots == '0));
     end
     engine_pick = '0;
     preferred = 1'b0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (engine_ready[e] & (engine_delta[e].ticket == release_ticket[TICKET_W-1:0])) begin
+      if (engine_ready[e] & engine_current[e]) begin
         engine_pick = '0;
         engine_pick[e] = 1'b1;
         preferred = 1'b1;
@@ -228,80 +269,205 @@ module shard_reorder_buffer
   end
 
   assign engine_write = |engine_pick;
+  assign stream_write = |(engine_pick & engine_stream);
   assign engine_taken = engine_pick;
 
-  // the delta for the slot under release skips the macro when nothing waits ahead of it
+  // The delta for the slot under release skips the macro. Each source compares its own
+  // slot beside the arbitration, and the pick only chooses among the results. A front
+  // ticket has one slot, so while it is current the release pointer is on that slot.
   logic                write_valid;
   logic [SLOT_W-1:0]   write_slot;
-  logic [TICKET_W-1:0] write_ticket;
   logic                write_last;
   message_t            write_message;
   logic                bypass;
   logic                bypass_marker;
+  logic                commit;
+  logic [ENGINES-1:0]  engine_here;
+
+  always_comb begin
+    logic hit;
+    hit = front_write & front_current;
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_here[e] = (engine_delta[e].slot == slot);
+      hit = hit | (engine_pick[e] & engine_here[e] & engine_current[e]);
+    end
+    bypass = hit & current_valid & ~slot_written & queue_room;
+  end
 
   assign write_valid = front_write | engine_write;
   assign write_slot = front_write ? front_slot : picked.slot;
-  assign write_ticket = front_write ? deliver_ticket : picked.ticket;
   assign write_last = front_write | picked.ticket_last;
   assign write_message = front_write ? deliver_message : picked.message;
-  assign bypass = write_valid & current_valid & quiet & ~written[slot] & (write_slot == slot)
-                  & (write_ticket == release_ticket[TICKET_W-1:0]);
-  assign bypass_marker = deliver & ~deliver_message_valid & current_valid & quiet
-                         & (deliver_ticket == release_ticket[TICKET_W-1:0]);
+  assign bypass_marker = deliver & ~deliver_message_valid & current_valid & front_current & queue_room;
 
-  // macros
+  // The last delta of a level that the release has stepped past fills the queue entry
+  // kept for it and stays off the macro.
+  logic                skip_valid;
+  logic [QUEUE-1:0]    skip_entry;
+  logic [SLOT_W-1:0]   skip_slot;
+  logic [TICKET_W-1:0] skip_ticket;
+  logic                late;
+
   always_comb begin
-    macro_ce = '0;
-    macro_we = '0;
-    macro_addr[0] = slot[6:1];
-    macro_addr[1] = slot[6:1];
-    if (release_read & ~bypass)
-      macro_ce[slot[0]] = 1'b1;
-    if (write_valid & ~bypass) begin
-      macro_ce[write_slot[0]] = 1'b1;
-      macro_we[write_slot[0]] = 1'b1;
-      macro_addr[write_slot[0]] = write_slot[6:1];
+    late = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      late = late | (engine_pick[e] & (engine_delta[e].slot == skip_slot) & (engine_delta[e].ticket == skip_ticket));
+    late = late & skip_valid;
+  end
+
+  assign commit = write_valid & ~bypass & ~late;
+
+  // A bypassed delta is written to its macro as well, where nothing reads it. A bypass
+  // only happens on a slot that is not written, when no read is made, so the macro
+  // enables need not wait for the bypass decision.
+  logic [1:0] write_macro;
+
+  always_comb begin
+    write_macro[0] = front_write & ~front_slot[0];
+    write_macro[1] = front_write & front_slot[0];
+    for (int e = 0; e < ENGINES; e++) begin
+      write_macro[0] = write_macro[0] | (engine_pick[e] & ~engine_delta[e].slot[0]);
+      write_macro[1] = write_macro[1] | (engine_pick[e] & engine_delta[e].slot[0]);
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      macro_we[m] = write_macro[m];
+      macro_ce[m] = write_macro[m] | (release_read & (slot[0] == 1'(m)));
+      macro_addr[m] = write_macro[m] ? write_slot[6:1] : slot[6:1];
     end
   end
 
   assign macro_wdata = write_message;
 
   // ---------------------------------------------------------------------------
-  // incoming item this cycle: read data, marker, or bypass
+  // queue between the release and beat stages
 
-  logic  incoming_valid;
-  item_t incoming;
+  // Every release takes the queue entry at the tail in ring order. A bypass or marker
+  // fills its entry at once, and a read fills it a cycle later from the macro, so
+  // items may fill out of order and the beat stage still takes them in order.
+  logic [QUEUE-1:0]                entry_filled;
+  logic [QUEUE-1:0]                entry_marker;
+  logic [QUEUE-1:0]                entry_last;
+  logic [QUEUE-1:0][TICKET_W-1:0]  entry_ticket;
+  message_t [QUEUE-1:0]            entry_message;
+  logic [QUEUE-1:0]                head;
+  logic [QUEUE-1:0]                head_next;
+  logic [QUEUE-1:0]                head_second;
 
-  always_comb begin
-    incoming_valid = read_q | bypass | bypass_marker;
-    incoming.marker = read_q ? read_marker_q : bypass_marker;
-    incoming.ticket_last = read_q ? read_last_q : (bypass_marker | write_last);
-    incoming.ticket = read_q ? read_ticket_q : (bypass_marker ? deliver_ticket : write_ticket);
-    incoming.message = read_q ? message_t'(macro_rdata[read_parity_q]) : write_message;
+  // the head pointer is kept twice, once for the flags and once for the wide selects
+  logic [QUEUE-1:0]                head_copy;
+  logic [QUEUE-1:0]                head_copy_second;
+  logic [QUEUE-1:0]                tail;
+  logic                            emit;
+  logic                            pair;
+
+  assign head_second = {head[QUEUE-2:0], head[QUEUE-1]};
+  assign head_copy_second = {head_copy[QUEUE-2:0], head_copy[QUEUE-1]};
+
+  logic                release_step;
+  logic                release_fill;
+  logic                incoming_marker;
+  logic                incoming_last;
+
+  // A level that waits only for the delta of its last slot steps past it, keeping a queue
+  // entry for that delta, so that the next ticket's reads start without waiting for the
+  // engine. One such entry is kept at a time.
+  logic release_skip;
+
+  assign release_skip = current_valid & current.level & ~current.stream & ~current.complete
+                        & ~slot_written & (slot_after == current.end_slot) & more_tickets
+                        & ~skip_valid & queue_room;
+  assign release_step = release_read | release_marker | bypass | bypass_marker | release_skip;
+  assign release_fill = release_marker | bypass | bypass_marker;
+  assign incoming_marker = release_marker | bypass_marker;
+  assign incoming_last = incoming_marker | release_skip | (slot_written ? slot_final : write_last);
+
+  // read in flight, its data due from the macro in this cycle
+  logic              read_pending;
+  logic [QUEUE-1:0]  read_entry;
+  logic              read_parity;
+  message_t          read_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= release_read;
+    read_entry <= tail;
+    read_parity <= slot[0];
+  end
+
+  assign read_data = message_t'(macro_rdata[read_parity]);
+
+  // The tail entry is free unless the queue is full, so it takes the incoming item
+  // every cycle and only its filled flag waits for the release decision.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_entry
+    logic land;
+    logic load;
+
+    assign land = read_pending & read_entry[i];
+    assign load = land | (tail[i] & queue_room) | (skip_valid & skip_entry[i]);
+
+    shard_register #(.WIDTH($bits(message_t))) u_message (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (load),
+      .d       (land ? read_data : write_message),
+      .q       (entry_message[i])
+    );
+
+    shard_register #(.WIDTH(2 + TICKET_W)) u_item (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (tail[i] & queue_room),
+      .d       ({incoming_marker, incoming_last, release_ticket[TICKET_W-1:0]}),
+      .q       ({entry_marker[i], entry_last[i], entry_ticket[i]})
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entry_filled[i] <= 1'b0;
+      else if (land | (tail[i] & release_fill) | (late & skip_entry[i]))
+        entry_filled[i] <= 1'b1;
+      else if ((head[i] & emit) | (head_second[i] & pair))
+        entry_filled[i] <= 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // beats
 
-  // two spare places keep every shifted read inside the array
-  item_t [STAGE+2:0] view;
-  logic [STAGE+2:0]  view_valid;
+  logic     [1:0]             view_valid;
+  logic     [1:0]             view_marker;
+  logic     [1:0]             view_last;
+  logic     [1:0][TICKET_W-1:0] view_ticket;
+  message_t [1:0]             view_message;
 
   always_comb begin
-    int n;
-    view = '0;
     view_valid = '0;
-    n = 0;
-    for (int i = 0; i < STAGE; i++) begin
-      if (stage_valid[i]) begin
-        view[n] = stage[i];
-        view_valid[n] = 1'b1;
-        n = n + 1;
+    view_marker = '0;
+    view_last = '0;
+    view_ticket = '0;
+    view_message = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (head[i]) begin
+        view_valid[0] = view_valid[0] | entry_filled[i];
+        view_marker[0] = view_marker[0] | entry_marker[i];
+        view_last[0] = view_last[0] | entry_last[i];
+        view_ticket[0] = view_ticket[0] | entry_ticket[i];
       end
-    end
-    if (incoming_valid) begin
-      view[n] = incoming;
-      view_valid[n] = 1'b1;
+      if (head_copy[i])
+        view_message[0] = view_message[0] | entry_message[i];
+      if (head_second[i]) begin
+        view_valid[1] = view_valid[1] | entry_filled[i];
+        view_marker[1] = view_marker[1] | entry_marker[i];
+        view_last[1] = view_last[1] | entry_last[i];
+        view_ticket[1] = view_ticket[1] | entry_ticket[i];
+      end
+      if (head_copy_second[i])
+        view_message[1] = view_message[1] | entry_message[i];
     end
   end
 
@@ -315,24 +481,18 @@ module shard_reorder_buffer
     item_status = {final_delta, more};
   endfunction
 
-  logic    next0;
-  logic    next1;
+  logic       next0;
+  logic       next1;
   logic [1:0] status0;
   logic [1:0] status1;
+  logic [2:0] credits;
 
-  assign owner0 = ticket[view[0].ticket];
-  assign owner1 = ticket[view[1].ticket];
-  logic [TICKET_W:0] held;
-
-  assign held = alloc_pointer - free_pointer;
-  assign next0 = ({1'b0, view[0].ticket - free_pointer[TICKET_W-1:0]} + 1'b1) < held;
-  assign next1 = ({1'b0, view[1].ticket - free_pointer[TICKET_W-1:0]} + 1'b1) < held;
-  assign status0 = item_status(view[0].marker, view[0].ticket_last, owner0.last, next0);
-  assign status1 = item_status(view[1].marker, view[1].ticket_last, owner1.last, next1);
-
-  logic       emit;
-  logic [1:0] consume;
-  logic       pair;
+  assign owner0 = ticket[view_ticket[0]];
+  // a later ticket exists unless this one is the newest
+  assign next0 = (view_ticket[0] + 1'b1 != alloc_pointer[TICKET_W-1:0]);
+  assign next1 = (view_ticket[1] + 1'b1 != alloc_pointer[TICKET_W-1:0]);
+  assign status0 = item_status(view_marker[0], view_last[0], owner0.last, next0);
+  assign status1 = item_status(view_marker[1], view_last[1], ticket[view_ticket[1]].last, next1);
 
   always_comb begin
     emit = 1'b0;
@@ -345,7 +505,6 @@ module shard_reorder_buffer
         pair = status1[1] | status1[0];
       end
     end
-    consume = emit ? (pair ? 2'd2 : 2'd1) : 2'd0;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -357,84 +516,104 @@ module shard_reorder_buffer
     next_beat = '0;
     next_beat.header.seq_num = owner0.header.seq_num;
     next_beat.header.instrument = owner0.header.instrument;
-    next_beat.header.slot0.valid = ~view[0].marker;
+    next_beat.header.slot0.valid = ~view_marker[0];
     next_beat.header.slot0.last = status0[1];
     next_beat.header.slot0.feed = owner0.header.feed;
     next_beat.header.slot1.valid = pair;
     next_beat.header.slot1.last = pair & status1[1];
     next_beat.header.slot1.feed = owner0.header.feed;
-    next_beat.header.status = (deliver & (deliver_ticket == view[0].ticket)) ? deliver_status : owner0.status;
+    next_beat.header.status = owner0.status;
     next_beat.header.side = owner0.header.side;
     next_beat.header.order_id = owner0.header.order_id;
     next_beat.header.quantity = owner0.header.quantity;
-    next_beat.delta0 = view[0].message;
-    next_beat.delta1 = pair ? view[1].message : '0;
+    next_beat.delta0 = view_message[0];
+    next_beat.delta1 = pair ? view_message[1] : '0;
   end
 
-  // tickets finished by this beat
-  logic [1:0] tickets_done;
-
-  assign tickets_done = emit ? (2'(view[0].marker | view[0].ticket_last)
-                               + 2'(pair & view[1].ticket_last)) : 2'd0;
-
-  // staging keeps what was not sent
-  logic [STAGE-1:0]  stage_valid_next;
-  item_t [STAGE-1:0] stage_next;
-
-  always_comb begin
-    stage_valid_next = '0;
-    stage_next = stage;
-    for (int i = 0; i < STAGE; i++) begin
-      stage_valid_next[i] = view_valid[i + int'(consume)];
-      stage_next[i] = view[i + int'(consume)];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      stage_valid <= '0;
-    else
-      stage_valid <= stage_valid_next;
-  end
-
-  // the staging and beat registers load on plain enables: their enables settle late in
-  // the cycle, too late for a clock gate
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STAGE; i++)
-      if (stage_valid_next[i] & (consume != 2'd0 | ~stage_valid[i]))
-        stage[i] <= stage_next[i];
-    if (emit)
-      beat_held <= {next_beat[RET_W-1:60], next_beat[58:0]};
-  end
+  // The beat register loads whenever the head is filled, since beat data counts only
+  // with its valid bit. A deliver lands in its ticket a cycle before the beat reads it.
+  shard_register #(.WIDTH(RET_W - 1)) u_beat (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (view_valid[0]),
+    .d       ({next_beat[RET_W-1:60], next_beat[58:0]}),
+    .q       (beat_held)
+  );
 
   // both slots carry the event's feed, so one register bit drives both
   assign beat = {beat_held[RET_W-2:59], beat_held[56], beat_held[58:0]};
 
-  // return port register
+  // tickets finished by this beat
+  logic [1:0] tickets_done;
+  logic [1:0] consume;
+
+  assign consume = emit ? (pair ? 2'd2 : 2'd1) : 2'd0;
+  assign tickets_done = emit ? (2'(view_marker[0] | view_last[0]) + 2'(pair & view_last[1])) : 2'd0;
+
+  // the count's sums are ready before the late step and consume pick one
+  logic [3:0] queue_count_next;
+  logic       queue_room_next;
+
+  always_comb begin
+    case ({release_step, consume})
+      3'b100:  queue_count_next = queue_count + 4'd1;
+      3'b001:  queue_count_next = queue_count - 4'd1;
+      3'b101:  queue_count_next = queue_count;
+      3'b010:  queue_count_next = queue_count - 4'd2;
+      3'b110:  queue_count_next = queue_count - 4'd1;
+      default: queue_count_next = queue_count;
+    endcase
+    if (consume == 2'd0)
+      queue_room_next = release_step ? (queue_count != 4'(QUEUE - 1)) : queue_room;
+    else
+      queue_room_next = (consume == 2'd2) | ~release_step | queue_room;
+  end
+
+  always_comb begin
+    case (consume)
+      2'd1:    head_next = head_second;
+      2'd2:    head_next = {head_second[QUEUE-2:0], head_second[QUEUE-1]};
+      default: head_next = head;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       credits <= 3'(RET_QUEUE);
+      head <= QUEUE'(1);
+      head_copy <= QUEUE'(1);
+      tail <= QUEUE'(1);
+      queue_count <= '0;
+      queue_room <= 1'b1;
+      queue_low <= 1'b1;
     end else begin
       beat_valid <= emit;
-      credits <= credits + 3'(credit) - 3'(emit);
+      if (credit & ~emit)
+        credits <= credits + 3'd1;
+      else if (emit & ~credit)
+        credits <= credits - 3'd1;
+      head <= head_next;
+      head_copy <= head_next;
+      if (release_step)
+        tail <= {tail[QUEUE-2:0], tail[QUEUE-1]};
+      queue_count <= queue_count_next;
+      queue_room <= queue_room_next;
+      queue_low <= (queue_count_next < 4'(READ_LIMIT));
     end
   end
-
 
   // ---------------------------------------------------------------------------
   // pointers, slot flags and ticket state
 
-  logic release_step;
   logic release_last;
 
-  assign release_step = release_read | release_marker | bypass | bypass_marker;
-  assign release_last = release_marker | bypass_marker
-                        | (release_read & slot_last[slot]) | (bypass & write_last);
+  assign release_last = release_marker | bypass_marker | release_skip
+                        | (release_read & slot_final) | (bypass & write_last);
 
   // A finished ticket gives back the slots it reserved and did not use, so the pointer moves
   // to the slot after its reservation, wrapping once when that is not ahead of it.
-  logic [7:0] finished_pointer;
+  logic [7:0]        finished_pointer;
 
   always_comb begin
     if (current.stream)
@@ -445,41 +624,117 @@ module shard_reorder_buffer
       finished_pointer = {release_pointer[7] ^ (current.end_slot <= slot), current.end_slot};
   end
 
+  // The written and last flags of the slot under release are kept in their own
+  // registers, so the read decision starts from flops. Their next values are the flags
+  // of the slot that the release pointer moves to, with this cycle's write to that slot
+  // folded in. A streaming ticket ends on the slot after, and a ticket without slots
+  // on the same slot, so only the slot after a reservation needs its own lookup.
+  logic [ENGINES-1:0] engine_after;
+  logic [ENGINES-1:0] engine_end;
+  logic               write_here;
+  logic               write_after;
+  logic               write_end;
+  logic               slot_written_next;
+  logic               slot_final_next;
+
+  always_comb begin
+    write_here = front_write & (front_slot == slot);
+    write_after = front_write & (front_slot == slot_after);
+    write_end = front_write & (front_slot == current.end_slot);
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_after[e] = (engine_delta[e].slot == slot_after);
+      engine_end[e] = (engine_delta[e].slot == current.end_slot);
+      write_here = write_here | (engine_pick[e] & engine_here[e]);
+      write_after = write_after | (engine_pick[e] & engine_after[e]);
+      write_end = write_end | (engine_pick[e] & engine_end[e]);
+    end
+    if (~release_step | (release_last & ~current.stream & (current.size == 8'd0))) begin
+      slot_written_next = slot_written | (commit & write_here);
+      slot_final_next = (commit & write_here) ? write_last : slot_final;
+    end else if (~release_last | current.stream) begin
+      slot_written_next = written[slot_after] | (commit & write_after);
+      slot_final_next = (commit & write_after) ? write_last : slot_last[slot_after];
+    end else begin
+      slot_written_next = written[current.end_slot] | (commit & write_end);
+      slot_final_next = (commit & write_end) ? write_last : slot_last[current.end_slot];
+    end
+  end
+
   logic complete_front;
   logic complete_engine;
+  logic [7:0] free_now;
+  logic retire;
+
+  assign retire = release_step & release_last;
+
+  // a ticket after the current one is already allocated
+  assign more_tickets = (alloc_pointer != release_ticket + 1'b1);
 
   assign complete_front = deliver;
   assign complete_engine = engine_write & picked.ticket_last;
+  assign free_now = 8'd128 - (reserve_pointer - release_pointer) - 8'(skip_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_pointer <= '0;
       release_ticket <= '0;
+      release_hot <= TICKETS'(1);
+      current_valid <= 1'b0;
       free_pointer <= '0;
+      held <= '0;
       reserve_pointer <= '0;
       release_pointer <= '0;
+      free_slots <= 8'd128;
       unfinished <= '0;
       streaming <= 1'b0;
       written <= '0;
-      read_q <= 1'b0;
+      slot_written <= 1'b0;
+      slot_final <= 1'b0;
+      skip_valid <= 1'b0;
     end else begin
+      free_slots <= free_now;
       if (allocate) begin
         alloc_pointer <= alloc_pointer + 1'b1;
-        if (dispatch_reserve & dispatch_stream)
+        if (dispatch_reserve & dispatch_stream) begin
           streaming <= 1'b1;
-        else
-          reserve_pointer <= reserve_pointer + reserve_step;
+        end else begin
+          reserve_pointer <= reserved_end;
+          free_slots <= prefix_sum(free_now, ~reserve_step, 1'b1);
+        end
       end
-      if (engine_write & ticket[picked.ticket].stream) begin
+      if (stream_write) begin
         reserve_pointer <= reserve_pointer + 8'd1;
+        free_slots <= free_now - 8'd1;
         if (picked.ticket_last)
           streaming <= 1'b0;
       end
 
-      unfinished <= unfinished + 5'(allocate & !allocated.complete) - 5'(complete_front) - 5'(complete_engine);
+      case ({allocate & ~allocated.complete, complete_front, complete_engine})
+        3'b100:  unfinished <= unfinished + 5'd1;
+        3'b010,
+        3'b001,
+        3'b111:  unfinished <= unfinished - 5'd1;
+        3'b011:  unfinished <= unfinished - 5'd2;
+        default: unfinished <= unfinished;
+      endcase
+      case ({allocate, tickets_done})
+        3'b100:  held <= held + 1'b1;
+        3'b001,
+        3'b110:  held <= held - 1'b1;
+        3'b010:  held <= held - 2'd2;
+        default: held <= held;
+      endcase
+      case (tickets_done)
+        2'd1:    free_pointer <= free_pointer + 1'b1;
+        2'd2:    free_pointer <= free_pointer + 2'd2;
+        default: free_pointer <= free_pointer;
+      endcase
+      slot_written <= slot_written_next;
+      slot_final <= slot_final_next;
 
-      read_q <= (release_read | release_marker) & ~bypass & ~bypass_marker;
-      free_pointer <= free_pointer + (TICKET_W + 1)'(tickets_done);
+      current_valid <= allocate | (retire ? more_tickets : current_valid);
+      if (retire)
+        release_hot <= {release_hot[TICKETS-2:0], release_hot[TICKETS-1]};
 
       if (release_step) begin
         if (release_last) begin
@@ -490,20 +745,26 @@ module shard_reorder_buffer
         end
       end
 
-      if (write_valid & ~bypass)
+      if (release_skip & ~bypass)
+        skip_valid <= 1'b1;
+      else if (late)
+        skip_valid <= 1'b0;
+
+      if (commit)
         written[write_slot] <= 1'b1;
-      if (release_read & ~bypass)
+      if (release_read)
         written[slot] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_parity_q <= slot[0];
-    read_marker_q <= release_marker & ~release_read;
-    read_last_q <= release_marker | slot_last[slot];
-    read_ticket_q <= release_ticket[TICKET_W-1:0];
-    if (write_valid & ~bypass)
+    if (commit)
       slot_last[write_slot] <= write_last;
+    if (release_skip) begin
+      skip_entry <= tail;
+      skip_slot <= slot;
+      skip_ticket <= release_ticket[TICKET_W-1:0];
+    end
   end
 
   // ticket entries
@@ -512,8 +773,8 @@ module shard_reorder_buffer
     ticket_t next;
 
     // The ticket at the allocation pointer is free unless all are in use, and nothing else
-    // names a free ticket, so its data is the new ticket whether or not the allocation
-    // goes ahead, and only the late enable waits for it.
+    // names a free ticket, so it takes the new ticket on any request and only the pointer
+    // waits for the late grant.
     logic free_slot;
 
     assign free_slot = (alloc_pointer[TICKET_W-1:0] == TICKET_W'(t)) & ~tickets_full;
@@ -521,7 +782,7 @@ module shard_reorder_buffer
     always_comb begin
       touch = 1'b0;
       next = ticket[t];
-      if (allocate & (alloc_pointer[TICKET_W-1:0] == TICKET_W'(t)))
+      if (free_slot & (front_reserve | dispatch_reserve))
         touch = 1'b1;
       if (close & (close_ticket == TICKET_W'(t))) begin
         touch = 1'b1;
