@@ -18,7 +18,7 @@ Table                             Storage     Contents
 ================================  ==========  ================================================
 record banks                      8 banks     2,048 records, way ``w`` in banks ``2w`` and ``2w+1``
 record valid bits                 flip-flops  one bit per record slot
-stash                             flip-flops  32 records with valid bits
+stash                             flip-flops  32 records with valid bits, and a change register
 level banks                       4 banks     1,024 levels, bank = level bits 1:0
 level valid and side bits         flip-flops  two bits per level
 record write buffer               flip-flops  8 pending record writes, at most one per slot,
@@ -50,15 +50,15 @@ I      t       head register (or park register, or input           reorder buffe
                way slots that are valid; level bank at the new
                level (amend only)
 M      t+1     way data merged with the record write buffer and    --
-               its change register; stash; record valid bits;
-               level bank at the event's level (accept: command
-               level, cancel and amend: record level); level
-               valid and side bits of the accept's level and the
-               amend's new level
-U      t+2     level data merged with the level write queue;       record valid bits, stash, level valid and side
-               side bit of a found order's level; the amend's new  bits, change register of the record write
-               level from stage M                                  buffer, push register of the level write queue,
-                                                                   delta register
+               its change register; stash merged with its change
+               register; record valid bits; level bank at the
+               event's level (accept: command level, cancel and
+               amend: record level); level valid and side bits of
+               the accept's level and the amend's new level
+U      t+2     level data merged with the level write queue;       record valid bits, stash change register, level
+               side bit of a found order's level; the amend's new  valid and side bits, change register of the
+               level from stage M                                  record write buffer, push register of the level
+                                                                   write queue, delta register
 O      t+3     delta register, reorder buffer state                reorder buffer slot or release queue (bypass)
 =====  ======  ==================================================  ==================================================
 
@@ -73,10 +73,11 @@ cycle ``t+3``, sees them.
 Reads in stage I go out before the issue decision is known: the banks of a
 registered candidate are claimed at the start of the cycle, and a read whose
 event then waits is simply not used. Only way slots whose valid bit is set
-are read, and the bits of the head register's slots are looked up a cycle
-ahead. A slot that an accept filled in the previous cycle is therefore not
-read, and stage M takes its record, which is still whole in the write
-buffer, from there.
+are read. The bits of the head register's slots are looked up in the cycle
+after it loads and registered, and an event that issues in that first cycle
+reads all four ways, as the fast path does. A slot that an accept filled in
+the previous cycle is therefore not read, and stage M takes its record,
+which is still whole in the write buffer, from there.
 
 Record writes
 ~~~~~~~~~~~~~
@@ -92,11 +93,14 @@ data under its own fields, and then writes the whole record. The buffer has
 two ports, each serving the four banks of one parity with one write and one read in another
 bank a cycle. Ports are chosen a cycle ahead, check their entry again when
 they fire, and fire only in banks that stage I has not claimed. Stash records
-are changed in place by stage U and never enter the buffer.
+never enter the buffer. Their changes wait one cycle in a change register of
+the stash and are then written in place.
 
 Every record read by stage M is merged with the buffer: the entry for the
 slot replaces the bank data where it sets a field, and a change still in the
-change register replaces both. The buffer never holds a record of an
+change register replaces both. Stash records are merged in the same way with
+the stash's change register, so a lookup compares a pending whole record's
+order identifier beside the stored ones. The buffer never holds a record of an
 instrument under sweep, so walk engines read the banks without it.
 
 The unlink follows the level entry, not the record's own pointers, at the
@@ -145,14 +149,15 @@ Only these paths carry state around the tables:
 
 * record data in stage M from the record write buffer and its change
   register, field by field,
+* stash records in stage M from the stash's change register, field by field,
 * level data in stages M and U from the level write queue and its push
   register,
 * the delta in stage O straight into the reorder buffer's release queue,
   when its slot is the one under release and has not been written (see
   *Reorder buffer*).
 
-The flip-flop tables (record and level valid bits, side bits, stash) need no
-bypass, because stage U of one event writes them before stage M of the next.
+The valid and side bits need no bypass, because stage U of one event writes
+them before stage M of the next.
 
 Stalls
 ------
@@ -296,11 +301,40 @@ follow from the change of quantity, so no second adder comes after the
 first. These two paths and the walk engines' loop are the longest of the
 shard.
 
+Stage I registers each way slot as a one-hot row code (bits 8:5) and column
+code (bits 4:0), from which stage M selects the record valid bits without a
+decoder. The level checks of a found order (whether an amend stays on its
+level, and whether the level lies in the command's ladder) run on every way's
+level and every stash entry beside the compares, and are picked with the
+hit. The sweep checks of an accept compare the registered way levels and the
+found level with the swept range in stage U, away from the level bank
+address.
+
 The valid and side bits of an accept's level and of an amend's new level are
-selected in stage M from registered indexes and carried to stage U, so the
-1,024-way selects stay off the adder. Stage U of the event ahead has written
-them by then, and between stages M and U only an engine can clear a level
-bit, for a level of the swept ladder, which these events never name.
+selected in stage M and carried to stage U, so the 1,024-way selects stay off
+the adder. Stage I registers each level as a one-hot row code (bits 9:5) and
+column code (bits 4:0), and the select is an AND-OR tree with no decoder.
+Stage U of the event ahead has written the bits by then, and between stages
+M and U only an engine can clear a level bit, for a level of the swept
+ladder, which these events never name. Stage M also registers the codes of
+the level it reads, from which stage U selects the side bit of a found
+order's level, the level's bank as a one-hot code for the data select, and
+the event's kind as one-hot flags.
+
+In stage U the gain and the loss of quantity come from registers while the
+bank is read. One row of full adders folds them into the bank data, and a
+single prefix adder follows. The price of a found order's level is a
+base made in stage M from the command (the ladder's first price less its
+first level shifted by the tick size) plus the level shifted by the tick
+size. The ladder's end and the shifted first level are made in stage I.
+
+The swept range is copied into the front end, and each stash entry keeps a
+registered flag for a level in the swept ladder. The dispatcher loads the
+range at the start of a sweep, when the front end is empty and waits for it,
+so neither is ever stale for an event in stages M and U. A stash entry that the
+event ahead has just written is left out of the flag, because its old flag
+may belong to the entry's last record and the new record's level is never
+swept.
 
 An accept, cancel or amend reaches the return register five cycles after the
 command register takes it on the fast path, and six through the head

@@ -83,7 +83,6 @@ module mbo_shard
   logic                 head_valid;
   command_t             head_command;
   logic [WAYS-1:0][8:0] head_hash;
-  logic [WAYS-1:0][8:0] hash_next;
   logic                 head_load;
   logic                 pop;
   logic                 fast_valid;
@@ -98,7 +97,7 @@ module mbo_shard
     .head_valid   (head_valid),
     .head_command (head_command),
     .head_hash    (head_hash),
-    .hash_next    (hash_next),
+    .hash_next    (),
     .head_load    (head_load),
     .pop          (pop),
     .fast_valid   (fast_valid),
@@ -114,18 +113,24 @@ module mbo_shard
   logic [7:0]                       way_claim;
   logic [WAYS-1:0]                  way_read;
   logic                             buffer_idle;
-  logic [1:0][WAYS-1:0][BANK_SLOT_W-1:0] issue_slot;
-  logic [1:0][WAYS-1:0]                  issue_slot_valid;
+  logic [WAYS-1:0][BANK_SLOT_W-1:0] issue_slot;
+  logic [WAYS-1:0]                  issue_slot_valid;
   logic [WAYS-1:0][8:0]             way_index;
   logic                             new_level_read;
   logic [3:0]                       level_write_busy;
   logic [LEVEL_W-1:0]               new_level_index;
   logic [OID_W-1:0]                 lookup_order_id;
+  logic [LEVEL_W-1:0]               lookup_new_level;
+  logic [LEVEL_W-1:0]               lookup_first_level;
+  logic [11:0]                      lookup_ladder_end;
   logic [WAYS-1:0][BANK_SLOT_W-1:0] lookup_slot;
+  logic [WAYS-1:0][15:0]            lookup_row;
+  logic [WAYS-1:0][31:0]            lookup_column;
   logic [WAYS-1:0]                  slot_valid;
   logic                             stash_hit;
   logic [4:0]                       stash_hit_index;
   record_t                          stash_hit_record;
+  logic [1:0]                       stash_hit_checks;
   logic                             stash_free;
   logic [4:0]                       stash_free_index;
   logic [WAYS-1:0]                  buffer_hit;
@@ -139,7 +144,7 @@ module mbo_shard
   level_t [1:0]                     queue_entry;
   logic [2:0]                       queue_count;
   logic                             hint_valid;
-  pointer_t [3:0]                   hint_pointer;
+  pointer_t [1:0]                   hint_pointer;
   logic                             set_valid;
   pointer_t                         set_pointer;
   logic                             clear_valid;
@@ -180,7 +185,6 @@ module mbo_shard
     .head_valid            (head_valid),
     .head_command          (head_command),
     .head_hash             (head_hash),
-    .hash_next             (hash_next),
     .head_load             (head_load),
     .pop                   (pop),
     .fast_valid            (fast_valid),
@@ -196,11 +200,17 @@ module mbo_shard
     .issue_slot            (issue_slot),
     .issue_slot_valid      (issue_slot_valid),
     .lookup_order_id       (lookup_order_id),
+    .lookup_new_level      (lookup_new_level),
+    .lookup_first_level    (lookup_first_level),
+    .lookup_ladder_end     (lookup_ladder_end),
     .lookup_slot           (lookup_slot),
+    .lookup_row            (lookup_row),
+    .lookup_column         (lookup_column),
     .slot_valid            (slot_valid),
     .stash_hit             (stash_hit),
     .stash_hit_index       (stash_hit_index),
     .stash_hit_record      (stash_hit_record),
+    .stash_hit_checks      (stash_hit_checks),
     .stash_free            (stash_free),
     .stash_free_index      (stash_free_index),
     .stash_swept           (stash_swept),
@@ -278,11 +288,16 @@ module mbo_shard
     .issue_slot            (issue_slot),
     .issue_slot_valid      (issue_slot_valid),
     .lookup_order_id       (lookup_order_id),
-    .lookup_slot           (lookup_slot),
+    .lookup_new_level      (lookup_new_level),
+    .lookup_first_level    (lookup_first_level),
+    .lookup_ladder_end     (lookup_ladder_end),
+    .lookup_row            (lookup_row),
+    .lookup_column         (lookup_column),
     .slot_valid            (slot_valid),
     .stash_hit             (stash_hit),
     .stash_hit_index       (stash_hit_index),
     .stash_hit_record      (stash_hit_record),
+    .stash_hit_checks      (stash_hit_checks),
     .stash_free            (stash_free),
     .stash_free_index      (stash_free_index),
     .swept_first           (swept_first),

@@ -14,7 +14,6 @@ module shard_front_end
   input  logic                             head_valid,
   input  command_t                         head_command,
   input  logic [WAYS-1:0][8:0]             head_hash,
-  input  logic [WAYS-1:0][8:0]             hash_next,
   input  logic                             head_load,
   output logic                             pop,
   input  logic                             fast_valid,
@@ -26,19 +25,25 @@ module shard_front_end
   output logic [7:0]                       way_claim,
   output logic [WAYS-1:0]                  way_read,
   output logic [WAYS-1:0][8:0]             way_index,
-  output logic [1:0][WAYS-1:0][BANK_SLOT_W-1:0] issue_slot,
-  input  logic [1:0][WAYS-1:0]                  issue_slot_valid,
+  output logic [WAYS-1:0][BANK_SLOT_W-1:0] issue_slot,
+  input  logic [WAYS-1:0]                  issue_slot_valid,
   output logic                             new_level_read,
   output logic [LEVEL_W-1:0]               new_level_index,
   input  logic [3:0]                       level_write_busy,
 
   // stage M
   output logic [OID_W-1:0]                 lookup_order_id,
+  output logic [LEVEL_W-1:0]               lookup_new_level,
+  output logic [LEVEL_W-1:0]               lookup_first_level,
+  output logic [11:0]                      lookup_ladder_end,
   output logic [WAYS-1:0][BANK_SLOT_W-1:0] lookup_slot,
+  output logic [WAYS-1:0][15:0]            lookup_row,
+  output logic [WAYS-1:0][31:0]            lookup_column,
   input  logic [WAYS-1:0]                  slot_valid,
   input  logic                             stash_hit,
   input  logic [4:0]                       stash_hit_index,
   input  record_t                          stash_hit_record,
+  input  logic [1:0]                       stash_hit_checks,
   input  logic                             stash_free,
   input  logic [4:0]                       stash_free_index,
   input  logic                             stash_swept,
@@ -59,7 +64,7 @@ module shard_front_end
   input  logic [LEVELS-1:0]                level_valid,
   input  logic [LEVELS-1:0]                level_side,
   output logic                             hint_valid,
-  output pointer_t [3:0]                   hint_pointer,
+  output pointer_t [1:0]                   hint_pointer,
   output logic                             set_valid,
   output pointer_t                         set_pointer,
   output logic                             clear_valid,
@@ -95,20 +100,105 @@ module shard_front_end
   output logic                             front_busy
 );
 
-  function automatic logic [2:0] buffer_need(input logic [2:0] kind);
-    case (kind)
-      CMD_ACCEPT, CMD_CANCEL: buffer_need = 3'd2;
-      CMD_AMEND:              buffer_need = 3'd4;
-      default:                buffer_need = 3'd0;
-    endcase
+  // Kind decode of one source. Needs are one-hot: buffer entries 0, 2 or 4 and level
+  // queue pushes 0, 1 or 2.
+  typedef struct packed {
+    logic       lookup;
+    logic       sweep;
+    logic       accept;
+    logic       amend;
+    logic [2:0] buffer_need;
+    logic [2:0] queue_need;
+  } kind_t;
+
+  function automatic kind_t kind_of(input logic valid, input logic [2:0] kind);
+    kind_of.lookup = valid & ((kind == CMD_ACCEPT) | (kind == CMD_CANCEL) | (kind == CMD_AMEND));
+    kind_of.sweep = valid & ((kind == CMD_FILL) | (kind == CMD_PURGE));
+    kind_of.accept = valid & (kind == CMD_ACCEPT);
+    kind_of.amend = valid & (kind == CMD_AMEND);
+    kind_of.buffer_need[0] = ~valid | ((kind != CMD_ACCEPT) & (kind != CMD_CANCEL) & (kind != CMD_AMEND));
+    kind_of.buffer_need[1] = valid & ((kind == CMD_ACCEPT) | (kind == CMD_CANCEL));
+    kind_of.buffer_need[2] = valid & (kind == CMD_AMEND);
+    kind_of.queue_need = kind_of.buffer_need;
   endfunction
 
-  function automatic logic [1:0] queue_need(input logic [2:0] kind);
-    case (kind)
-      CMD_ACCEPT, CMD_CANCEL: queue_need = 2'd1;
-      CMD_AMEND:              queue_need = 2'd2;
-      default:                queue_need = 2'd0;
-    endcase
+  // Ladder end of a sweep as a prefix network, so that the two sources keep an adder each.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [10:0] ladder_sum(input logic [10:0] augend, input logic [10:0] addend);
+    logic [10:0] propagate;
+    logic [10:0] group_generate;
+    logic [10:0] group_propagate;
+    propagate = augend ^ addend;
+    group_generate = augend & addend;
+    group_propagate = propagate;
+    for (int level = 0; (1 << level) < 11; level++) begin
+      for (int i = 0; i < 11; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    ladder_sum = propagate ^ {group_generate[9:0], 1'b0};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Level and price sums as prefix networks, kept as written
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [AGG_W-1:0] aggregate_sum(input logic [AGG_W-1:0] augend,
+                                                     input logic [AGG_W-1:0] addend);
+    logic [AGG_W-1:0] propagate;
+    logic [AGG_W-1:0] group_generate;
+    logic [AGG_W-1:0] group_propagate;
+    propagate = augend ^ addend;
+    group_generate = augend & addend;
+    group_propagate = propagate;
+    for (int level = 0; (1 << level) < AGG_W; level++) begin
+      for (int i = 0; i < AGG_W; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    aggregate_sum = propagate ^ {group_generate[AGG_W-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [PRICE_W-1:0] price_sum(input logic [PRICE_W-1:0] augend,
+                                                   input logic [PRICE_W-1:0] addend,
+                                                   input logic carry_in);
+    logic [PRICE_W-1:0] propagate;
+    logic [PRICE_W-1:0] group_generate;
+    logic [PRICE_W-1:0] group_propagate;
+    propagate = augend ^ addend;
+    group_generate = augend & addend;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int level = 0; (1 << level) < PRICE_W; level++) begin
+      for (int i = 0; i < PRICE_W; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    price_sum = propagate ^ {group_generate[PRICE_W-2:0], carry_in};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A bit of a 1,024-bit table at a level given as one-hot row and column codes
+  function automatic logic table_bit(input logic [LEVELS-1:0] bits, input logic [31:0] row,
+                                     input logic [31:0] column);
+    logic [31:0] row_bits;
+    for (int r = 0; r < 32; r++)
+      row_bits[r] = |(bits[r*32 +: 32] & column);
+    table_bit = |(row_bits & row);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -147,45 +237,96 @@ module shard_front_end
   assign candidate_hash = park_go ? park_hash : head_valid ? head_hash : fast_hash;
   assign candidate_valid = park_go | head_valid | (fast_valid & quiet);
 
-  logic lookup_kind;
-  logic sweep_kind;
-  logic held;
-  logic parked_order;
-  logic buffer_room;
-  logic queue_room;
-  logic new_level_free;
+  // The checks run on each of the three sources, and the late source choice picks among
+  // the results. This keeps the wide command select off the issue decision.
+  /* verilator lint_off UNUSEDSIGNAL */
+  kind_t park_kind;
+  kind_t head_kind;
+  kind_t fast_kind;
+  kind_t u_kind;
+  kind_t kind;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign lookup_kind = (candidate.kind == CMD_ACCEPT) | (candidate.kind == CMD_CANCEL)
-                       | (candidate.kind == CMD_AMEND);
-  assign sweep_kind = (candidate.kind == CMD_FILL) | (candidate.kind == CMD_PURGE);
-  assign held = sweep_active & ((candidate.instrument == swept_instrument)
-                                | (park_valid & (candidate.instrument == park_command.instrument)));
-  assign parked_order = park_valid & (candidate.order_id == park_command.order_id);
+  assign park_kind = kind_of(1'b1, park_command.kind);
+  assign head_kind = kind_of(1'b1, head_command.kind);
+  assign fast_kind = kind_of(1'b1, fast_command.kind);
+  assign u_kind = kind_of(u_valid, u_command.kind);
+  assign kind = park_go ? park_kind : head_valid ? head_kind : fast_kind;
 
-  assign buffer_room = {1'b0, buffer_free}
-                       >= 6'(buffer_need(u_valid ? u_command.kind : 3'd7)) + 6'(buffer_need(candidate.kind));
-  assign queue_room = 4'(queue_count) + 4'(queue_need(u_valid ? u_command.kind : 3'd7))
-                      + 4'(queue_need(candidate.kind)) <= 4'd4;
+  // room in the write structures for stage U's event and this one
+  logic [4:0] buffer_least;
+  logic [2:0] buffer_fits;
+  logic [4:0] queue_least;
+  logic [2:0] queue_fits;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      buffer_least[k] = (buffer_free >= 5'(2 * k));
+      queue_least[k] = (queue_count <= 3'(4 - k));
+    end
+    for (int j = 0; j < 3; j++) begin
+      buffer_fits[j] = 1'b0;
+      queue_fits[j] = 1'b0;
+      for (int u = 0; u < 3; u++) begin
+        buffer_fits[j] = buffer_fits[j] | (u_kind.buffer_need[u] & buffer_least[u + j]);
+        queue_fits[j] = queue_fits[j] | (u_kind.queue_need[u] & queue_least[u + j]);
+      end
+    end
+  end
 
   // an amend reads its new level in stage I, after any level write to that bank
-  assign new_level_free = (candidate.kind != CMD_AMEND) | ~level_write_busy[candidate.new_level[1:0]];
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic source_ready(input kind_t source, input logic [1:0] new_bank,
+                                        input logic [2:0] buffer_fit, input logic [2:0] queue_fit,
+                                        input logic [3:0] write_busy);
+    source_ready = (|(source.buffer_need & buffer_fit)) & (|(source.queue_need & queue_fit))
+                   & (~source.amend | ~write_busy[new_bank]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // The valid bits of the head's way slots are looked up a cycle ahead. A bit that has
-  // just been set is missed, but stage M then finds that record whole in the write
-  // buffer, so the read is not needed.
-  // Both lookups are registered and the late head load picks between them afterwards.
+  logic park_ready;
+  logic head_ready;
+  logic fast_ready;
+  logic ready;
+  logic new_level_free;
+
+  assign park_ready = source_ready(park_kind, park_command.new_level[1:0], buffer_fits, queue_fits, level_write_busy);
+  assign head_ready = source_ready(head_kind, head_command.new_level[1:0], buffer_fits, queue_fits, level_write_busy);
+  assign fast_ready = source_ready(fast_kind, fast_command.new_level[1:0], buffer_fits, queue_fits, level_write_busy);
+  assign ready = park_go ? park_ready : head_valid ? head_ready : fast_ready;
+  assign new_level_free = ~kind.amend | ~level_write_busy[candidate.new_level[1:0]];
+
+  // events of the swept instrument or of the parked one wait, and so does the parked order
+  logic head_held;
+  logic fast_held;
+  logic head_parked_order;
+  logic fast_parked_order;
+  logic held;
+  logic parked_order;
+
+  assign head_held = sweep_active & ((head_command.instrument == swept_instrument)
+                                     | (park_valid & (head_command.instrument == park_command.instrument)));
+  assign fast_held = sweep_active & ((fast_command.instrument == swept_instrument)
+                                     | (park_valid & (fast_command.instrument == park_command.instrument)));
+  assign head_parked_order = park_valid & (head_command.order_id == park_command.order_id);
+  assign fast_parked_order = park_valid & (fast_command.order_id == park_command.order_id);
+  assign held = head_valid ? head_held : fast_held;
+  assign parked_order = head_valid ? head_parked_order : fast_parked_order;
+
+  // The valid bits of the head's way slots are looked up in the cycle after it loads and
+  // registered. An event that issues in that first cycle reads all four ways, as on the
+  // fast path. A bit set in the cycle of the lookup is missed, but stage M then finds
+  // that record whole in the write buffer, so the read is not needed.
   logic [WAYS-1:0] head_slot_valid;
-  logic [WAYS-1:0] next_slot_valid;
   logic [WAYS-1:0] kept_slot_valid;
   logic            head_loaded;
 
   always_ff @(posedge clk) begin
-    next_slot_valid <= issue_slot_valid[1];
-    kept_slot_valid <= issue_slot_valid[0];
+    kept_slot_valid <= issue_slot_valid;
     head_loaded <= head_load;
   end
 
-  assign head_slot_valid = head_loaded ? next_slot_valid : kept_slot_valid;
+  assign head_slot_valid = head_loaded ? {WAYS{1'b1}} : kept_slot_valid;
 
   // The banks of a registered candidate are claimed before the issue decision, so that
   // the buffer and the engines arbitrate against registers. A claim that fails twice in
@@ -193,13 +334,17 @@ module shard_front_end
   logic claim;
   logic claim_skip;
 
-  assign claim = (park_go | head_valid) & lookup_kind & ~m_valid & ~claim_skip & ~dispatcher_busy;
+  assign claim = (park_go ? park_kind.lookup : head_valid & head_kind.lookup) & ~m_valid & ~claim_skip
+                 & ~dispatcher_busy;
 
   always_comb begin
     way_claim = '0;
-    for (int w = 0; w < WAYS; w++)
-      if (claim & (park_go | head_slot_valid[w]))
-        way_claim[2 * w + int'(candidate_hash[w][8])] = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      if (park_go)
+        way_claim[2 * w + int'(park_hash[w][8])] = claim;
+      else
+        way_claim[2 * w + int'(head_hash[w][8])] = claim & head_slot_valid[w];
+    end
   end
 
   logic issue;
@@ -212,8 +357,8 @@ module shard_front_end
   logic bounce_possible;
   logic accept_blocked;
 
-  assign bounce_possible = u_valid & (u_command.kind == CMD_ACCEPT) & sweep_active;
-  assign accept_blocked = sweep_active & park_valid & (candidate.kind == CMD_ACCEPT);
+  assign bounce_possible = u_kind.accept & sweep_active;
+  assign accept_blocked = sweep_active & park_valid & kind.accept;
 
   always_comb begin
     issue = 1'b0;
@@ -221,14 +366,14 @@ module shard_front_end
     fill_go = 1'b0;
     if (candidate_valid & ~m_valid & ~dispatcher_busy & ~bounce_possible) begin
       if (park_go) begin
-        issue = claim & buffer_room & queue_room & new_level_free;
-      end else if (sweep_kind) begin
+        issue = claim & ready;
+      end else if (kind.sweep) begin
         // a sweep starts on a quiet front end, with both write structures drained
         fill_go = ~u_valid & ~park_valid & ~sweep_active & buffer_idle & (queue_count == 3'd0);
       end else if (held) begin
         park_now = ~park_valid & ~parked_order & reserve_ok;
       end else if (~parked_order & ~accept_blocked) begin
-        issue = (claim | from_fast | ~lookup_kind) & reserve_ok & buffer_room & queue_room & new_level_free;
+        issue = (claim | from_fast | ~kind.lookup) & reserve_ok & ready;
       end
     end
   end
@@ -268,9 +413,9 @@ module shard_front_end
     logic [10:0] ladder_end;
     purge = (sweep.kind == CMD_PURGE);
     ascending = purge | sweep.side;
-    ladder_end = {1'b0, sweep.first_level} + sweep.level_count;
+    ladder_end = ladder_sum({1'b0, sweep.first_level}, sweep.level_count);
     sweep_range[21:11] = ascending ? {1'b0, sweep.first_level} : {1'b0, sweep.level};
-    sweep_range[10:0] = (ascending & ~purge) ? {1'b0, sweep.level} + 11'd1 : ladder_end;
+    sweep_range[10:0] = (ascending & ~purge) ? ladder_sum({1'b0, sweep.level}, 11'd1) : ladder_end;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -290,10 +435,10 @@ module shard_front_end
   // bank stays free.
   logic read_slot;
 
-  assign read_slot = ~m_valid & ~dispatcher_busy & (claim | (from_fast & fast_valid & quiet & lookup_kind));
-  assign way_index = candidate_hash;
+  assign read_slot = ~m_valid & ~dispatcher_busy & (claim | (from_fast & fast_valid & quiet & fast_kind.lookup));
+  assign way_index = from_fast ? fast_hash : park_go ? park_hash : head_hash;
   assign way_read = {WAYS{read_slot}} & (park_go | from_fast ? {WAYS{1'b1}} : head_slot_valid);
-  assign new_level_read = read_slot & (candidate.kind == CMD_AMEND) & new_level_free;
+  assign new_level_read = read_slot & kind.amend & new_level_free;
   assign new_level_index = candidate.new_level;
 
   // park register, loaded from the head or by an accept bounced in stage U
@@ -335,8 +480,7 @@ module shard_front_end
   logic [WAYS-1:0]                  m_read;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_slot
-    assign issue_slot[0][w] = {2'(w), head_hash[w]};
-    assign issue_slot[1][w] = {2'(w), hash_next[w]};
+    assign issue_slot[w] = {2'(w), head_hash[w]};
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_m_slot
@@ -363,7 +507,52 @@ module shard_front_end
 
   assign m_command = command_t'({m_command_kept[CMD_W-2:58], 1'b0, m_command_kept[57:0]});
 
+  // The command's level, new level and way slots as one-hot row and column codes, the
+  // ladder's end, its first level scaled by the tick size, and copies of each way's bank
+  // bit for the wide bank data select.
+  logic [31:0]           m_level_row;
+  logic [31:0]           m_level_column;
+  logic [31:0]           m_new_row;
+  logic [31:0]           m_new_column;
+  logic [WAYS-1:0][15:0] slot_row;
+  logic [WAYS-1:0][31:0] slot_column;
+  logic [PRICE_W-1:0]    m_first_offset;
+  logic [11:0]           m_ladder_end;
+  logic [WAYS-1:0][3:0]  m_bank_odd;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_slot_code
+    assign slot_row[w] = 16'b1 << candidate_hash[w][8:5];
+    assign slot_column[w] = 32'b1 << candidate_hash[w][4:0];
+  end
+
+  shard_register #(.WIDTH(128 + WAYS * 48 + PRICE_W + 12 + WAYS * 4)) u_m_codes (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue),
+    .d       ({32'b1 << candidate.level[9:5], 32'b1 << candidate.level[4:0],
+               32'b1 << candidate.new_level[9:5], 32'b1 << candidate.new_level[4:0], slot_row, slot_column,
+               PRICE_W'(candidate.first_level) << candidate.tick_log2,
+               {2'b0, candidate.first_level} + {1'b0, candidate.level_count},
+               {{4{candidate_hash[3][8]}}, {4{candidate_hash[2][8]}}, {4{candidate_hash[1][8]}},
+                {4{candidate_hash[0][8]}}}}),
+    .q       ({m_level_row, m_level_column, m_new_row, m_new_column, lookup_row, lookup_column, m_first_offset,
+               m_ladder_end, m_bank_odd})
+  );
+
+  // The swept range is copied next to its compares. The dispatcher loads it at a sweep's
+  // start, when the front end is empty and held, so the copy is never a cycle behind for
+  // an event that uses it.
+  logic [LEVEL_W-1:0] first_swept;
+  logic [10:0]        end_swept;
+
+  always_ff @(posedge clk) begin
+    first_swept <= swept_first;
+    end_swept <= swept_end;
+  end
+
   assign lookup_order_id = m_command.order_id;
+  assign lookup_new_level = m_command.new_level;
+  assign lookup_first_level = m_command.first_level;
   assign front_busy = m_valid;
   assign lookup_slot = m_slot;
 
@@ -381,7 +570,9 @@ module shard_front_end
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       record_t bank_record;
-      bank_record = record_t'(record_rdata[{2'(w), m_slot[w][8]}]);
+      for (int q = 0; q < 4; q++)
+        bank_record[q*32 +: 32] = m_bank_odd[w][q] ? record_rdata[2 * w + 1][q*32 +: 32]
+                                                   : record_rdata[2 * w][q*32 +: 32];
       buffered[w] = buffer_hit[w] & buffer_entry[w].whole;
       buffered_match[w] = buffer_match[w];
       bank_match[w] = m_read[w] & (bank_record.order_id == m_command.order_id);
@@ -429,16 +620,6 @@ module shard_front_end
     end
   end
 
-  // slots of the ladder under sweep, for the accepts that stage U may bounce
-  logic [WAYS-1:0] way_swept;
-  logic            found_swept;
-
-  always_comb begin
-    for (int w = 0; w < WAYS; w++)
-      way_swept[w] = (way_level[w] >= swept_first) & ({1'b0, way_level[w]} < swept_end);
-    found_swept = found & (found_level >= swept_first) & ({1'b0, found_level} < swept_end);
-  end
-
   assign level_read = m_valid & ((m_command.kind == CMD_ACCEPT)
                       | (((m_command.kind == CMD_CANCEL) | (m_command.kind == CMD_AMEND)) & found));
   assign level_index = (m_command.kind == CMD_ACCEPT) ? m_command.level : found_level;
@@ -456,10 +637,37 @@ module shard_front_end
   logic m_new_present;
   logic m_new_side;
 
-  assign m_level_present = level_valid[m_command.level];
-  assign m_level_side = level_side[m_command.level];
-  assign m_new_present = level_valid[m_command.new_level];
-  assign m_new_side = level_side[m_command.new_level];
+  assign m_level_present = table_bit(level_valid, m_level_row, m_level_column);
+  assign m_level_side = table_bit(level_side, m_level_row, m_level_column);
+  assign m_new_present = table_bit(level_valid, m_new_row, m_new_column);
+  assign m_new_side = table_bit(level_side, m_new_row, m_new_column);
+
+  // The price of the ladder's level 0 comes from the command alone, so it is made here
+  // and stage U keeps a single adder for the price.
+  logic [PRICE_W-1:0] m_price_base;
+
+  assign lookup_ladder_end = m_ladder_end;
+
+  // Level checks of the found record, made on every way and stash entry beside the
+  // identifier compares and picked with the hit: whether an amend stays on its level and
+  // whether the level lies in the command's ladder.
+  function automatic logic [1:0] level_checks(input logic [LEVEL_W-1:0] level, input logic [LEVEL_W-1:0] new_level,
+                                              input logic [LEVEL_W-1:0] first_level, input logic [11:0] ladder_end);
+    level_checks[1] = (new_level == level);
+    level_checks[0] = (level >= first_level) & ({2'b0, level} < ladder_end);
+  endfunction
+
+  logic [1:0] m_level_checks;
+
+  always_comb begin
+    m_level_checks = stash_hit ? stash_hit_checks : '0;
+    for (int w = 0; w < WAYS; w++)
+      if (way_hit[w])
+        m_level_checks = m_level_checks | level_checks(way_level[w], m_command.new_level,
+                                                                m_command.first_level, m_ladder_end);
+  end
+
+  assign m_price_base = price_sum(m_command.aux_price, ~m_first_offset, 1'b1);
 
   assign queue_lookup_level[1] = m_command.new_level;
   assign new_level_entry = queue_hit[1] ? queue_entry[1] : level_t'(level_rdata[m_command.new_level[1:0]]);
@@ -488,8 +696,6 @@ module shard_front_end
   logic [100:0]             u_new_kept;
 
   logic [WAYS-1:0]  u_way_taken;
-  logic [WAYS-1:0]  u_way_swept;
-  logic             u_found_swept;
   logic             u_stash_swept;
 
   logic u_level_present;
@@ -497,18 +703,64 @@ module shard_front_end
   logic u_new_present;
   logic u_new_side;
 
-  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + 2 * WAYS + 6))
+  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + WAYS + 5))
     u_u_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (m_valid),
     .d       ({m_command[CMD_W-1:109], m_command[98:59], m_command[57:0], m_ticket, found, found_pointer,
-               found_record, free_ok, free_pointer, level_index, new_level_entry[100:0], slot_valid, way_swept,
-               found_swept, stash_swept, m_level_present, m_level_side, m_new_present, m_new_side}),
+               found_record, free_ok, free_pointer, level_index, new_level_entry[100:0], slot_valid,
+               stash_swept, m_level_present, m_level_side, m_new_present, m_new_side}),
     .q       ({u_command_kept, u_ticket, u_found, u_found_pointer, u_found_record, u_free_ok, u_free_pointer, u_level,
-               u_new_kept, u_way_taken, u_way_swept, u_found_swept, u_stash_swept, u_level_present, u_level_side,
+               u_new_kept, u_way_taken, u_stash_swept, u_level_present, u_level_side,
                u_new_present, u_new_side})
   );
+
+  // The level's row, column and bank codes select the side bit and the bank data, with
+  // copies of the column and bank codes for the fan-out. Way levels go on to the sweep
+  // checks here, away from the level bank address.
+  logic [31:0]                   u_level_row;
+  logic [1:0][31:0]              u_level_column;
+  logic [3:0][3:0]               u_level_bank;
+  logic [WAYS-1:0][LEVEL_W-1:0]  u_way_level;
+  logic                          u_same_level;
+  logic                          u_in_ladder;
+  logic                          u_accept;
+  logic                          u_cancel;
+  logic                          u_amend;
+  logic [PRICE_W-1:0]            u_price_base;
+
+  shard_register #(.WIDTH(96 + 16 + WAYS * LEVEL_W + 2 + 3 + PRICE_W)) u_u_codes (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (m_valid),
+    .d       ({32'b1 << level_index[9:5], {2{32'b1 << level_index[4:0]}}, {4{4'b1 << level_index[1:0]}}, way_level,
+               m_level_checks, m_command.kind == CMD_ACCEPT, m_command.kind == CMD_CANCEL,
+               m_command.kind == CMD_AMEND, m_price_base}),
+    .q       ({u_level_row, u_level_column, u_level_bank, u_way_level, u_same_level, u_in_ladder, u_accept,
+               u_cancel, u_amend, u_price_base})
+  );
+
+  // levels of the ladder under sweep, for the accepts that stage U may bounce
+  logic [WAYS-1:0] u_way_swept;
+  logic            u_found_swept;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++)
+      u_way_swept[w] = (u_way_level[w] >= first_swept) & ({1'b0, u_way_level[w]} < end_swept);
+    u_found_swept = u_found & (u_found_record.level >= first_swept) & ({1'b0, u_found_record.level} < end_swept);
+  end
+
+  // level bank data, chosen by a one-hot bank code, a copy for each quarter of the word
+  logic [127:0] level_bank_data;
+
+  always_comb begin
+    level_bank_data = '0;
+    for (int q = 0; q < 4; q++)
+      for (int b = 0; b < 4; b++)
+        level_bank_data[q*32 +: 32] = level_bank_data[q*32 +: 32]
+                                      | (u_level_bank[q][b] ? level_rdata[b][q*32 +: 32] : '0);
+  end
 
   assign u_command = command_t'({u_command_kept[CMD_W-LEVEL_W-2:98], u_level, u_command_kept[97:58], 1'b0,
                                  u_command_kept[57:0]});
@@ -521,10 +773,17 @@ module shard_front_end
   logic   new_bid_ask;
 
   assign queue_lookup_level[0] = u_level;
-  assign level_entry = queue_hit[0] ? queue_entry[0] : level_t'(level_rdata[u_level[1:0]]);
+  assign level_entry = queue_hit[0] ? queue_entry[0] : level_t'(level_bank_data);
   // an accept's level comes from stage M, a found order's level is read here
   assign level_present = u_level_present;
-  assign level_bid_ask = level_side[u_level];
+  logic [31:0] side_row_bits;
+
+  always_comb begin
+    for (int r = 0; r < 32; r++)
+      side_row_bits[r] = |(level_side[r*32 +: 32] & u_level_column[r / 16]);
+  end
+
+  assign level_bid_ask = |(side_row_bits & u_level_row);
   assign new_present = u_new_present;
   assign new_bid_ask = u_new_side;
 
@@ -533,32 +792,40 @@ module shard_front_end
                                  | (u_command.kind == CMD_AMEND));
   assign hint_pointer[0] = u_free_pointer;
   assign hint_pointer[1] = u_found_pointer;
-  assign hint_pointer[2] = u_found_record.prev;
-  assign hint_pointer[3] = u_found_record.next;
 
   // ladder check: a record of another instrument is an unknown order
-  logic [LEVEL_W-1:0] ladder_offset;
-  logic               in_ladder;
+  logic in_ladder;
+  logic same_level;
 
-  assign ladder_offset = u_found_record.level - u_command.first_level;
-  assign in_ladder = (u_found_record.level >= u_command.first_level) & ({1'b0, ladder_offset} < u_command.level_count);
+  assign in_ladder = u_in_ladder;
+  assign same_level = u_same_level;
 
   // One adder on the bank data gives the level's new sum for every kind: an accept adds
   // its quantity, a cancel or a move to another level takes the order's, and a change
   // within one level adds the difference.
-  logic             same_level;
   logic [AGG_W-1:0] level_sum;
 
   logic [QTY_W-1:0] level_gain;
   logic [QTY_W-1:0] level_loss;
+  logic [AGG_W-1:0] level_base;
+  logic [AGG_W-1:0] level_removed;
+  logic [AGG_W-1:0] level_added;
+  logic [AGG_W-1:0] level_partial;
+  logic [AGG_W-1:0] level_carry;
 
-  // one three-operand sum, so the bank data meets a single carry chain
-  assign same_level = (u_command.new_level == u_found_record.level);
-  assign level_gain = (u_command.kind == CMD_ACCEPT) ? u_command.quantity
-                    : ((u_command.kind == CMD_AMEND) & same_level) ? u_command.new_quantity : '0;
-  assign level_loss = (u_command.kind == CMD_ACCEPT) ? '0 : u_found_record.quantity;
-  assign level_sum = (((u_command.kind == CMD_ACCEPT) & ~level_present) ? '0 : level_entry.aggregate)
-                     + AGG_W'(level_gain) - AGG_W'(level_loss);
+  // The gain and the loss come from registers while the level data is read. One row of
+  // full adders folds them into the bank data, and a single prefix adder follows.
+  assign level_gain = u_accept ? u_command.quantity : (u_amend & same_level) ? u_command.new_quantity : '0;
+  assign level_loss = u_accept ? '0 : u_found_record.quantity;
+  assign level_base = (u_accept & ~level_present) ? '0 : level_entry.aggregate;
+  assign level_removed = ~AGG_W'(level_loss);
+  assign level_added = AGG_W'(level_gain);
+  assign level_partial = level_base ^ level_removed ^ level_added;
+  // the carry into bit 0 completes the two's complement of the loss
+  assign level_carry = {(level_base[AGG_W-2:0] & level_removed[AGG_W-2:0])
+                        | (level_base[AGG_W-2:0] & level_added[AGG_W-2:0])
+                        | (level_removed[AGG_W-2:0] & level_added[AGG_W-2:0]), 1'b1};
+  assign level_sum = aggregate_sum(level_partial, level_carry);
 
   // unlink of the found record from its level
   logic   unlink_head;
@@ -582,7 +849,13 @@ module shard_front_end
   // link at the tail of the amend's new level (the same level after the unlink)
   level_t target;
   logic   target_present;
+  logic   target_tail_next;
   level_t linked;
+
+  // whether the new tail is the record's old next neighbour, compared before the selects
+  assign target_tail_next = ~same_level ? (u_new_entry.tail == u_found_record.next)
+                          : (unlink_tail & ~unlink_head) ? (u_found_record.prev == u_found_record.next)
+                          : (level_entry.tail == u_found_record.next);
 
   always_comb begin
     target = same_level ? unlinked : u_new_entry;
@@ -599,7 +872,7 @@ module shard_front_end
       linked.aggregate = unlink_empty ? AGG_W'(u_command.new_quantity) : level_sum;
     end else begin
       linked.orders = (new_present ? u_new_entry.orders : '0) + COUNT_W'(1);
-      linked.aggregate = (new_present ? u_new_entry.aggregate : '0) + AGG_W'(u_command.new_quantity);
+      linked.aggregate = aggregate_sum(new_present ? u_new_entry.aggregate : '0, AGG_W'(u_command.new_quantity));
     end
   end
 
@@ -615,7 +888,7 @@ module shard_front_end
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PRICE_W-1:0] level_price;
 
-  assign level_price = u_command.aux_price + (PRICE_W'(ladder_offset) << u_command.tick_log2);
+  assign level_price = price_sum(u_price_base, PRICE_W'(u_found_record.level) << u_command.tick_log2, 1'b0);
 
   // The delta is built by kind alone. Its register is read only with the valid flag, so a
   // rejected event may leave any fields, and the late outcome stays off the level sums.
@@ -632,41 +905,37 @@ module shard_front_end
     message.seq_num = u_command.seq_num;
     message.instrument = u_command.instrument;
     message.order_id = u_command.order_id;
-    case (u_command.kind)
-      CMD_ACCEPT: begin
-        message.kind = MSG_ADD;
-        message.side = u_command.side;
-        message.cause = 2'd0;
-        message.price = u_command.price;
-        message.quantity = u_command.quantity;
-        message.change_quantity = u_command.quantity;
-        message.prio = level_present ? level_entry.arrivals : '0;
-        message.level_orders = (level_present ? level_entry.orders : '0) + COUNT_W'(1);
-        message.level_quantity = level_sum;
-      end
-      CMD_CANCEL: begin
-        message.kind = MSG_DELETE;
-        message.side = level_bid_ask;
-        message.cause = 2'd3;
-        message.price = level_price;
-        message.quantity = '0;
-        message.change_quantity = u_found_record.quantity;
-        message.prio = u_found_record.prio;
-        message.level_orders = unlinked.orders;
-        message.level_quantity = level_sum;
-      end
-      default: begin
-        message.kind = MSG_MODIFY;
-        message.side = level_bid_ask;
-        message.cause = 2'd2;
-        message.price = u_command.aux_price;
-        message.quantity = u_command.new_quantity;
-        message.change_quantity = amend_change;
-        message.prio = amend_keeps ? u_found_record.prio : target_present ? target.arrivals : '0;
-        message.level_orders = amend_keeps ? level_entry.orders : linked.orders;
-        message.level_quantity = amend_keeps ? level_sum : linked.aggregate;
-      end
-    endcase
+    if (u_accept) begin
+      message.kind = MSG_ADD;
+      message.side = u_command.side;
+      message.cause = 2'd0;
+      message.price = u_command.price;
+      message.quantity = u_command.quantity;
+      message.change_quantity = u_command.quantity;
+      message.prio = level_present ? level_entry.arrivals : '0;
+      message.level_orders = (level_present ? level_entry.orders : '0) + COUNT_W'(1);
+      message.level_quantity = level_sum;
+    end else if (u_cancel) begin
+      message.kind = MSG_DELETE;
+      message.side = level_bid_ask;
+      message.cause = 2'd3;
+      message.price = level_price;
+      message.quantity = '0;
+      message.change_quantity = u_found_record.quantity;
+      message.prio = u_found_record.prio;
+      message.level_orders = unlinked.orders;
+      message.level_quantity = level_sum;
+    end else begin
+      message.kind = MSG_MODIFY;
+      message.side = level_bid_ask;
+      message.cause = 2'd2;
+      message.price = u_command.aux_price;
+      message.quantity = u_command.new_quantity;
+      message.change_quantity = amend_change;
+      message.prio = amend_keeps ? u_found_record.prio : target_present ? target.arrivals : '0;
+      message.level_orders = amend_keeps ? level_entry.orders : linked.orders;
+      message.level_quantity = amend_keeps ? level_sum : linked.aggregate;
+    end
   end
 
   always_comb begin
@@ -696,142 +965,133 @@ module shard_front_end
     record = u_found_record;
 
     if (u_valid & ~bounce) begin
-      case (u_command.kind)
+      if (u_accept) begin
+        if (u_found) begin
+          status = ST_DUPLICATE;
+        end else if (level_present & (u_level_side != u_command.side)) begin
+          status = ST_SIDE_CONFLICT;
+        end else if (~u_free_ok) begin
+          status = ST_TABLE_FULL;
+        end else begin
+          added.reserved = '0;
+          added.instrument = u_command.instrument;
+          added.arrivals = (level_present ? level_entry.arrivals : '0) + PRIO_W'(1);
+          added.head = level_present ? level_entry.head : u_free_pointer;
+          added.tail = u_free_pointer;
+          added.orders = (level_present ? level_entry.orders : '0) + COUNT_W'(1);
+          added.aggregate = level_sum;
 
-        CMD_ACCEPT: begin
-          if (u_found) begin
-            status = ST_DUPLICATE;
-          end else if (level_present & (u_level_side != u_command.side)) begin
-            status = ST_SIDE_CONFLICT;
-          end else if (~u_free_ok) begin
-            status = ST_TABLE_FULL;
-          end else begin
-            added.reserved = '0;
-            added.instrument = u_command.instrument;
-            added.arrivals = (level_present ? level_entry.arrivals : '0) + PRIO_W'(1);
-            added.head = level_present ? level_entry.head : u_free_pointer;
-            added.tail = u_free_pointer;
-            added.orders = (level_present ? level_entry.orders : '0) + COUNT_W'(1);
-            added.aggregate = level_sum;
+          record.order_id = u_command.order_id;
+          record.quantity = u_command.quantity;
+          record.prio = level_present ? level_entry.arrivals : '0;
+          record.next = '0;
+          record.prev = level_present ? level_entry.tail : '0;
+          record.level = u_level;
 
-            record.order_id = u_command.order_id;
-            record.quantity = u_command.quantity;
-            record.prio = level_present ? level_entry.arrivals : '0;
-            record.next = '0;
-            record.prev = level_present ? level_entry.tail : '0;
-            record.level = u_level;
+          set_valid = 1'b1;
+          change[2].valid = 1'b1;
+          change[2].whole = 1'b1;
+          change[2].pointer = u_free_pointer;
+          change[2].record = record;
+          change[0].valid = level_present;
+          change[0].set_next = 1'b1;
+          change[0].pointer = level_entry.tail;
+          change[0].record.next = u_free_pointer;
 
-            set_valid = 1'b1;
-            change[2].valid = 1'b1;
-            change[2].whole = 1'b1;
-            change[2].pointer = u_free_pointer;
-            change[2].record = record;
-            change[0].valid = level_present;
-            change[0].set_next = 1'b1;
-            change[0].pointer = level_entry.tail;
-            change[0].record.next = u_free_pointer;
+          level_write[0] = 1'b1;
+          level_write_valid[0] = 1'b1;
+          level_write_side[0] = u_command.side;
+          queue_push[0].valid = 1'b1;
+          queue_push[0].entry = added;
 
-            level_write[0] = 1'b1;
-            level_write_valid[0] = 1'b1;
-            level_write_side[0] = u_command.side;
-            queue_push[0].valid = 1'b1;
-            queue_push[0].entry = added;
-
-            message_valid = 1'b1;
-          end
+          message_valid = 1'b1;
         end
-
-        CMD_CANCEL: begin
-          if (~u_found | ~in_ladder) begin
-            status = ST_UNKNOWN_ORDER;
-          end else begin
-            clear_valid = 1'b1;
-            change[2].valid = 1'b1;
-            change[2].discard = 1'b1;
-            change[2].pointer = u_found_pointer;
-            change[0].valid = ~unlink_head & ~unlink_tail;
-            change[0].set_next = 1'b1;
-            change[0].pointer = u_found_record.prev;
-            change[0].record.next = u_found_record.next;
-            change[1].valid = ~unlink_head & ~unlink_tail;
-            change[1].set_previous = 1'b1;
-            change[1].pointer = u_found_record.next;
-            change[1].record.prev = u_found_record.prev;
-
-            level_write[0] = unlink_empty;
-            queue_push[0].valid = ~unlink_empty;
-            queue_push[0].entry = unlinked;
-
-            message_valid = 1'b1;
-          end
-        end
-
-        CMD_AMEND: begin
-          if (u_command.new_quantity == '0) begin
-            status = ST_BAD_AMEND;
-          end else if (~u_found | ~in_ladder) begin
-            status = ST_UNKNOWN_ORDER;
-          end else if (same_level & (u_command.new_quantity <= u_found_record.quantity)) begin
-            // smaller or equal quantity keeps the place
-            shrunk.aggregate = level_sum;
-            record.quantity = u_command.new_quantity;
-            change[2].valid = 1'b1;
-            change[2].whole = 1'b1;
-            change[2].pointer = u_found_pointer;
-            change[2].record = record;
-            queue_push[0].valid = 1'b1;
-            queue_push[0].entry = shrunk;
-
-            message_valid = 1'b1;
-          end else if (~same_level & new_present & (new_bid_ask != level_bid_ask)) begin
-            status = ST_SIDE_CONFLICT;
-          end else begin
-            // leave the old level, join the tail of the new one
-            record.quantity = u_command.new_quantity;
-            record.prio = target_present ? target.arrivals : '0;
-            record.next = '0;
-            record.prev = target_present ? target.tail : '0;
-            record.level = u_command.new_level;
-
-            change[0].valid = ~unlink_head & ~unlink_tail;
-            change[0].set_next = 1'b1;
-            change[0].pointer = u_found_record.prev;
-            change[0].record.next = u_found_record.next;
-            change[1].valid = ~unlink_head & ~unlink_tail;
-            change[1].set_previous = 1'b1;
-            change[1].pointer = u_found_record.next;
-            change[1].record.prev = u_found_record.prev;
-            change[2].valid = 1'b1;
-            change[2].whole = 1'b1;
-            change[2].pointer = u_found_pointer;
-            change[2].record = record;
-            if (change[1].valid & target_present & (target.tail == u_found_record.next)) begin
-              change[1].set_next = 1'b1;
-              change[1].record.next = u_found_pointer;
-            end else begin
-              change[3].valid = target_present;
-              change[3].set_next = 1'b1;
-              change[3].pointer = target.tail;
-              change[3].record.next = u_found_pointer;
-            end
-
-            level_write[0] = ~same_level & unlink_empty;
-            level_write[1] = 1'b1;
-            level_write_valid[1] = 1'b1;
-            level_write_side[1] = level_bid_ask;
-            queue_push[0].valid = ~same_level & ~unlink_empty;
-            queue_push[0].entry = unlinked;
-            queue_push[1].valid = 1'b1;
-            queue_push[1].entry = linked;
-
-            message_valid = 1'b1;
-          end
-        end
-
-        default: begin
+      end else if (u_cancel) begin
+        if (~u_found | ~in_ladder) begin
           status = ST_UNKNOWN_ORDER;
+        end else begin
+          clear_valid = 1'b1;
+          change[2].valid = 1'b1;
+          change[2].discard = 1'b1;
+          change[2].pointer = u_found_pointer;
+          change[0].valid = ~unlink_head & ~unlink_tail;
+          change[0].set_next = 1'b1;
+          change[0].pointer = u_found_record.prev;
+          change[0].record.next = u_found_record.next;
+          change[1].valid = ~unlink_head & ~unlink_tail;
+          change[1].set_previous = 1'b1;
+          change[1].pointer = u_found_record.next;
+          change[1].record.prev = u_found_record.prev;
+
+          level_write[0] = unlink_empty;
+          queue_push[0].valid = ~unlink_empty;
+          queue_push[0].entry = unlinked;
+
+          message_valid = 1'b1;
         end
-      endcase
+      end else if (u_amend) begin
+        if (u_command.new_quantity == '0) begin
+          status = ST_BAD_AMEND;
+        end else if (~u_found | ~in_ladder) begin
+          status = ST_UNKNOWN_ORDER;
+        end else if (same_level & (u_command.new_quantity <= u_found_record.quantity)) begin
+          // smaller or equal quantity keeps the place
+          shrunk.aggregate = level_sum;
+          record.quantity = u_command.new_quantity;
+          change[2].valid = 1'b1;
+          change[2].whole = 1'b1;
+          change[2].pointer = u_found_pointer;
+          change[2].record = record;
+          queue_push[0].valid = 1'b1;
+          queue_push[0].entry = shrunk;
+
+          message_valid = 1'b1;
+        end else if (~same_level & new_present & (new_bid_ask != level_bid_ask)) begin
+          status = ST_SIDE_CONFLICT;
+        end else begin
+          // leave the old level, join the tail of the new one
+          record.quantity = u_command.new_quantity;
+          record.prio = target_present ? target.arrivals : '0;
+          record.next = '0;
+          record.prev = target_present ? target.tail : '0;
+          record.level = u_command.new_level;
+
+          change[0].valid = ~unlink_head & ~unlink_tail;
+          change[0].set_next = 1'b1;
+          change[0].pointer = u_found_record.prev;
+          change[0].record.next = u_found_record.next;
+          change[1].valid = ~unlink_head & ~unlink_tail;
+          change[1].set_previous = 1'b1;
+          change[1].pointer = u_found_record.next;
+          change[1].record.prev = u_found_record.prev;
+          change[2].valid = 1'b1;
+          change[2].whole = 1'b1;
+          change[2].pointer = u_found_pointer;
+          change[2].record = record;
+          if (change[1].valid & target_present & target_tail_next) begin
+            change[1].set_next = 1'b1;
+            change[1].record.next = u_found_pointer;
+          end else begin
+            change[3].valid = target_present;
+            change[3].set_next = 1'b1;
+            change[3].pointer = target.tail;
+            change[3].record.next = u_found_pointer;
+          end
+
+          level_write[0] = ~same_level & unlink_empty;
+          level_write[1] = 1'b1;
+          level_write_valid[1] = 1'b1;
+          level_write_side[1] = level_bid_ask;
+          queue_push[0].valid = ~same_level & ~unlink_empty;
+          queue_push[0].entry = unlinked;
+          queue_push[1].valid = 1'b1;
+          queue_push[1].entry = linked;
+
+          message_valid = 1'b1;
+        end
+      end else begin
+        status = ST_UNKNOWN_ORDER;
+      end
     end
   end
 

@@ -36,7 +36,6 @@ module shard_record_buffer
   output logic                             idle
 );
 
-  localparam int INDEX_W = $clog2(ENTRIES);
 
   typedef struct packed {
     logic [LEVEL_W-1:0] level;
@@ -128,7 +127,6 @@ module shard_record_buffer
   // ports chosen last cycle
   logic [1:0]               read_q;
   logic [1:0]               write_q;
-  logic [1:0][INDEX_W-1:0]  write_index_q;
   logic [1:0][2:0]          data_bank_q;
   logic [1:0][ENTRIES-1:0]  read_pick_q;
   logic [1:0][ENTRIES-1:0]  write_pick_q;
@@ -143,7 +141,11 @@ module shard_record_buffer
     assign read_slot[p] = read_slot_q[p];
     assign write_request[p] = write_q[p] & (|(write_pick_q[p] & valid & whole));
     assign write_slot[p] = write_slot_q[p];
-    assign write_data[p] = record[write_index_q[p]];
+    always_comb begin
+      write_data[p] = '0;
+      for (int i = 0; i < ENTRIES; i++)
+        write_data[p] = write_data[p] | (write_pick_q[p][i] ? record[i] : '0);
+    end
   end
 
   // lookup for stage M: bank data, under the entry, under a change still in the register.
@@ -232,15 +234,15 @@ module shard_record_buffer
 
   // changes: merge into the entry of the same slot, else take a free entry. One event
   // never names a slot twice, so an entry takes at most one change a cycle.
-  logic [3:0]              change_bank;
-  logic [3:0]              change_hit;
-  logic [3:0][INDEX_W-1:0] change_index;
-
   // The k-th change that needs an entry takes the k-th free one, found by counting rather
-  // than one search after another.
-  logic [3:0]                allocating;
-  logic [ENTRIES-1:0][2:0]   free_rank;
-  logic [3:0][1:0]           change_rank;
+  // than one search after another. Targets stay one-hot throughout.
+  logic [3:0]               change_bank;
+  logic [3:0]               change_hit;
+  logic [3:0][ENTRIES-1:0]  change_same;
+  logic [3:0][ENTRIES-1:0]  change_target;
+  logic [3:0]               allocating;
+  logic [ENTRIES-1:0][2:0]  free_rank;
+  logic [3:0][ENTRIES-1:0]  free_by_rank;
 
   always_comb begin
     logic [2:0] seen;
@@ -250,6 +252,9 @@ module shard_record_buffer
       if (~valid[i] & (seen != 3'd4))
         seen = seen + 3'd1;
     end
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < ENTRIES; i++)
+        free_by_rank[k][i] = ~valid[i] & (free_rank[i] == 3'(k));
   end
 
   always_comb begin
@@ -257,21 +262,14 @@ module shard_record_buffer
     rank = '0;
     for (int c = 0; c < 4; c++) begin
       change_bank[c] = change[c].valid;
-      change_hit[c] = 1'b0;
-      change_index[c] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (valid[i] & (slot[i] == change[c].pointer[10:0])) begin
-          change_hit[c] = 1'b1;
-          change_index[c] = change_index[c] | INDEX_W'(i);
-        end
-      end
+      for (int i = 0; i < ENTRIES; i++)
+        change_same[c][i] = valid[i] & (slot[i] == change[c].pointer[10:0]);
+      change_hit[c] = |change_same[c];
       allocating[c] = change_bank[c] & ~change_hit[c] & ~change[c].discard;
-      change_rank[c] = rank;
-      rank = rank + 2'(allocating[c]);
+      change_target[c] = (change_bank[c] & ~change[c].discard) ? change_same[c] : '0;
       if (allocating[c])
-        for (int i = 0; i < ENTRIES; i++)
-          if (~valid[i] & (free_rank[i] == {1'b0, change_rank[c]}))
-            change_index[c] = change_index[c] | INDEX_W'(i);
+        change_target[c] = free_by_rank[rank];
+      rank = rank + 2'(allocating[c]);
     end
   end
 
@@ -299,9 +297,9 @@ module shard_record_buffer
 
     always_comb begin
       for (int c = 0; c < 4; c++)
-        target[c] = change_bank[c] & ~change[c].discard & (change_index[c] == INDEX_W'(i));
+        target[c] = change_target[c][i];
       allocated = |(target & ~change_hit);
-      dropped = change_bank[2] & change[2].discard & change_hit[2] & (change_index[2] == INDEX_W'(i));
+      dropped = change_bank[2] & change[2].discard & change_same[2][i];
       merge = valid[i] & reading[i] & ~whole[i];
 
       // bank data first, then the change on top
@@ -400,48 +398,39 @@ module shard_record_buffer
 
   // Port choice for the next cycle: port p serves the banks of parity p, a write first and a
   // read in another bank of the same parity, so that the four choices do not wait on each
-  // other. Parity rather than halves puts the two banks of a way on different ports.
-  logic [1:0]              read_choice;
-  logic [1:0][INDEX_W-1:0] read_choice_index;
-  logic [1:0]              write_choice;
-  logic [1:0][INDEX_W-1:0] write_choice_index;
+  // other. Parity rather than halves puts the two banks of a way on different ports. The
+  // picks are one-hot, and the read's bank check compares entries with each other ahead
+  // of the write pick.
+  logic [1:0][ENTRIES-1:0] read_choice;
+  logic [1:0][ENTRIES-1:0] write_choice;
 
   always_comb begin
-    logic [ENTRIES-1:0]      write_ready;
-    logic [ENTRIES-1:0]      read_ready;
-    logic [ENTRIES-1:0][7:0] entry_bank;
+    logic [ENTRIES-1:0]              write_ready;
+    logic [ENTRIES-1:0]              read_ready;
+    logic [ENTRIES-1:0][ENTRIES-1:0] same_bank;
     for (int i = 0; i < ENTRIES; i++) begin
       write_ready[i] = valid[i] & (whole[i] | reading[i]);
       read_ready[i] = valid[i] & ~whole[i] & ~reading[i];
-      entry_bank[i] = 8'b1 << slot[i][10:8];
+      for (int j = 0; j < ENTRIES; j++)
+        same_bank[i][j] = (slot[i][10:8] == slot[j][10:8]);
     end
     for (int p = 0; p < 2; p++) begin
-      logic [ENTRIES-1:0] write_pick;
-      logic [7:0]         write_bank;
+      logic [ENTRIES-1:0] write_wanted;
+      logic [ENTRIES-1:0] read_wanted;
       logic               taken_write;
       logic               taken_read;
-      write_pick = '0;
       taken_write = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        write_pick[i] = write_ready[i] & (slot[i][8] == 1'(p)) & ~taken_write;
-        taken_write = taken_write | (write_ready[i] & (slot[i][8] == 1'(p)));
+        write_wanted[i] = write_ready[i] & (slot[i][8] == 1'(p));
+        write_choice[p][i] = write_wanted[i] & ~taken_write;
+        taken_write = taken_write | write_wanted[i];
       end
-      write_bank = '0;
-      write_choice_index[p] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        write_bank = write_bank | (write_pick[i] ? entry_bank[i] : 8'b0);
-        write_choice_index[p] = write_choice_index[p] | (write_pick[i] ? INDEX_W'(i) : '0);
-      end
-      write_choice[p] = taken_write;
-      read_choice_index[p] = '0;
       taken_read = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (read_ready[i] & (slot[i][8] == 1'(p)) & ~(|(entry_bank[i] & write_bank)) & ~taken_read) begin
-          read_choice_index[p] = INDEX_W'(i);
-          taken_read = 1'b1;
-        end
+        read_wanted[i] = read_ready[i] & (slot[i][8] == 1'(p)) & ~(|(write_choice[p] & same_bank[i]));
+        read_choice[p][i] = read_wanted[i] & ~taken_read;
+        taken_read = taken_read | read_wanted[i];
       end
-      read_choice[p] = taken_read;
     end
   end
 
@@ -454,52 +443,64 @@ module shard_record_buffer
     end else begin
       valid <= valid_next;
       reading <= reading_next;
-      read_q <= read_choice;
-      write_q <= write_choice;
+      for (int p = 0; p < 2; p++) begin
+        read_q[p] <= |read_choice[p];
+        write_q[p] <= |write_choice[p];
+      end
+    end
+  end
+
+  logic [1:0][BANK_SLOT_W-1:0] read_choice_slot;
+  logic [1:0][BANK_SLOT_W-1:0] write_choice_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      read_choice_slot[p] = '0;
+      write_choice_slot[p] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        read_choice_slot[p] = read_choice_slot[p] | (read_choice[p][i] ? slot[i] : '0);
+        write_choice_slot[p] = write_choice_slot[p] | (write_choice[p][i] ? slot[i] : '0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    write_index_q <= write_choice_index;
-    for (int p = 0; p < 2; p++) begin
-      read_pick_q[p] <= ENTRIES'(1) << read_choice_index[p];
-      write_pick_q[p] <= ENTRIES'(1) << write_choice_index[p];
-      read_slot_q[p] <= slot[read_choice_index[p]];
-      write_slot_q[p] <= slot[write_choice_index[p]];
-    end
+    read_pick_q <= read_choice;
+    write_pick_q <= write_choice;
+    read_slot_q <= read_choice_slot;
+    write_slot_q <= write_choice_slot;
     for (int p = 0; p < 2; p++)
       data_bank_q[p] <= read_slot_q[p][10:8];
   end
 
   assign idle = ~(|valid) & ~(|change_valid);
 
-  // free entries, counted ahead so that the front end's issue check starts from a register
+  // Free entries. The count is registered from the entries and the change register, and
+  // the changes that have entered the change register since are taken off on the way out,
+  // so stage U's late changes never reach the count's register. Counting each change as a
+  // new entry is conservative, since some merge into an existing one, and entries freed
+  // this cycle still count as used, which keeps the count off the bank arbitration.
+  logic [4:0] free_held;
   logic [4:0] free_next;
+  logic [2:0] change_entries;
 
-  // Changes entering the register now take their entries a cycle later. Counting each as a
-  // new entry is conservative, since some merge into an existing one
-  // Entries freed this cycle still count as used, which keeps the count off the
-  // bank arbitration.
   always_comb begin
     free_next = 5'(ENTRIES);
     for (int i = 0; i < ENTRIES; i++)
       free_next = free_next - 5'(valid[i]);
-    for (int c = 0; c < 4; c++) begin
-      free_next = free_next - 5'(change[c].valid && !change[c].discard);
-      free_next = free_next - 5'(change_in[c].valid && !change_in[c].pointer[11] && !change_in[c].discard);
-    end
+    change_entries = '0;
+    for (int c = 0; c < 4; c++)
+      change_entries = change_entries + 3'(change[c].valid && !change[c].discard);
+    free_next = free_next - 5'(change_entries);
   end
-
-  // every need is even, so only pairs of free entries are kept
-  logic [3:0] free_pairs;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      free_pairs <= 4'(ENTRIES / 2);
+      free_held <= 5'(ENTRIES);
     else
-      free_pairs <= free_next[4:1];
+      free_held <= free_next;
   end
 
-  assign free_count = {free_pairs, 1'b0};
+  assign free_count = free_held - 5'(change_entries);
 
 endmodule
