@@ -288,6 +288,36 @@ merge in cycle 3 with the change register replaces it with A. The second
 cancel then sets A.next to D, merged into the entry that already holds A, and
 D.previous to A.
 
+Sweeps
+------
+
+A fill or purge that issues goes to the dispatcher, which walks the
+instrument's ladder from the best level in two alternating stages. Stage A
+finds, over the level valid and side bits, the first candidate of each group
+of 32 levels and the first group with a candidate, and registers both. Stage
+B selects the level that they name and reads it from its bank. When the level
+data arrives, stage A runs again on the narrowed range while the level, its
+quantity to give up and a reorder buffer ticket go to a free walk engine, so
+the dispatcher hands out at most one level every two cycles.
+
+While no sweep runs, stage A runs every cycle on the command that the front
+end offers (the head register, else the input register), before the start
+decision is known, so that stage B can read the first level in the cycle
+after the start. A downward sweep (a fill of the bid side) reverses the
+ladder before stage A, so that both directions look for the lowest set bit.
+The search bounds are kept as registered group and bit codes, and the level
+just found becomes the new bound, exclusive on the lower side, so no adder
+sits between stage B and the next stage A.
+
+An engine reads one record every two cycles. In the first cycle the record
+arrives and is registered with its two compares against the quantity still
+to take (filled in full, and last of the level). In the second the next
+pointer goes through engine arbitration and the bank crossbar as the next
+read, while the delta is built from the registered record. The engine leaves
+the loop in that second cycle when the registered compare marks the level's
+last order, without a further read, and it goes idle as soon as the level is
+written back and its last delta has been taken.
+
 Timing
 ------
 

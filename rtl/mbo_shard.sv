@@ -97,7 +97,6 @@ module mbo_shard
     .head_valid   (head_valid),
     .head_command (head_command),
     .head_hash    (head_hash),
-    .hash_next    (),
     .head_load    (head_load),
     .pop          (pop),
     .fast_valid   (fast_valid),

@@ -1,8 +1,9 @@
-// Sweep dispatcher. A fill or purge walks its instrument's ladder from the best level:
-// a two-cycle find-first over the level valid and side flip-flops picks the next level,
-// the level entry is read, and the level goes with the quantity it must give up, a
-// reorder buffer ticket and its price to a free walk engine. The search stops when the
-// quantity is used up or the range is empty, and the sweep lasts until every engine is idle.
+// Sweep dispatcher. A fill or purge walks its instrument's ladder from the best level. Two
+// stages alternate: stage A finds the first candidate of every group of 32 levels over the
+// level valid and side flip-flops, and the first group, and stage B reads the level they
+// name. The level goes with the quantity it must give up, a reorder buffer ticket and its
+// price to a free walk engine. The search stops when the quantity is used up or the range
+// is empty, and the sweep lasts until every engine is idle.
 module shard_dispatcher
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -52,139 +53,198 @@ module shard_dispatcher
 
   localparam int GROUPS = LEVELS / 32;
 
-  // index of the lowest set bit, as a tree of halves rather than a chain
+  // index of the lowest set bit of a byte
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [4:0] lowest_set(input logic [31:0] value);
-    logic [15:0] half;
-    logic [7:0]  quarter;
-    logic [3:0]  eighth;
-    logic        sixteenth;
-    lowest_set[4] = ~(|value[15:0]);
-    half = lowest_set[4] ? value[31:16] : value[15:0];
-    lowest_set[3] = ~(|half[7:0]);
-    quarter = lowest_set[3] ? half[15:8] : half[7:0];
-    lowest_set[2] = ~(|quarter[3:0]);
-    eighth = lowest_set[2] ? quarter[7:4] : quarter[3:0];
-    lowest_set[1] = ~(|eighth[1:0]);
-    sixteenth = lowest_set[1] ? eighth[2] : eighth[0];
-    lowest_set[0] = ~sixteenth;
+  function automatic logic [2:0] lowest_in_byte(input logic [7:0] value);
+    lowest_in_byte[2] = ~(|value[3:0]);
+    lowest_in_byte[1] = ~(|value[1:0]) & ((|value[3:2]) | ~(|value[5:4]));
+    lowest_in_byte[0] = ~value[0] & (value[1] | (~value[2] & (value[3] | (~value[4] & (value[5] | ~value[6])))));
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The first set bit in the sweep's direction. A downward search reverses the word, so one
-  // encoder serves both directions.
-  function automatic logic [4:0] first_set(input logic [31:0] value, input logic upward);
-    logic [31:0] oriented;
-    for (int b = 0; b < 32; b++)
-      oriented[b] = upward ? value[b] : value[31 - b];
-    first_set = lowest_set(oriented) ^ {5{~upward}};
+  // index of the lowest set bit: the bytes are encoded side by side and the first byte
+  // with a bit set picks its code
+  function automatic logic [4:0] lowest_set(input logic [31:0] value);
+    logic [2:0] byte_any;
+    logic [3:0] byte_first;
+    for (int k = 0; k < 3; k++)
+      byte_any[k] = |value[8*k +: 8];
+    byte_first[0] = byte_any[0];
+    byte_first[1] = byte_any[1] & ~byte_any[0];
+    byte_first[2] = byte_any[2] & ~(|byte_any[1:0]);
+    byte_first[3] = ~(|byte_any[2:0]);
+    lowest_set = '0;
+    for (int k = 0; k < 4; k++)
+      if (byte_first[k])
+        lowest_set = lowest_set | {2'(k), lowest_in_byte(value[8*k +: 8])};
   endfunction
 
-  // levels at or above a bound, built from two 32-bit codes
-  function automatic logic [LEVELS-1:0] at_or_above(input logic [10:0] bound);
+  // A bound of the search as three 32-bit codes: the groups above it, its own group, and the
+  // levels of a group at or above it (above it when the bound is exclusive).
+  typedef struct packed {
     logic [GROUPS-1:0] group_above;
     logic [GROUPS-1:0] group_equal;
     logic [31:0]       bit_at_or_above;
+  } bound_t;
+
+  function automatic bound_t bound_code(input logic [10:0] bound, input logic exclusive);
     for (int g = 0; g < GROUPS; g++) begin
-      group_above[g] = ~bound[10] & (5'(g) > bound[9:5]);
-      group_equal[g] = ~bound[10] & (5'(g) == bound[9:5]);
+      bound_code.group_above[g] = ~bound[10] & (5'(g) > bound[9:5]);
+      bound_code.group_equal[g] = ~bound[10] & (5'(g) == bound[9:5]);
     end
     for (int b = 0; b < 32; b++)
-      bit_at_or_above[b] = (5'(b) >= bound[4:0]);
-    for (int g = 0; g < GROUPS; g++)
-      for (int b = 0; b < 32; b++)
-        at_or_above[g*32 + b] = group_above[g] | (group_equal[g] & bit_at_or_above[b]);
+      bound_code.bit_at_or_above[b] = (5'(b) > bound[4:0]) | (~exclusive & (5'(b) == bound[4:0]));
   endfunction
 
-  // sweep parameters
+  function automatic logic [LEVELS-1:0] at_or_above(input bound_t code);
+    for (int g = 0; g < GROUPS; g++)
+      for (int b = 0; b < 32; b++)
+        at_or_above[g*32 + b] = code.group_above[g] | (code.group_equal[g] & code.bit_at_or_above[b]);
+  endfunction
+
+  function automatic logic [31:0] one_hot(input logic [4:0] index);
+    one_hot = '0;
+    one_hot[index] = 1'b1;
+  endfunction
+
+  // Sweep parameters. They follow the front end's offer while the shard is quiet, so that a
+  // start is only a register load.
+  logic                 capture;
+  logic                 sweep_kind;
   logic                 purge;
+  logic                 ascending;
   logic [QTY_W-1:0]     remaining;
   event_header_t        header;
   logic [PRICE_W-1:0]   base_price;
   logic [LEVEL_W-1:0]   first_level;
   logic [3:0]           tick_log2;
-  logic                 ascending;
-  logic [10:0]          low;
-  logic [10:0]          high;
+  bound_t               low;
+  bound_t               high;
+  logic [10:0]          ladder_end;
 
-  // first range, straight from the command
-  logic [10:0] ladder_end;
-  logic [10:0] start_low;
-  logic [10:0] start_high;
-  logic        start_ascending;
-  logic        start_purge;
-
-  assign start_purge = (command.kind == CMD_PURGE);
-  assign start_ascending = start_purge | command.side;
+  assign capture = ~busy & ~sweep_active;
+  assign sweep_kind = (command.kind == CMD_FILL) | (command.kind == CMD_PURGE);
   assign ladder_end = {1'b0, command.first_level} + command.level_count;
-  assign start_low = command_low;
-  assign start_high = command_high;
 
-  // stage A: groups holding a candidate
-  logic [10:0]       search_low;
-  logic [10:0]       search_high;
-  logic              search_purge;
-  logic              search_side;
-  logic [LEVELS-1:0] candidate;
-  logic [GROUPS-1:0] group_any;
+  shard_register #(.WIDTH($bits(event_header_t) + PRICE_W + LEVEL_W + 4 + 11)) u_sweep (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (capture & sweep_kind),
+    .d       ({event_header_t'({command.seq_num, command.instrument, command.side, command.feed,
+                                command.order_id, command.quantity}),
+               command.aux_price, command.first_level, command.tick_log2, ladder_end}),
+    .q       ({header, base_price, first_level, tick_log2, swept_end})
+  );
 
-  // While no sweep runs, stage A runs on the command, before the start decision is known.
-  // Its result is used only at a start, which reloads it, or during a sweep.
-  logic prepare;
-
-  assign prepare = ~busy;
-  assign search_low = prepare ? start_low : low;
-  assign search_high = prepare ? start_high : high;
-  assign search_purge = prepare ? start_purge : purge;
-  assign search_side = prepare ? command.side : header.side;
-
-  // stage A also finds the first candidate of every group, in the sweep's direction
-  logic [GROUPS-1:0][4:0] group_first;
-  logic                   search_ascending;
-
-  assign search_ascending = prepare ? start_ascending : ascending;
-
-  always_comb begin
-    logic [LEVELS-1:0] range;
-    range = at_or_above(search_low) & ~at_or_above(search_high);
-    candidate = level_valid & range & (search_purge ? {LEVELS{1'b1}} : ~(level_side ^ {LEVELS{search_side}}));
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |candidate[g*32 +: 32];
-      group_first[g] = first_set(candidate[g*32 +: 32], search_ascending);
-    end
-  end
+  assign swept_first = first_level;
+  assign swept_instrument = header.instrument;
+  assign swept_seq_num = header.seq_num;
 
   // control state
   logic              searching;
   logic              a_pending;
   logic              b_pending;
-  logic [GROUPS-1:0] group_any_q;
-  logic [GROUPS-1:0][4:0] group_first_q;
   logic              data_valid;
-  logic [LEVEL_W-1:0] data_level;
   logic              hold_valid;
   logic              ticket_made;
   logic [TICKET_W-1:0] last_ticket;
   logic              finishing;
 
-  // stage B: the first group, its first level, and the level's read
-  logic [4:0]  group;
-  logic        group_found;
-  logic [4:0]  bit_index;
-  logic        b_go;
+  // Stage A: the first candidate of every group, and the first group, in the sweep's
+  // direction. A downward sweep reverses the whole ladder first, so that both directions
+  // look for the lowest set bit. Stage B then only selects. While no sweep runs, stage A
+  // runs on the offered command before the start decision is known, and its result is used
+  // only at a start.
+  bound_t                 search_low;
+  bound_t                 search_high;
+  logic                   search_purge;
+  logic                   search_side;
+  logic                   search_ascending;
+  logic [LEVELS-1:0]      range;
+  logic [LEVELS-1:0]      candidate;
+  logic [LEVELS-1:0]      oriented;
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0][4:0] group_first;
+  logic [GROUPS-1:0]      group_pick;
+  logic                   group_found;
+  logic [GROUPS-1:0]      group_pick_q;
+  logic [GROUPS-1:0][4:0] group_first_q;
+  logic                   group_found_q;
+
+  assign a_pending = capture | data_valid;
+  assign search_low = capture ? bound_code(command_low, 1'b0) : low;
+  assign search_high = capture ? bound_code(command_high, 1'b0) : high;
+  assign search_purge = capture ? (command.kind == CMD_PURGE) : purge;
+  assign search_side = capture ? command.side : header.side;
+  assign search_ascending = capture ? (command.kind == CMD_PURGE) | command.side : ascending;
+
+  always_comb begin
+    range = at_or_above(search_low) & ~at_or_above(search_high);
+    candidate = level_valid & range & (search_purge ? {LEVELS{1'b1}} : ~(level_side ^ {LEVELS{search_side}}));
+    for (int i = 0; i < LEVELS; i++)
+      oriented[i] = search_ascending ? candidate[i] : candidate[LEVELS - 1 - i];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |oriented[g*32 +: 32];
+      group_first[g] = lowest_set(oriented[g*32 +: 32]);
+    end
+  end
+
+  // first group as a one-hot code, found within each byte of groups and across the bytes
+  always_comb begin
+    logic [2:0] byte_any;
+    logic [3:0] byte_first;
+    for (int k = 0; k < 3; k++)
+      byte_any[k] = |group_any[8*k +: 8];
+    byte_first[0] = 1'b1;
+    byte_first[1] = ~byte_any[0];
+    byte_first[2] = ~(|byte_any[1:0]);
+    byte_first[3] = ~(|byte_any[2:0]);
+    for (int g = 0; g < GROUPS; g++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int f = (g / 8) * 8; f < g; f++)
+        lower = lower | group_any[f];
+      group_pick[g] = group_any[g] & ~lower & byte_first[g / 8];
+    end
+    group_found = |group_any;
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_pending) begin
+      group_pick_q <= group_pick;
+      group_first_q <= group_first;
+      group_found_q <= group_found;
+    end
+  end
+
+  // stage B: the first level and its read
+  logic [4:0]         picked_group;
+  logic [4:0]         picked_bit;
+  logic               b_go;
   logic [LEVEL_W-1:0] found_level;
 
-  assign group_found = |group_any_q;
-  assign group = first_set(group_any_q, ascending);
-  assign bit_index = group_first_q[group];
+  always_comb begin
+    picked_group = '0;
+    picked_bit = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_pick_q[g]) begin
+        picked_group = picked_group | 5'(g);
+        picked_bit = picked_bit | group_first_q[g];
+      end
+    end
+  end
 
-  assign found_level = {group, bit_index};
+  assign found_level = {picked_group, picked_bit} ^ {LEVEL_W{~ascending}};
   assign b_go = b_pending & searching & ~hold_valid;
-  assign level_read = b_go & group_found;
+  assign level_read = b_go & group_found_q;
   assign level_read_index = found_level;
 
   // level data: quantity to give up, ticket and engine
   level_t             entry;
+  logic [LEVEL_W-1:0] data_level;
+  logic [3:0]         data_bank;
+  logic [31:0]        data_group_code;
+  logic [31:0]        data_bit_code;
   logic [LEVEL_W-1:0] job_level;
   logic [QTY_W-1:0]   take;
   logic               last;
@@ -200,20 +260,44 @@ module shard_dispatcher
   logic               hold_last;
   logic               hold_side;
 
+  level_t             data_entry;
   logic [QTY_W-1:0]   data_take;
   logic               data_last;
-  level_t             data_entry;
+  logic               data_side;
   logic               data_covers;
   logic [QTY_W-1:0]   data_rest;
   logic [QTY_W-1:0]   hold_rest;
   logic [QTY_W-1:0]   rest;
 
-  // The quantity left after the level is made beside the compare, not behind the take.
-  assign data_entry = level_t'(level_rdata[data_level[1:0]]);
-  assign data_covers = (AGG_W'(remaining) <= data_entry.aggregate);
-  assign data_take = data_covers ? remaining : QTY_W'(data_entry.aggregate);
+  // The remainder is taken beside the compare, and only the low 24 bits of the level's sum
+  // go into either, since any higher bit means the level covers the quantity.
+  logic [QTY_W-1:0] level_sum;
+  logic             level_sum_large;
+  logic [QTY_W-1:0] short_by;
+
+  always_comb begin
+    data_entry = '0;
+    for (int b = 0; b < 4; b++)
+      if (data_bank[b])
+        data_entry = data_entry | level_t'(level_rdata[b]);
+  end
+
+  assign level_sum = data_entry.aggregate[QTY_W-1:0];
+  assign level_sum_large = |data_entry.aggregate[AGG_W-1:QTY_W];
+  assign short_by = remaining - level_sum;
+  assign data_covers = level_sum_large | (remaining <= level_sum);
+  assign data_take = data_covers ? remaining : level_sum;
   assign data_last = ~purge & data_covers;
-  assign data_rest = data_covers ? '0 : remaining - QTY_W'(data_entry.aggregate);
+  assign data_rest = data_covers ? '0 : short_by;
+
+  // a purge takes the side of each level, selected with codes registered at the read
+  always_comb begin
+    logic [GROUPS-1:0] group_side;
+    for (int g = 0; g < GROUPS; g++)
+      group_side[g] = |(level_side[g*32 +: 32] & data_bit_code);
+    data_side = purge ? |(group_side & data_group_code) : header.side;
+  end
+
   assign rest = hold_valid ? hold_rest : data_rest;
 
   // the head record is read as the level data arrives, ahead of the engine that takes it
@@ -224,7 +308,7 @@ module shard_dispatcher
   assign job_level = hold_valid ? hold_level : data_level;
   assign take = hold_valid ? hold_take : data_take;
   assign last = hold_valid ? hold_last : data_last;
-  assign job_side = hold_valid ? hold_side : (purge ? level_side[data_level] : header.side);
+  assign job_side = hold_valid ? hold_side : data_side;
   assign handoff_valid = hold_valid | data_valid;
 
   always_comb begin
@@ -259,9 +343,16 @@ module shard_dispatcher
   assign job.side = job_side;
 
   // The price of the level on offer is registered every cycle, so an engine takes it in the
-  // cycle after its start, long before its first delta.
+  // cycle after its start. The ladder's first level is folded into the base a cycle after the
+  // parameters load, which leaves a shift and one adder on the level.
+  logic [PRICE_W-1:0] price_base;
+
   always_ff @(posedge clk) begin
-    job_price <= base_price + (PRICE_W'(job_level - first_level) << tick_log2);
+    price_base <= base_price - (PRICE_W'(first_level) << tick_log2);
+  end
+
+  always_ff @(posedge clk) begin
+    job_price <= price_base + (PRICE_W'(job_level) << tick_log2);
   end
 
   // a search that ends on an empty range closes the last ticket it made
@@ -280,17 +371,17 @@ module shard_dispatcher
     end else begin
       if (start) begin
         busy <= 1'b1;
-        searching <= (command.quantity != '0) | start_purge;
-        finishing <= (command.quantity == '0) & ~start_purge;
+        searching <= (command.quantity != '0) | (command.kind == CMD_PURGE);
+        finishing <= (command.quantity == '0) & (command.kind != CMD_PURGE);
         b_pending <= 1'b1;
         ticket_made <= 1'b0;
       end else begin
         // stage A after every level found (when its data is due), stage B after every stage A
-        if (a_pending)
+        if (data_valid)
           b_pending <= 1'b1;
         else if (b_go)
           b_pending <= 1'b0;
-        if (b_go & ~group_found) begin
+        if (b_go & ~group_found_q) begin
           searching <= 1'b0;
           finishing <= 1'b1;
         end
@@ -314,32 +405,37 @@ module shard_dispatcher
     end
   end
 
+  // An ascending search continues above the level it found and a descending one below it,
+  // so the bound takes the level itself and the lower bound becomes exclusive.
   always_ff @(posedge clk) begin
-    if (start) begin
-      purge <= start_purge;
+    if (capture) begin
+      purge <= (command.kind == CMD_PURGE);
+      ascending <= (command.kind == CMD_PURGE) | command.side;
       remaining <= command.quantity;
-      low <= start_low;
-      high <= start_high;
+      low <= bound_code(command_low, 1'b0);
+      high <= bound_code(command_high, 1'b0);
     end else begin
       if (handoff)
         remaining <= rest;
-      if (b_go & group_found) begin
+      if (b_go & group_found_q) begin
         if (ascending)
-          low <= {1'b0, found_level} + 11'd1;
+          low <= bound_code({1'b0, found_level}, 1'b1);
         else
-          high <= {1'b0, found_level};
+          high <= bound_code({1'b0, found_level}, 1'b0);
       end
     end
-    if (level_read)
+    if (level_read) begin
       data_level <= found_level;
+      data_bank <= 4'(1) << found_level[1:0];
+      data_group_code <= one_hot(found_level[9:5]);
+      data_bit_code <= one_hot(found_level[4:0]);
+    end
     if (handoff)
       last_ticket <= reserve_ticket;
-    if (start | a_pending) begin
-      group_any_q <= group_any;
-      group_first_q <= group_first;
-    end
   end
 
+  // Level data that no engine takes at once waits here. The register loads with every level
+  // read, since the next read waits until the held level is gone.
   logic [110:0] hold_stored;
 
   assign hold_entry = level_t'({17'b0, hold_stored});
@@ -347,28 +443,10 @@ module shard_dispatcher
   shard_register #(.WIDTH(111 + LEVEL_W + 2 * QTY_W + 2)) u_hold (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (data_valid & ~handoff),
-    .d       ({data_entry[110:0], data_level, data_take, data_rest, data_last,
-               purge ? level_side[data_level] : header.side}),
+    .enable  (data_valid),
+    .d       ({data_entry[110:0], data_level, data_take, data_rest, data_last, data_side}),
     .q       ({hold_stored, hold_level, hold_take, hold_rest, hold_last, hold_side})
   );
-
-  shard_register #(.WIDTH($bits(event_header_t) + PRICE_W + LEVEL_W + 4 + 11)) u_sweep (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (start),
-    .d       ({event_header_t'({command.seq_num, command.instrument, command.side, command.feed,
-                                command.order_id, command.quantity}),
-               command.aux_price, command.first_level, command.tick_log2, ladder_end}),
-    .q       ({header, base_price, first_level, tick_log2, swept_end})
-  );
-
-  assign swept_first = first_level;
-
-  assign swept_instrument = header.instrument;
-  assign swept_seq_num = header.seq_num;
-  assign ascending = purge | header.side;
-  assign a_pending = data_valid;
 
   // A sweep lasts until every engine is idle. The flag is registered, so it rises a cycle
   // after the start, while busy already holds the front end, and falls a cycle late.

@@ -52,23 +52,33 @@ module shard_level_queue
     .q       (pushed_entry)
   );
 
-  // Forwarding, newest entry last. The compares run on registered levels, beside the bank read.
+  // Forwarding from the newest matching entry, the pushes being newer than every entry. The
+  // compares run on registered levels, beside the bank read, and pick the entry one-hot.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      lookup_hit[l] = 1'b0;
-      lookup_entry[l] = '0;
+      logic [DEPTH+1:0]    match;
+      logic [DEPTH+1:0]    pick;
+      stored_t [DEPTH+1:0] source;
       for (int i = 0; i < DEPTH; i++) begin
-        if (valid[i] & (stored[i].level == lookup_level[l])) begin
-          lookup_hit[l] = 1'b1;
-          lookup_entry[l] = level_t'({17'b0, stored[i].entry});
-        end
+        match[i] = valid[i] & (stored[i].level == lookup_level[l]);
+        source[i] = stored[i];
       end
       for (int p = 0; p < 2; p++) begin
-        if (pushed[p] & (pushed_entry[p].level == lookup_level[l])) begin
-          lookup_hit[l] = 1'b1;
-          lookup_entry[l] = level_t'({17'b0, pushed_entry[p].entry});
-        end
+        match[DEPTH+p] = pushed[p] & (pushed_entry[p].level == lookup_level[l]);
+        source[DEPTH+p] = pushed_entry[p];
       end
+      for (int k = 0; k < DEPTH + 2; k++) begin
+        logic newer;
+        newer = 1'b0;
+        for (int n = k + 1; n < DEPTH + 2; n++)
+          newer = newer | match[n];
+        pick[k] = match[k] & ~newer;
+      end
+      lookup_hit[l] = |match;
+      lookup_entry[l] = '0;
+      for (int k = 0; k < DEPTH + 2; k++)
+        if (pick[k])
+          lookup_entry[l] = lookup_entry[l] | level_t'({17'b0, source[k].entry});
     end
   end
 
@@ -91,31 +101,56 @@ module shard_level_queue
     assign write_entry[p].entry = level_t'({17'b0, stored[p].entry});
   end
 
-  // compaction of the kept entries and the pushes
-  logic [DEPTH+1:0]    keep;
-  stored_t [DEPTH+1:0] candidate;
-  logic [DEPTH-1:0]    valid_next;
-  stored_t [DEPTH-1:0] stored_next;
+  // Compaction of the kept entries and the pushes. The queue is built for each number of
+  // entries written, from registers alone, and the late write grant picks one. The second
+  // entry is written only beside the first, so two written means the first two.
+  logic [2:0][DEPTH-1:0]    valid_shifted;
+  stored_t [2:0][DEPTH-1:0] stored_shifted;
+  logic [2:0][2:0]          count_shifted;
+  logic [DEPTH-1:0]         valid_next;
+  stored_t [DEPTH-1:0]      stored_next;
+  logic [2:0]               kept_count;
 
   always_comb begin
-    int position;
-    for (int i = 0; i < DEPTH; i++) begin
-      keep[i] = valid[i] & ~((i < 2) && write_fire[i]);
-      candidate[i] = stored[i];
-    end
-    for (int p = 0; p < 2; p++) begin
-      keep[DEPTH+p] = pushed[p];
-      candidate[DEPTH+p] = pushed_entry[p];
-    end
-    valid_next = '0;
-    stored_next = stored;
-    position = 0;
-    for (int i = 0; i < DEPTH + 2; i++) begin
-      if (keep[i] && position < DEPTH) begin
-        valid_next[position] = 1'b1;
-        stored_next[position] = candidate[i];
-        position = position + 1;
+    for (int s = 0; s < 3; s++) begin
+      logic [DEPTH+1:0]    keep;
+      stored_t [DEPTH+1:0] candidate;
+      int position;
+      for (int i = 0; i < DEPTH; i++) begin
+        keep[i] = valid[i] & (i >= s);
+        candidate[i] = stored[i];
       end
+      for (int p = 0; p < 2; p++) begin
+        keep[DEPTH+p] = pushed[p];
+        candidate[DEPTH+p] = pushed_entry[p];
+      end
+      valid_shifted[s] = '0;
+      stored_shifted[s] = stored;
+      position = 0;
+      for (int i = 0; i < DEPTH + 2; i++) begin
+        if (keep[i] && position < DEPTH) begin
+          valid_shifted[s][position] = 1'b1;
+          stored_shifted[s][position] = candidate[i];
+          position = position + 1;
+        end
+      end
+      count_shifted[s] = 3'(position);
+    end
+  end
+
+  always_comb begin
+    if (write_fire[1]) begin
+      valid_next = valid_shifted[2];
+      stored_next = stored_shifted[2];
+      kept_count = count_shifted[2];
+    end else if (write_fire[0]) begin
+      valid_next = valid_shifted[1];
+      stored_next = stored_shifted[1];
+      kept_count = count_shifted[1];
+    end else begin
+      valid_next = valid_shifted[0];
+      stored_next = stored_shifted[0];
+      kept_count = count_shifted[0];
     end
   end
 
@@ -142,13 +177,18 @@ module shard_level_queue
       valid <= valid_next;
   end
 
-  // entries, counted ahead for the front end's issue check
+  // Entries, counted ahead for the front end's issue check. The count of the kept entries is
+  // ready early, and the late pushes of stage U only pick one of three sums.
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       count <= '0;
+    else if (push[0].valid & push[1].valid)
+      count <= kept_count + 3'd2;
+    else if (push[0].valid | push[1].valid)
+      count <= kept_count + 3'd1;
     else
-      count <= 3'(valid_next[0]) + 3'(valid_next[1]) + 3'(valid_next[2]) + 3'(valid_next[3])
-               + 3'(push[0].valid) + 3'(push[1].valid);
+      count <= kept_count;
   end
 
 endmodule

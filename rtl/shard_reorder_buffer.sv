@@ -721,12 +721,12 @@ module shard_reorder_buffer
         3'b100:  held <= held + 1'b1;
         3'b001,
         3'b110:  held <= held - 1'b1;
-        3'b010:  held <= held - 2'd2;
+        3'b010:  held <= held - 4'd2;
         default: held <= held;
       endcase
       case (tickets_done)
         2'd1:    free_pointer <= free_pointer + 1'b1;
-        2'd2:    free_pointer <= free_pointer + 2'd2;
+        2'd2:    free_pointer <= free_pointer + 4'd2;
         default: free_pointer <= free_pointer;
       endcase
       slot_written <= slot_written_next;

@@ -1,9 +1,10 @@
 // Walk engine. It walks one level of a sweep from its head, one resting order per two
-// cycles: the record read returns and is registered, and in the next cycle the delta is
-// built from the register while the next pointer goes through engine arbitration as the
-// following read. A fully filled order becomes a delete, the last partly filled one a
-// modify that is written back with its new quantity, and the level entry is written
-// back once at the end. A built delta waits in a register for the reorder buffer.
+// cycles: the record read returns and is registered with its compares against the quantity
+// still to take, and in the next cycle the delta is built from the register while the next
+// pointer goes through engine arbitration as the following read. A fully filled order
+// becomes a delete, the last partly filled one a modify that is written back with its new
+// quantity, and the level entry is written back once at the end. A built delta waits in a
+// register for the reorder buffer.
 module shard_walk_engine
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -78,6 +79,7 @@ module shard_walk_engine
   state_t             state;
   kept_t              job;
   pointer_t           pointer;
+  logic [8:0]         source;
   logic [QTY_W-1:0]   remaining;
   logic [COUNT_W-1:0] orders;
   logic [AGG_W-1:0]   aggregate;
@@ -123,14 +125,30 @@ module shard_walk_engine
     .q       (price)
   );
 
-  // read data: only the compare that decides the next read is made here
+  // Read data. The source of the pointer's record is kept as a one-hot code beside the
+  // pointer, so the read data passes one AND-OR select before its compares and registers.
+  function automatic logic [8:0] source_of(input logic [3:0] place);
+    source_of = '0;
+    if (place[3])
+      source_of[8] = 1'b1;
+    else
+      source_of[{1'b0, place[2:0]}] = 1'b1;
+  endfunction
+
   logic    data_cycle;
   record_t record;
   logic    full;
   logic    last;
 
   assign data_cycle = (state == DATA);
-  assign record = pointer[11] ? stash_rdata : record_t'(record_rdata[pointer[10:8]]);
+
+  always_comb begin
+    record = source[8] ? stash_rdata : '0;
+    for (int b = 0; b < 8; b++)
+      if (source[b])
+        record = record | record_t'(record_rdata[b]);
+  end
+
   assign full = job.purge | (remaining >= record.quantity);
   assign last = (pointer == job.tail) | (~job.purge & (remaining <= record.quantity));
 
@@ -180,9 +198,9 @@ module shard_walk_engine
     built.order_id = held.order_id;
   end
 
-  // requests
+  // requests, none after the level's last order
   assign idle = (state == IDLE);
-  assign request = ((state == READ) & (~pending | build)) | (state == WRITE);
+  assign request = ((state == READ) & (~pending | (build & ~held_last))) | (state == WRITE);
   assign request_pointer = (state == WRITE) ? held_pointer : pointer;
   assign request_write = (state == WRITE);
 
@@ -252,11 +270,17 @@ module shard_walk_engine
         pending <= 1'b0;
       case (state)
         IDLE:   if (start) state <= start_read ? DATA : READ;
-        READ:   if (grant) state <= DATA;
-        DATA:   state <= last ? LAST : READ;
-        LAST:   if (~pending) state <= held_full ? FINISH : WRITE;
+        // the level's last order leaves the loop as its delta is built
+        READ: begin
+          if (pending & held_last)
+            state <= ~build ? LAST : held_full ? FINISH : WRITE;
+          else if (grant)
+            state <= DATA;
+        end
+        DATA:   state <= READ;
+        LAST:   if (build) state <= held_full ? FINISH : WRITE;
         WRITE:  if (grant) state <= FINISH;
-        FINISH: if (finish_grant) state <= DRAIN;
+        FINISH: if (finish_grant) state <= (queue_valid & ~delta_taken) ? DRAIN : IDLE;
         DRAIN:  if (~queue_valid) state <= IDLE;
         default: state <= IDLE;
       endcase
@@ -266,6 +290,7 @@ module shard_walk_engine
   always_ff @(posedge clk) begin
     if (start) begin
       pointer <= job_in.entry.head;
+      source <= source_of(job_in.entry.head[11:8]);
       remaining <= job_in.take;
       orders <= job_in.entry.orders;
       aggregate <= job_in.entry.aggregate;
@@ -273,8 +298,10 @@ module shard_walk_engine
     end else begin
       // after the level's last order the pointer is never read again, so it loads
       // without waiting for the last compare
-      if (data_cycle)
+      if (data_cycle) begin
         pointer <= record.next;
+        source <= source_of(record.next[11:8]);
+      end
       if (build) begin
         remaining <= remaining_next;
         orders <= built.level_orders;
