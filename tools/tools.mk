@@ -14,3 +14,6 @@ SIM = poppy sim
 EQUIV = eqcheck
 
 PYTHON ?= python3
+
+# one shard unit synthesized alone against port budgets of 200 ps
+UNIT_SYNTH = THREADS=$(THREADS) gatesyn tools/unit_synth.tcl
