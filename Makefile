@@ -21,7 +21,7 @@ TOP_SDC = $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/modes/*.
 
 .PHONY: all synth-shard synth-top floorplan-shard floorplan-top pdn-shard pdn-top \
 	place-shard place-top abstract-shard bumps check-shard check-top slvt \
-	cts-shard cts-top route-shard route-top eco-shard eco-top clean
+	cts-shard cts-top route-shard route-top eco-shard eco-top unit-synth clean
 
 all: check-shard check-top slvt
 
@@ -130,6 +130,11 @@ $(eval $(call later_stage,eco,shard,route-shard,$(SHARD),route,SHARD))
 $(eval $(call later_stage,cts,top,place-top,$(TOP),place,TOP))
 $(eval $(call later_stage,route,top,cts-top,$(TOP),cts,TOP))
 $(eval $(call later_stage,eco,top,route-top,$(TOP),route,TOP))
+
+# one shard unit synthesized alone, for example
+# make unit-synth UNIT=shard_dispatcher PARAMETERS=ENGINES=2
+unit-synth:
+	$(UNIT_SYNTH) $(UNIT) $(BUILD)/units/$(UNIT) $(PARAMETERS)
 
 # checks of the placed levels against the floorplan and scan targets
 check-shard: place-shard

@@ -6,16 +6,25 @@ source flow/mbo_shard/setup.tcl
 open_stage $level pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a quick placement for the chains only
+# a quick placement for the pins, then the chains through the port registers
+# at their pins
 global_placement -density 0.6 -skip_io
-scan_stitch $scan_in_ports $scan_out_ports
-
-# pins again, now that the cells have places
 set_io_pin_constraint -pin_names [get_ports *] -region bottom:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+place_port_registers
+scan_stitch $scan_in_ports $scan_out_ports
 
 global_placement -timing_driven -density 0.6 -skip_initial_place
-buffer_ports
+
+# The port registers are placed again after the timed placement and then stay
+# where the legalizer puts them. Outputs get no buffer of their own, since the
+# register's inverter already stands at the pin.
+set boundary [place_port_registers]
+detailed_placement
+foreach inst $boundary {
+    $inst setPlacementStatus LOCKED
+}
+buffer_ports -inputs
 estimate_parasitics -placement
 
 # Wires over 150 um get repeaters, and scan_en, held by case analysis, gets
