@@ -68,3 +68,12 @@ top-ai,2026-12-20,celadon_mbo,place,in progress 23:27,,,,215.24 x 1291.68,,,,-13
 top-aj,2026-12-20,celadon_mbo,place,in progress 23:31,,,,215.24 x 1291.68,,,,-70.4,-352,17.1,not routed,not routed,reset branches from the pin; data select copied per 32 bits; pending picked at the north end; first try stopped at RSZ-3017
 top-ak,2026-12-20,celadon_mbo,place,in progress 23:38,,,,215.24 x 1291.68,,,,-99.4,-131,17.1,not routed,not routed,north copies of valid1 and valid2; buffered and full from late select; ready | valid0 shared with the BIST drain check
 top-al,2026-12-20,celadon_mbo,place,in progress 23:43,35618,45679,,215.24 x 1291.68,61.5,0.5,4.5,-9.2,-17,18.3,not routed,not routed,cells fed only by fence members join the fence; ready -9 ps; layout check passes at 6.00:1
+shard-t,2026-12-20,mbo_shard,place,in progress 23:40,,,,,,,,-141.9,-539000,,not routed,not routed,reorder buffer's release and beat sides split
+shard-u,2026-12-20,mbo_shard,place,in progress 23:55,,,,,,,,-156.7,-290000,,not routed,not routed,front end: stash change register; one-hot level and slot codes
+shard-v,2026-12-21,mbo_shard,place,in progress 00:20,,,,,,,,-181.9,-849000,,not routed,not routed,sweep side: registered search codes; engines decide from registered compares
+shard-w,2026-12-21,mbo_shard,place,commit a35945f,121652,,,,,,,-49.5,-19624,13.2,not routed,not routed,reorder buffer and front end together; ports worst
+shard-x,2026-12-21,mbo_shard,place,in progress 00:35,121652,,,,,,,-75.4,-11290,7.4,not routed,not routed,port registers at their pins; timed placement's buffers not followed
+shard-y,2026-12-21,mbo_shard,place,in progress 00:50,120373,,,,,,,-48.4,-10179,6.7,not routed,not routed,all four units; port registers stacked in 2 um columns
+shard-z,2026-12-21,mbo_shard,place,in progress 01:00,120373,,,,,,,-43.2,-4495,7.0,not routed,not routed,columns clear of the core's edge
+shard-aa,2026-12-21,mbo_shard,place,in progress 01:10,120373,,,,,,,-43.2,-2746,7.8,not routed,not routed,diamond legalizer for the port registers; dropped
+shard-ab,2026-12-21,mbo_shard,place,commit 873f87e,120373,,36577,218.43 x 294.84,65,,,-36.3,-3300,12.2,not routed,not routed,a scan chain's last register stays with its functional port
