@@ -3,7 +3,7 @@ Shard paths after the first placements
 
 The shard of run shard-j placed at -306 ps, and every group of worst paths
 had 26 to 38 cells between registers where one cycle at SS holds about 25.
-Synthesis reports the clock as out of reach (FLOW-042) on every run, and in
+Synthesis reports the clock as out of reach on every run, and in
 that mode it builds adders and compares as slow chains up to the worst
 path's slack. Each fix that removes one kind of path therefore lets the next
 kind relax, and small unrelated edits move placed WNS by 25 to 45 ps, so the

@@ -2,7 +2,7 @@ Shard paths after the rework of four units
 ==========================================
 
 At two walk engines the shard placed at -216 ps (run shard-s). Synthesis
-reported the clock as out of reach (FLOW-042) on every run, and in that mode
+reported the clock as out of reach on every run, and in that mode
 it builds every path to miss by as much as the worst one. The runs of the
 day before showed what that means: fixing one kind of path let the others
 relax, and placed WNS hardly moved. So the work went to every unit at once,
@@ -13,7 +13,7 @@ clock. Four units were reworked side by side, each against the bench, and
 joined afterwards.
 
 ===========================  ==================  ==================
-Unit alone (FLOW-040)        before              after
+Unit alone, by synthesis     before              after
 ===========================  ==================  ==================
 ``shard_reorder_buffer``     missed by 233 ps    met
 ``shard_front_end``          missed by 127 ps    missed by 65 ps
