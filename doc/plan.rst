@@ -479,6 +479,13 @@ tracks. With pins at least two tracks apart and 2 um clear of each corner
 there are (185 - 4) / 0.096 = 1,885 places, and the 928 pins take 49% of
 them, on average one every 0.195 um.
 
+Each port register stands in the port strip beside its own pin, with the
+inverter or buffers between them, because the shard keeps only 150 ps of the
+cycle on its side of a port: a register, its inverter and a few microns of
+wire take about 120 ps at SS. The placement stacks these cells in columns 2 um
+wide above the pins and keeps them there, so four or five pins share a column
+about 5 um tall.
+
 M7 over the shards
 ~~~~~~~~~~~~~~~~~~
 
