@@ -483,8 +483,8 @@ Each port register stands in the port strip beside its own pin, with the
 inverter or buffers between them, because the shard keeps only 150 ps of the
 cycle on its side of a port: a register, its inverter and a few microns of
 wire take about 120 ps at SS. The placement stacks these cells in columns 2 um
-wide above the pins and keeps them there, so four or five pins share a column
-about 5 um tall.
+wide above the pins and keeps them there, so eight or nine pins share a column
+about 4 um tall.
 
 M7 over the shards
 ~~~~~~~~~~~~~~~~~~
