@@ -15,7 +15,8 @@ clock tree                 -80.8       -51.0       +1.0
 detailed route, extracted  -64.0       -33.8       -5.5
 =========================  ==========  ==========  ===========
 
-Detailed routing on M2 to M6 ended with no violations after 78 s on eight
+Global routing left no gcell edge short of tracks, and detailed routing on
+M2 to M6 ended with no violations after 78 s on eight
 threads.
 
 The worst paths after routing are the input port registers. An input's

@@ -77,4 +77,4 @@ shard-y,2026-12-21,mbo_shard,place,in progress 00:50,120373,,,,,,,-48.4,-10179,6
 shard-z,2026-12-21,mbo_shard,place,in progress 01:00,120373,,,,,,,-43.2,-4495,7.0,not routed,not routed,columns clear of the core's edge
 shard-aa,2026-12-21,mbo_shard,place,in progress 01:10,120373,,,,,,,-43.2,-2746,7.8,not routed,not routed,diamond legalizer for the port registers; dropped
 shard-ab,2026-12-21,mbo_shard,place,commit 873f87e,120373,,36577,218.43 x 294.84,65,,,-36.3,-3300,12.2,not routed,not routed,a scan chain's last register stays with its functional port
-shard-ac,2026-12-21,mbo_shard,route,commit 873f87e,120373,,,218.43 x 294.84,,,,-64.0,-33766,-5.5,,0,trial clock tree and route of shard-ab; input port registers worst
+shard-ac,2026-12-21,mbo_shard,route,commit 873f87e,120373,,,218.43 x 294.84,,,,-64.0,-33766,-5.5,0,0,trial clock tree and route of shard-ab; input port registers worst
