@@ -247,7 +247,8 @@ that an engine is still walking to one that is already in the macros.
 
 Each macro has one port, so a write and a read in the same macro cannot
 share a cycle. A write from stage O wins over the read, which waits a cycle.
-An engine waits whenever a read may take its macro. The check for that uses
+An engine's delta waits whenever a read may take its macro (the engine walks
+on into its second queue entry, see *Sweeps*). The check for that uses
 the registered written flag of the slot under release and leaves out the
 ticket's empty flag, which only holds an engine back while a marker waits. A
 bypassed delta is also written to its macro, where nothing reads it, so the
@@ -317,6 +318,16 @@ read, while the delta is built from the registered record. The engine leaves
 the loop in that second cycle when the registered compare marks the level's
 last order, without a further read, and it goes idle as soon as the level is
 written back and its last delta has been taken.
+
+Built deltas wait for the reorder buffer in a two-entry queue in each engine.
+The engine offers the head entry, and it stops building only while both
+entries are full. While the reorder buffer reads a finished level out of its
+macros, a read takes one macro in every cycle and the two macros in turn, so
+every other delta of an engine must wait a cycle for its macro. The second
+entry absorbs that cycle, so both engines keep retiring one order every two
+cycles and a long sweep stays near one delta a cycle. With one entry an
+engine would stall on each such wait and fall to about one order in three
+cycles for as long as the read-out lasts.
 
 Timing
 ------

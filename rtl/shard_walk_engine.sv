@@ -3,8 +3,8 @@
 // still to take, and in the next cycle the delta is built from the register while the next
 // pointer goes through engine arbitration as the following read. A fully filled order
 // becomes a delete, the last partly filled one a modify that is written back with its new
-// quantity, and the level entry is written back once at the end. A built delta waits in a
-// register for the reorder buffer.
+// quantity, and the level entry is written back once at the end. Built deltas wait in a
+// two-entry queue for the reorder buffer.
 module shard_walk_engine
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -96,6 +96,9 @@ module shard_walk_engine
 
   logic               queue_valid;
   queued_t            queue;
+  logic               spare_valid;
+  logic               spare_select;
+  queued_t            spare;
 
   shard_register #(.WIDTH($bits(kept_t))) u_job (
     .clk     (clk),
@@ -175,7 +178,7 @@ module shard_walk_engine
   logic [AGG_W-1:0] left_over_wide;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign build = pending & ~queue_valid;
+  assign build = pending & ~spare_valid;
   assign orders_less = orders - COUNT_W'(1);
   assign amount = held_full ? held.quantity : remaining;
   assign unfilled_wide = difference(AGG_W'(held.quantity), AGG_W'(remaining));
@@ -221,7 +224,7 @@ module shard_walk_engine
   assign finish_level.entry.orders = orders;
   assign finish_level.entry.aggregate = aggregate;
 
-  // the delta waiting for the reorder buffer
+  // the delta at the head of the queue, offered to the reorder buffer
   assign delta_valid = queue_valid;
   assign delta.ticket = job.ticket;
   assign delta.slot = queue.slot;
@@ -241,21 +244,40 @@ module shard_walk_engine
   assign delta_retire = queue.retire;
   assign delta_pointer = queue.pointer;
 
+  // A delta that cannot be written at once, because a release read holds its macro,
+  // moves to the spare entry, so that the walk goes on. The head takes the spare, else the
+  // new delta, whenever it is empty or taken. The spare flag is kept twice, once for the
+  // control and once for the wide select.
+  logic head_load;
+
+  assign head_load = ~queue_valid | delta_taken;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       queue_valid <= 1'b0;
-    else if (build)
-      queue_valid <= 1'b1;
-    else if (delta_taken)
-      queue_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_select <= 1'b0;
+    end else begin
+      queue_valid <= build | spare_valid | (queue_valid & ~delta_taken);
+      spare_valid <= (spare_valid | (build & queue_valid)) & ~delta_taken;
+      spare_select <= (spare_valid | (build & queue_valid)) & ~delta_taken;
+    end
   end
 
   shard_register #(.WIDTH($bits(queued_t))) u_queued (
     .clk     (clk),
     .scan_en (scan_en),
+    .enable  (head_load),
+    .d       (spare_select ? spare : built),
+    .q       (queue)
+  );
+
+  shard_register #(.WIDTH($bits(queued_t))) u_spare (
+    .clk     (clk),
+    .scan_en (scan_en),
     .enable  (build),
     .d       (built),
-    .q       (queue)
+    .q       (spare)
   );
 
   // walk
@@ -280,7 +302,7 @@ module shard_walk_engine
         DATA:   state <= READ;
         LAST:   if (build) state <= held_full ? FINISH : WRITE;
         WRITE:  if (grant) state <= FINISH;
-        FINISH: if (finish_grant) state <= (queue_valid & ~delta_taken) ? DRAIN : IDLE;
+        FINISH: if (finish_grant) state <= (spare_valid | (queue_valid & ~delta_taken)) ? DRAIN : IDLE;
         DRAIN:  if (~queue_valid) state <= IDLE;
         default: state <= IDLE;
       endcase
