@@ -4,13 +4,17 @@ Celadon-MBO integration notes
 Celadon-MBO is a band of about 185 x 1,111 um, as planned, that sits between
 the matching core to the north and the feed packetizer to the south. Events
 enter on its north edge and the two feeds leave on its south edge, both on
-M7. The clock, reset and TAP pins sit on the west edge of the middle strip,
-where the top logic is, with the top's own scan pins. Each shard's scan pins
-sit on the west edge beside that shard's pin edge. The east edge has no
-pins. The band uses every layer up to M9 (M8 and M9 for supply only), so the
-chip routes nothing over it. Its four shards and the way the band is divided
-are described in *Celadon-MBO plan*, and the behaviour at every port in
-*Celadon-MBO interface*.
+M7. On each of those edges the handshake pins (``ev_tvalid`` and
+``ev_tready``, ``feedN_tvalid`` and ``feedN_tready``) sit between 2 and 12 um
+from the west end, on the side of the reset pin, so that their paths along
+the band run straight. The data pins and ``feedN_tlast`` take the rest of
+the edge. The clock, reset and TAP pins sit
+on the west edge of the middle strip, where the top logic is, with the top's
+own scan pins. Each shard's scan pins sit on the west edge beside that
+shard's pin edge. The east edge has no pins. The band uses every layer up to
+M9 (M8 and M9 for supply only), so the chip routes nothing over it. Its four
+shards and the way the band is divided are described in *Celadon-MBO plan*,
+and the behaviour at every port in *Celadon-MBO interface*.
 
 Ports and budgets
 -----------------

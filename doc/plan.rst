@@ -538,16 +538,18 @@ the top's register and its local wiring (estimate)                    about 150
 M7 run with its repeater                                              about 500
 ====================================================================  =========
 
-We check the runs against the kit's RC estimates for M7 (12.5 ohm and
-0.147 fF per micron). From ``u_shard0``'s pins to the middle strip is about
-280 um, 3.5 kohm and 41 fF, so the wire takes 0.38 RC = 55 ps and the run
-about 150 ps with its repeater and the top's register (estimate), well
-inside its 683 ps. The event and feed buses run about 530 um from the band's
-ends into the middle strip, with a repeater in the channel halfway. Two
-265 um halves take 49 ps each and their two buffers about 50 ps each, about
-200 ps in all (estimate). An event input has 833 - 330 - 25 = 478 ps from
-its pin to the event register, and a feed output has 833 - 375 - 25 =
-433 ps from its register to its pin.
+We check the runs against the kit's RC estimates for M7 (12.5 ohm and 0.147
+fF per micron). From ``u_shard0``'s pins to the middle strip is about 280
+um, 3.5 kohm and 41 fF, so the wire takes 0.38 RC = 55 ps and the run about
+150 ps with its repeater and the top's register (estimate), well inside its
+683 ps. The event and feed buses run about 530 um from the band's ends into
+the middle strip, with a repeater in the channel halfway. Two 265 um halves
+take 49 ps each and their two buffers about 50 ps each, about 200 ps in all
+(estimate). At placement, with a ``BUFx24`` beside the source and another in
+the channel, such a run takes about 280 ps, most of it in the two wires over
+the shards (about 90 ps each) and in the slow edges at their far ends. An
+event input has 833 - 330 - 25 = 478 ps from its pin to the event register,
+and a feed output has 833 - 375 - 25 = 433 ps from its register to its pin.
 
 The SRAM views are typical only (a 218 ps read at 0.7 V and 25 C), so their
 arcs take a 10% derate both ways, and a bank read counts as about 240 ps

@@ -148,6 +148,14 @@ module top_dispatch
   assign head_from_store = head_load & stored;
   assign store_push      = command_valid & ~(head_load & ~stored);
 
+  // The sequencer's pop comes late in the cycle, so the count is worked out both for a head
+  // that stays and for one that loads, and the pop only picks between them.
+  logic [PTR:0] unused_kept;
+  logic [PTR:0] unused_loaded;
+
+  assign unused_kept   = unused_slots - (PTR+1)'(command_valid);
+  assign unused_loaded = stored ? unused_kept + (PTR+1)'(1) : unused_slots;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -160,15 +168,18 @@ module top_dispatch
         write_pointer <= write_pointer + PTR'(1);
       if (head_from_store)
         read_pointer <= read_pointer + PTR'(1);
-      unused_slots <= unused_slots - (PTR+1)'(store_push) + (PTR+1)'(head_from_store);
-      many_unused  <= unused_slots - (PTR+1)'(store_push) + (PTR+1)'(head_from_store) > (PTR+1)'(7);
+      unused_slots <= head_load ? unused_loaded : unused_kept;
+      many_unused  <= head_load ? (unused_loaded > (PTR+1)'(7)) : (unused_kept > (PTR+1)'(7));
       if (head_load)
         order_valid <= stored | command_valid;
     end
   end
 
+  // Every command is written at the write pointer, also one that goes straight to the head, so
+  // that the sequencer's pop stays off the entries' enables. That slot is free whenever the
+  // store is empty, and the pointer only moves on a push.
   always_ff @(posedge clk) begin
-    if (store_push)
+    if (command_valid)
       order_shards[write_pointer] <= command_shard;
   end
 

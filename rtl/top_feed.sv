@@ -151,25 +151,31 @@ module top_feed
   // buffer pointers and last flags
   for (genvar f = 0; f < 2; f++) begin : g_pointer
     logic       feed_write;
+    logic [8:0] stored_up;
+    logic [8:0] stored_down;
     logic [8:0] stored_next;
     logic       empty_next;
     logic       full_next;
 
     assign feed_write  = write & (target == 1'(f));
-    assign stored_next = stored[f] + {8'd0, feed_write} - {8'd0, read_grant[f]};
+    assign stored_up   = stored[f] + 9'd1;
+    assign stored_down = stored[f] - 9'd1;
 
-    // The write and the grant come late in the cycle, so they only pick among compares of the
-    // count as it stands.
+    // The write and the grant come late in the cycle, so they only pick among the count as it
+    // stands, one up and one down, and the compares of the count.
     always_comb begin
       if (feed_write == read_grant[f]) begin
-        empty_next = stored[f] == 9'd0;
-        full_next  = stored[f] == 9'd256;
+        stored_next = stored[f];
+        empty_next  = stored[f] == 9'd0;
+        full_next   = stored[f] == 9'd256;
       end else if (read_grant[f]) begin
-        empty_next = stored[f] == 9'd1;
-        full_next  = stored[f] == 9'd257;
+        stored_next = stored_down;
+        empty_next  = stored[f] == 9'd1;
+        full_next   = stored[f] == 9'd257;
       end else begin
-        empty_next = stored[f] == 9'd511;
-        full_next  = stored[f] == 9'd255;
+        stored_next = stored_up;
+        empty_next  = stored[f] == 9'd511;
+        full_next   = stored[f] == 9'd255;
       end
     end
 

@@ -78,3 +78,13 @@ shard-z,2026-12-21,mbo_shard,place,in progress 01:00,120373,,,,,,,-43.2,-4495,7.
 shard-aa,2026-12-21,mbo_shard,place,in progress 01:10,120373,,,,,,,-43.2,-2746,7.8,not routed,not routed,diamond legalizer for the port registers; dropped
 shard-ab,2026-12-21,mbo_shard,place,commit 873f87e,120373,,36577,218.43 x 294.84,65,,,-36.3,-3300,12.2,not routed,not routed,a scan chain's last register stays with its functional port
 shard-ac,2026-12-21,mbo_shard,route,commit 873f87e,120373,,,218.43 x 294.84,,,,-64.0,-33766,-5.5,0,0,trial clock tree and route of shard-ab; input port registers worst
+top-am,2026-12-21,celadon_mbo,place,in progress 00:56,35628,,,218.43 x 1310.31,,,,-70.3,-3476,16.9,not routed,not routed,no change; shard views written again from its placement; tready to ready_last -70 ps; order_shards -67 ps; rst_n to feed0_tvalid -64 ps
+top-an,2026-12-21,celadon_mbo,place,in progress 01:00,35684,,,218.43 x 1310.04,,,,-57.3,-245,17.3,not routed,not routed,handshake pins at the west end of both edges; every command written to the order queue; rst_n to feed tvalid +52 ps
+top-ao,2026-12-21,celadon_mbo,place,in progress 01:03,35684,,,218.43 x 1310.04,,,,-50.7,-279,17.2,not routed,not routed,tready drivers and repeaters of their own (BUFx24); tready +83 ps; feed buffer count -51 ps
+top-ap,2026-12-21,celadon_mbo,place,in progress 01:06,35849,,,218.43 x 1310.31,,,,-33.1,-88,17.5,not routed,not routed,feed buffer count picked late; port-fed cells join the fence; ev_tready +93 ps; order queue count -33 ps
+top-aq,2026-12-21,celadon_mbo,place,in progress 01:12,35693,,,218.43 x 1310.31,,,,-24.9,-95,17.3,not routed,not routed,order queue count picked late
+top-ar,2026-12-21,celadon_mbo,place,in progress 01:17,35693,,,218.43 x 1310.31,,,,-18.1,-46,17.5,not routed,not routed,a BUFx24 driver and repeater for every crossing; feed stage data -3 ps; core reset to the south end -18 ps
+top-as,2026-12-21,celadon_mbo,place,in progress 01:22,35994,,,218.43 x 1310.31,,,,-25.5,-97,17.3,not routed,not routed,stage clock gate enables picked by tready; taken out
+top-at,2026-12-21,celadon_mbo,place,in progress 01:26,36152,,,218.43 x 1310.31,,,,-37.1,-417,17.1,not routed,not routed,core reset registered again in each end strip; reset to shift +102 ps but strip pointers -37 ps; taken out
+top-au,2026-12-21,celadon_mbo,place,in progress 01:31,35748,,,218.43 x 1310.31,,,,-57.0,-572,17.2,not routed,not routed,strip count in one register picked by tready; tready crossed through an inverter and an ordinary repeater; taken out
+top-av,2026-12-21,celadon_mbo,place,in progress 01:37,35693,45201,,218.43 x 1310.31,62.6,1.8,4.4,-18.1,-46,17.5,not routed,not routed,make; same layout as top-ar; layout check passes at 6.00:1

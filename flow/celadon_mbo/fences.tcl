@@ -12,10 +12,13 @@ proc plain_name {inst} {
 # That takes in the tready logic, the output stages' muxes, the fence gates
 # and next-state logic that mixes a member's value with the strip's signals
 # over several cells, and leaves the logic that feeds them from the strip
-# alone where it is. A cell whose inputs all come from members joins too,
-# even when the strip uses it: left in the strip, a gate that synthesis
-# shared between both sides (ready | valid0 for the pending count and for the
-# BIST drain) made the end's own path cross the band and back.
+# alone where it is. A cell fed by input ports alone counts as in the cone,
+# so that an inverter of rst_n that serves only a fence gate stands beside it
+# rather than in the strip, a crossing earlier on the reset's path. A cell
+# whose inputs all come from members joins too, even when the strip uses it:
+# left in the strip, a gate that synthesis shared between both sides
+# (ready | valid0 for the pending count and for the BIST drain) made the
+# end's own path cross the band and back.
 proc fence_members {patterns ports} {
     set block [ord::get_db_block]
     set members {}
@@ -117,6 +120,7 @@ proc fence_members {patterns ports} {
             set port_loads 0
             set inputs 0
             set from_members 0
+            set from_ports 0
             set fed 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -140,12 +144,13 @@ proc fence_members {patterns ports} {
                     }
                     foreach bterm [$net getBTerms] {
                         if {[dict exists $end_ports [$bterm getName]]} { set member_input 1 }
+                        if {[$bterm getIoType] eq "INPUT"} { incr from_ports }
                     }
                     incr from_members $member_input
                     set fed [expr {$fed || $member_input}]
                 }
             }
-            set in_cone [expr {$fed || [dict exists $reached $inst]}]
+            set in_cone [expr {$fed || [dict exists $reached $inst] || ($inputs > 0 && $from_ports == $inputs)}]
             if {($loads > 0 && $outside == 0 && ($in_cone || $port_loads == $loads)) || ($inputs > 0 && $from_members == $inputs)} {
                 dict set members $inst 1
                 set grown 1
@@ -261,6 +266,14 @@ proc adopt_loose_cells {} {
 # north and south (instance names), and the repeater stands in it halfway
 # across between the driver and the middle of the far loads, in the channel's
 # fence.
+#
+# The wire into the repeater also gets a driver of the same cell beside its
+# source, in the source's fence, unless the source is a port buffer, whose
+# branches port_branches makes. Repair otherwise met the slew limit on these
+# wires with buffers over the shard, which then went back to the ends of the
+# wire: the crossings of the worst paths carried six buffers, 100 to 150 ps
+# more than a driver and a repeater. Repair leaves the driver, the repeater
+# and the wire between them alone, and may still buffer the far loads.
 proc channel_repeaters {north_shard south_shard channel cell} {
     set block [ord::get_db_block]
     set group [lindex [[$block findRegion $channel] getGroups] 0]
@@ -275,6 +288,7 @@ proc channel_repeaters {north_shard south_shard channel cell} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
         set driver ""
+        set source ""
         set loads {}
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] found x y
@@ -285,6 +299,7 @@ proc channel_repeaters {north_shard south_shard channel cell} {
             if {[$iterm isOutputSignal]} {
                 set driver $y
                 set driver_x $x
+                set source [$iterm getInst]
             } elseif {[$iterm isInputSignal]} {
                 lappend loads [list pin $pin $x $y]
             }
@@ -296,6 +311,7 @@ proc channel_repeaters {north_shard south_shard channel cell} {
             if {[$bterm getIoType] eq "INPUT"} {
                 set driver $y
                 set driver_x $x
+                set source ""
             } else {
                 lappend loads [list port [$bterm getName] $x $y]
             }
@@ -309,12 +325,13 @@ proc channel_repeaters {north_shard south_shard channel cell} {
             continue
         }
         if {[llength $far]} {
-            lappend crossings [list $driver_x $far]
+            lappend crossings [list $driver_x $far $source]
         }
     }
 
+    set drivers 0
     foreach crossing $crossings {
-        lassign $crossing driver_x far
+        lassign $crossing driver_x far source
         set x_sum 0.0
         set pins {}
         foreach load $far {
@@ -326,26 +343,48 @@ proc channel_repeaters {north_shard south_shard channel cell} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $middle] \
             -buffer_name ${channel}_repeater -net_name ${channel}_wire]
         $group addInst [$block findInst [get_full_name $buffer]]
+
+        # driver at the source
+        if {$source eq "" || [$source getGroup] eq "NULL" || [port_buffer $source]} continue
+        lassign [$source getLocation] source_x source_y
+        set input [get_pins [get_full_name $buffer]/A]
+        set driver [insert_buffer -buffer_cell $cell -load_pins $input \
+            -location [list [expr {double($source_x) / $dbu}] [expr {double($source_y) / $dbu}]] \
+            -buffer_name ${channel}_driver -net_name ${channel}_drive]
+        set driver [$block findInst [get_full_name $driver]]
+        [$source getGroup] addInst $driver
+        set repeater [$block findInst [get_full_name $buffer]]
+        foreach inst [list $driver $repeater] {
+            $inst setDoNotTouch 1
+        }
+        [[$driver findITerm Y] getNet] setDoNotTouch 1
+        incr drivers
     }
-    puts "fence: [llength $crossings] repeaters between $north_shard and $south_shard"
+    puts "fence: [llength $crossings] repeaters between $north_shard and $south_shard, $drivers drivers"
 }
 
-# The reset pin reaches each end's synchronizer and fence gates through that
-# end's channel repeater. Left to repair, the wire to each repeater had three
-# weak buffers in front of its driver and three cells in the channel, which
-# cost the feeds' tvalid gates 75 ps. So the port buffer drives three cells
-# beside the pin instead: a driver of the given cell for each channel repeater
-# and one for the strip's own loads. The repeaters become the given cell too,
-# and repair leaves the branches alone.
-proc reset_branches {port cell} {
+# a buffer that an input port drives
+proc port_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Ports whose wires cross two shards: the reset pin reaches each end's
+# synchronizer and fence gates through that end's channel repeater, and each
+# feed's tready reaches the strip's copy of the stage count. Left to repair,
+# such a wire had three weak buffers in front of its driver and three cells in
+# the channel, which cost the feeds' tvalid gates 75 ps and tready 84 ps. So
+# the port buffer drives cells of the given type beside itself instead: one
+# for each channel repeater and one for the loads of its own fence. The
+# repeaters become the given cell too, and repair leaves the branches alone.
+proc port_branches {port cell} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $cell]
-    set strip [lindex [[$block findRegion strip] getGroups] 0]
     set bterm [$block findBTerm $port]
-    set pin_box [$bterm getBBox]
-    set x [expr {double([$pin_box xMax]) / $dbu + 2.0}]
-    set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -357,6 +396,10 @@ proc reset_branches {port cell} {
             set port_net [$iterm getNet]
         }
     }
+    set fence [$port_buffer getGroup]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$port_buffer getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
     set own {}
     set branches {}
@@ -374,10 +417,10 @@ proc reset_branches {port cell} {
 
     foreach branch $branches {
         lassign $branch channel repeater pin
-        set driver [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-            -buffer_name ${channel}_reset_driver -net_name ${channel}_reset_wire]
+        set driver [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+            -buffer_name ${port}_${channel}_driver -net_name ${port}_${channel}_wire]
         set driver [$block findInst [get_full_name $driver]]
-        $strip addInst $driver
+        $fence addInst $driver
         $repeater swapMaster $master
         foreach inst [list $driver $repeater] {
             $inst setDoNotTouch 1
@@ -388,9 +431,11 @@ proc reset_branches {port cell} {
             }
         }
     }
-    set driver [insert_buffer -buffer_cell $cell -load_pins $own -location [list $x $y] \
-        -buffer_name reset_driver -net_name reset_wire]
-    $strip addInst [$block findInst [get_full_name $driver]]
+    if {[llength $own]} {
+        set driver [insert_buffer -buffer_cell $cell -load_pins $own -location $location \
+            -buffer_name ${port}_driver -net_name ${port}_wire]
+        $fence addInst [$block findInst [get_full_name $driver]]
+    }
     $port_net setDoNotTouch 1
-    puts "fence: [llength $branches] reset branches from $port"
+    puts "fence: [llength $branches] branches from $port"
 }

@@ -125,8 +125,17 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # edge next to its pin edge, so that its chains need no long run. The west
 # pins are on M4, because the grid's M6 straps, built later, would cross them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_io_pin_constraint -pin_names [get_ports {ev_*}] -region top:*
-set_io_pin_constraint -pin_names [get_ports {feed*}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports {ev_tdata*}] -region top:*
+set_io_pin_constraint -pin_names [get_ports {feed0_tdata* feed0_tlast feed1_tdata* feed1_tlast}] -region bottom:*
+
+# The handshake pins go to the west end of their edges, on the reset pin's
+# side. Near the east end, where the pin placer put them, the reset's way to
+# the fence gates and tready's way to the strip's count each ran 150 to 160 um
+# across the band on M4.
+set handshake_span 12.0
+set_io_pin_constraint -pin_names [get_ports {ev_tvalid ev_tready}] -region top:2-$handshake_span
+set_io_pin_constraint -pin_names [get_ports {feed0_tvalid feed0_tready feed1_tvalid feed1_tready}] \
+    -region bottom:2-$handshake_span
 set strip_west "left:[expr {$y_strip + 2}]-[expr {$strip_top - 2}]"
 set_io_pin_constraint -pin_names [get_ports [concat {clk rst_n tck tms tdi tdo} $scan_enable $scan_in_ports $scan_out_ports]] \
     -region $strip_west

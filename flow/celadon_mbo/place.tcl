@@ -28,12 +28,14 @@ adopt_loose_cells
 detailed_placement
 
 # repeaters in the channels for the wires between the strip and the band's ends,
-# found on legal places
-channel_repeaters u_shard0 u_shard1 north_channel BUFx8_ASAP7_75t_R
-channel_repeaters u_shard2 u_shard3 south_channel BUFx8_ASAP7_75t_R
+# found on legal places, with their drivers
+channel_repeaters u_shard0 u_shard1 north_channel BUFx24_ASAP7_75t_L
+channel_repeaters u_shard2 u_shard3 south_channel BUFx24_ASAP7_75t_L
 
-# the reset pin's own drivers toward both ends
-reset_branches rst_n BUFx24_ASAP7_75t_L
+# own drivers for the reset pin toward both ends and for tready toward the strip
+foreach port {rst_n feed0_tready feed1_tready} {
+    port_branches $port BUFx24_ASAP7_75t_L
+}
 estimate_parasitics -placement
 
 # Wires up to a shard's length stay whole, because no repeater can stand
