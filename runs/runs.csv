@@ -88,3 +88,5 @@ top-as,2026-12-21,celadon_mbo,place,in progress 01:22,35994,,,218.43 x 1310.31,,
 top-at,2026-12-21,celadon_mbo,place,in progress 01:26,36152,,,218.43 x 1310.31,,,,-37.1,-417,17.1,not routed,not routed,core reset registered again in each end strip; reset to shift +102 ps but strip pointers -37 ps; taken out
 top-au,2026-12-21,celadon_mbo,place,in progress 01:31,35748,,,218.43 x 1310.31,,,,-57.0,-572,17.2,not routed,not routed,strip count in one register picked by tready; tready crossed through an inverter and an ordinary repeater; taken out
 top-av,2026-12-21,celadon_mbo,place,in progress 01:37,35693,45201,,218.43 x 1310.31,62.6,1.8,4.4,-18.1,-46,17.5,not routed,not routed,make; same layout as top-ar; layout check passes at 6.00:1
+shard-ad,2026-12-21,mbo_shard,place,commit 13a88ac,121351,146368,36749,218.92 x 295.92,63.1,13.2,12.1,-28.5,-704,13.2,not routed,not routed,make in the project's build; two-entry engine delta queues; layout check passes
+top-aw,2026-12-21,celadon_mbo,place,commit 13a88ac,35693,45138,14781,218.92 x 1314.36,62.8,1.8,4.1,-26.4,-111,16.9,not routed,not routed,make in the project's build on shard-ad's views; layout check passes at 6.00:1

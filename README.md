@@ -10,31 +10,34 @@ levels: the `mbo_shard` block, hardened once and placed four times, under the
 
 ![placed top](doc/images/celadon_mbo_place.png)
 
-The placed top of run top-ae, with north to the right: `u_shard3`,
+The placed top of run top-aw, with north to the right: `u_shard3`,
 `u_shard2`, the top strip, `u_shard1` and `u_shard0` (`make picture`).
 
-**The design is not signed off.** Both levels are placed at full size; neither
-meets the clock at placement, and nothing is routed yet.
+**The design is not signed off.** Both levels are placed at full size and
+meet the placement's timing target; the clock trees, routing and sign-off
+runs are still to come (a trial route of the shard is recorded in `runs/`).
 
 ## Targets and results
 
-Figures come from commit `7b9b38a` (runs shard-r and top-ae in `runs/runs.csv`, made by `make check` from a clean clone, and the bench runs of that check). Timing is
-at placement, at SS with estimated wires, ideal clocks, 5% derates and 25 ps
-of setup uncertainty; SRAM arcs rest on their typical-only model, so these
-figures are estimates.
+Figures come from commit `13a88ac` (runs shard-ad and top-aw in
+`runs/runs.csv`, made by `make` in the project's build, and the bench runs of
+the sign-off command on that commit). Timing is at placement, at SS with
+estimated wires, ideal clocks, 5% derates and 25 ps of setup uncertainty;
+SRAM arcs rest on their typical-only model, so these figures are estimates.
 
 | Target | Specification | Shard | Top |
 |---|---|---|---|
-| core clock at SS, placed | 833 ps, WNS within 5% (-42 ps) | -242 ps, TNS -1,320 ns | -207 ps, TNS -108 ns |
-| SLVT share of cells, placed | at most 28% | 8.2% | 5.3% |
-| utilization, placed | 63% | 62.8% | 61.6% |
-| outline | 6:1 band, channels at most 10 µm | 220.4 x 298.4 µm | 220.4 x 1,323.0 µm (6.00:1), channels 9.72 µm |
-| cells after synthesis | plan 71,000 (shard), 38,000 (top) | 126,911 | 35,889 |
-| event to first message | at most 16 cycles | 14 cycles, the bench's `+test=workload` | |
-| shard event rate | one event per two cycles (500 per 1,000) | 503 on accepts and cancels over few levels; 177 with one-order fills beside them | |
+| core clock at SS, placed | 833 ps, WNS within 5% (-42 ps) | -28.5 ps, TNS -0.7 ns | -26.4 ps, TNS -0.11 ns |
+| SLVT share of cells, placed | at most 28% | 12.1% | 4.1% |
+| utilization, placed | 63% | 63.1% | 62.8% |
+| outline | 6:1 band, channels at most 10 µm | 218.9 x 295.9 µm | 218.9 x 1,314.4 µm (6.00:1), channels 9.72 µm |
+| cells after synthesis | plan 71,000 (shard), 38,000 (top) | 121,351 at two walk engines | 35,693 |
+| event to first message | at most 16 cycles | 15 cycles (accept 13, fill 15), the bench's `+test=workload` | |
+| shard event rate | one event per two cycles (500 per 1,000) | 503 on accepts and cancels over few levels; 178 with one-order fills beside them | |
+| long sweep | about one delta a cycle | 841 per 1,000 cycles, the bench's `+test=sweep` | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
 | static IR drop | 3% per rail at 1.25 times peak | not run | not run |
-| routing layers | M1-M6 (shard), M1-M7 (top) | set, not routed | set, not routed |
+| routing layers | M1-M6 (shard), M1-M7 (top) | a trial route of run shard-ac (the netlist before the last engine change) on M2-M6: no violations, -64 ps after the clock tree | not routed |
 
 ## What is closed and what is open
 
@@ -42,30 +45,31 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
 whole RTL at full size, the reference model and the self-checking testbench
 (twelve runs), constraints for the func, shift and bist modes at both levels,
-synthesis and placement of both levels with scan chains and clock gates, and
-the landing checks.
+synthesis and placement of both levels with scan chains and clock gates
+within 5% of the clock, and the landing checks.
 
-Open (the bench's misses and the project's own open items stand in
+Open (the bench's miss and the project's own open items stand in
 `signoff/pending` with their figures):
 
-- Timing. Neither level meets the clock at placement. The shard's worst
-  paths are logic depth in the RTL (the dispatcher's find-first, the reorder
-  buffer's staging, the front end's update stage); the top's are the
-  reset's crossings to the band's ends and the feed stages' `occupancy`
-  (`runs/2026-12-20-shard-paths.rst`, `runs/2026-12-20-top-port-paths.rst`).
-- Size. The shard synthesizes to 126,911 cells, under the specification's
-  ceiling of 142,000 but over the plan's 71,000 and over the 110,000 that a
-  whole sign-off run fits on this machine.
-- Rates. A shard takes 177 events per 1,000 cycles when accepts alternate
-  with one-order fills on other instruments, and a long sweep leaves it at
-  781 deltas per 1,000 cycles where the specification says about one a
-  cycle; the bench's workload and sweep runs fail on these two checks.
-- Not built yet: clock trees, routing, GDS, the shard's final views, IR
-  analysis, the scan shift and four-state simulations, flat timing,
-  coverage, mutants and equivalence.
-- A level's 30-bit arrival count wraps after 2^30 joins (design review
-  R19), and accepts spread over many levels run below one event per two
-  cycles.
+- Rate beside fills. A shard takes 178 events per 1,000 cycles when accepts
+  alternate with one-order fills on other instruments, because a fill waits
+  for the front end's write structures to drain; the bench's workload run
+  fails on this check (design review R12).
+- Size. The shard synthesizes to 121,351 cells at two walk engines, the
+  low end of the planned range: under the specification's ceiling of 142,000
+  but over the plan's 71,000 and over the 110,000 that a whole sign-off run
+  fits on this machine. One engine would save about 2,500 cells, not enough,
+  and would halve the sweep rate.
+- Not built yet: clock trees and routing in `make`, GDS, the shard's routed
+  views, IR analysis, the scan shift and four-state simulations, flat timing,
+  coverage, mutants and equivalence. The trial route of the shard shows its
+  input port registers 60 ps short once the clock tree is built
+  (`runs/2026-12-21-shard-trial-route.rst`).
+- Weaknesses found by reasoning and listed with their cause: the 30-bit
+  arrival count wraps after 2^30 joins (design review R19); accepts spread
+  over many levels run below one event per two cycles; the reorder buffer's
+  beat pairing and its step past a level's last slot are not in the ordering
+  model; the front end's sweep-start assumptions have no assertion.
 
 ## Building and testing
 
@@ -78,7 +82,8 @@ bench), the flow at full size through placement, the early sign-off on both
 placed layouts, and the project's own layout and SLVT checks, and ends with a
 line counting the steps that passed and failed. `make` alone rebuilds both
 levels through placement from the committed files. `make model` runs the
-Murphi models, outside CI.
+Murphi models, outside CI, and `make unit-synth UNIT=NAME` synthesizes one
+shard unit alone against 200 ps port budgets.
 
 Needed tools: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts' ASAP7 platform,
