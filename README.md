@@ -37,7 +37,7 @@ SRAM arcs rest on their typical-only model, so these figures are estimates.
 | long sweep | about one delta a cycle | 841 per 1,000 cycles, the bench's `+test=sweep` | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
 | static IR drop | 3% per rail at 1.25 times peak | not run | not run |
-| routing layers | M1-M6 (shard), M1-M7 (top) | a trial route of run shard-ac (the netlist before the last engine change) on M2-M6: no violations, -64 ps after the clock tree | not routed |
+| routing layers | M1-M6 (shard), M1-M7 (top) | a trial route of run shard-ac (the netlist before the last engine change) on M2-M6: no violations, -64 ps after routing and extraction | not routed |
 
 ## What is closed and what is open
 
