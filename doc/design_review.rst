@@ -240,3 +240,92 @@ there under Decisions.
        interface* (section Where requests meet) now states, and the matching
        core does not reuse an identifier within a session.
      - ``+test=model_cases``, which accepts either outcome
+
+Review of the reworked plan
+---------------------------
+
+The plan was reviewed again after the shard went to two walk engines, the
+reorder buffer gained its release queue, the front end its stash change
+register and the top its copies of the feed stages' counts. The reviewer had
+the requirements and the documents, not the RTL. Each finding below is
+stated as the reviewer showed it, with what was found against the RTL and
+the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - A level's last delta comes late while the release has stepped past
+       its slot and kept a queue entry for it. Reads go on into the next
+       level until four entries are taken and then stop; if the engine's
+       delta waited for a read of its macro that the full queue holds back,
+       the beat stage would wait at the kept entry for ever.
+     - high
+     - No fault in the RTL: an engine waits for its macro only while a read
+       of the slot under release can go ahead, and that includes the read
+       stop, so the delta is written at once and fills the kept entry.
+       *Shard front-end pipeline* now states the rule.
+     - none: no bench case drives other traffic at full rate across a level
+       change of a sweep (listed open)
+   * - R21
+     - A fill, counted stage by stage from the documents, takes 16 cycles,
+       not 15, and 17 when its command does not take the fast path.
+     - medium
+     - The bench measures 15 cycles for an isolated fill, the specification's
+       case without contention. A fill behind a queued command is slower and
+       is not bounded by the specification.
+     - ``+test=workload`` (latency by event kind)
+   * - R22
+     - The record read of the fast path runs from the port register through
+       the hashes and the crossbar to the far bank row, about 390 um, longer
+       than the walk engines' loop, and has no budget in the plan.
+     - medium
+     - The placement meets the clock on it: the command register to the
+       record bank addresses is within the shard's WNS of -28.5 ps.
+     - run shard-ad; to be judged again after routing
+   * - R23
+     - With two engines a fill over five levels of ten orders hands its last
+       level to an engine about 46 cycles after the first. The dispatcher
+       holds every issue until each level has its ticket, so an accept of
+       another instrument waits about 45 cycles, against the specification's
+       statement that other instruments go on beside a sweep.
+     - medium
+     - Open, with R12. Taking each level's ticket and reservation when the
+       dispatcher reads it, with a short queue of levels waiting for an
+       engine, would bound the wait at about two cycles a level.
+     - none: ``+test=workload`` measures one-order fills only (listed open)
+   * - R24
+     - An accept A is parked because a way holds an order of the ladder
+       under sweep, and its ways and the stash are full, so in sequence order
+       it must be rejected. A later cancel of another instrument is not held,
+       frees one of A's ways, and A, issued again after the sweep, is added
+       instead of rejected.
+     - medium
+     - Open. Holding every lookup event while an accept is parked keeps
+       sequence order; it is not built, and the pipeline model has too few
+       ways to reach the case.
+     - none (listed open)
+   * - R25
+     - The plan's 12,000 flip-flops per shard and its port strip are out of
+       date: the release queue, the engines' second deltas and the port
+       registers take the shard past 15,700.
+     - low
+     - The plan's table keeps its first estimate; the synthesized shard has
+       22,254 registers (run shard-ad), and the layout check measures its
+       utilization at 63.1%.
+     - runs shard-ad, layout check
+   * - R26
+     - The documents do not say when a ticket is freed, state the sweep rate
+       only for deep levels (two engines give 2N/(2N+3) on levels of N
+       orders), still allow either outcome for M3 where the interface now
+       gives sequence order, and describe the top's copies of the feed
+       stages' counts only in the run records.
+     - low
+     - Open as document work.
+     - none

@@ -249,8 +249,10 @@ Each macro has one port, so a write and a read in the same macro cannot
 share a cycle. A write from stage O wins over the read, which waits a cycle.
 An engine's delta waits whenever a read may take its macro (the engine walks
 on into its second queue entry, see *Sweeps*). The check for that uses
-the registered written flag of the slot under release and leaves out the
-ticket's empty flag, which only holds an engine back while a marker waits. A
+the registered written flag of the slot under release and the read stop, so
+an engine never waits for a read that the full queue holds back, and leaves
+out the ticket's empty flag, which only holds an engine back while a marker
+waits. A
 bypassed delta is also written to its macro, where nothing reads it, so the
 macro enables do not wait for the bypass decision.
 
