@@ -21,7 +21,10 @@ runs are still to come (a trial route of the shard is recorded in `runs/`).
 
 Figures come from commit `13a88ac` (runs shard-ad and top-aw in
 `runs/runs.csv`, made by `make` in the project's build, and the bench runs of
-the sign-off command on that commit). Timing is at placement, at SS with
+the sign-off command on that commit); `make check` from a clean clone of
+commit `7b99bb9`, whose design files are the same, gave the same placements
+and passed every step. Later commits change only documents and the list of
+open items. Timing is at placement, at SS with
 estimated wires, ideal clocks, 5% derates and 25 ps of setup uncertainty;
 SRAM arcs rest on their typical-only model, so these figures are estimates.
 
@@ -54,7 +57,9 @@ Open (the bench's miss and the project's own open items stand in
 - Rate beside fills. A shard takes 178 events per 1,000 cycles when accepts
   alternate with one-order fills on other instruments, because a fill waits
   for the front end's write structures to drain; the bench's workload run
-  fails on this check (design review R12).
+  fails on this check (design review R12). With two engines a fill over
+  several levels also holds other instruments until its last level has an
+  engine (R23).
 - Size. The shard synthesizes to 121,351 cells at two walk engines, the
   low end of the planned range: under the specification's ceiling of 142,000
   but over the plan's 71,000 and over the 110,000 that a whole sign-off run
@@ -69,7 +74,9 @@ Open (the bench's miss and the project's own open items stand in
   arrival count wraps after 2^30 joins (design review R19); accepts spread
   over many levels run below one event per two cycles; the reorder buffer's
   beat pairing and its step past a level's last slot are not in the ordering
-  model; the front end's sweep-start assumptions have no assertion.
+  model; the front end's sweep-start assumptions have no assertion; the
+  review's cases R20 and R24 have no bench case; the twelve bench runs take
+  41 to 42 s, over their 40 s budget.
 
 ## Building and testing
 
