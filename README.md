@@ -75,8 +75,13 @@ Open (the bench's miss and the project's own open items stand in
   over many levels run below one event per two cycles; the reorder buffer's
   beat pairing and its step past a level's last slot are not in the ordering
   model; the front end's sweep-start assumptions have no assertion; the
-  review's cases R20 and R24 have no bench case; the twelve bench runs take
-  41 to 42 s, over their 40 s budget.
+  review's case R20 has no bench case; the twelve bench runs take 41 to
+  42 s, over their 40 s budget.
+- A parked accept can be overtaken by a later cancel of another instrument
+  and be added where sequence order rejects it (design review R24). The
+  fix, holding every lookup while an accept is parked, passed the bench but
+  moved the top's placement to -60.9 ps on the top BIST engine's compare,
+  and waits for that path to be registered.
 
 ## Building and testing
 
