@@ -90,3 +90,5 @@ top-au,2026-12-21,celadon_mbo,place,in progress 01:31,35748,,,218.43 x 1310.31,,
 top-av,2026-12-21,celadon_mbo,place,in progress 01:37,35693,45201,,218.43 x 1310.31,62.6,1.8,4.4,-18.1,-46,17.5,not routed,not routed,make; same layout as top-ar; layout check passes at 6.00:1
 shard-ad,2026-12-21,mbo_shard,place,commit 13a88ac,121351,146368,36749,218.92 x 295.92,63.1,13.2,12.1,-28.5,-704,13.2,not routed,not routed,make in the project's build; two-entry engine delta queues; layout check passes
 top-aw,2026-12-21,celadon_mbo,place,commit 13a88ac,35693,45138,14781,218.92 x 1314.36,62.8,1.8,4.1,-26.4,-111,16.9,not routed,not routed,make in the project's build on shard-ad's views; layout check passes at 6.00:1
+shard-ae,2026-12-21,mbo_shard,place,commit 9ba9dbc,,,,218.97 x 295.92,,,,-28.8,-686,11.3,not routed,not routed,lookups held while an accept is parked (design review R24); taken out with top-ax
+top-ax,2026-12-21,celadon_mbo,place,commit 9ba9dbc,,,,218.97 x 1314.09,,,,-60.9,-865,17.6,not routed,not routed,clean-clone check on shard-ae's views; top BIST fail flag from a macro's read data through the compare worst; change taken out
