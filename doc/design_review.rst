@@ -307,12 +307,11 @@ the bench.
        frees one of A's ways, and A, issued again after the sweep, is added
        instead of rejected.
      - medium
-     - Open. Holding every lookup event while an accept is parked keeps
-       sequence order. A build of that passed the bench, but its new
-       netlist moved the top's placement to -60.9 ps on the top BIST
-       engine's fail flag, so it was taken out until that path is
-       registered. The pipeline model has too few ways to reach the case.
-     - none (listed open)
+     - While an accept is parked, no accept, cancel or amend issues, so
+       sequence order holds. The pipeline model has too few ways to reach
+       the case.
+     - none: no bench case builds a full set with a swept order in it
+       (listed open)
    * - R25
      - The plan's 12,000 flip-flops per shard and its port strip are out of
        date: the release queue, the engines' second deltas and the port

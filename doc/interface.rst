@@ -475,7 +475,8 @@ Where requests meet
   for other instruments go on around it.
 * An accept for another instrument whose order identifier, hash slots or
   stash entry meet an order that a running sweep is retiring waits until the
-  sweep ends, so it too takes effect in sequence order.
+  sweep ends, so it too takes effect in sequence order. Every later accept,
+  cancel and amend of the shard waits with it.
 * Each feed has a 256-message buffer. Backpressure on one feed stops the
   other one only once that buffer is full and the sequencer reaches a message
   for the stopped feed. Messages are never dropped or reordered.

@@ -202,7 +202,9 @@ the sweep has gone. Stage U then drops the accept's effects and moves it to
 the park register instead, to issue again once the sweep has ended. So that
 the park register is free for it, an accept issues during a sweep only while
 the park register is empty, and nothing issues in the cycle in which such an
-accept is in stage U.
+accept is in stage U. While such an accept is parked, no accept, cancel or
+amend issues at all, because a cancel could free a way that the accept takes
+when it issues again, where in sequence order it found its set full.
 
 Reorder buffer
 --------------

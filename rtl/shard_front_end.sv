@@ -353,12 +353,14 @@ module shard_front_end
 
   // An accept of another instrument during a sweep may meet an order that the sweep is
   // about to retire, and stage U then parks it until the sweep ends. Nothing issues while
-  // such an accept is in stage U, and the next one waits for a free park register.
+  // such an accept is in stage U, and the next one waits for a free park register. While
+  // an accept is parked, no later lookup issues either: a cancel could free a way that the
+  // accept, issued again, would take, where in sequence order it found its set full.
   logic bounce_possible;
   logic accept_blocked;
 
   assign bounce_possible = u_kind.accept & sweep_active;
-  assign accept_blocked = sweep_active & park_valid & kind.accept;
+  assign accept_blocked = sweep_active & park_valid & (kind.accept | (park_kind.accept & kind.lookup));
 
   always_comb begin
     issue = 1'b0;
