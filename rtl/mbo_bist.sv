@@ -1,7 +1,8 @@
 // A start pulse runs March C- (algo 0) or MATS+ (algo 1) over every macro at once, first on a
 // background of zeros and then of ones, and the 64-word macros sit out the addresses above 63.
-// Read data is compared in the wrapper a cycle after the read, and each macro's mismatch sets a
-// sticky fail flag. Done rises when the last compare is in.
+// Read data is compared in the wrapper a cycle after the read and the result registered there;
+// a cycle later each macro's mismatch sets a sticky fail flag. Done rises when the last compare
+// is in.
 module mbo_bist #(
   parameter int MACROS = 14,
   parameter logic [MACROS-1:0] SHALLOW = '0
@@ -100,7 +101,7 @@ module mbo_bist #(
             background <= 1'b1;
             if (background) begin
               running <= 1'b0;
-              drain   <= 2'd2;
+              drain   <= 2'd3;
             end
           end else begin
             element <= element + 3'd1;
@@ -138,21 +139,28 @@ module mbo_bist #(
       mem_ce[m] = op_valid & (~SHALLOW[m] | (mem_addr[7:6] == 2'b00));
   end
 
-  // Compare a cycle after each read. Every deep macro reads in the same cycles, and so does
-  // every shallow one, so one flag each is enough.
+  // The wrappers compare a cycle after each read and register the result, so the flags take
+  // it two cycles after the read. Every deep macro reads in the same cycles, and so does every
+  // shallow one, so one flag each is enough.
+  logic              read_deep;
+  logic              read_shallow;
   logic              check_deep;
   logic              check_shallow;
   logic [MACROS-1:0] check;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
+      read_deep     <= 1'b0;
+      read_shallow  <= 1'b0;
       check_deep    <= 1'b0;
       check_shallow <= 1'b0;
       mem_expect    <= 1'b0;
       fail          <= '0;
     end else begin
-      check_deep    <= op_valid & ~mem_we;
-      check_shallow <= op_valid & (mem_addr[7:6] == 2'b00) & ~mem_we;
+      read_deep     <= op_valid & ~mem_we;
+      read_shallow  <= op_valid & (mem_addr[7:6] == 2'b00) & ~mem_we;
+      check_deep    <= read_deep;
+      check_shallow <= read_shallow;
       mem_expect    <= mem_wdata;
       fail          <= fail | (check & mismatch);
     end

@@ -35,7 +35,10 @@ module mbo_sram_256x256 (
     .rd_out  (rdata)
   );
 
-  // the background selects between two reductions, so it drives one gate per macro
-  assign bist_mismatch = bist_expect ? ~(&rdata) : (|rdata);
+  // The background selects between two reductions, so it drives one gate per macro. The
+  // result is registered here, beside the macro, so that no path runs from a macro's read
+  // data to the BIST engine's flags in one cycle; the engine compares a cycle later.
+  always_ff @(posedge clk)
+    bist_mismatch <= bist_expect ? ~(&rdata) : (|rdata);
 
 endmodule
