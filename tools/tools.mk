@@ -25,3 +25,15 @@ SIM_GATE = $(SIM) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS)
 
 # $(call sim_gate_options,TOP,INCLUDE_DIRS,DEFINES,CELL_LIBRARIES)
 sim_gate_options = --top $(1) $(addprefix -I ,$(2)) $(addprefix -D ,$(3)) $(addprefix -v ,$(4))
+
+# RTL coverage. poppy verilate takes --coverage-line but builds no counts
+# ("%Warning-PVCOVER: counts of coverage are not built: the file is written
+# without points", poppy 2026-12-14), so this build runs Verilator itself.
+# coverage.mk sets the top, the build folder and the file list. C++ at -O1
+# builds in about 3 minutes where the default -Os took 4.2, and runs no slower.
+COVERAGE_THREADS ?= 4
+COVERAGE_BUILD = verilator --binary --timing --coverage-line -Wno-fatal -j $(COVERAGE_THREADS) \
+	-MAKEFLAGS OPT_FAST=-O1 --top-module $(COVERAGE_TOP) --Mdir $(COVERAGE_MODEL) -o bench -f $(COVERAGE_LIST)
+COVERAGE_BINARY = $(COVERAGE_MODEL)/bench
+# a run writes its counts to the file named after this plusarg
+COVERAGE_DATA_ARG = +verilator+coverage+file+
