@@ -1,0 +1,47 @@
+# Line and branch coverage of the RTL over every bench run of design.json
+
+COVERAGE_OUT = $(BUILD)/coverage
+COVERAGE_MODEL = $(COVERAGE_OUT)/model
+COVERAGE_LIST = $(COVERAGE_OUT)/files.f
+COVERAGE_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+COVERAGE_MODELS = $(sort $(wildcard models/*.v models/*.sv))
+COVERAGE_MIN = 90
+COVERAGE_CASES = $(sort $(wildcard tests/cases/coverage_*))
+
+# Two packages and the clock gate's wrapper hold no procedure and no branch
+# that runs in simulation. The reason for each is in *Celadon-MBO RTL coverage*.
+COVERAGE_NO_POINTS = rtl/mbo_pkg.sv rtl/shard_pkg.sv rtl/mbo_clock_gate.sv
+
+.PHONY: coverage coverage-build coverage-bad
+
+$(COVERAGE_LIST): FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/coverage.py files --design design.json $(COVERAGE_MODELS:%=--model %) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+coverage-build: $(COVERAGE_LIST)
+	$(call stage,$(COVERAGE_OUT)/stamps/build,$(COVERAGE_LIST) $(shell cat $(COVERAGE_LIST)) tools/tools.mk,\
+		$(COVERAGE_BUILD),$(COVERAGE_OUT)/logs/build.log)
+
+coverage: coverage-build
+	$(PYTHON) scripts/coverage.py run --design design.json --binary $(COVERAGE_BINARY) \
+		--data-arg '$(COVERAGE_DATA_ARG)' --out $(COVERAGE_OUT)/runs --jobs $(COVERAGE_THREADS)
+	@$(PYTHON) scripts/coverage.py report --design design.json --runs $(COVERAGE_OUT)/runs --min $(COVERAGE_MIN) \
+		--no-points $(COVERAGE_NO_POINTS) --uncovered $(COVERAGE_OUT)/uncovered.txt > $(COVERAGE_OUT)/report.txt; \
+	status=$$?; cat $(COVERAGE_OUT)/report.txt; exit $$status
+
+# the report on each bad case must fail, and with the reason the case expects
+coverage-bad:
+	@mkdir -p $(COVERAGE_OUT)/cases
+	@test -n "$(COVERAGE_CASES)" || { echo "no coverage cases in tests/cases"; exit 1; }
+	@for case in $(COVERAGE_CASES); do \
+		out=$(COVERAGE_OUT)/cases/$$(basename $$case).txt; expected="$$(cat $$case/expected)"; \
+		if $(PYTHON) scripts/coverage.py report --design $$case/design.json --runs $$case/runs \
+			--min $(COVERAGE_MIN) > $$out 2>&1; then \
+			echo "FAIL $$case: the report passed"; exit 1; \
+		fi; \
+		if ! grep -qF "$$expected" $$out; then \
+			echo "FAIL $$case: the report failed without \"$$expected\""; cat $$out; exit 1; \
+		fi; \
+		echo "$$case: $$(grep -F "$$expected" $$out | head -1)"; \
+	done
