@@ -21,9 +21,10 @@ TOP_SDC = $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/modes/*.
 
 .PHONY: all synth-shard synth-top floorplan-shard floorplan-top pdn-shard pdn-top \
 	place-shard place-top abstract-shard bumps check-shard check-top slvt \
-	cts-shard cts-top route-shard route-top eco-shard eco-top unit-synth clean
+	cts-shard cts-top route-shard route-top eco-shard eco-top final-shard final-top \
+	gds-shard gds-top unit-synth clean
 
-all: check-shard check-top slvt
+all: check-shard check-top slvt gds-shard gds-top
 
 # A stage runs only when the content of its inputs differs from the hash in its
 # stamp; dates do not count. $(1) stamp, $(2) inputs, $(3) command, $(4) log.
@@ -74,11 +75,10 @@ place-shard: pdn-shard
 		flow/$(SHARD)/setup.tcl flow/$(SHARD)/place.tcl,\
 		$(PNR) flow/$(SHARD)/place.tcl,$(BUILD)/$(SHARD)/logs/place.log)
 
-# The views come from the placed shard until the shard is routed, and from its
-# clock tree (ABSTRACT_STAGE=cts) for the top's clock tree, since a placed
-# shard shows its whole clock net at its pin. Each corner is written in a run
-# of its own.
-ABSTRACT_STAGE ?= place
+# The views come from the routed shard, with its parasitics; ABSTRACT_STAGE=place
+# gives the placed shard's for a quick look at the top. Each corner is written
+# in a run of its own.
+ABSTRACT_STAGE ?= final
 abstract-shard: $(ABSTRACT_STAGE)-shard
 	$(call stage,$(BUILD)/$(SHARD)/stamps/abstract_ss,$(BUILD)/$(SHARD)/$(ABSTRACT_STAGE).odb $(COMMON_FLOW) $(SHARD_SDC) \
 		flow/$(SHARD)/setup.tcl flow/$(SHARD)/abstract.tcl,\
@@ -117,19 +117,42 @@ place-top: pdn-top
 		flow/$(TOP)/setup.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/place.tcl,\
 		$(PNR) flow/$(TOP)/place.tcl,$(BUILD)/$(TOP)/logs/place.log)
 
-# clock tree, routing and ECO, after placement; not yet part of all
+# clock tree, routing, ECO and hand-off, after placement
 define later_stage
 $(1)-$(2): $(3)
-	$$(call stage,$$(BUILD)/$(4)/stamps/$(1),$$(BUILD)/$(4)/$(5).odb $$(COMMON_FLOW) $$($(6)_SDC) \
+	$$(call stage,$$(BUILD)/$(4)/stamps/$(1),$$(BUILD)/$(4)/$(5).odb $$(COMMON_FLOW) flow/common/clock.tcl flow/common/eco.tcl $$($(6)_SDC) \
 		flow/$(4)/setup.tcl $$(wildcard flow/$(4)/fences.tcl) flow/$(4)/$(1).tcl,\
 		$$(PNR) flow/$(4)/$(1).tcl,$$(BUILD)/$(4)/logs/$(1).log)
 endef
 $(eval $(call later_stage,cts,shard,place-shard,$(SHARD),place,SHARD))
 $(eval $(call later_stage,route,shard,cts-shard,$(SHARD),cts,SHARD))
 $(eval $(call later_stage,eco,shard,route-shard,$(SHARD),route,SHARD))
+$(eval $(call later_stage,final,shard,eco-shard,$(SHARD),eco,SHARD))
 $(eval $(call later_stage,cts,top,place-top,$(TOP),place,TOP))
 $(eval $(call later_stage,route,top,cts-top,$(TOP),cts,TOP))
 $(eval $(call later_stage,eco,top,route-top,$(TOP),route,TOP))
+$(eval $(call later_stage,final,top,eco-top,$(TOP),eco,TOP))
+
+# GDS: the routed DEF streamed with the cells' layouts, and at the top the
+# shard's. The fakeram macros have no layout of their own.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x256,$(PLATFORM)/lef/$(macro).lef)
+GDS_MERGE = $(PYTHON) scripts/gds_merge.py --tech $(PLATFORM)/KLayout/asap7.lyt --allow-empty 'fakeram.*' \
+	$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds))
+
+gds-shard: final-shard
+	$(call stage,$(BUILD)/$(SHARD)/stamps/gds,$(BUILD)/$(SHARD)/final/final.def scripts/gds_merge.py,\
+		$(GDS_MERGE) --def $(BUILD)/$(SHARD)/final/final.def --top $(SHARD) --out $(BUILD)/$(SHARD)/final/final.gds,\
+		$(BUILD)/$(SHARD)/logs/gds.log)
+
+gds-top: final-top gds-shard
+	$(call stage,$(BUILD)/$(TOP)/stamps/gds,$(BUILD)/$(TOP)/final/final.def $(BUILD)/$(SHARD)/final/final.gds \
+		$(BUILD)/$(SHARD)/abstract/$(SHARD).lef scripts/gds_merge.py,\
+		$(GDS_MERGE) --lef $(BUILD)/$(SHARD)/abstract/$(SHARD).lef --gds $(BUILD)/$(SHARD)/final/final.gds \
+		--def $(BUILD)/$(TOP)/final/final.def --top $(TOP) --out $(BUILD)/$(TOP)/final/final.gds,\
+		$(BUILD)/$(TOP)/logs/gds.log)
 
 # one shard unit synthesized alone, for example
 # make unit-synth UNIT=shard_dispatcher PARAMETERS=ENGINES=2
@@ -153,8 +176,42 @@ clean:
 FORCE:
 
 include ci.mk
+include sims.mk
+include checks.mk
+include coverage.mk
 
-# README picture of the placed top, north to the right
-picture: place-top
-	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) STAGE=place IMAGE=$(BUILD)/$(TOP)/place.png openroad -exit scripts/layout_picture.tcl
-	convert $(BUILD)/$(TOP)/place.png -rotate 90 -colors 64 doc/images/$(TOP)_place.png
+# The whole sign-off, outside CI: both levels rebuilt from the committed files
+# to GDS, the sign-off command on the shard and then on the top, and the
+# project's own checks beside it. Every step runs; the last line counts them.
+SIGNOFF_STEPS = signoff-shard-whole signoff-top-whole flat-timing level-report ir-sum \
+	scan-sim-shard scan-sim-top reset-sim bist-sim coverage
+
+.PHONY: signoff $(SIGNOFF_STEPS:%=signoff-step-%)
+signoff: all abstract-shard macro-views
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/*.step
+	@for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory signoff-step-$$step > $(BUILD)/signoff/$$step.log 2>&1; \
+		then echo pass > $(BUILD)/signoff/$$step.step; else echo fail > $(BUILD)/signoff/$$step.step; fi; \
+		printf '%s %s\n' "$$(tr a-z A-Z < $(BUILD)/signoff/$$step.step)" "$$step"; tail -3 $(BUILD)/signoff/$$step.log; \
+	done
+	@failed=$$(grep -l fail $(BUILD)/signoff/*.step | wc -l); echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+		test $$failed -eq 0
+
+# one whole run a level, two checks at a time to stay within memory
+signoff-step-signoff-shard-whole:
+	signoff run signoff/$(SHARD).toml -j 2 --out $(BUILD)/signoff/$(SHARD)
+
+signoff-step-signoff-top-whole:
+	signoff run signoff/$(TOP).toml -j 2 --out $(BUILD)/signoff/$(TOP)
+
+$(patsubst %,signoff-step-%,$(filter-out signoff-shard-whole signoff-top-whole,$(SIGNOFF_STEPS))): signoff-step-%:
+	$(MAKE) --no-print-directory $*
+
+# README pictures of the routed levels, the top with north to the right
+pictures: gds-shard gds-top
+	QT_QPA_PLATFORM=offscreen LEVEL=$(SHARD) STAGE=final/final IMAGE=$(BUILD)/$(SHARD)/final.png \
+		openroad -exit scripts/layout_picture.tcl
+	convert $(BUILD)/$(SHARD)/final.png -colors 64 doc/images/$(SHARD)_final.png
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) STAGE=final/final IMAGE=$(BUILD)/$(TOP)/final.png \
+		openroad -exit scripts/layout_picture.tcl
+	convert $(BUILD)/$(TOP)/final.png -rotate 90 -colors 64 doc/images/$(TOP)_final.png

@@ -1,6 +1,7 @@
 # top clock tree, then repair against the propagated clock
 
 source flow/common/stage.tcl
+source flow/common/clock.tcl
 source flow/celadon_mbo/setup.tcl
 source flow/celadon_mbo/fences.tcl
 open_stage $level place
@@ -10,9 +11,7 @@ set block [ord::get_db_block]
 
 # The tree builder cannot reach the shards' clock pins inside their abstracts
 # (CTS-0900), so they leave the net while the tree is built and hang on its
-# root afterwards, each through a buffer of its own at the pin. A shard's own
-# tree is about 450 ps deep, so the root is where its registers come out
-# nearest to the top's.
+# root afterwards, each through a buffer of its own at the pin.
 set shard_clocks {}
 foreach name [instances_of mbo_shard] {
     set iterm [[$block findInst $name] findITerm clk]
@@ -20,11 +19,14 @@ foreach name [instances_of mbo_shard] {
     $iterm disconnect
 }
 
+set srams [detach_sram_clocks]
+
 # Clock wires are estimated on M5 (19 ohm/um), where the tree is routed,
 # instead of the platform's 51 ohm/um average.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30
+attach_sram_clocks $srams BUFx8_ASAP7_75t_L 30
 
 set root [[$block findBTerm clk] getNet]
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
@@ -39,14 +41,21 @@ foreach {name iterm} $shard_clocks {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
 }
+
+# The top's registers are balanced against the shards' own trees: whichever
+# side comes out earlier gets buffers ahead of it, the top's tree at its root
+# or each shard at its clock pin.
+set ::clock_tree_built 1
+read_constraints $level func
+balance_shard_clocks [lmap {name iterm} $shard_clocks { set name }] BUFx12f_ASAP7_75t_L 10
 global_connect
 adopt_loose_cells
 detailed_placement
 
-# Port budgets now count from the mean arrival of the tree.
-set ::clock_tree_built 1
-read_constraints $level func
+# The budgets' reference register is picked from the arrivals when the
+# constraints are read, so they are read again after every change to the tree.
 estimate_parasitics -placement
+read_constraints $level func
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 
@@ -57,5 +66,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+read_constraints $level func
 report_stage $level cts
 save_stage $level cts

@@ -10,11 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir build/$level/reports
 global_route -congestion_report_file build/$level/reports/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints $level func
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 adopt_loose_cells
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 detailed_route -output_drc build/$level/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
@@ -24,12 +25,10 @@ check_placement
 # saved ahead of extraction, which drops the router's patches
 save_stage $level route
 
-source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-
 # The platform gives M8 and M9 no resistance, which stops the grid's drop
 # analysis; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -for_timing
+extract_stage $level route
+read_constraints $level func
 report_stage $level route

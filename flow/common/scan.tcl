@@ -76,6 +76,31 @@ proc scan_swap {enable_port exclude} {
     return $swapped
 }
 
+# the entries of {inst x y} with the one nearest a port's pin moved to the front
+proc nearest_first {entries port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        return $entries
+    }
+    set box [[lindex $pins 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach entry $entries {
+        lassign $entry inst x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    concat [list [lindex $entries $best]] [lreplace $entries $best $best]
+}
+
 # Chains by location: the flops are cut into vertical strips of equal count, one
 # chain a strip, and each chain runs up the strip's west half and down its east
 # half, so that it starts and ends on the same edge.
@@ -102,6 +127,9 @@ proc scan_stitch {in_ports out_ports} {
         set half [expr {[llength $strip] / 2}]
         set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+        # the flops nearest the chain's pins take its two ends
+        set up [nearest_first $up [lindex $in_ports $chain]]
+        set down [lreverse [nearest_first [lreverse $down] [lindex $out_ports $chain]]]
         set order [concat $up $down]
 
         set previous [port_net [lindex $in_ports $chain]]

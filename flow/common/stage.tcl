@@ -72,6 +72,27 @@ proc save_stage {level stage} {
     write_def build/$level/$stage.def
 }
 
+# The hand-off copies the last stage, with a netlist that leaves out the cells
+# without logic, and its parasitics.
+proc save_final {level stage} {
+    set folder build/$level/final
+    file mkdir $folder
+    write_db build/$level/final.odb
+    write_db $folder/final.odb
+    write_def $folder/final.def
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $folder/final.v
+    file copy -force build/$level/$stage.spef $folder/final.spef
+}
+
+# parasitics of the routed metal, kept beside the stage's database
+proc extract_stage {level stage} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef build/$level/$stage.spef
+    read_spef build/$level/$stage.spef
+}
+
 proc report_stage {level stage} {
     set reports build/$level/reports
     file mkdir $reports

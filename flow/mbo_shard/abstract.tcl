@@ -15,7 +15,11 @@ read_db build/$level/$stage.odb
 # written from the constraints without drivers.
 set views_without_drivers 1
 read_constraints $level func
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef build/$level/final/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set views build/$level/abstract
 file mkdir $views

@@ -1,14 +1,26 @@
 # shard ECO on the routed database: repair on extracted wires, route the changes
 
 source flow/common/stage.tcl
+source flow/common/eco.tcl
+source flow/common/clock.tcl
 source flow/mbo_shard/setup.tcl
 set ::clock_tree_built 1
 open_stage $level route
+read_spef build/$level/route.spef
+read_constraints $level func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" -hold_margin 5
+set eco [eco_begin]
+
+# Port registers that the routed tree reaches early get a buffer ahead of them.
+delay_port_registers [port_registers] BUFx4_ASAP7_75t_L 12 3 0
+read_constraints $level func
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+eco_legalize $eco
+eco_end $eco $level M6
 save_stage $level eco
 
-extract_parasitics -for_timing
+extract_stage $level eco
+read_constraints $level func
 report_stage $level eco

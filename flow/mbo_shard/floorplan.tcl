@@ -82,6 +82,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # every signal pin on the inner edge
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The chains run up and down four strips of equal flop count, so each chain's
+# pins sit in its strip, the input a quarter in and the output three quarters.
+set strip_width [expr {$width / [llength $scan_in_ports]}]
+foreach in_port $scan_in_ports out_port $scan_out_ports chain {0 1 2 3} {
+    place_pin -pin_name $in_port -layer $pin_layer -pin_size {0.024 0.084} -force_to_die_boundary \
+        -location [list [snap [expr {($chain + 0.25) * $strip_width}] 0.096] 0]
+    place_pin -pin_name $out_port -layer $pin_layer -pin_size {0.024 0.084} -force_to_die_boundary \
+        -location [list [snap [expr {($chain + 0.75) * $strip_width}] 0.096] 0]
+}
 set_io_pin_constraint -pin_names [get_ports *] -region bottom:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 

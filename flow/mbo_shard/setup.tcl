@@ -50,7 +50,10 @@ proc port_register_chain {bterm} {
         set outputs [lmap iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
         }]
-        if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+        # An input may pass a gate with other inputs, such as its synchronous
+        # reset, on its way in; an output is followed back through single-input
+        # cells only.
+        if {[llength $outputs] != 1 || ([$bterm getIoType] eq "OUTPUT" && [llength $inputs] != 1)} {
             return {}
         }
         set net [[lindex [expr {[$bterm getIoType] eq "OUTPUT" ? $inputs : $outputs}] 0] getNet]
@@ -102,4 +105,43 @@ proc place_port_registers {} {
     }
     puts "boundary: [llength $placed] cells placed beside their pins, [dict size $stacked] columns"
     return $placed
+}
+
+# the register of every port that has one at its pin
+proc port_registers {} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set chain [port_register_chain $bterm]
+        if {[llength $chain]} {
+            lappend registers [lindex $chain end]
+        }
+    }
+    lsort -unique $registers
+}
+
+# An output keeps 150 ps beside its pin, which a small register and inverter
+# use up by themselves, so the cells of every output's chain take size 4 of
+# their kind. Buffers and inverters go to LVT, as SLVT ones are barred.
+proc size_output_chains {} {
+    set db [ord::get_db]
+    set sized 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        foreach inst [port_register_chain $bterm] {
+            if {![regexp {^(SDFH|INV|BUF)x[0-9a-z]+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind vt]} continue
+            if {$kind ne "SDFH"} {
+                set vt L
+            }
+            set master [$db findMaster ${kind}x4_ASAP7_75t_$vt]
+            if {$master ne "NULL" && $master ne [$inst getMaster]} {
+                # a wider cell has to be legalized again beside its neighbours
+                $inst swapMaster $master
+                if {[$inst getPlacementStatus] eq "LOCKED"} {
+                    $inst setPlacementStatus PLACED
+                }
+                incr sized
+            }
+        }
+    }
+    puts "boundary: $sized cells on output chains sized up"
 }

@@ -1,0 +1,59 @@
+# ECO rounds on a routed database, for both levels
+
+# An ECO round on a routed database. Repair may change any cell; then the
+# unchanged cells are locked while the legalizer places the new and resized
+# ones, and only the nets on these are routed again.
+proc eco_begin {} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    return $masters
+}
+
+proc eco_changed {masters inst} {
+    set name [$inst getName]
+    expr {![dict exists $masters $name]
+        || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}
+}
+
+proc eco_legalize {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![eco_changed $masters $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc eco_end {masters level top_layer} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {![eco_changed $masters $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc build/$level/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+    filler_placement {FILLER* DECAP*}
+    check_placement
+}
