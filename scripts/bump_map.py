@@ -83,6 +83,7 @@ def make_sources(args):
             for dy in (-args.pad / 4, 0.0, args.pad / 4):
                 points.setdefault(net, []).append(f'["M9", {strap:.3f}, {y + dy:.3f}]')
     with open(args.out, "w") as handle:
+        handle.write("# feed points of the bump map, made by scripts/bump_map.py\n[power]\n")
         for net in sorted(points):
             handle.write(f"sources.{net} = [{', '.join(points[net])}]\n")
     print("bump_map: " + ", ".join(f"{len(v)} feed points on {k}" for k, v in sorted(points.items())))

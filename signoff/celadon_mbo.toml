@@ -1,4 +1,6 @@
-include = "signoff/celadon_mbo.limits.toml"
+# The bump map's feed points come from the flow (make bumps). Runs that judge
+# no power, such as the bench's in CI, may name signoff/no_feed_points.toml.
+include = ["signoff/celadon_mbo.limits.toml", "$bump_sources"]
 design = "design.json"
 patience = 4
 
@@ -34,21 +36,28 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# The fakeram views carry the kit's internal power and leakage; sign-off adds
+# the specification's macro power, so it reads copies without them
+# (scripts/macro_views.py, make macro-views).
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { typical = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
+lib = { typical = "build/views/fakeram7_256x256.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+lib = { typical = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "mbo_shard"
@@ -61,3 +70,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties the top's own scan outputs low"
+
+[vars]
+bump_sources = "build/celadon_mbo/bump_sources.toml"

@@ -43,22 +43,29 @@ modes = ["shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# The fakeram views carry the kit's internal power and leakage; sign-off adds
+# the specification's macro power, so it reads copies without them
+# (scripts/macro_views.py, make macro-views).
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
+lib = { typical = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 
 # the top's memories, for the bench that tests the shard where it stands
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+lib = { typical = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
+lib = { typical = "build/views/fakeram7_256x256.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,2 @@
+# No feed points, for runs that judge no power or IR
+[power]
