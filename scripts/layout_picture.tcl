@@ -18,4 +18,11 @@ if {$level eq "celadon_mbo"} {
 }
 read_def build/$level/$stage.def
 
-save_image -width 160 $::env(IMAGE)
+# a routed level shows its cells and macros, and no metal
+set options {}
+if {[string match final* $stage]} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        lappend options -display_option [list Layers/[$layer getName] false]
+    }
+}
+save_image {*}$options -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 160}] $::env(IMAGE)

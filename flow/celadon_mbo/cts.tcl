@@ -10,15 +10,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # The tree builder cannot reach the shards' clock pins inside their abstracts
-# (CTS-0900), so they leave the net while the tree is built and hang on its
-# root afterwards, each through a buffer of its own at the pin.
+# (CTS-0900), so they leave the net while the tree is built, like the SRAMs'.
+set shards [instances_of mbo_shard]
 set shard_clocks {}
-foreach name [instances_of mbo_shard] {
+foreach name $shards {
     set iterm [[$block findInst $name] findITerm clk]
-    lappend shard_clocks $name $iterm
+    lappend shard_clocks $iterm [[$iterm getNet] getName]
     $iterm disconnect
 }
-
 set srams [detach_sram_clocks]
 
 # Clock wires are estimated on M5 (19 ohm/um), where the tree is routed,
@@ -26,28 +25,17 @@ set srams [detach_sram_clocks]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30
-attach_sram_clocks $srams BUFx8_ASAP7_75t_L 30
+attach_clock_pins $srams BUFx8_ASAP7_75t_L 30 sram_clock
 
-set root [[$block findBTerm clk] getNet]
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-foreach {name iterm} $shard_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $root
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-}
-
-# The top's registers are balanced against the shards' own trees: whichever
-# side comes out earlier gets buffers ahead of it, the top's tree at its root
-# or each shard at its clock pin.
+# Each shard hangs on the tree through a buffer at its pin, where its own tree
+# (from its slow view) brings its registers to the mean of the top's; the
+# balance then evens out what is left, with buffers ahead of whichever side is
+# early.
+set shard_latency [shard_tree_latency build/mbo_shard/abstract/mbo_shard_ss.lib]
+attach_clock_pins $shard_clocks BUFx12f_ASAP7_75t_L [expr {$shard_latency + 30}] shard_clock
 set ::clock_tree_built 1
 read_constraints $level func
-balance_shard_clocks [lmap {name iterm} $shard_clocks { set name }] BUFx12f_ASAP7_75t_L 10
+balance_shard_clocks $shards BUFx12f_ASAP7_75t_L 10
 global_connect
 adopt_loose_cells
 detailed_placement

@@ -152,7 +152,17 @@ foreach shard {0 1 2 3} edge [list \
     lassign $edge bottom top
     set_io_pin_constraint -pin_names [get_ports $names] -region left:[expr {$bottom + 0.5}]-[expr {$top - 0.5}]
 }
-place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# The grid's M7 straps (pdn.tcl: 0.544 um wide at 2.0 and 3.024 um in every
+# 10 um) run to the north and south edges, and shut in any M7 pin below them
+# (23 event pins had no access in the first route).
+set strap_excludes {}
+for {set x 2.0} {$x < $width} {set x [expr {$x + 10.0}]} {
+    foreach edge {top bottom} {
+        lappend strap_excludes -exclude $edge:[expr {$x - 0.2}]-[expr {$x + 1.768}]
+    }
+}
+place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks {*}$strap_excludes
 
 # Fences: the port registers in the end strips and every other cell of the
 # top in the strip, which keeps the top's logic out of the channels. The

@@ -42,12 +42,14 @@ proc tree_nets_below {net_name} {
     return $found
 }
 
-# Each SRAM then gets a buffer of its own at its clock pin, fed from the
-# nearest net of the register tree that reaches the buffer early enough for
-# the SRAM to be clocked with the mean of the registers. A net off that time
+# Each detached pin then gets a buffer of its own, fed from the nearest net of
+# the register tree that reaches the buffer early enough for the pin to be
+# clocked a lead ahead of the mean of the registers: the buffer's delay for an
+# SRAM, and that plus its own tree for a hardened block. A net off that time
 # counts as farther away, by 5 um a picosecond.
-proc attach_sram_clocks {detached buffer_cell buffer_delay} {
+proc attach_clock_pins {detached buffer_cell lead prefix} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $buffer_cell]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -55,7 +57,6 @@ proc attach_sram_clocks {detached buffer_cell buffer_delay} {
     set count 0
     foreach {iterm net_name} $detached {
         lassign [$iterm getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
         set best ""
         foreach net [tree_nets_below $net_name] {
             set driver [$net getFirstOutput]
@@ -63,7 +64,7 @@ proc attach_sram_clocks {detached buffer_cell buffer_delay} {
             set inst [$driver getInst]
             set arrival [clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
             if {![finite $arrival]} continue
-            set gap [expr {abs($arrival + $buffer_delay - $mean)}]
+            set gap [expr {abs($arrival + $lead - $mean)}]
             lassign [$inst getLocation] bx by
             set cost [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu + 5.0 * max(0.0, $gap - 10.0)}]
             if {$best eq "" || $cost < $best_cost} {
@@ -74,17 +75,17 @@ proc attach_sram_clocks {detached buffer_cell buffer_delay} {
         if {$best eq ""} {
             error "clock: no net of the tree under $net_name for [[$iterm getInst] getName]"
         }
-        set buffer [odb::dbInst_create $block $master sram_clock_$count]
+        set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$count]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block sram_clock_$count]
+        set net [odb::dbNet_create $block ${prefix}_$count]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $best
         [$buffer findITerm Y] connect $net
         $iterm connect $net
         incr count
     }
-    puts "clock: $count SRAM clock pins attached through buffers of their own, mean arrival [format %.1f $mean] ps"
+    puts "clock: $count clock pins attached through buffers of their own ($prefix), mean arrival [format %.1f $mean] ps"
 }
 
 # clock arrival at a register's clock pin, midway between early and late
@@ -104,11 +105,12 @@ proc finite {value} {
     return $bounded
 }
 
-# registers that the clock does not reach (no arrival) are left out
-proc mean_register_arrival {} {
+# registers of the core clock; those that it does not reach (no arrival) are
+# left out
+proc mean_register_arrival {{clock clk}} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_property $pin instance] is_macro]} continue
         set arrival [clock_arrival $pin]
         if {![finite $arrival]} continue
@@ -151,7 +153,7 @@ proc delay_port_registers {registers buffer_cell tolerance {rounds 6} {estimate 
             $round $mean [llength $clock_pins] $worst [dict size $early]]
         if {![dict size $early]} break
         dict for {net pins} $early {
-            insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name port_clock -net_name port_clock
+            insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name port_clock_buffer -net_name port_clock
         }
     }
 }
@@ -166,7 +168,8 @@ proc shard_tree_latency {view} {
     set kind ""
     foreach line $lines {
         if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> kind]} continue
-        if {$kind ne "" && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+        # the first entry of the table, at the sharpest clock edge
+        if {$kind ne "" && [regexp {values\("([-0-9.]+)} $line -> value]} {
             dict set found $kind $value
             set kind ""
         }
@@ -177,9 +180,10 @@ proc shard_tree_latency {view} {
     expr {([dict get $found min] + [dict get $found max]) / 2}
 }
 
-# Buffers go ahead of whichever side is early, a round at a time: the top's
-# tree at the root, or every shard at its clock buffer.
-proc balance_shard_clocks {shards buffer_cell tolerance {rounds 12}} {
+# Buffers go ahead of whichever side is early, a round at a time: every
+# shard at its clock pin, or the top's tree at its root while the shards hang
+# on the root net.
+proc balance_shard_clocks {shards buffer_cell tolerance {rounds 8}} {
     set block [ord::get_db_block]
     set latency [shard_tree_latency build/mbo_shard/abstract/mbo_shard_ss.lib]
     set root [[$block findBTerm clk] getNet]
@@ -194,20 +198,28 @@ proc balance_shard_clocks {shards buffer_cell tolerance {rounds 12}} {
         puts [format "clock: round %d, top registers at %.1f ps, shard registers at %.1f ps (tree %.1f ps)" \
             $round $top $shard $latency]
         if {abs($shard - $top) <= $tolerance} break
-        if {$shard > $top} {
-            set loads {}
-            foreach iterm [$root getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [$inst getName] ni [lmap name $shards { set _ ${name}_clock }]} {
-                    lappend loads [$inst getName]/[[$iterm getMTerm] getName]
-                }
-            }
-            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] -buffer_name top_clock -net_name top_clock
-        } else {
+        if {$shard < $top} {
             foreach name $shards {
-                set pin [get_pins $name/clk]
-                insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name ${name}_clock -net_name ${name}_clock
+                insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/clk] \
+                    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+            }
+            continue
+        }
+        set top_loads {}
+        set shard_buffers 0
+        foreach iterm [$root getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match shard_clock_buffer_* [$inst getName]]} {
+                incr shard_buffers
+            } else {
+                lappend top_loads [$inst getName]/[[$iterm getMTerm] getName]
             }
         }
+        if {$shard_buffers < [llength $shards]} {
+            puts "clock: the shards hang below the root, so the top's tree cannot be delayed alone"
+            break
+        }
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $top_loads] -buffer_name top_clock_buffer -net_name top_clock
     }
 }

@@ -34,7 +34,7 @@ proc eco_legalize {masters} {
     }
 }
 
-proc eco_end {masters level top_layer} {
+proc eco_end {masters level top_layer {iterations 64}} {
     set block [ord::get_db_block]
     set touched [dict create]
     foreach inst [$block getInsts] {
@@ -53,7 +53,8 @@ proc eco_end {masters level top_layer} {
     }
     puts "eco: [dict size $touched] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc build/$level/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+    detailed_route -output_drc build/$level/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+        -droute_end_iter $iterations
     filler_placement {FILLER* DECAP*}
     check_placement
 }

@@ -13,7 +13,7 @@ set srams [detach_sram_clocks]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30
-attach_sram_clocks $srams BUFx8_ASAP7_75t_L 30
+attach_clock_pins $srams BUFx8_ASAP7_75t_L 30 sram_clock
 global_connect
 detailed_placement
 
@@ -28,8 +28,11 @@ detailed_placement
 # constraints are read, so they are read again after every change to the tree.
 estimate_parasitics -placement
 read_constraints $level func
+set input_nets [input_chain_nets]
+set_dont_touch $input_nets
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+unset_dont_touch $input_nets
 
 # hold buffers can leave slow edges behind them, on port nets most of all
 repair_design

@@ -11,8 +11,11 @@ global_route -congestion_report_file build/$level/reports/congestion.rpt
 estimate_parasitics -global_routing
 read_constraints $level func
 global_route -start_incremental
+set input_nets [input_chain_nets]
+set_dont_touch $input_nets
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+unset_dont_touch $input_nets
 detailed_placement
 global_route -end_incremental
 

@@ -145,3 +145,25 @@ proc size_output_chains {} {
     }
     puts "boundary: $sized cells on output chains sized up"
 }
+
+# Nets from the input ports to their registers. Their hold is repaired only on
+# the routed and extracted layout, since the budgets' reference register is
+# picked anew from each stage's arrivals: hold buffers put in earlier stayed
+# after the reference had moved, and cost their inputs 80 ps of setup.
+proc input_chain_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set chain [port_register_chain $bterm]
+        if {![llength $chain]} continue
+        lappend nets [[$bterm getNet] getName]
+        foreach inst [lrange $chain 0 end-1] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    get_nets [lsort -unique $nets]
+}
