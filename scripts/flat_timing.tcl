@@ -41,6 +41,18 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 # constraints
 read_sdc constraints/celadon_mbo/modes/$mode.sdc
 
+# Each shard holds its BIST select by case analysis in its own modes, which
+# the top's constraints cannot name through the shard's view; flat, the same
+# constants go on each copy's register.
+set shard_bist_active [get_pins -quiet u_shard*/u_bist.active*/QN]
+if {[llength $shard_bist_active] != [llength $shards]} {
+    error "found [llength $shard_bist_active] shard BIST select registers, expected [llength $shards]"
+}
+switch $mode {
+    func { set_case_analysis 1 $shard_bist_active }
+    bist { set_case_analysis 0 $shard_bist_active }
+}
+
 # The top's constraints derate only its own SRAMs, and those in the shards
 # have a typical view only too, so they take the same 10% here.
 set shard_srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
