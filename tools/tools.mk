@@ -37,3 +37,9 @@ COVERAGE_BUILD = verilator --binary --timing --coverage-line -Wno-fatal -j $(COV
 COVERAGE_BINARY = $(COVERAGE_MODEL)/bench
 # a run writes its counts to the file named after this plusarg
 COVERAGE_DATA_ARG = +verilator+coverage+file+
+
+# flow checks (PNR at CHECK_THREADS) and equivalence, four threads each, so
+# that they can run beside a layout run
+CHECK_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_RUN = $(PYTHON) tools/equiv/equiv.py --threads $(EQUIV_THREADS)
