@@ -176,6 +176,7 @@ clean:
 FORCE:
 
 include ci.mk
+include equiv.mk
 include sims.mk
 include checks.mk
 include coverage.mk
