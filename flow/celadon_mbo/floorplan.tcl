@@ -155,11 +155,12 @@ foreach shard {0 1 2 3} edge [list \
 
 # The grid's M7 straps (pdn.tcl: 0.544 um wide at 2.0 and 3.024 um in every
 # 10 um) run to the north and south edges, and shut in any M7 pin below them
-# (23 event pins had no access in the first route).
+# or within 0.3 um of them (23 event pins, then 10 more beside the straps, had
+# no access in the first routes).
 set strap_excludes {}
 for {set x 2.0} {$x < $width} {set x [expr {$x + 10.0}]} {
     foreach edge {top bottom} {
-        lappend strap_excludes -exclude $edge:[expr {$x - 0.2}]-[expr {$x + 1.768}]
+        lappend strap_excludes -exclude $edge:[expr {$x - 0.6}]-[expr {$x + 2.168}]
     }
 }
 place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks {*}$strap_excludes
