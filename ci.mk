@@ -1,58 +1,95 @@
-# Landing checks: the sign-off command on sources and placed layouts, the
-# flow at full size, and the project's own layout checks. Each step is run
-# even when an earlier one fails, and the summary line counts them.
+# Landing checks: the sign-off command on the sources, the flow at full size
+# through detailed routing at each level, the flow's own checks and the
+# equivalence of each level's last netlist, the early sign-off on both routed
+# layouts, coverage, and the project's own layout checks. Every step runs even
+# when an earlier one fails, and the summary line counts them. Steps of one
+# group run side by side.
 
 CHECK_OUT = $(BUILD)/check
-CHECK_STEPS = signoff-shard signoff-top flow early-shard early-top layout-shard layout-top slvt-share
+CHECK_GROUP_1 = flow-shard signoff-shard signoff-top coverage
+CHECK_GROUP_2 = flow-top early-shard flow-check-shard equiv-shard layout-shard
+CHECK_GROUP_3 = early-top flow-check-top equiv-top layout-top slvt-share
+CHECK_STEPS = $(CHECK_GROUP_1) $(CHECK_GROUP_2) $(CHECK_GROUP_3)
 
-.PHONY: check model $(CHECK_STEPS:%=check-step-%)
+.PHONY: check model check-group $(CHECK_STEPS:%=check-step-%)
 
 # A failing step of the project's own checks whose name is listed in
 # signoff/pending is an open item, not a failure; the sign-off command reads
 # that list itself.
 check:
 	@mkdir -p $(CHECK_OUT); rm -f $(CHECK_OUT)/*.result
+	@$(MAKE) --no-print-directory check-group STEPS="$(CHECK_GROUP_1)"
+	@$(MAKE) --no-print-directory check-group STEPS="$(CHECK_GROUP_2)"
+	@$(MAKE) --no-print-directory check-group STEPS="$(CHECK_GROUP_3)"
 	@for step in $(CHECK_STEPS); do \
-		if $(MAKE) --no-print-directory check-step-$$step > $(CHECK_OUT)/$$step.log 2>&1; then result=pass; \
-		elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then result=open; \
-		else result=fail; fi; \
-		echo $$result > $(CHECK_OUT)/$$step.result; \
-		printf '%s %s\n' "$$(echo $$result | tr a-z A-Z)" "$$step"; \
-		if [ $$result != pass ]; then tail -25 $(CHECK_OUT)/$$step.log; fi; \
+		printf '%s %s\n' "$$(tr a-z A-Z < $(CHECK_OUT)/$$step.result)" "$$step"; \
 	done
 	@open=$$(grep -l open $(CHECK_OUT)/*.result | wc -l); \
 	passed=$$(grep -l pass $(CHECK_OUT)/*.result | wc -l); failed=$$(grep -l fail $(CHECK_OUT)/*.result | wc -l); \
 	echo "open items: $$open (listed in signoff/pending)"; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 && test $$((passed + open)) -eq $(words $(CHECK_STEPS))
 
-# sign-off on the sources: lock, design.json and the bench on the RTL
+check-group:
+	@for step in $(STEPS); do \
+		( start=$$(date +%s); \
+		if $(MAKE) --no-print-directory check-step-$$step > $(CHECK_OUT)/$$step.log 2>&1; then result=pass; \
+		elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then result=open; \
+		else result=fail; fi; \
+		echo $$result > $(CHECK_OUT)/$$step.result; \
+		printf '%s %s (%d s)\n' "$$(echo $$result | tr a-z A-Z)" "$$step" $$(( $$(date +%s) - start )); \
+		if [ $$result != pass ]; then tail -25 $(CHECK_OUT)/$$step.log; fi ) & \
+	done; wait
+
+# the flow at full size, through detailed routing and the ECO at each level;
+# the shard's steps run beside the top's flow once the shard's views exist
+check-step-flow-shard:
+	$(MAKE) --no-print-directory final-shard abstract-shard
+
+check-step-flow-top:
+	$(MAKE) --no-print-directory final-top
+
+# sign-off on the sources: lock, design.json and the bench on the RTL; the
+# top's run judges no power, so it needs no feed points from the flow
 check-step-signoff-shard:
 	signoff run signoff/$(SHARD).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_$(SHARD)
 
 check-step-signoff-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j 4 -D bump_sources=signoff/no_feed_points.toml \
+		--out $(BUILD)/signoff/ci_$(TOP)
 
-# the flow at full size, as far as it goes at each level
-check-step-flow:
-	$(MAKE) --no-print-directory place-shard abstract-shard place-top
+check-step-coverage:
+	$(MAKE) --no-print-directory coverage
 
-# constraints and taps on the placed layouts
+# constraints and taps on the routed layouts
 check-step-early-shard:
-	signoff run signoff/$(SHARD).toml --early $(BUILD)/$(SHARD)/place.def -j 4 --out $(BUILD)/signoff/ci_$(SHARD)_early
+	signoff run signoff/$(SHARD).toml --early $(BUILD)/$(SHARD)/final/final.def -j 4 --out $(BUILD)/signoff/ci_$(SHARD)_early
 
 check-step-early-top:
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def -j 4 --out $(BUILD)/signoff/ci_$(TOP)_early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/final/final.def -j 4 --out $(BUILD)/signoff/ci_$(TOP)_early
 
-# floorplan and scan targets of the placed layouts and the flow settings
+# the flow's own checks on each routed level, and the last netlists against the RTL
+check-step-flow-check-shard:
+	$(MAKE) --no-print-directory flow-check-shard
+
+check-step-flow-check-top:
+	$(MAKE) --no-print-directory flow-check-top
+
+check-step-equiv-shard:
+	$(MAKE) --no-print-directory equiv-shard
+
+check-step-equiv-top:
+	$(MAKE) --no-print-directory equiv-top
+
+# floorplan and scan targets of the routed layouts and the flow settings
 check-step-layout-shard:
-	$(PYTHON) scripts/check_layout.py --level $(SHARD) --def $(BUILD)/$(SHARD)/place.def
+	$(PYTHON) scripts/check_layout.py --level $(SHARD) --def $(BUILD)/$(SHARD)/final/final.def
 
 check-step-layout-top:
-	$(PYTHON) scripts/check_layout.py --level $(TOP) --def $(BUILD)/$(TOP)/place.def
+	$(PYTHON) scripts/check_layout.py --level $(TOP) --def $(BUILD)/$(TOP)/final/final.def
 
 check-step-slvt-share:
-	$(PYTHON) scripts/slvt_share.py --max 28 $(BUILD)/$(SHARD)/synth/synth.v $(BUILD)/$(SHARD)/place.def \
-		$(BUILD)/$(TOP)/synth/synth.v $(BUILD)/$(TOP)/place.def
+	$(PYTHON) scripts/slvt_share.py --max 28 $(BUILD)/$(SHARD)/synth/synth.v $(BUILD)/$(SHARD)/final/final.def \
+		$(BUILD)/$(TOP)/synth/synth.v $(BUILD)/$(TOP)/final/final.def
 
 # Murphi models, outside CI
 model:
