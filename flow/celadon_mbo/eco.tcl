@@ -6,7 +6,7 @@ source flow/celadon_mbo/setup.tcl
 source flow/celadon_mbo/fences.tcl
 set ::clock_tree_built 1
 open_stage $level route
-read_spef build/$level/route.spef
+read_stage_parasitics $level route
 read_constraints $level func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3

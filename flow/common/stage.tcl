@@ -81,16 +81,37 @@ proc save_final {level stage} {
     write_db $folder/final.odb
     write_def $folder/final.def
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $folder/final.v
-    file copy -force build/$level/$stage.spef $folder/final.spef
+    file delete $folder/final.spef
+    if {[file exists build/$level/$stage.spef]} {
+        file copy -force build/$level/$stage.spef $folder/final.spef
+    }
 }
 
-# parasitics of the routed metal, kept beside the stage's database
+# parasitics of the routed metal, kept beside the stage's database. A layout
+# with shorts is refused by the extraction (the top's first routes); its
+# timing then goes on with placement estimates, and no SPEF is written.
 proc extract_stage {level stage} {
     global platform_dir
+    file delete build/$level/$stage.spef
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+        puts "extract: $message"
+        puts "extract: no parasitics for $level $stage, timing goes on with placement estimates"
+        estimate_parasitics -placement
+        return
+    }
     write_spef build/$level/$stage.spef
     read_spef build/$level/$stage.spef
+}
+
+# the parasitics of a stage, or placement estimates where it has none
+proc read_stage_parasitics {level stage} {
+    if {[file exists build/$level/$stage.spef]} {
+        read_spef build/$level/$stage.spef
+    } else {
+        puts "parasitics: build/$level/$stage.spef missing, timing with placement estimates"
+        estimate_parasitics -placement
+    }
 }
 
 proc report_stage {level stage} {

@@ -6,7 +6,7 @@ source flow/common/clock.tcl
 source flow/mbo_shard/setup.tcl
 set ::clock_tree_built 1
 open_stage $level route
-read_spef build/$level/route.spef
+read_stage_parasitics $level route
 read_constraints $level func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
