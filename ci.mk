@@ -60,11 +60,14 @@ check-step-signoff-top:
 check-step-coverage:
 	$(MAKE) --no-print-directory coverage
 
-# constraints and taps on the routed layouts
+# constraints and taps on the routed layouts; the configurations name the
+# run-time SRAM views
 check-step-early-shard:
+	$(MAKE) --no-print-directory macro-views
 	signoff run signoff/$(SHARD).toml --early $(BUILD)/$(SHARD)/final/final.def -j 4 --out $(BUILD)/signoff/ci_$(SHARD)_early
 
 check-step-early-top:
+	$(MAKE) --no-print-directory macro-views
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/final/final.def -j 4 --out $(BUILD)/signoff/ci_$(TOP)_early
 
 # the flow's own checks on each routed level, and the last netlists against the RTL
