@@ -12,8 +12,8 @@ stand in for the sign-off command.
 Running the checks
 ------------------
 
-The targets are in ``equiv.mk`` and need the Makefile's synthesis, so they
-run as ``make -f Makefile -f equiv.mk TARGET``.
+The targets are in ``equiv.mk``, which the Makefile includes, so they
+run as ``make TARGET``.
 
 .. list-table::
    :header-rows: 1

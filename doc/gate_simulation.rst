@@ -19,8 +19,8 @@ Running
 
 The targets are in ``sims.mk``, outside ``make check``::
 
-    make -f sims.mk scan-sim-shard
-    make -f sims.mk gate-sims
+    make scan-sim-shard
+    make gate-sims
 
 ``gate-sims`` runs every target below. Each run writes its log under
 ``build/gate`` and passes only when the simulator ends without error and
@@ -178,7 +178,7 @@ The runs below used the placed netlists of both levels, with their
 stitched chains, before clock trees and routing. Wall times are from one
 run of each target alone, on four threads, while other jobs ran on the
 machine. The trace of the top includes the shard's. All targets together
-(``make -j2 -f sims.mk gate-sims``) took 2.6 minutes.
+(``make -j2 gate-sims``) took 2.6 minutes.
 
 .. list-table::
    :header-rows: 1

@@ -551,6 +551,18 @@ the shards (about 90 ps each) and in the slow edges at their far ends. An
 event input has 833 - 330 - 25 = 478 ps from its pin to the event register,
 and a feed output has 833 - 375 - 25 = 433 ps from its register to its pin.
 
+The 150 ps on the shard's side is tight once the tree is built. An input
+path starts from the reference register's late clock and is captured on the
+port register's early one, and its hold check takes the reverse, with no
+common clock path between them for the timer to take back. With 5% derates
+on a tree of about 400 ps, each side loses about 40 ps: a setup check has
+150 - 25 - 20 (setup) - 40 = 65 ps for the input buffer and whatever hold
+padding the same path needs, and the hold check asks for about 40 + 8 + 5 =
+53 ps of delay from the pin. Only a port register clocked at the mean and
+hold padding cut to measure meet both, so the flow leaves the input paths'
+hold to the ECO on extracted wires, where the reference register is the one
+that sign-off will pick (measured in the first full pass).
+
 The SRAM views are typical only (a 218 ps read at 0.7 V and 25 C), so their
 arcs take a 10% derate both ways, and a bank read counts as about 240 ps
 (estimate). That read and the next-address setup bound the walk engines'

@@ -6,9 +6,9 @@ only through the shard's Liberty model, so no run of it times a path with the
 real cells on both sides of a shard pin, and neither run adds the two levels'
 IR drops. The checks here cover those gaps and a few targets of the
 specification that the command does not measure. They run from
-``checks.mk`` (``make -f checks.mk side-checks``) on the final files of both
+``checks.mk`` (``make side-checks``) on the final files of both
 levels, and each has a target that must fail on a small bad case in
-``tests/cases`` (``make -f checks.mk side-checks-bad``).
+``tests/cases`` (``make side-checks-bad``).
 
 =======================  ====================================  =====================================
 Target                   Bound                                 Source of the bound
