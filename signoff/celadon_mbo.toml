@@ -71,5 +71,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties the top's own scan outputs low"
 
+[[allow]]
+what = "unread_input"
+names = ["ev_tdata[174]", "ev_tdata[175]", "ev_tdata[176]", "ev_tdata[177]", "ev_tdata[178]", "ev_tdata[179]", "ev_tdata[180]", "ev_tdata[181]", "ev_tdata[182]", "ev_tdata[183]", "ev_tdata[184]", "ev_tdata[185]", "ev_tdata[186]", "ev_tdata[187]", "ev_tdata[188]", "ev_tdata[189]", "ev_tdata[190]", "ev_tdata[191]", "ev_tdata[192]", "ev_tdata[193]", "ev_tdata[194]", "ev_tdata[195]", "ev_tdata[196]", "ev_tdata[197]", "ev_tdata[198]", "ev_tdata[199]", "ev_tdata[200]", "ev_tdata[201]", "ev_tdata[202]", "ev_tdata[203]", "ev_tdata[204]", "ev_tdata[205]", "ev_tdata[206]", "ev_tdata[207]", "ev_tdata[208]", "ev_tdata[209]", "ev_tdata[210]", "ev_tdata[211]", "ev_tdata[212]", "ev_tdata[213]", "ev_tdata[214]", "ev_tdata[215]", "ev_tdata[216]", "ev_tdata[217]", "ev_tdata[218]", "ev_tdata[219]", "ev_tdata[220]", "ev_tdata[221]", "ev_tdata[222]", "ev_tdata[223]", "ev_tdata[224]", "ev_tdata[225]", "ev_tdata[226]", "ev_tdata[227]", "ev_tdata[228]", "ev_tdata[229]", "ev_tdata[230]", "ev_tdata[231]", "ev_tdata[232]", "ev_tdata[233]", "ev_tdata[234]", "ev_tdata[235]", "ev_tdata[236]", "ev_tdata[237]", "ev_tdata[238]", "ev_tdata[239]", "ev_tdata[240]", "ev_tdata[241]", "ev_tdata[242]", "ev_tdata[243]", "ev_tdata[244]", "ev_tdata[245]", "ev_tdata[246]", "ev_tdata[247]", "ev_tdata[248]", "ev_tdata[249]", "ev_tdata[250]", "ev_tdata[251]", "ev_tdata[252]", "ev_tdata[253]", "ev_tdata[254]", "ev_tdata[255]"]
+reason = "bits 255 to 174 of an event are reserved and ignored (Celadon-MBO interface, section Event beat)"
+
 [vars]
 bump_sources = "build/celadon_mbo/bump_sources.toml"

@@ -77,6 +77,19 @@ proc save_stage {level stage} {
 proc save_final {level stage} {
     set folder build/$level/final
     file mkdir $folder
+
+    # A net that keeps a port's name after the scan stitch moved the port off
+    # it (the tied-low scan outputs of the RTL) would be written as a second
+    # driver of that port.
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ne [$bterm getNet]} {
+            $net rename ${name}_unstitched
+            puts "final: net $name renamed, as port $name is on [[$bterm getNet] getName]"
+        }
+    }
     write_db build/$level/final.odb
     write_db $folder/final.odb
     write_def $folder/final.def
