@@ -210,9 +210,9 @@ $(patsubst %,signoff-step-%,$(filter-out signoff-shard-whole signoff-top-whole,$
 
 # README pictures of the routed levels, the top with north to the right
 pictures: gds-shard gds-top
-	QT_QPA_PLATFORM=offscreen LEVEL=$(SHARD) STAGE=final/final IMAGE=$(BUILD)/$(SHARD)/final.png \
+	QT_QPA_PLATFORM=offscreen WIDTH=500 LEVEL=$(SHARD) STAGE=final/final IMAGE=$(BUILD)/$(SHARD)/final.png \
 		openroad -exit scripts/layout_picture.tcl
 	convert $(BUILD)/$(SHARD)/final.png -colors 64 doc/images/$(SHARD)_final.png
-	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) STAGE=final/final IMAGE=$(BUILD)/$(TOP)/final.png \
+	QT_QPA_PLATFORM=offscreen WIDTH=1200 LEVEL=$(TOP) STAGE=final/final IMAGE=$(BUILD)/$(TOP)/final.png \
 		openroad -exit scripts/layout_picture.tcl
 	convert $(BUILD)/$(TOP)/final.png -rotate 90 -colors 64 doc/images/$(TOP)_final.png

@@ -18,11 +18,15 @@ if {$level eq "celadon_mbo"} {
 }
 read_def build/$level/$stage.def
 
-# a routed level shows its cells and macros, and no metal
+# A routed level shows its cells by their M1 and, at the top, the M7 runs
+# over the shards; other metal is left out.
 set options {}
 if {[string match final* $stage]} {
+    set shown [expr {$level eq "celadon_mbo" ? {M1 M7} : {M1}}]
     foreach layer [[ord::get_db_tech] getLayers] {
-        lappend options -display_option [list Layers/[$layer getName] false]
+        if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $shown} {
+            lappend options -display_option [list Layers/[$layer getName] false]
+        }
     }
 }
 save_image {*}$options -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 160}] $::env(IMAGE)

@@ -90,6 +90,16 @@ proc save_final {level stage} {
             puts "final: net $name renamed, as port $name is on [[$bterm getNet] getName]"
         }
     }
+    # The fences only steer placement. OpenROAD's check_placement stops on a
+    # database with them (a vector index out of range on the top's), so the
+    # hand-off leaves them out.
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+
     write_db build/$level/final.odb
     write_db $folder/final.odb
     write_def $folder/final.def
