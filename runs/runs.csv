@@ -92,3 +92,9 @@ shard-ad,2026-12-21,mbo_shard,place,commit 13a88ac,121351,146368,36749,218.92 x 
 top-aw,2026-12-21,celadon_mbo,place,commit 13a88ac,35693,45138,14781,218.92 x 1314.36,62.8,1.8,4.1,-26.4,-111,16.9,not routed,not routed,make in the project's build on shard-ad's views; layout check passes at 6.00:1
 shard-ae,2026-12-21,mbo_shard,place,commit 9ba9dbc,,,,218.97 x 295.92,,,,-28.8,-686,11.3,not routed,not routed,lookups held while an accept is parked (design review R24); taken out with top-ax
 top-ax,2026-12-21,celadon_mbo,place,commit 9ba9dbc,,,,218.97 x 1314.09,,,,-60.9,-865,17.6,not routed,not routed,clean-clone check on shard-ae's views; top BIST fail flag from a macro's read data through the compare worst; change taken out
+shard-af,2026-12-21,mbo_shard,eco,commit ff97c79,120963,,,218.92 x 295.92,,,,-66.3,-26639,3.6,0 router violations,0,first full pass: SRAMs on own clock buffers; ECO resized nothing (cells locked); place -6.7 tree -59.3 route -67.6
+shard-ag,2026-12-21,mbo_shard,eco,flow of commit 53ab0f7 before buffer names,120963,,,218.92 x 295.92,64.9,11.9,12.8,-43.4,-30093,0.4,0 router violations,0,inputs' hold left to the ECO; output chains at size 4; tree -39.9 route -45.1; buffer and net names clashed in the netlist
+shard-ah,2026-12-21,mbo_shard,final,flow of commit 53ab0f7,120963,155911,,218.92 x 295.92,64.9,11.9,12.8,-43.4,-30093,0.4,0 router violations,0,same layout as shard-ag with buffers named apart from their nets; bist mode -315.2 and shift -43.4 by the flow check
+top-ay,2026-12-21,celadon_mbo,route,flow of commit ff97c79,,,,218.92 x 1314.36,,,,-767.7,,-343.6,GRT-0116 congestion,not routed,tree 663-958 ps with the shards' buffers on the clock port's net; global route stopped on overflow
+top-az,2026-12-21,celadon_mbo,route,flow of commit 53ab0f7,,,,218.92 x 1314.36,,,,-672.6,,-81.6,24% of the die over its tracks,not routed,route went on with overflow; 23 then 10 event pins without access under and beside the M7 straps
+top-ba,2026-12-21,celadon_mbo,final,flow of commit 02fc121,35966,47460,,218.92 x 1314.36,63.9,1.9,4.5,-434.8,-474288,-63.7,24% of the die over its tracks,57236,place -36.5 tree -693.1 (600-714 ps latency); extraction refused the routed layout so timing is on placement estimates; flow check -734.1 setup -329.1 hold in func
