@@ -110,7 +110,7 @@ File                         Lines        %      Branches   %
 **total**                    2139 / 2158  99.1   928 / 945  98.2
 ===========================  ===========  =====  =========  =====
 
-Every run exits normally. The workload run ends in BENCH FAIL on its check
+Every run exits normally. The sweep run ends in BENCH FAIL on its check
 of the event rate beside one-order fills (*Celadon-MBO design review*, R12).
 The report prints that verdict and counts the points of the run, which runs
 to its end. The 90% bound applies to the totals. The lowest file is

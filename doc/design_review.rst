@@ -131,8 +131,8 @@ Plan review
        three cycles when accepts alternate with one-order fills.
      - medium
      - Only events of the instrument under sweep are held.
-     - ``+test=workload`` (shard event rate with fills on other
-       instruments)
+     - ``+test=sweep`` (shard event rate with fills on other instruments,
+       after the sweep cases)
    * - R13
      - The top's cells were estimated at 0.10 um² each, but its return queues
        alone are 10,240 flip-flops, and its 84 um macros do not fit the strip

@@ -692,8 +692,6 @@ module celadon_mbo_tb;
   // sustained workload, rates, latency and the power window
   task automatic test_workload();
     int rate;
-    int fill_instruments [3];
-    logic [OID_W-1:0] ids [$];
     logic [OID_W-1:0] order_id;
     longint from_ns;
     longint to_ns;
@@ -755,27 +753,6 @@ module celadon_mbo_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 16) fail($sformatf("event to first message latency %0d cycles, above 16", latency_max));
 
-    note("one-order fills on other instruments of shard 1 between accepts");
-    for (int index = 0; index < 3; index++) begin
-      fill_instruments[index] = 16 + 7 + 2 * index;
-      stim.configure(fill_instruments[index], 1, index & 1, 100, 0, 128 + 8 * index, 8);
-      stim.build_level(fill_instruments[index], 0, 4, 50, 10, 10, ids);
-    end
-    drain();
-    take_log.delete();
-    take_logging = 1'b1;
-    for (int index = 0; index < 300; index++) begin
-      wait_room(8);
-      if (index % 2 == 0) stim.add_random(19, 0, 0, 0, 31, 1, 500);
-      else stim.fill(fill_instruments[(index / 2) % 3], 0, stim.price_at(fill_instruments[(index / 2) % 3], 4), 10);
-    end
-    wait_sent();
-    take_logging = 1'b0;
-    rate = take_rate();
-    $display("FIGURE r12_shard_events_per_kcycle %0d", rate);
-    if (rate < 450) fail($sformatf("shard event rate with fills on other instruments %0d per 1000 cycles, below 450", rate));
-    drain();
-
     note("four shards sweep at once while both feeds stream");
     for (int shard = 0; shard < 4; shard++) stim.configure(16 * shard + 13, shard, shard & 1, 200000, 0, 200, 32);
     for (int level = 0; level < 12; level++) begin
@@ -800,6 +777,37 @@ module celadon_mbo_tb;
     $display("FIGURE power_to_ns %0d", to_ns);
     drain();
     check_status("end of workload");
+  endtask
+
+  // Event rate with one-order fills on other instruments between accepts (design review
+  // R12), after the sweep cases. It stays out of the workload run, whose window the power
+  // analysis takes.
+  task automatic test_fills_beside_accepts();
+    int rate;
+    int fill_instruments [3];
+    logic [OID_W-1:0] ids [$];
+    note("one-order fills on other instruments of shard 1 between accepts");
+    stim.configure(19, 1, 1, 11000, 0, 0, 64);
+    for (int index = 0; index < 3; index++) begin
+      fill_instruments[index] = 16 + 7 + 2 * index;
+      stim.configure(fill_instruments[index], 1, index & 1, 100, 0, 128 + 8 * index, 8);
+      stim.build_level(fill_instruments[index], 0, 4, 50, 10, 10, ids);
+    end
+    drain();
+    take_log.delete();
+    take_logging = 1'b1;
+    for (int index = 0; index < 300; index++) begin
+      wait_room(8);
+      if (index % 2 == 0) stim.add_random(19, 0, 0, 0, 31, 1, 500);
+      else stim.fill(fill_instruments[(index / 2) % 3], 0, stim.price_at(fill_instruments[(index / 2) % 3], 4), 10);
+    end
+    wait_sent();
+    take_logging = 1'b0;
+    rate = take_rate();
+    $display("FIGURE r12_shard_events_per_kcycle %0d", rate);
+    if (rate < 450) fail($sformatf("shard event rate with fills on other instruments %0d per 1000 cycles, below 450", rate));
+    drain();
+    check_status("end of fills beside accepts");
   endtask
 
   // sweeps
@@ -1695,7 +1703,10 @@ module celadon_mbo_tb;
     start_up();
     case (test_name)
       "workload": test_workload();
-      "sweep": test_sweep();
+      "sweep": begin
+        test_sweep();
+        test_fills_beside_accepts();
+      end
       "amend": test_amend();
       "errors": test_errors();
       "table_full": test_table_full();
