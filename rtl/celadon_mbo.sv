@@ -209,6 +209,7 @@ module celadon_mbo
   top_bist_control u_bist_control (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (bist_start),
     .algo         (bist_algo),
     .taken        (bist_taken),

@@ -9,6 +9,7 @@ module mbo_bist #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   input  logic              algo,
   output logic              active,
@@ -69,8 +70,25 @@ module mbo_bist #(
   assign last_op    = ~two_ops | second;
   assign last_element = mats ? (element == 3'd2) : (element == 3'd5);
 
-  // sequence
+  // engine clock
+  logic reset_last;
+  logic engine_clk;
+
   always_ff @(posedge clk) begin
+    reset_last <= ~rst_n;
+  end
+
+  // After reset the memory port still takes one step to the idle state's write at address zero,
+  // so the gate stays open for the first edge after reset as well.
+  mbo_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (~rst_n | reset_last | start | running | (drain != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  // sequence
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       running    <= 1'b0;
       mats       <= 1'b0;
@@ -120,7 +138,7 @@ module mbo_bist #(
   end
 
   // memory port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       op_valid  <= 1'b0;
       mem_we    <= 1'b0;
@@ -148,7 +166,7 @@ module mbo_bist #(
   logic              check_shallow;
   logic [MACROS-1:0] check;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n || start) begin
       read_deep     <= 1'b0;
       read_shallow  <= 1'b0;

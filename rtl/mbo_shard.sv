@@ -630,6 +630,7 @@ module mbo_shard
   ) u_bist (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .start      (start_q),
     .algo       (algo_q),
     .active     (bist_active),

@@ -120,15 +120,32 @@ module mbo_tap (
   // instruction register
   logic [3:0] instruction_shift;
   logic [3:0] instruction;
+  logic       instruction_shift_clk;
+  logic       instruction_clk;
 
-  always_ff @(posedge tck) begin
+  // The TAP is on no scan chain, so its clock gates take no test enable.
+  mbo_clock_gate u_instruction_shift_gate (
+    .clk         (tck),
+    .enable      ((state == CAPTURE_IR) | (state == SHIFT_IR)),
+    .test_enable (1'b0),
+    .gated_clk   (instruction_shift_clk)
+  );
+
+  always_ff @(posedge instruction_shift_clk) begin
     if (state == CAPTURE_IR)
       instruction_shift <= 4'b0001;
     else if (state == SHIFT_IR)
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
-  always_ff @(posedge tck) begin
+  mbo_clock_gate u_instruction_gate (
+    .clk         (tck),
+    .enable      ((next_state == RESET) | (state == UPDATE_IR)),
+    .test_enable (1'b0),
+    .gated_clk   (instruction_clk)
+  );
+
+  always_ff @(posedge instruction_clk) begin
     if (next_state == RESET)
       instruction <= IDCODE;
     else if (state == UPDATE_IR)
@@ -165,7 +182,16 @@ module mbo_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  logic data_clk;
+
+  mbo_clock_gate u_data_gate (
+    .clk         (tck),
+    .enable      ((state == CAPTURE_DR) | (state == SHIFT_DR)),
+    .test_enable (1'b0),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (state == CAPTURE_DR)
       data_shift <= capture;
     else if (state == SHIFT_DR)

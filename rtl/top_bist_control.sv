@@ -7,6 +7,7 @@ module top_bist_control
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                start,
   input  logic                algo,
@@ -120,6 +121,7 @@ module top_bist_control
   mbo_bist #(.MACROS(6)) u_bist (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (launch),
     .algo       (algorithm),
     .active     (mem_active),
