@@ -20,9 +20,6 @@ foreach name $shards {
 }
 set srams [detach_sram_clocks]
 
-# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed,
-# instead of the platform's 51 ohm/um average.
-set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 30
 attach_clock_pins $srams BUFx8_ASAP7_75t_L 30 sram_clock
@@ -43,7 +40,7 @@ detailed_placement
 # The budgets' reference register is picked from the arrivals when the
 # constraints are read, so they are read again after every change to the tree.
 estimate_parasitics -placement
-read_constraints $level func
+read_constraints $level repair
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 

@@ -7,7 +7,7 @@ source flow/celadon_mbo/fences.tcl
 set ::clock_tree_built 1
 open_stage $level route
 read_stage_parasitics $level route
-read_constraints $level func
+read_constraints $level repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

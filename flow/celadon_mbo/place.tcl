@@ -4,12 +4,8 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/celadon_mbo/setup.tcl
 source flow/celadon_mbo/fences.tcl
-open_stage $level pdn
+open_stage $level pdn repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The long buses run north to south over the shards, where M7 is the only
-# layer left, so vertical wires are estimated on M7 and horizontal ones on M4.
-set_wire_rc -signal -layers {M4 M7}
 
 # a quick placement for the chains only
 global_placement -density 0.6 -skip_io
@@ -51,6 +47,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+read_constraints $level func
 report_stage $level place
 
 # worst path of each port interface

@@ -16,7 +16,7 @@ file mkdir build/$level/reports
 # whole layout.
 global_route -allow_congestion -congestion_report_file build/$level/reports/congestion.rpt
 estimate_parasitics -global_routing
-read_constraints $level func
+read_constraints $level repair
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5

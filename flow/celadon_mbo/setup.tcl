@@ -7,6 +7,12 @@ set target_utilization 0.63
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Clock wires are estimated on M5, where the tree is routed. The long buses
+# run north to south over the shards, where M7 is the only layer left, so
+# vertical signal wires are estimated on M7 and horizontal ones on M4.
+set clock_wire_layer M5
+set signal_wire_layers {M4 M7}
+
 # scan: the top's own four chains; the shards' chains pass through to their pins
 set scan_enable scan_en
 set scan_in_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}

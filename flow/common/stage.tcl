@@ -32,11 +32,26 @@ proc read_libraries {level corner} {
     }
 }
 
-# a mode's constraints, wire estimates and barred cells
+# A mode's constraints, wire estimates and barred cells. The repair steps read
+# the func and bist modes merged, which sign-off does not judge, so those
+# constraints stand beside the modes.
 proc read_constraints {level mode} {
     global platform_dir layout_dont_use
-    read_sdc constraints/$level/modes/$mode.sdc
+    if {$mode eq "repair"} {
+        read_sdc constraints/$level/repair.sdc
+    } else {
+        read_sdc constraints/$level/modes/$mode.sdc
+    }
     source $platform_dir/setRC.tcl
+
+    # The platform's averages are replaced where a level routes a kind of wire
+    # on layers of its own, and each read of the constraints restores them.
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
+    if {[info exists ::signal_wire_layers]} {
+        set_wire_rc -signal -layers $::signal_wire_layers
+    }
     set_dont_use $layout_dont_use
 }
 

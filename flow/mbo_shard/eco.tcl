@@ -14,7 +14,7 @@ set eco [eco_begin]
 
 # Port registers that the routed tree reaches early get a buffer ahead of them.
 delay_port_registers [port_registers] BUFx4_ASAP7_75t_L 12 3 0
-read_constraints $level func
+read_constraints $level repair
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 eco_legalize $eco

@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/mbo_shard/setup.tcl
-open_stage $level pdn
+open_stage $level pdn repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a quick placement for the pins, then the chains through the port registers
@@ -36,5 +36,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+read_constraints $level func
 report_stage $level place
 save_stage $level place

@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir build/$level/reports
 global_route -congestion_report_file build/$level/reports/congestion.rpt
 estimate_parasitics -global_routing
-read_constraints $level func
+read_constraints $level repair
 global_route -start_incremental
 set input_nets [input_chain_nets]
 set_dont_touch $input_nets

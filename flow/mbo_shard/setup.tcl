@@ -10,6 +10,10 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
 
+# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed,
+# instead of the platform's 51 ohm/um average.
+set clock_wire_layer M5
+
 # scan
 set scan_enable scan_en
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
