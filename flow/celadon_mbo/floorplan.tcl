@@ -35,7 +35,14 @@ set own_length [expr {$own_area / $width}]
 # stages south, each with the logic that serves only it and the port buffers.
 # Each strip is the 2 um keep-out from its shard plus rows for its cells,
 # grown as the top's cells grow, at the fence density; at least eight rows,
-# on the rows' grid so that no row is lost.
+# on the rows' grid so that no row is lost. The feed data pins lie under the
+# feed buffers and 30 um west of them (below), and the south strip is sized
+# for that span, since its output stages stay by their pins.
+set pin_channel 9.0
+lassign [master_size fakeram7_256x256] feed_width feed_height
+set feed_span [expr {6.0 + 2 * ($feed_width + $pin_channel) + 30.0}]
+set end_width(north) $width
+set end_width(south) $feed_span
 set buffer_area [expr {[lindex [master_size BUFx4_ASAP7_75t_R] 0] * $row_height}]
 foreach end {north south} {
     set members($end) [fence_members $fence_registers($end) $fence_ports($end)]
@@ -45,7 +52,7 @@ foreach end {north south} {
         lassign [master_size [[$inst getMaster] getName]] cell_width cell_height
         set area [expr {$area + $cell_width * $cell_height}]
     }
-    set rows [expr {max($area * $placed_growth($level) / ($fence_density * $width), 8 * $row_height)}]
+    set rows [expr {max($area * $placed_growth($level) / ($fence_density * $end_width($end)), 8 * $row_height)}]
     set end_strip($end) [snap [expr {$keep_out + $rows}] $row_height]
     puts [format "floorplan: %s end strip %.2f um for %d cells and port buffers, %.0f um2" \
         $end $end_strip($end) [llength $members($end)] $area]
@@ -56,12 +63,13 @@ foreach end {north south} {
 # that cross two shards and the buffers that repair puts over the shards
 # beside them, so they take the most that the band allows, 9.72 um (5.72 um
 # of rows within the keep-outs). The strip takes the rest of the top's
-# length, no less than a feed buffer SRAM with its keep-outs and a row each
-# side.
+# length, no less than a feed buffer SRAM with its keep-outs and 3.1 um of
+# rows each side, which carry the wires from the inner shards' pins over it.
+# With 2 um the strip overflowed around the feed buffers (run top-bc).
 set channel [expr {36 * $row_height}]
 set tallest [lindex [master_size fakeram7_256x256] 1]
 set strip [expr {$own_length - $end_strip(north) - $end_strip(south) - 2 * $channel}]
-set strip [snap [expr {max($strip, $tallest + 2 * $keep_out + 4.0)}] $row_height]
+set strip [snap [expr {max($strip, $tallest + 2 * ($keep_out + 3.1))}] $row_height]
 set height [expr {4 * $shard_height + 2 * $channel + $end_strip(north) + $end_strip(south) + $strip}]
 set own [expr {$width * ($height - 4 * $shard_height)}]
 puts [format "floorplan: outline %.3f x %.2f um (%.2f:1), strip %.2f um, channels %.2f um, synthesized cells and macros at %.1f%%" \
@@ -77,24 +85,23 @@ set y_strip [expr {$y_shard1 - $strip}]
 set y_shard2 [expr {$y_strip - $shard_height}]
 set y_shard3 [expr {$y_shard2 - $channel - $shard_height}]
 
-# The four directory SRAMs stand two by two at the strip's west end, next to
-# the event parser, and the two feed buffers at its east end. Each has its pin
-# channel on its west side, where the M4 pins are.
-set pin_channel 9.0
+# The four directory SRAMs stand in one row along the strip's north edge, next
+# to the event parser, and the two feed buffers at its east end. Each has its
+# pin channel on its west side, where the M4 pins are. Stacked two by two, the
+# directories spanned the strip's height and left only M6 for the wires
+# across them, which overflowed (run top-ba).
 set directory [instances_of fakeram_256x64]
 set feed_buffers [instances_of fakeram7_256x256]
 if {[llength $directory] != 4 || [llength $feed_buffers] != 2} {
     error "floorplan: expected 4 directory and 2 feed buffer SRAMs, found [llength $directory] and [llength $feed_buffers]"
 }
 lassign [master_size fakeram_256x64] directory_width directory_height
-lassign [master_size fakeram7_256x256] feed_width feed_height
 set strip_top [expr {$y_strip + $strip}]
 set strip_middle [expr {$y_strip + $strip / 2}]
 set index 0
 foreach name $directory {
-    set x [snap [expr {6.0 + $pin_channel + ($index % 2) * ($directory_width + $pin_channel)}] $site_width]
-    set y [expr {$index < 2 ? $strip_middle + 2.0 : $strip_middle - 2.0 - $directory_height}]
-    set y [snap $y $row_height]
+    set x [snap [expr {6.0 + $pin_channel + $index * ($directory_width + $pin_channel)}] $site_width]
+    set y [expr {floor(($strip_top - $keep_out - $directory_height) / $row_height) * $row_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0
     incr index
 }
@@ -126,7 +133,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # pins are on M4, because the grid's M6 straps, built later, would cross them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_io_pin_constraint -pin_names [get_ports {ev_tdata*}] -region top:*
-set_io_pin_constraint -pin_names [get_ports {feed0_tdata* feed0_tlast feed1_tdata* feed1_tlast}] -region bottom:*
+
+# The feed data leave under the feed buffers, where their crossings come down
+# over the south shards on M7. Spread over the whole south edge, the output
+# stages' wires ran along the south end strip, whose few rows overflowed (run
+# top-ba).
+set feed_west [expr {$width - $feed_span}]
+set_io_pin_constraint -pin_names [get_ports {feed0_tdata* feed0_tlast feed1_tdata* feed1_tlast}] \
+    -region bottom:[format %.3f $feed_west]-[format %.3f [expr {$width - 2.0}]]
 
 # The handshake pins go to the west end of their edges, on the reset pin's
 # side. Near the east end, where the pin placer put them, the reset's way to
