@@ -24,5 +24,5 @@ set fence_registers(north) {u_parser.beat0* u_parser.valid0* u_parser.ready* u_p
 set fence_ports(north) {ev_*}
 set fence_registers(south) {u_feed.g_output* u_feed.occupancy* u_feed.feed_valid*}
 set fence_ports(south) {feed*}
-set fence_density 0.5
+set fence_density 0.62
 set keep_out 2.0
