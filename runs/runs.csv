@@ -98,3 +98,9 @@ shard-ah,2026-12-21,mbo_shard,final,flow of commit 53ab0f7,120963,155911,,218.92
 top-ay,2026-12-21,celadon_mbo,route,flow of commit ff97c79,,,,218.92 x 1314.36,,,,-767.7,,-343.6,GRT-0116 congestion,not routed,tree 663-958 ps with the shards' buffers on the clock port's net; global route stopped on overflow
 top-az,2026-12-21,celadon_mbo,route,flow of commit 53ab0f7,,,,218.92 x 1314.36,,,,-672.6,,-81.6,24% of the die over its tracks,not routed,route went on with overflow; 23 then 10 event pins without access under and beside the M7 straps
 top-ba,2026-12-21,celadon_mbo,final,flow of commit 02fc121,35966,47460,,218.92 x 1314.36,63.9,1.9,4.5,-434.8,-474288,-63.7,24% of the die over its tracks,57236,place -36.5 tree -693.1 (600-714 ps latency); extraction refused the routed layout so timing is on placement estimates; flow check -734.1 setup -329.1 hold in func
+shard-ai,2026-12-21,mbo_shard,final,trial of commit c02193b without its wire estimate change,120963,,,218.92 x 295.92,65.0,,,-38.8,-49076,1.3,0 router violations,0,repair reads the func and bist modes merged; bist mode -38.8 (was -315.2) by the flow check; the port paths remain
+top-bb,2026-12-21,celadon_mbo,global route,trial of the directory row,35966,,,218.86 x 1313.55,,,,,,,7109 over at global route,not routed,directories in a row on the strip's north edge; feed pins east of 98.4 um; the south end's east end over
+top-bc,2026-12-21,celadon_mbo,global route,trial,35966,,,218.86 x 1320.30,,,,,,,30497 over at global route,not routed,south end 21.87 um for the pins' span; strip 92.07 um overflowed around the feed buffers
+top-bd,2026-12-21,celadon_mbo,global route,trial,35966,,,218.86 x 1317.60,,,,,,,60596 over at global route,not routed,west feed buffer mirrored with the directories between the feed buffers; the strip's west end over
+top-be,2026-12-21,celadon_mbo,global route,trial,35966,,,218.86 x 1322.46,58.8,,,-40.9,-168,17.4,0 over at global route,not routed,strip kept at 94.23 um; placed utilization below the accepted 60%
+top-bf,2026-12-21,celadon_mbo,global route,trial of commit 5854953 with the south end at 62%,35966,,,218.86 x 1318.68,60.4,,,-34.8,-86,15.8,110 over at global route,not routed,south end 18.09 um
