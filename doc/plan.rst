@@ -428,6 +428,14 @@ end strips of 4.3 um (north) and 13.0 um (south) for the port registers
 (*Band outline from both netlists*). The figures of this plan stay at the
 specification's counts.
 
+The first routes of the top (*Top floorplan for routing*) overflowed where
+the two stacks of directories spanned the strip, so that only M6 crossed
+them, and in the south end under the feed buffers. The directories now
+stand in one row along the strip's north edge, the feed data pins lie under
+the feed buffers and 30 um west of them, the south end is sized for that
+span at 62% (18.1 um), and the strip keeps 3.1 um of rows above and below
+the feed buffers (94.2 um), which carry the inner shards' wires past them.
+
 Shard
 ~~~~~
 
