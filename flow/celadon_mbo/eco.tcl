@@ -17,7 +17,7 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 adopt_loose_cells
 eco_legalize $eco
-eco_end $eco $level M7 6
+eco_end $eco $level M7
 save_stage $level eco
 
 extract_stage $level eco

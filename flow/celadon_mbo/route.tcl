@@ -8,11 +8,8 @@ open_stage $level cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 file mkdir build/$level/reports
-# Over the shards only M7 is open, and only along the band, so every net that
-# moves across the band does so in a channel. The first route of the top
-# overflowed there and at the south end; until the floorplan gives those
-# crossings room, the route goes on with its overflow, and the detailed
-# route's passes are bounded, so that the rest of the flow and sign-off see a
+# Over the shards only M7 is open, and only along the band. A route that
+# still overflows goes on, so that the rest of the flow and sign-off see a
 # whole layout.
 global_route -allow_congestion -congestion_report_file build/$level/reports/congestion.rpt
 estimate_parasitics -global_routing
@@ -24,8 +21,7 @@ adopt_loose_cells
 detailed_placement
 global_route -end_incremental
 
-detailed_route -output_drc build/$level/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 6
+detailed_route -output_drc build/$level/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 filler_placement {FILLER* DECAP*}
 check_placement
 

@@ -17,6 +17,12 @@ delay_port_registers [port_registers] BUFx4_ASAP7_75t_L 12 3 0
 read_constraints $level repair
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+
+# Input ports whose registers the routed tree reaches after the mean keep a
+# hold miss when their setup is short too (-17.9 ps at ten ports, run
+# shard-aj). Hold is fixed at their setup's cost: a setup miss is one of
+# frequency, a hold miss is not.
+repair_timing -hold -hold_margin 0 -allow_setup_violations
 eco_legalize $eco
 eco_end $eco $level M6
 save_stage $level eco
