@@ -10,7 +10,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 $test_mode_pins
 
 # The SRAM wrappers' BIST select is left free, so that repair sees the
-# functional and the BIST ports of every macro at once.
+# functional and the BIST ports of every macro at once. A stage that read the
+# func mode first keeps its case analysis through a later read, so it is
+# taken off here.
+unset_case_analysis $bist_active_pins
 
 source constraints/celadon_mbo/environment.sdc
 source constraints/celadon_mbo/ports.sdc

@@ -8,7 +8,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/mbo_shard/test_controls.sdc
 # The SRAM wrappers' BIST select is left free, so that repair sees the
-# functional and the BIST ports of every macro at once.
+# functional and the BIST ports of every macro at once. A stage that read the
+# func mode first keeps its case analysis through a later read, so it is
+# taken off here.
+unset_case_analysis $bist_active_pins
 
 source constraints/mbo_shard/environment.sdc
 source constraints/mbo_shard/ports.sdc
