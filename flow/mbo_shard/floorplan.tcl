@@ -92,7 +92,7 @@ foreach in_port $scan_in_ports out_port $scan_out_ports chain {0 1 2 3} {
     place_pin -pin_name $out_port -layer $pin_layer -pin_size {0.024 0.084} -force_to_die_boundary \
         -location [list [snap [expr {($chain + 0.75) * $strip_width}] 0.096] 0]
 }
-set_io_pin_constraint -pin_names [get_ports *] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports *] -region bottom:2-[expr {$width - $pin_clear_east}]
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 scan_swap $scan_enable $scan_exclude
