@@ -103,4 +103,8 @@ top-bb,2026-12-21,celadon_mbo,global route,trial of the directory row,35966,,,21
 top-bc,2026-12-21,celadon_mbo,global route,trial,35966,,,218.86 x 1320.30,,,,,,,30497 over at global route,not routed,south end 21.87 um for the pins' span; strip 92.07 um overflowed around the feed buffers
 top-bd,2026-12-21,celadon_mbo,global route,trial,35966,,,218.86 x 1317.60,,,,,,,60596 over at global route,not routed,west feed buffer mirrored with the directories between the feed buffers; the strip's west end over
 top-be,2026-12-21,celadon_mbo,global route,trial,35966,,,218.86 x 1322.46,58.8,,,-40.9,-168,17.4,0 over at global route,not routed,strip kept at 94.23 um; placed utilization below the accepted 60%
-top-bf,2026-12-21,celadon_mbo,global route,trial of commit 5854953 with the south end at 62%,35966,,,218.86 x 1318.68,60.4,,,-34.8,-86,15.8,110 over at global route,not routed,south end 18.09 um
+top-bf,2026-12-21,celadon_mbo,global route,trial of commit 4fe77b1 with the south end at 62%,35966,,,218.86 x 1318.68,60.4,,,-34.8,-86,15.8,110 over at global route,not routed,south end 18.09 um
+shard-aj,2026-12-21,mbo_shard,final,flow of commit 4fe77b1 (clock gates of commit 03b1054),121804,,,218.92 x 295.92,,,,-36.4,-26989,-17.9,0 router violations,0,ten input ports kept hold misses that the ECO's repair would not take from their setup
+shard-ak,2026-12-21,mbo_shard,final,flow of commit f1136b2,121804,154705,,218.92 x 295.92,64.9,13.5,13.7,-50.0,-29631,1.0,0 router violations,0,hold met at the ports' setup; bist mode -514.4 by the flow check since the repair after the func mode kept its BIST select; pins moved east over the top's feed buffers
+top-bg,2026-12-21,celadon_mbo,route,flow of commit f1136b2 with the views of run shard-ak,35924,,,218.86 x 1318.68,,,,-262.4,-315221,0.8,55774 gcell edges short at global route,not routed,tree stage WNS -262.4 on estimates; the shard's pins over the feed buffers; stopped in detailed routing for the shard's rework
+shard-al,2026-12-21,mbo_shard,eco,flow of commit 77819b8,,,,218.92 x 295.92,,,,-66.1,,-68.8,67 router violations,67,pins kept west of x = 127 um; place -3.6 tree -28.5 route -66.1 (hold -68.8 before the ECO); the ECO buffered the input ports by their pins and its route stopped with 67 violations at the pin edge (x 100-140 um); extraction refused the layout; the run ended with the machine
