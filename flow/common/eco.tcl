@@ -55,6 +55,44 @@ proc eco_end {masters level top_layer {iterations 64}} {
     global_route -end_incremental
     detailed_route -output_drc build/$level/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
         -droute_end_iter $iterations
+    eco_route_again $level $top_layer $iterations
     filler_placement {FILLER* DECAP*}
     check_placement
+}
+
+# A route that ends with violations is taken up again, twice at most, with
+# the wires of every net in a violation destroyed first: the shard's ECO of
+# run shard-al stopped at 67 violations after 19 rounds, and went on
+# between 50 and 150 when only continued. The extraction refuses a layout
+# with faults.
+proc eco_route_again {level top_layer iterations} {
+    set block [ord::get_db_block]
+    set report build/$level/reports/eco_drc.rpt
+    for {set round 0} {$round < 2} {incr round} {
+        if {![file exists $report]} {
+            return
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set violations [regexp -all -line {^\s*violation type:} $text]
+        if {$violations == 0} {
+            return
+        }
+        set nets [dict create]
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set nets $name $net
+            }
+        }
+        global_route -start_incremental
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        puts "eco: $violations router violations left, $round: [dict size $nets] of their nets routed again"
+        detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer \
+            -droute_end_iter $iterations
+    }
 }

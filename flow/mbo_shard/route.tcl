@@ -16,6 +16,13 @@ set_dont_touch $input_nets
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 unset_dont_touch $input_nets
+
+# Input ports whose registers the tree reaches after the mean keep a hold miss
+# when their setup is short too; it is fixed here at their setup's cost, so
+# that its buffers are routed with the rest. Left to the ECO, about 1,400
+# buffers by the pins were routed again there and 67 router violations stayed
+# at the pin edge (run shard-al).
+repair_timing -hold -hold_margin 0 -allow_setup_violations
 detailed_placement
 global_route -end_incremental
 
