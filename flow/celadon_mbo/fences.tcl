@@ -283,6 +283,8 @@ proc channel_repeaters {north_shard south_shard channel cell} {
     set north [$north_box yMax]
     set south [$south_box yMin]
     set middle [expr {([$north_box yMin] + [$south_box yMax]) / 2.0 / $dbu}]
+    set die [$block getDieArea]
+    set end_north [expr {[$die yMax] - $north < $south - [$die yMin]}]
 
     set crossings {}
     foreach net [$block getNets] {
@@ -339,7 +341,20 @@ proc channel_repeaters {north_shard south_shard channel cell} {
             set x_sum [expr {$x_sum + $x}]
             lappend pins [expr {$kind eq "pin" ? [get_pins $pin] : [get_ports $pin]}]
         }
-        set x [expr {($driver_x + $x_sum / [llength $far]) / 2.0 / $dbu}]
+        # The repeater stands over the end strip's side of the wire, so that
+        # the wire runs along in the middle strip, whose rows are many, and
+        # comes down over the shards on M7 straight above its end. Halfway
+        # between the two, as before, half of each wire's run along the band
+        # fell to the end strip, whose few rows overflowed (run top-bh).
+        # A wire whose far loads spread (the reset, the selects) keeps its
+        # repeater halfway, as its branches run along the end strip anyway.
+        set far_x [expr {$x_sum / [llength $far]}]
+        set far_xs [lmap load $far { lindex $load 2 }]
+        if {[tcl::mathfunc::max {*}$far_xs] - [tcl::mathfunc::min {*}$far_xs] > 20 * $dbu} {
+            set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+        } else {
+            set x [expr {(($driver >= $north) == $end_north ? $driver_x : $far_x) / double($dbu)}]
+        }
         set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $middle] \
             -buffer_name ${channel}_repeater -net_name ${channel}_wire]
         $group addInst [$block findInst [get_full_name $buffer]]
@@ -438,4 +453,78 @@ proc port_branches {port cell} {
     }
     $port_net setDoNotTouch 1
     puts "fence: [llength $branches] branches from $port"
+}
+
+# Each feed bit's output stage stands under its pin. The three stage
+# registers of a bit (u_feed.g_output[F].g_stage[E].value[B], bit 256 being
+# tlast) are moved to the x of pin feedF_tdata[B], in the row the placer gave
+# them; then, for some rounds, every other cell of the group whose moved
+# neighbours all belong to one pin follows them (the shift muxes, the
+# incoming muxes, the inverters to the pins). The detailed placement
+# legalizes them. The stages' other inputs are the feed buffers' read data
+# and the bypass message, which come down from the strip east of the pins:
+# left to the placer, each stage sat between its pin and those wires, and
+# the south end's east part, whose horizontal tracks overflowed, held three
+# cells in five (runs top-bf, top-bg, top-bh).
+proc align_feed_stages {group_name rounds} {
+    set block [ord::get_db_block]
+    set group [$block findGroup $group_name]
+    if {$group eq "NULL"} {
+        error "align_feed_stages: no group $group_name"
+    }
+    set pin_x [dict create]
+    set home [dict create]
+    set registers 0
+    foreach inst [$group getInsts] {
+        if {![regexp {^u_feed\.g_output\[(\d)\]\.g_stage\[\d\]\.value\[(\d+)\]} [plain_name $inst] -> feed bit]} continue
+        set port [expr {$bit == 256 ? "feed${feed}_tlast" : "feed${feed}_tdata\[$bit\]"}]
+        if {![dict exists $pin_x $port]} {
+            set bterm [$block findBTerm $port]
+            if {$bterm eq "NULL"} {
+                error "align_feed_stages: no port $port"
+            }
+            set box [$bterm getBBox]
+            dict set pin_x $port [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        dict set home $inst $port
+        incr registers
+    }
+    if {$registers == 0} {
+        error "align_feed_stages: no stage register in $group_name"
+    }
+    set followers 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set joining {}
+        foreach inst [$group getInsts] {
+            if {[dict exists $home $inst]} continue
+            set ports {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour ne $inst && [dict exists $home $neighbour]} {
+                        dict set ports [dict get $home $neighbour] 1
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {[dict exists $pin_x [$bterm getName]]} {
+                        dict set ports [$bterm getName] 1
+                    }
+                }
+            }
+            if {[dict size $ports] == 1} {
+                lappend joining $inst [lindex [dict keys $ports] 0]
+            }
+        }
+        foreach {inst port} $joining {
+            dict set home $inst $port
+            incr followers
+        }
+    }
+    dict for {inst port} $home {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {[dict get $pin_x $port] - [[$inst getMaster] getWidth] / 2}] $y
+    }
+    puts "align_feed_stages: $registers stage registers and $followers other cells under [dict size $pin_x] pins"
 }

@@ -35,14 +35,14 @@ set own_length [expr {$own_area / $width}]
 # stages south, each with the logic that serves only it and the port buffers.
 # Each strip is the 2 um keep-out from its shard plus rows for its cells,
 # grown as the top's cells grow, at the fence density; at least eight rows,
-# on the rows' grid so that no row is lost. The feed data pins lie under the
-# feed buffers and 30 um west of them (below), and the south strip is sized
-# for that span, since its output stages stay by their pins.
+# on the rows' grid so that no row is lost. The feed data pins lie east of
+# x = 40 um (below), and the south strip is sized for that span, since its
+# output stages stay by their pins.
 set pin_channel 9.0
 lassign [master_size fakeram7_256x256] feed_width feed_height
-set feed_span [expr {6.0 + 2 * ($feed_width + $pin_channel) + 30.0}]
+set feed_west 40.0
 set end_width(north) $width
-set end_width(south) $feed_span
+set end_width(south) [expr {$width - $feed_west}]
 set buffer_area [expr {[lindex [master_size BUFx4_ASAP7_75t_R] 0] * $row_height}]
 foreach end {north south} {
     set members($end) [fence_members $fence_registers($end) $fence_ports($end)]
@@ -134,13 +134,38 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_io_pin_constraint -pin_names [get_ports {ev_tdata*}] -region top:*
 
-# The feed data leave under the feed buffers, where their crossings come down
-# over the south shards on M7. Spread over the whole south edge, the output
-# stages' wires ran along the south end strip, whose few rows overflowed (run
-# top-ba).
-set feed_west [expr {$width - $feed_span}]
-set_io_pin_constraint -pin_names [get_ports {feed0_tdata* feed0_tlast feed1_tdata* feed1_tlast}] \
-    -region bottom:[format %.3f $feed_west]-[format %.3f [expr {$width - 2.0}]]
+# The feed data pins stand in bit order, each bit of feed 0 beside the same
+# bit of feed 1, spread evenly over the south edge east of the handshake pins
+# and clear of the M7 straps. A bit's output stages and its three crossings
+# (both feed buffers' read data and the bypass message) then meet at its
+# pins. Left to the pin placer, the pins gathered under the feed buffers and
+# the output stages crowded the south end's east part, where the detailed
+# route was left with more wires than tracks (runs top-ba, top-bg).
+set feed_pins {}
+for {set bit 0} {$bit < 257} {incr bit} {
+    foreach feed {feed0 feed1} {
+        lappend feed_pins [expr {$bit < 256 ? "${feed}_tdata\[$bit\]" : "${feed}_tlast"}]
+    }
+}
+set feed_slots {}
+set track_x 0.016
+while {$track_x < $width - 2.0} {
+    set offset [expr {fmod($track_x - 2.0 + 0.6, 10.0)}]
+    if {$track_x >= $feed_west && $offset > 0.6 + 2.168 && $offset < 10.0 - 0.05} {
+        lappend feed_slots $track_x
+    }
+    set track_x [expr {$track_x + 0.064}]
+}
+set step [expr {double([llength $feed_slots]) / [llength $feed_pins]}]
+if {$step < 2.0} {
+    error "floorplan: [llength $feed_slots] M7 tracks for [llength $feed_pins] feed pins"
+}
+set index 0
+foreach name $feed_pins {
+    set x [lindex $feed_slots [expr {int($index * $step + $step / 2)}]]
+    place_pin -pin_name $name -layer M7 -pin_size {0.032 0.069} -location [list $x 0.034] -force_to_die_boundary
+    incr index
+}
 
 # The handshake pins go to the west end of their edges, on the reset pin's
 # side. Near the east end, where the pin placer put them, the reset's way to

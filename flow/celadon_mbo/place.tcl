@@ -15,6 +15,7 @@ scan_stitch $scan_in_ports $scan_out_ports
 # fence, and the only rows outside the fences are the channels.
 global_placement -timing_driven -density 0.6 -skip_initial_place -keep_resize_below_overflow 0
 buffer_ports
+align_feed_stages south_end 3
 
 # The channels are fenced after the timed placement, and their fences then
 # take only the repeaters below.
