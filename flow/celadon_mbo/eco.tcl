@@ -5,6 +5,25 @@ source flow/common/eco.tcl
 source flow/celadon_mbo/setup.tcl
 source flow/celadon_mbo/fences.tcl
 set ::clock_tree_built 1
+
+# The top's route leaves thousands of violations where its wires crowd the
+# strip. Routing the nets of all of them again made more (run top-bj: 8,575
+# after the ECO's route, then 12,483 and 12,835), so the top takes them up
+# again only when few are left, as in the shard's ECO (67 in run shard-al).
+rename eco_route_again eco_route_again_every
+proc eco_route_again {level top_layer iterations} {
+    set report build/$level/reports/eco_drc.rpt
+    if {[file exists $report]} {
+        set channel [open $report]
+        set count [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+        if {$count > 500} {
+            puts "eco: $count router violations left, too many to route their nets again"
+            return
+        }
+    }
+    eco_route_again_every $level $top_layer $iterations
+}
 open_stage $level route
 read_stage_parasitics $level route
 read_constraints $level repair
