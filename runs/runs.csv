@@ -108,3 +108,9 @@ shard-aj,2026-12-21,mbo_shard,final,flow of commit 4fe77b1 (clock gates of commi
 shard-ak,2026-12-21,mbo_shard,final,flow of commit f1136b2,121804,154705,,218.92 x 295.92,64.9,13.5,13.7,-50.0,-29631,1.0,0 router violations,0,hold met at the ports' setup; bist mode -514.4 by the flow check since the repair after the func mode kept its BIST select; pins moved east over the top's feed buffers
 top-bg,2026-12-21,celadon_mbo,route,flow of commit f1136b2 with the views of run shard-ak,35924,,,218.86 x 1318.68,,,,-262.4,-315221,0.8,55774 gcell edges short at global route,not routed,tree stage WNS -262.4 on estimates; the shard's pins over the feed buffers; stopped in detailed routing for the shard's rework
 shard-al,2026-12-21,mbo_shard,eco,flow of commit 77819b8,,,,218.92 x 295.92,,,,-66.1,,-68.8,67 router violations,67,pins kept west of x = 127 um; place -3.6 tree -28.5 route -66.1 (hold -68.8 before the ECO); the ECO buffered the input ports by their pins and its route stopped with 67 violations at the pin edge (x 100-140 um); extraction refused the layout; the run ended with the machine
+shard-am,2026-12-21,mbo_shard,final,flow of commit 85e4de6,121783,157206,,218.92 x 295.92,65.0,13.5,12.7,-89.5,-61706,5.2,0 router violations,0,input ports' hold repaired before the detailed route at their setup's cost; place -3.6 tree -28.5 (hold -64.4) route -87.5 (hold 7.1); the ECO route went 19 to 8 to 0 violations; worst paths are input ports with three hold buffers; bist -89.5 by the flow check
+shard-an,2026-12-21,mbo_shard,final,trial of commit 85e4de6 with the pins anywhere on the edge,121783,,,218.92 x 295.92,,,,-45.4,-37207,-0.8,0 router violations,0,place -8.3 tree -44.2 route -52.8 (hold -4.9); not taken since the pins then stand over the top's feed buffers (run top-bg)
+top-bh,2026-12-21,celadon_mbo,global route,trial of the feed pins in bit order with the placed views of run shard-am,35899,,,218.81 x 1313.55,,,,-21.4,-51,17.4,9671 gcell edges short at global route,not routed,three in five of the south end's cells east of x = 120 um; horizontal overflow at x 160-220 um in the south end and spilling over u_shard3
+top-bi,2026-12-21,celadon_mbo,global route,trial of commit c7af375 with the placed views of run shard-am,35899,,,218.81 x 1313.55,72.7,,,-171.6,-9186,17.2,202 gcell edges short at global route,not routed,stages under their pins and the crossings' repeaters over the end's side; rst_n to feed1_tvalid -171.6
+top-bj,2026-12-21,celadon_mbo,eco,flow of commit c7af375 with the views of run shard-am,35899,49003,,218.81 x 1313.55,63.8,2.1,3.9,-321.0,-305290,-32.1,8 gcell edges short at global route,12835,place -154.5 tree -126.2 (hold 6.1); detailed route stopped after seven passes at 8693 (more nets than tracks by feed buffer 0 and in the south end; 2462 M6 shorts); the ECO's route left 8575 and its two rounds on the faulty nets 12483 and 12835; timing on placement estimates since the extraction refuses the layout
+top-bk,2026-12-21,celadon_mbo,route,trial of commit c7af375 with the crossings' repeaters halfway as before,35899,,,218.81 x 1313.55,,,,-385.5,-435606,2.2,18% of the die over what detailed routing can fill,159961 after the first pass,tree stage -385.5; stopped in the detailed route; against top-bj's 10% and 13433
