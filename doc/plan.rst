@@ -431,10 +431,18 @@ specification's counts.
 The first routes of the top (*Top floorplan for routing*) overflowed where
 the two stacks of directories spanned the strip, so that only M6 crossed
 them, and in the south end under the feed buffers. The directories now
-stand in one row along the strip's north edge, the feed data pins lie under
-the feed buffers and 30 um west of them, the south end is sized for that
-span at 62% (18.1 um), and the strip keeps 3.1 um of rows above and below
-the feed buffers (94.2 um), which carry the inner shards' wires past them.
+stand in one row along the strip's north edge, and the strip keeps 3.1 um
+of rows above and below the feed buffers (94.2 um), which carry the inner
+shards' wires past them. The shard's pins keep clear of the band's east
+92 um, where the feed buffers and their pin channel stand. The feed data
+pins stand in bit order east of x = 40 um, each bit of feed 0 beside the
+same bit of feed 1, the south end is sized for that span at 62% (13.0 um),
+each bit's output stage stands under its pin, and the repeater of a
+crossing with close loads stands over the end strip's side, so that its
+run along the band falls in the middle strip (*Second pass: the shard's
+pin edge and the top's feed stages*). That run now crowds the strip around
+the feed buffers, which block M1 to M4: the top's detailed route still ends
+with violations there.
 
 Shard
 ~~~~~
@@ -485,7 +493,9 @@ total                                                                           
 The inner edge is 185 um long and M5 has a 48 nm pitch, so it crosses 3,854
 tracks. With pins at least two tracks apart and 2 um clear of each corner
 there are (185 - 4) / 0.096 = 1,885 places, and the 928 pins take 49% of
-them, on average one every 0.195 um.
+them, on average one every 0.195 um. In the built shard (218.9 um wide) the
+pins keep to x = 2 to 127 um, clear of the top's feed buffers: 125 um, with
+1,302 places at that spacing, of which the pins take 71%.
 
 Each port register stands in the port strip beside its own pin, with the
 inverter or buffers between them, because the shard keeps only 150 ps of the

@@ -114,3 +114,5 @@ top-bh,2026-12-21,celadon_mbo,global route,trial of the feed pins in bit order w
 top-bi,2026-12-21,celadon_mbo,global route,trial of commit c7af375 with the placed views of run shard-am,35899,,,218.81 x 1313.55,72.7,,,-171.6,-9186,17.2,202 gcell edges short at global route,not routed,stages under their pins and the crossings' repeaters over the end's side; rst_n to feed1_tvalid -171.6
 top-bj,2026-12-21,celadon_mbo,eco,flow of commit c7af375 with the views of run shard-am,35899,49003,,218.81 x 1313.55,63.8,2.1,3.9,-321.0,-305290,-32.1,8 gcell edges short at global route,12835,place -154.5 tree -126.2 (hold 6.1); detailed route stopped after seven passes at 8693 (more nets than tracks by feed buffer 0 and in the south end; 2462 M6 shorts); the ECO's route left 8575 and its two rounds on the faulty nets 12483 and 12835; timing on placement estimates since the extraction refuses the layout
 top-bk,2026-12-21,celadon_mbo,route,trial of commit c7af375 with the crossings' repeaters halfway as before,35899,,,218.81 x 1313.55,,,,-385.5,-435606,2.2,18% of the die over what detailed routing can fill,159961 after the first pass,tree stage -385.5; stopped in the detailed route; against top-bj's 10% and 13433
+top-bl,2026-12-21,celadon_mbo,final,flow of commit 51bc9d9 on the route of run top-bj,35899,49003,,218.81 x 1313.55,63.8,2.1,3.9,-320.4,-304277,-33.5,8 gcell edges short at global route,8575,the ECO keeps its route's 8575 violations instead of routing their nets again; timing on placement estimates; the layout of the sign-off run and the README
+top-bm,2026-12-21,celadon_mbo,route,trial of commit 51bc9d9 with eastward runs in the south channel,35899,,,218.81 x 1313.55,,,,-127.4,-86650,-0.2,18% of the die over what detailed routing can fill,not routed,repeaters of wires that run east at their driver's x; 89318 tracks over 115% against top-bj's 36320; the south channel crowded (200% near 61.6 319.2); stopped at global route

@@ -1,0 +1,106 @@
+Second pass: the shard's pin edge and the top's feed stages
+============================================================
+
+Runs shard-al to shard-an and top-bh to top-bm in ``runs.csv``. Flow timing
+is at SS with the platform's extraction rules, 5% derates and 25 ps of setup
+uncertainty, as in the earlier records.
+
+Shard: hold buffers at the pin edge
+-----------------------------------
+
+Run shard-al was the first shard with its pins kept west of x = 127 um, clear
+of the band's east 92 um where the top's feed buffers stand (run top-bg).
+Its route was clean at -66.1 ps, with the input ports' hold left at -68.8 ps
+for the ECO, whose hold repair at the ports' setup cost then put its buffers
+into the rows by the pins. The ECO's incremental route stopped at 67
+violations, all at x = 100 to 140 um and y = 0 to 60 um, and the extraction
+refused the layout.
+
+Fix (commit ``85e4de6``): the route stage repairs the input ports' hold at
+their setup's cost after global routing, before the detailed route, so that
+those buffers are routed with the rest. An ECO route that still ends with
+violations has the wires of their nets destroyed and routed again, twice at
+most.
+
+=========  ===========================  ==========  ==========  ==============  ==========
+Run        Pins                         Tree (ps)   Route (ps)  ECO (ps)        Violations
+=========  ===========================  ==========  ==========  ==============  ==========
+shard-al   x = 2 to 127 um              -28.5       -66.1       not extracted   67
+shard-am   x = 2 to 127 um              -28.5       -87.5       -89.5, +5.2     0
+shard-an   anywhere on the edge (trial) -44.2       -52.8       -45.4, -0.8     0
+=========  ===========================  ==========  ==========  ==============  ==========
+
+Setup, and after the ECO hold, in ps. Run shard-am's ECO route went from 19
+violations to 8 and to none in its own passes; the rounds on faulty nets
+were not needed. Its worst paths are input ports whose registers carry
+three hold buffers::
+
+    683.00 1148.40 ^ input external delay
+     39.62 1190.39 ^ input27093/Y (BUFx2_ASAP7_75t_L)
+     46.52 1236.91 ^ hold103508/Y (BUFx2_ASAP7_75t_R)
+     25.54 1262.45 ^ hold103509/Y (BUFx2_ASAP7_75t_R)
+     24.91 1287.36 ^ hold103510/Y (BUFx2_ASAP7_75t_R)
+                                -89.45   slack (VIOLATED)
+
+All 20 worst endpoints of the ECO's report are ports. The pins' 125 um of
+edge gives longer port paths than the whole edge (shard-an, -45.4 ps), but
+shard-an's pins stand over the top's feed buffers, where the top did not
+route (run top-bg); shard-am is the one taken. The flow check reads -89.5 ps
+in each of the func, shift and bist modes and +5.2 ps of hold; the bist
+mode's -315.2 ps of run shard-ah is gone since repair reads the func and bist
+modes merged.
+
+Top: output stages under their pins
+-----------------------------------
+
+With the feed pins in bit order along the south edge (each bit of feed 0
+beside the same bit of feed 1, east of x = 40 um), a global route at
+placement with the placed shard's views (top-bh) had 9,671 gcell edges
+short, all horizontal, at x = 160 to 220 um in the south end and spilling
+over ``u_shard3``. Three in five of the south end's cells stood east of
+x = 120 um: each bit's three stage registers sat between their pin and the
+three wires that come down from the strip (both feed buffers' read data and
+the bypass message), which the placer pulled east.
+
+Fix (commit ``c7af375``): after the timed placement, each bit's stage
+registers and the cells that serve only them move to their pin's x; a
+channel repeater of a wire whose far loads lie within 20 um stands over the
+end strip's side, so that the wire's run along the band falls in the middle
+strip. At placement the global route then had 202 edges short (top-bi).
+
+Run top-bj took that floorplan through the whole flow with the views of run
+shard-am: 8 gcell edges short at global route, 10% of the die over what
+detailed routing can fill. The detailed route stopped after seven passes at
+8,693 violations::
+
+    Violations left: 2462 Short on M6, 1068 Lef58EolKeepOut on M6, ...
+      57 at ( 149.75 3.02 ) - ( 151.09 4.30 ): more nets than tracks
+      55 at ( 131.10 622.13 ) - ( 132.40 623.38 ): more nets than tracks
+      52 at ( 139.67 616.46 ) - ( 141.04 617.64 ): more nets than tracks
+
+Summed in 20 um squares, four in five of them lie at x = 120 to 180 um and
+y = 600 to 720 um, around feed buffer 0 and its pin channel, and one in
+eight in the south end at x = 140 to 180 um. The feed buffers block M1 to M4 over most of the strip's height east
+of x = 137 um, so the wires' runs along the band pass them on M6 or through
+the 5 um of rows below them. Putting the repeaters halfway again (top-bk, a
+trial) was worse: 18% of the die over what detailed routing can fill, and
+159,961 violations after the first pass against 13,433.
+
+Keeping the westward runs in the strip and giving the eastward ones to the
+south channel (top-bm, a trial: their repeaters at the driver's x) was worse
+too: 89,318 tracks over 115% at global route, against top-bj's 36,320, with
+the south channel the tightest (200% near (61.6, 319.2) um).
+
+The ECO's route of top-bj left 8,575 violations; routing their nets again
+made 12,483 and then 12,835. From commit ``51bc9d9`` the top keeps its ECO
+route's result when more than 500 are left (top-bl).
+
+Timing of the top stays on placement estimates, since the extraction refuses
+a layout with faults: -154.5 ps after placement (``rst_n`` to
+``feed1_tvalid``), -126.2 ps after the tree (the stage registers' enable
+and data from the feed buffers), and -321.0 ps after the ECO, on the long
+crossings from the feed buffers to the stage registers.
+
+Not done: a floorplan that gives the runs along the band room beside the
+feed buffers (rows under them, or the runs in the south channel), which is
+the next step for the top.
