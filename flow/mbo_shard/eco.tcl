@@ -4,6 +4,32 @@ source flow/common/stage.tcl
 source flow/common/eco.tcl
 source flow/common/clock.tcl
 source flow/mbo_shard/setup.tcl
+# Output ports driven straight from a register or a gate get a buffer beside
+# the pin: the scan stitch hangs a chain's last flop on its scan_out port
+# after the ports were buffered (scan_out[0], [2] and [3] in run shard-am's
+# sign-off). The inverters behind QN-only port registers count as buffers.
+proc buffer_bare_outputs {buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+            -buffer_name port_output_buffer -net_name port_output
+        incr added
+    }
+    puts "eco: $added output ports buffered"
+}
+
 set ::clock_tree_built 1
 open_stage $level route
 read_stage_parasitics $level route
@@ -23,6 +49,13 @@ repair_timing -hold -hold_margin 5
 # shard-aj). Hold is fixed at their setup's cost: a setup miss is one of
 # frequency, a hold miss is not.
 repair_timing -hold -hold_margin 0 -allow_setup_violations
+
+# Slew on the extracted wires, with a margin: run shard-am's sign-off found
+# 18 pins over 0.32 ns at SS, scan inputs at the ends of long chain hops
+# among them, where the flow's own timing saw two. Then the scan outputs
+# that the stitch left without a buffer.
+repair_design -slew_margin 40
+buffer_bare_outputs BUFx4_ASAP7_75t_L
 eco_legalize $eco
 eco_end $eco $level M6
 save_stage $level eco
