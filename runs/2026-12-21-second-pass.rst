@@ -104,3 +104,39 @@ crossings from the feed buffers to the stage registers.
 Not done: a floorplan that gives the runs along the band room beside the
 feed buffers (rows under them, or the runs in the south channel), which is
 the next step for the top.
+
+Sign-off of shard-am and top-bl
+-------------------------------
+
+The sign-off command ran whole on run shard-am (``-j 4``, from 12:49) and on
+run top-bl (``-j 2``, from 13:40); excerpts stand in ``runs/signoff/``. What
+they found that the flow had not:
+
+- Shard hold at the fast corners: -11.1 ps at TT and -18.7 ps at FF on
+  input ports (``cmd_data[159]`` to its port register, 376 ends at FF),
+  where the flow read +5.2 ps at SS. The flow times and repairs at SS alone;
+  at FF the hold buffers that SS asks for are too short for the ports'
+  budget. Not fixed: repairing at FF too needs a second corner in every
+  stage's session, and each buffer added there costs the same ports' setup
+  at SS.
+- Shard slew: 18 pins over 0.32 ns at SS (worst 0.509 ns, the scan input of
+  ``u_reorder.g_entry[2].u_message.q[52]``), where the flow's own timing saw
+  two, and three scan outputs driven straight from a register, since the
+  scan stitch hangs a chain's last flop on its port after the ports were
+  buffered. Fix (commit ``e920763``): the ECO runs ``repair_design`` with a
+  40 ps slew margin and buffers each output port whose driver is neither a
+  buffer nor an inverter. On shard-am's route (run shard-ao) that mended 76
+  slew misses with 67 buffers and buffered 3 ports; the ECO route ended clean,
+  setup -97.2 ps (was -89.5), hold +4.7 ps. A first try, which took the
+  inverters behind the port registers for logic, buffered 658 output ports
+  and left the route at about 700 violations; it was stopped.
+- Shard IR: 0.682% on VDD and 0.672% on VSS against the shard's 0.6%, at
+  25.9 mW, worst at a clock leaf buffer near the block's middle. The M5 and
+  M6 straps stand at a 5.4 um pitch; a finer pitch is the next step.
+- Top: sign-off's own extraction reads the routed top that the flow's
+  refuses: func setup -692.0 ps at SS on the feed buffers' read data into
+  the output stages, hold -65.9 ps at FF on event inputs, and shift hold
+  -284.8 ps at SS from ``scan_in[0]`` into ``u_shard0``, whose view asks
+  about 500 ps of hold at its scan inputs: the top's repair reads the func
+  and bist modes only. The GDS has 216 shorts and one open net; 2,156 pins
+  are over the slew limit, worst 1.519 ns at the south channel's repeaters.

@@ -116,3 +116,4 @@ top-bj,2026-12-21,celadon_mbo,eco,flow of commit c7af375 with the views of run s
 top-bk,2026-12-21,celadon_mbo,route,trial of commit c7af375 with the crossings' repeaters halfway as before,35899,,,218.81 x 1313.55,,,,-385.5,-435606,2.2,18% of the die over what detailed routing can fill,159961 after the first pass,tree stage -385.5; stopped in the detailed route; against top-bj's 10% and 13433
 top-bl,2026-12-21,celadon_mbo,final,flow of commit 51bc9d9 on the route of run top-bj,35899,49003,,218.81 x 1313.55,63.8,2.1,3.9,-320.4,-304277,-33.5,8 gcell edges short at global route,8575,the ECO keeps its route's 8575 violations instead of routing their nets again; timing on placement estimates; the layout of the sign-off run and the README
 top-bm,2026-12-21,celadon_mbo,route,trial of commit 51bc9d9 with eastward runs in the south channel,35899,,,218.81 x 1313.55,,,,-127.4,-86650,-0.2,18% of the die over what detailed routing can fill,not routed,repeaters of wires that run east at their driver's x; 89318 tracks over 115% against top-bj's 36320; the south channel crowded (200% near 61.6 319.2); stopped at global route
+shard-ao,2026-12-21,mbo_shard,final,ECO of commit e920763 on the route of run shard-am,121783,,,218.92 x 295.92,,,,-97.2,-59090,4.7,0 router violations,0,slew repair with a 40 ps margin (76 misses; 67 buffers) and 3 scan outputs buffered; the ECO route ended clean; not the layout of the whole sign-off run
