@@ -1,7 +1,7 @@
 Second pass: the shard's pin edge and the top's feed stages
 ============================================================
 
-Runs shard-al to shard-an and top-bh to top-bm in ``runs.csv``. Flow timing
+Runs shard-al to shard-ao and top-bh to top-bn in ``runs.csv``. Flow timing
 is at SS with the platform's extraction rules, 5% derates and 25 ps of setup
 uncertainty, as in the earlier records.
 
@@ -140,3 +140,17 @@ they found that the flow had not:
   about 500 ps of hold at its scan inputs: the top's repair reads the func
   and bist modes only. The GDS has 216 shorts and one open net; 2,156 pins
   are over the slew limit, worst 1.519 ns at the south channel's repeaters.
+
+CI run of commit 28f014f (run top-bn)
+-------------------------------------
+
+A clean clone of commit ``28f014f`` passed ``.ci/run`` in 61 minutes: 13
+steps passed and the top's flow check is open. Its shard, built with 8
+threads, came out as run shard-ao to the picosecond (-97.2 ps, hold
++4.7 ps, 0 violations), so the shard's flow does not depend on the thread
+count. Its top, on shard-ao's views, ended the detailed route at 2,026
+violations, against 8,693 in top-bj; the ECO's repair then took 14,906 nets
+into its route and left 5,356. On the top, the ECO as it stands costs more
+routing than it gains in timing (-391.4 ps at the route, -340.5 ps after
+it, both on placement estimates); a lighter ECO that takes only the
+failing ends is the next step there.

@@ -117,3 +117,4 @@ top-bk,2026-12-21,celadon_mbo,route,trial of commit c7af375 with the crossings' 
 top-bl,2026-12-21,celadon_mbo,final,flow of commit 51bc9d9 on the route of run top-bj,35899,49003,,218.81 x 1313.55,63.8,2.1,3.9,-320.4,-304277,-33.5,8 gcell edges short at global route,8575,the ECO keeps its route's 8575 violations instead of routing their nets again; timing on placement estimates; the layout of the sign-off run and the README
 top-bm,2026-12-21,celadon_mbo,route,trial of commit 51bc9d9 with eastward runs in the south channel,35899,,,218.81 x 1313.55,,,,-127.4,-86650,-0.2,18% of the die over what detailed routing can fill,not routed,repeaters of wires that run east at their driver's x; 89318 tracks over 115% against top-bj's 36320; the south channel crowded (200% near 61.6 319.2); stopped at global route
 shard-ao,2026-12-21,mbo_shard,final,ECO of commit e920763 on the route of run shard-am,121783,,,218.92 x 295.92,,,,-97.2,-59090,4.7,0 router violations,0,slew repair with a 40 ps margin (76 misses; 67 buffers) and 3 scan outputs buffered; the ECO route ended clean; not the layout of the whole sign-off run
+top-bn,2026-12-21,celadon_mbo,final,flow of commit 28f014f in the CI run of a clean clone (8 threads) with its shard as run shard-ao,35899,49727,,218.81 x 1313.55,64.0,,,-340.5,-341136,3.0,0 gcell edges short at global route,5356,place -159.4 tree -165.4 (hold 0.5) route -391.4 (hold -20.2); the detailed route ended at 2026 violations and the ECO's repair took 14906 nets into its route and left 5356; timing on placement estimates
