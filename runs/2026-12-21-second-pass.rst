@@ -130,6 +130,20 @@ they found that the flow had not:
   setup -97.2 ps (was -89.5), hold +4.7 ps. A first try, which took the
   inverters behind the port registers for logic, buffered 658 output ports
   and left the route at about 700 violations; it was stopped.
+  Sign-off's electrical and slack checks alone on shard-ao (``--only
+  electrical,slack -j 2``, about 100 minutes) passed 16 of 19 electrical
+  items (was 12): the ports and the TT slew pass, and 12 pins stay over at
+  SS, all on the scan enable's tree (worst 0.346 ns at
+  ``u_queue.head_valid``'s SE pin), which case analysis holds constant in
+  the merged func and bist constraints that the ECO repairs in; the flow
+  reported no slew miss there. A trial of the ECO with ``repair_design
+  -case_ports`` found the same 76 misses and added the same 67 buffers, so
+  it was not kept (its route ended with one violation, which the round on
+  faulty nets cleared); repairing that tree's slew under the shift mode's
+  constraints is the next thing to try. Slack: setup
+  -85.2 ps at SS (port paths, as before), output setup -44.9 ps (was
+  -23.2, ``scan_out[2]`` behind its new buffer), hold -9.6 ps at TT and
+  -20.2 ps at FF.
 - Shard IR: 0.682% on VDD and 0.672% on VSS against the shard's 0.6%, at
   25.9 mW, worst at a clock leaf buffer near the block's middle. The M5 and
   M6 straps stand at a 5.4 um pitch; a finer pitch is the next step.
