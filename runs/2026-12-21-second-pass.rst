@@ -109,8 +109,11 @@ Sign-off of shard-am and top-bl
 -------------------------------
 
 The sign-off command ran whole on run shard-am (``-j 4``, from 12:49) and on
-run top-bl (``-j 2``, from 13:40); excerpts stand in ``runs/signoff/``. What
-they found that the flow had not:
+run top-bl (``-j 2``, from 13:40); excerpts stand in ``runs/signoff/``. The
+kernel's out-of-memory handler killed the top's run at about 14:55, after
+its corners check (its main process held 11.6 GB), while the shard's run
+and two layout runs went on beside it; the top's later checks have no
+result. What the runs found that the flow had not:
 
 - Shard hold at the fast corners: -11.1 ps at TT and -18.7 ps at FF on
   input ports (``cmd_data[159]`` to its port register, 376 ends at FF),
