@@ -35,8 +35,6 @@ module shard_level_state
   logic [LEVELS-1:0] valid_next;
   logic [LEVELS-1:0] side_next;
   logic [LEVELS-1:0] touched;
-  logic [31:0]       valid_group [GROUPS];
-  logic [31:0]       side_group [GROUPS];
 
   // stage U's second port is the later change when both name one level
   assign port0 = decode(write[0], write_level[0]);
@@ -52,8 +50,12 @@ module shard_level_state
     end
   end
 
+  // Each group's bits are registers of their own: kept as one array over the gated clocks,
+  // they would read as a memory with a write port on every clock.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic group_clk;
+    logic        group_clk;
+    logic [31:0] valid_bits;
+    logic [31:0] side_bits;
 
     mbo_clock_gate u_gate (
       .clk         (clk),
@@ -64,16 +66,16 @@ module shard_level_state
 
     always_ff @(posedge group_clk) begin
       if (!rst_n) begin
-        valid_group[g] <= '0;
-        side_group[g] <= '0;
+        valid_bits <= '0;
+        side_bits <= '0;
       end else begin
-        valid_group[g] <= valid_next[g*32 +: 32];
-        side_group[g] <= side_next[g*32 +: 32];
+        valid_bits <= valid_next[g*32 +: 32];
+        side_bits <= side_next[g*32 +: 32];
       end
     end
 
-    assign level_valid[g*32 +: 32] = valid_group[g];
-    assign level_side[g*32 +: 32] = side_group[g];
+    assign level_valid[g*32 +: 32] = valid_bits;
+    assign level_side[g*32 +: 32] = side_bits;
   end
 
 endmodule

@@ -61,7 +61,6 @@ module shard_record_state
   localparam int GROUPS = RECORDS / 32;
 
   logic [RECORDS-1:0] valid;
-  logic [31:0]        valid_group [GROUPS];
   logic [STASH-1:0]   stash_valid;
   record_t [STASH-1:0] stash;
 
@@ -98,8 +97,10 @@ module shard_record_state
         group_hint[engine_hint_pointer[e][10:5]] = 1'b1;
   end
 
+  // one register per group, as in the level table
   for (genvar g = 0; g < GROUPS; g++) begin : g_valid
-    logic group_clk;
+    logic        group_clk;
+    logic [31:0] valid_bits;
 
     mbo_clock_gate u_gate (
       .clk         (clk),
@@ -110,12 +111,12 @@ module shard_record_state
 
     always_ff @(posedge group_clk) begin
       if (!rst_n)
-        valid_group[g] <= '0;
+        valid_bits <= '0;
       else
-        valid_group[g] <= (valid_group[g] | set_onehot[g*32 +: 32]) & ~clear_onehot[g*32 +: 32];
+        valid_bits <= (valid_bits | set_onehot[g*32 +: 32]) & ~clear_onehot[g*32 +: 32];
     end
 
-    assign valid[g*32 +: 32] = valid_group[g];
+    assign valid[g*32 +: 32] = valid_bits;
   end
 
   // Way slots in stage M, given as one-hot row (bits 8:5) and column (bits 4:0) codes so
