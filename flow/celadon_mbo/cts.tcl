@@ -61,10 +61,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 
 # Each end's branch starts from the root's net through a driver at the
 # strip's edge, so that a sharp edge goes over the shard to the channel's
-# repeater, on M7 at double width and spacing; then the ends get trees of
-# their own, below their clock gates too. The balance below evens out the
-# ends against the strip.
-create_ndr -name clock_run -width {M4:M7 *2} -spacing {M4:M7 *2}
+# repeater, on M7 at double spacing; then the ends get trees of their own,
+# below their clock gates too. The balance below evens out the ends against
+# the strip. Their wires take the next width of the layers' width tables,
+# five times the least: the kit's rules bar widths at an even multiple of
+# the least (M4.W.3 to M7.W.3), which the double width of the earlier rule
+# was. Wider, a run over u_shard1 also has less than its 4.0 kohm (244 ps at
+# SS in sign-off's extraction of run top-ca, against 146 ps on the estimates
+# that the balance below works on).
+create_ndr -name clock_run -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 *2}
 set dbu [$block getDbUnitsPerMicron]
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal]} {
