@@ -168,16 +168,18 @@ module mbo_shard
   logic                             sweep_active;
   logic [INSTR_W-1:0]               swept_instrument;
   logic [SEQ_W-1:0]                 swept_seq_num;
-  logic [LEVEL_W-1:0]               swept_first;
-  logic [10:0]                      swept_end;
-  logic                             stash_swept;
+  logic [ENGINES-1:0]               engine_idle;
+  logic [ENGINES-1:0]               engine_start;
+  logic [ENGINES-1:0]               engine_single;
+  walk_job_t                        job;
   logic                             sweep_start;
+  logic                             sweep_early;
   command_t                         sweep_command;
   logic [10:0]                      sweep_low;
   logic [10:0]                      sweep_high;
   logic                             front_busy;
 
-  shard_front_end u_front (
+  shard_front_end #(.ENGINES(ENGINES)) u_front (
     .clk                   (clk),
     .rst_n                 (reset_n),
     .scan_en               (scan_en),
@@ -212,7 +214,6 @@ module mbo_shard
     .stash_hit_checks      (stash_hit_checks),
     .stash_free            (stash_free),
     .stash_free_index      (stash_free_index),
-    .stash_swept           (stash_swept),
     .buffer_hit            (buffer_hit),
     .buffer_match          (buffer_match),
     .buffer_entry          (buffer_entry),
@@ -251,9 +252,13 @@ module mbo_shard
     .dispatcher_busy       (dispatcher_busy),
     .sweep_active          (sweep_active),
     .swept_instrument      (swept_instrument),
-    .swept_first           (swept_first),
-    .swept_end             (swept_end),
+    .engine_idle           (engine_idle),
+    .engine_start          (engine_start),
+    .engine_single         (engine_single),
+    .job_level             (job.level),
+    .job_head              (job.entry.head),
     .sweep_start           (sweep_start),
+    .sweep_early           (sweep_early),
     .sweep_command         (sweep_command),
     .sweep_low             (sweep_low),
     .sweep_high            (sweep_high),
@@ -299,9 +304,6 @@ module mbo_shard
     .stash_hit_checks      (stash_hit_checks),
     .stash_free            (stash_free),
     .stash_free_index      (stash_free_index),
-    .swept_first           (swept_first),
-    .swept_end             (swept_end),
-    .stash_swept           (stash_swept),
     .hint_valid            (hint_valid),
     .hint_pointer          (hint_pointer),
     .set_valid             (set_valid),
@@ -395,6 +397,7 @@ module mbo_shard
   // sweeps
 
   logic                 dispatch_read;
+  logic                 dispatch_claim;
   logic [LEVEL_W-1:0]   dispatch_index;
   logic                 dispatch_reserve;
   logic [11:0]          dispatch_count;
@@ -403,9 +406,6 @@ module mbo_shard
   logic                 dispatch_ok;
   logic                 close;
   logic [TICKET_W-1:0]  close_ticket;
-  logic [ENGINES-1:0]   engine_idle;
-  logic [ENGINES-1:0]   engine_start;
-  walk_job_t            job;
   logic [PRICE_W-1:0]   job_price;
   logic                 head_read;
   pointer_t             head_pointer;
@@ -423,10 +423,10 @@ module mbo_shard
     .sweep_active     (sweep_active),
     .swept_instrument (swept_instrument),
     .swept_seq_num    (swept_seq_num),
-    .swept_first      (swept_first),
-    .swept_end        (swept_end),
+    .early            (sweep_early),
     .level_valid      (level_valid),
     .level_side       (level_side),
+    .level_claim      (dispatch_claim),
     .level_read       (dispatch_read),
     .level_read_index (dispatch_index),
     .level_rdata      (level_rdata),
@@ -466,9 +466,9 @@ module mbo_shard
       .start_read      (head_grant),
       .job_in          (job),
       .sweep_seq_num   (swept_seq_num),
-      .sweep_instrument (swept_instrument),
       .job_price       (job_price),
       .idle            (engine_idle[e]),
+      .single          (engine_single[e]),
       .request         (engine_request[e]),
       .request_pointer (engine_pointer[e]),
       .request_write   (engine_write[e]),
@@ -511,7 +511,6 @@ module mbo_shard
   logic [3:0]        level_we;
   logic [3:0][7:0]   level_addr;
   logic [3:0][127:0] level_wdata;
-
   shard_bank_crossbar #(.ENGINES(ENGINES)) u_crossbar (
     .way_claim            (way_claim),
     .way_read             (way_read),
@@ -551,7 +550,7 @@ module mbo_shard
     .queue_banks          (queue_banks),
     .queue_fire           (queue_fire),
     .dispatch_read        (dispatch_read),
-    .dispatch_busy        (dispatcher_busy),
+    .dispatch_claim       (dispatch_claim),
     .dispatch_index       (dispatch_index),
     .finish_request       (finish_request),
     .finish_write         (finish_write),

@@ -49,7 +49,7 @@ module shard_bank_crossbar
   input  logic [3:0]                  queue_banks,
   output logic [1:0]                  queue_fire,
   input  logic                        dispatch_read,
-  input  logic                        dispatch_busy,
+  input  logic                        dispatch_claim,
   input  logic [LEVEL_W-1:0]          dispatch_index,
   input  logic [ENGINES-1:0]          finish_request,
   input  logic [ENGINES-1:0]          finish_write,
@@ -220,7 +220,7 @@ module shard_bank_crossbar
   logic       levels_busy;
 
   always_comb begin
-    levels_busy = front_busy | dispatch_busy;
+    levels_busy = front_busy | dispatch_claim;
     queue_bank = queue_banks;
     for (int k = 0; k < 2; k++)
       queue_fire[k] = queue_request[k] & ~levels_busy;

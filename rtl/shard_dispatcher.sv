@@ -24,11 +24,11 @@ module shard_dispatcher
   output logic                sweep_active,
   output logic [INSTR_W-1:0]  swept_instrument,
   output logic [SEQ_W-1:0]    swept_seq_num,
-  output logic [LEVEL_W-1:0]  swept_first,
-  output logic [10:0]         swept_end,
+  input  logic                early,
 
   input  logic [LEVELS-1:0]   level_valid,
   input  logic [LEVELS-1:0]   level_side,
+  output logic                level_claim,
   output logic                level_read,
   output logic [LEVEL_W-1:0]  level_read_index,
   input  logic [3:0][127:0]   level_rdata,
@@ -120,23 +120,22 @@ module shard_dispatcher
   logic [3:0]           tick_log2;
   bound_t               low;
   bound_t               high;
-  logic [10:0]          ladder_end;
 
-  assign capture = ~busy & ~sweep_active;
+  // The engines keep what they need of their sweep, so the next one may load its
+  // parameters as soon as the search has handed out every level.
+  assign capture = ~busy;
   assign sweep_kind = (command.kind == CMD_FILL) | (command.kind == CMD_PURGE);
-  assign ladder_end = {1'b0, command.first_level} + command.level_count;
 
-  shard_register #(.WIDTH($bits(event_header_t) + PRICE_W + LEVEL_W + 4 + 11)) u_sweep (
+  shard_register #(.WIDTH($bits(event_header_t) + PRICE_W + LEVEL_W + 4)) u_sweep (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (capture & sweep_kind),
     .d       ({event_header_t'({command.seq_num, command.instrument, command.side, command.feed,
                                 command.order_id, command.quantity}),
-               command.aux_price, command.first_level, command.tick_log2, ladder_end}),
-    .q       ({header, base_price, first_level, tick_log2, swept_end})
+               command.aux_price, command.first_level, command.tick_log2}),
+    .q       ({header, base_price, first_level, tick_log2})
   );
 
-  assign swept_first = first_level;
   assign swept_instrument = header.instrument;
   assign swept_seq_num = header.seq_num;
 
@@ -234,9 +233,19 @@ module shard_dispatcher
     end
   end
 
+  // A fill that waited at the head has its first level read in the cycle of its start,
+  // from the search of the cycle before (early, from the front end).
+  logic searches;
+  logic early_hit;
+  logic early_miss;
+
   assign found_level = {picked_group, picked_bit} ^ {LEVEL_W{~ascending}};
   assign b_go = b_pending & searching & ~hold_valid;
-  assign level_read = b_go & group_found_q;
+  assign level_read = (b_go | early) & group_found_q;
+  assign level_claim = b_go | early;
+  assign searches = (command.quantity != '0) | (command.kind == CMD_PURGE);
+  assign early_hit = early & searches & group_found_q;
+  assign early_miss = early & searches & ~group_found_q;
   assign level_read_index = found_level;
 
   // level data: quantity to give up, ticket and engine
@@ -371,9 +380,10 @@ module shard_dispatcher
     end else begin
       if (start) begin
         busy <= 1'b1;
-        searching <= (command.quantity != '0) | (command.kind == CMD_PURGE);
-        finishing <= (command.quantity == '0) & (command.kind != CMD_PURGE);
-        b_pending <= 1'b1;
+        searching <= searches & ~early_miss;
+        finishing <= ~searches | early_miss;
+        b_pending <= ~early;
+        data_valid <= early_hit;
         ticket_made <= 1'b0;
       end else begin
         // stage A after every level found (when its data is due), stage B after every stage A
@@ -385,7 +395,7 @@ module shard_dispatcher
           searching <= 1'b0;
           finishing <= 1'b1;
         end
-        data_valid <= level_read;
+        data_valid <= b_go & group_found_q;
         if (data_valid & ~handoff)
           hold_valid <= 1'b1;
         else if (handoff)
@@ -412,8 +422,10 @@ module shard_dispatcher
       purge <= (command.kind == CMD_PURGE);
       ascending <= (command.kind == CMD_PURGE) | command.side;
       remaining <= command.quantity;
-      low <= bound_code(command_low, 1'b0);
-      high <= bound_code(command_high, 1'b0);
+      low <= (early & group_found_q & search_ascending) ? bound_code({1'b0, found_level}, 1'b1)
+                                                        : bound_code(command_low, 1'b0);
+      high <= (early & group_found_q & ~search_ascending) ? bound_code({1'b0, found_level}, 1'b0)
+                                                          : bound_code(command_high, 1'b0);
     end else begin
       if (handoff)
         remaining <= rest;

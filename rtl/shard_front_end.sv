@@ -5,7 +5,9 @@
 module shard_front_end
   import mbo_pkg::*;
   import shard_pkg::*;
-(
+#(
+  parameter int ENGINES = 2
+) (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
@@ -46,7 +48,6 @@ module shard_front_end
   input  logic [1:0]                       stash_hit_checks,
   input  logic                             stash_free,
   input  logic [4:0]                       stash_free_index,
-  input  logic                             stash_swept,
   input  logic [WAYS-1:0]                  buffer_hit,
   input  logic [WAYS-1:0]                  buffer_match,
   input  record_change_t [WAYS-1:0]        buffer_entry,
@@ -87,13 +88,17 @@ module shard_front_end
   output message_t                         deliver_message,
   output logic [2:0]                       deliver_status,
 
-  // sweep dispatcher
+  // sweep dispatcher and walk engines
   input  logic                             dispatcher_busy,
   input  logic                             sweep_active,
   input  logic [INSTR_W-1:0]               swept_instrument,
-  input  logic [LEVEL_W-1:0]               swept_first,
-  input  logic [10:0]                      swept_end,
+  input  logic [ENGINES-1:0]               engine_idle,
+  input  logic [ENGINES-1:0]               engine_start,
+  input  logic [ENGINES-1:0]               engine_single,
+  input  logic [LEVEL_W-1:0]               job_level,
+  input  pointer_t                         job_head,
   output logic                             sweep_start,
+  output logic                             sweep_early,
   output command_t                         sweep_command,
   output logic [10:0]                      sweep_low,
   output logic [10:0]                      sweep_high,
@@ -212,8 +217,11 @@ module shard_front_end
   logic                 m_valid;
   logic                 u_valid;
   /* verilator lint_off UNUSEDSIGNAL */
+  command_t             m_command;
   command_t             u_command;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [ENGINES-1:0]   m_walk;
+  logic [ENGINES-1:0]   u_walk;
 
   // the candidate: the parked event once its sweep is over, else the head register, else
   // on a quiet shard the input register
@@ -296,7 +304,45 @@ module shard_front_end
   assign ready = park_go ? park_ready : head_valid ? head_ready : fast_ready;
   assign new_level_free = ~kind.amend | ~level_write_busy[candidate.new_level[1:0]];
 
-  // events of the swept instrument or of the parked one wait, and so does the parked order
+  // Levels under walk. Each engine's level, head and instrument are copied at its start,
+  // and an entry stays valid for a cycle after its engine goes idle, so that a level bit the
+  // engine cleared in its last cycle has reached the dispatcher's search.
+  logic [ENGINES-1:0]                walk_valid;
+  logic [ENGINES-1:0]                walk_single;
+  logic [ENGINES-1:0][LEVEL_W-1:0]   walk_level;
+  pointer_t [ENGINES-1:0]            walk_head;
+  logic [ENGINES-1:0][INSTR_W-1:0]   walk_instrument;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_valid <= '0;
+      walk_single <= '0;
+    end else begin
+      walk_valid <= engine_start | ~engine_idle;
+      walk_single <= engine_single;
+    end
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_walk
+    shard_register #(.WIDTH(LEVEL_W + PTR_W + INSTR_W)) u_walk (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (engine_start[e]),
+      .d       ({job_level, job_head, swept_instrument}),
+      .q       ({walk_level[e], walk_head[e], walk_instrument[e]})
+    );
+  end
+
+  function automatic logic walked(input logic [ENGINES-1:0] valid, input logic [ENGINES-1:0][INSTR_W-1:0] owner,
+                                  input logic [INSTR_W-1:0] instrument);
+    walked = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      walked = walked | (valid[e] & (owner[e] == instrument));
+  endfunction
+
+  // events of an instrument under walk or of the parked one wait, and so does the parked order
+  logic head_walked;
+  logic fast_walked;
   logic head_held;
   logic fast_held;
   logic head_parked_order;
@@ -304,10 +350,10 @@ module shard_front_end
   logic held;
   logic parked_order;
 
-  assign head_held = sweep_active & ((head_command.instrument == swept_instrument)
-                                     | (park_valid & (head_command.instrument == park_command.instrument)));
-  assign fast_held = sweep_active & ((fast_command.instrument == swept_instrument)
-                                     | (park_valid & (fast_command.instrument == park_command.instrument)));
+  assign head_walked = walked(walk_valid, walk_instrument, head_command.instrument);
+  assign fast_walked = walked(walk_valid, walk_instrument, fast_command.instrument);
+  assign head_held = head_walked | (sweep_active & park_valid & (head_command.instrument == park_command.instrument));
+  assign fast_held = fast_walked | (sweep_active & park_valid & (fast_command.instrument == park_command.instrument));
   assign head_parked_order = park_valid & (head_command.order_id == park_command.order_id);
   assign fast_parked_order = park_valid & (fast_command.order_id == park_command.order_id);
   assign held = head_valid ? head_held : fast_held;
@@ -357,25 +403,71 @@ module shard_front_end
   // an accept is parked, no later lookup issues either: a cancel could free a way that the
   // accept, issued again, would take, where in sequence order it found its set full.
   logic bounce_possible;
+  logic bounce;
   logic accept_blocked;
 
-  assign bounce_possible = u_kind.accept & sweep_active;
+  assign bounce_possible = u_kind.accept & (|u_walk);
   assign accept_blocked = sweep_active & park_valid & (kind.accept | (park_kind.accept & kind.lookup));
+
+  // An instrument's write-back may still be in the write structures until they have
+  // drained once since its last event issued. The register names that instrument, or
+  // marks a mix of several.
+  logic               write_pending;
+  logic               write_mixed;
+  logic [INSTR_W-1:0] write_instrument;
+  logic               write_drained;
+
+  assign write_drained = ~m_valid & ~u_valid & buffer_idle & (queue_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_mixed <= 1'b0;
+    end else if (issue) begin
+      write_pending <= 1'b1;
+      write_mixed <= write_pending & ~write_drained & (write_mixed | (candidate.instrument != write_instrument));
+    end else if (write_drained) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      write_instrument <= candidate.instrument;
+  end
+
+  // A sweep starts once no write of its instrument is pending, no engine walks its ladder
+  // and no event ahead of it can still be parked: an accept in stage M that may bounce
+  // holds it for one cycle, and in stage U only one that bounces.
+  logic head_fill_ready;
+  logic fast_fill_ready;
+  logic m_may_bounce;
+
+  function automatic logic written_clear(input logic pending, input logic mixed, input logic [INSTR_W-1:0] last,
+                                         input logic [INSTR_W-1:0] instrument);
+    written_clear = ~pending | (~mixed & (last != instrument));
+  endfunction
+
+  assign m_may_bounce = m_valid & (m_command.kind == CMD_ACCEPT) & (|m_walk);
+  assign head_fill_ready = written_clear(write_pending, write_mixed, write_instrument, head_command.instrument)
+                           & ~head_walked;
+  assign fast_fill_ready = written_clear(write_pending, write_mixed, write_instrument, fast_command.instrument)
+                           & ~fast_walked;
 
   always_comb begin
     issue = 1'b0;
     park_now = 1'b0;
     fill_go = 1'b0;
-    if (candidate_valid & ~m_valid & ~dispatcher_busy & ~bounce_possible) begin
-      if (park_go) begin
-        issue = claim & ready;
-      end else if (kind.sweep) begin
-        // a sweep starts on a quiet front end, with both write structures drained
-        fill_go = ~u_valid & ~park_valid & ~sweep_active & buffer_idle & (queue_count == 3'd0);
-      end else if (held) begin
-        park_now = ~park_valid & ~parked_order & reserve_ok;
-      end else if (~parked_order & ~accept_blocked) begin
-        issue = (claim | from_fast | ~kind.lookup) & reserve_ok & ready;
+    if (candidate_valid & ~dispatcher_busy) begin
+      if (kind.sweep) begin
+        fill_go = ~park_valid & ~m_may_bounce & ~bounce & (head_valid ? head_fill_ready : fast_fill_ready);
+      end else if (~m_valid & ~bounce_possible) begin
+        if (park_go)
+          issue = claim & ready;
+        else if (held)
+          park_now = ~park_valid & ~parked_order & reserve_ok;
+        else if (~parked_order & ~accept_blocked)
+          issue = (claim | from_fast | ~kind.lookup) & reserve_ok & ready;
       end
     end
   end
@@ -432,6 +524,23 @@ module shard_front_end
 
   assign sweep_start = fill_go;
 
+  // The dispatcher reads a sweep's first level in the cycle of its start when the fill has
+  // waited at the head for a cycle, since its search then ran on the same command and level
+  // bits. The flag is registered from the cycle before, so that the level banks are held
+  // for the read without a late decision, and a read whose fill does not start is unused.
+  logic early_next;
+
+  assign early_next = head_valid & head_kind.sweep & ~pop & ~dispatcher_busy & ~issue & ~park_valid & ~park_now
+                      & ~bounce & head_fill_ready
+                      & ((head_command.quantity != '0) | (head_command.kind == CMD_PURGE));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sweep_early <= 1'b0;
+    else
+      sweep_early <= early_next;
+  end
+
   // Reads go out for the candidate before the issue decision is known and are simply
   // unused when it waits. A way whose slot is empty holds nothing to compare, so its
   // bank stays free.
@@ -444,7 +553,6 @@ module shard_front_end
   assign new_level_index = candidate.new_level;
 
   // park register, loaded from the head or by an accept bounced in stage U
-  logic                 bounce;
   logic [WAYS-1:0][8:0] bounce_hash;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_bounce_hash
@@ -473,9 +581,6 @@ module shard_front_end
   // ---------------------------------------------------------------------------
   // stage M
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  command_t                         m_command;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [TICKET_W-1:0]              m_ticket;
   logic [WAYS-1:0][BANK_SLOT_W-1:0] m_slot;
   logic [WAYS-1:0][8:0]             m_hash;
@@ -496,15 +601,17 @@ module shard_front_end
       m_valid <= issue;
   end
 
-  // the feed went with the ticket, so the register leaves it out
+  // The feed went with the ticket, so the register leaves it out. The engines busy at issue
+  // go along, since only their levels can change the outcome of an accept.
   logic [CMD_W-2:0] m_command_kept;
 
-  shard_register #(.WIDTH(CMD_W - 1 + TICKET_W + WAYS * 9 + WAYS)) u_m_stage (
+  shard_register #(.WIDTH(CMD_W - 1 + TICKET_W + WAYS * 9 + WAYS + ENGINES)) u_m_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (issue),
-    .d       ({candidate[CMD_W-1:59], candidate[57:0], park_go ? park_ticket : reserve_ticket, candidate_hash, way_read}),
-    .q       ({m_command_kept, m_ticket, m_hash, m_read})
+    .d       ({candidate[CMD_W-1:59], candidate[57:0], park_go ? park_ticket : reserve_ticket, candidate_hash, way_read,
+               walk_valid}),
+    .q       ({m_command_kept, m_ticket, m_hash, m_read, m_walk})
   );
 
   assign m_command = command_t'({m_command_kept[CMD_W-2:58], 1'b0, m_command_kept[57:0]});
@@ -541,22 +648,20 @@ module shard_front_end
                m_ladder_end, m_bank_odd})
   );
 
-  // The swept range is copied next to its compares. The dispatcher loads it at a sweep's
-  // start, when the front end is empty and held, so the copy is never a cycle behind for
-  // an event that uses it.
-  logic [LEVEL_W-1:0] first_swept;
-  logic [10:0]        end_swept;
-
-  always_ff @(posedge clk) begin
-    first_swept <= swept_first;
-    end_swept <= swept_end;
-  end
-
   assign lookup_order_id = m_command.order_id;
   assign lookup_new_level = m_command.new_level;
   assign lookup_first_level = m_command.first_level;
   assign front_busy = m_valid;
   assign lookup_slot = m_slot;
+
+  // way slots that hold the head of a walked level
+  logic [WAYS-1:0][ENGINES-1:0] m_way_head;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++)
+      for (int e = 0; e < ENGINES; e++)
+        m_way_head[w][e] = ({1'b0, m_slot[w]} == walk_head[e]);
+  end
 
   // way records merged with the write buffer
   // The order identifier and level of a slot come either from a whole record waiting in
@@ -697,24 +802,25 @@ module shard_front_end
   logic [CMD_W-LEVEL_W-2:0] u_command_kept;
   logic [100:0]             u_new_kept;
 
-  logic [WAYS-1:0]  u_way_taken;
-  logic             u_stash_swept;
+  logic [WAYS-1:0]              u_way_taken;
+  logic [WAYS-1:0][ENGINES-1:0] u_way_head;
 
   logic u_level_present;
   logic u_level_side;
   logic u_new_present;
   logic u_new_side;
 
-  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + WAYS + 5))
+  shard_register #(.WIDTH(CMD_W - LEVEL_W - 1 + TICKET_W + 1 + 2 * PTR_W + 128 + 1 + LEVEL_W + 101 + WAYS
+                          + WAYS * ENGINES + ENGINES + 4))
     u_u_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (m_valid),
     .d       ({m_command[CMD_W-1:109], m_command[98:59], m_command[57:0], m_ticket, found, found_pointer,
                found_record, free_ok, free_pointer, level_index, new_level_entry[100:0], slot_valid,
-               stash_swept, m_level_present, m_level_side, m_new_present, m_new_side}),
+               m_way_head, m_walk, m_level_present, m_level_side, m_new_present, m_new_side}),
     .q       ({u_command_kept, u_ticket, u_found, u_found_pointer, u_found_record, u_free_ok, u_free_pointer, u_level,
-               u_new_kept, u_way_taken, u_stash_swept, u_level_present, u_level_side,
+               u_new_kept, u_way_taken, u_way_head, u_walk, u_level_present, u_level_side,
                u_new_present, u_new_side})
   );
 
@@ -743,14 +849,28 @@ module shard_front_end
                u_cancel, u_amend, u_price_base})
   );
 
-  // levels of the ladder under sweep, for the accepts that stage U may bounce
-  logic [WAYS-1:0] u_way_swept;
-  logic            u_found_swept;
+  // Orders that an engine busy at issue may still retire, for the accepts that stage U may
+  // bounce: any order of its level, or only the head once the engine has found that the
+  // head is the level's last order. The engine's flag comes a cycle late, which is still
+  // in time for an accept that issued after the engine's start. A walked order in a way
+  // decides the accept's slot only when every way before it is taken.
+  logic [WAYS-1:0] u_way_walked;
+  logic            u_found_walked;
 
   always_comb begin
-    for (int w = 0; w < WAYS; w++)
-      u_way_swept[w] = (u_way_level[w] >= first_swept) & ({1'b0, u_way_level[w]} < end_swept);
-    u_found_swept = u_found & (u_found_record.level >= first_swept) & ({1'b0, u_found_record.level} < end_swept);
+    for (int w = 0; w < WAYS; w++) begin
+      u_way_walked[w] = 1'b0;
+      for (int e = 0; e < ENGINES; e++)
+        u_way_walked[w] = u_way_walked[w] | (u_walk[e] & (u_way_level[w] == walk_level[e])
+                                             & (~walk_single[e] | u_way_head[w][e]));
+      for (int v = 0; v < w; v++)
+        u_way_walked[w] = u_way_walked[w] & u_way_taken[v];
+    end
+    u_found_walked = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      u_found_walked = u_found_walked | (u_walk[e] & (u_found_record.level == walk_level[e])
+                                         & (~walk_single[e] | (u_found_pointer == walk_head[e])));
+    u_found_walked = u_found_walked & u_found;
   end
 
   // level bank data, chosen by a one-hot bank code, a copy for each quarter of the word
@@ -878,9 +998,10 @@ module shard_front_end
     end
   end
 
-  // an accept whose outcome the sweep could still change waits in the park register
-  assign bounce = bounce_possible & (u_found_swept | (|(u_way_taken & u_way_swept))
-                                     | ((&u_way_taken) & u_stash_swept));
+  // An accept whose outcome a walk could still change waits in the park register. One
+  // that goes to the stash waits whenever an engine is busy, since the stash entries'
+  // levels are not compared.
+  assign bounce = bounce_possible & (u_found_walked | (|(u_way_taken & u_way_walked)) | (&u_way_taken));
 
   // outcome
   logic [2:0]  status;

@@ -32,9 +32,6 @@ module shard_record_state
   output logic [1:0]                       stash_hit_checks,
   output logic                             stash_free,
   output logic [4:0]                       stash_free_index,
-  input  logic [LEVEL_W-1:0]               swept_first,
-  input  logic [10:0]                      swept_end,
-  output logic                             stash_swept,
 
   // changes from stage U, and the registered slots they can name
   input  logic                             hint_valid,
@@ -309,18 +306,6 @@ module shard_record_state
   end
 
   assign stash_hit = |hit_onehot;
-
-  // A stash record of the ladder under sweep may be retired by it. Whether an entry lies in
-  // that ladder is registered. A record that stage U has just written is left out, since
-  // its level is never swept and the flag still belongs to the entry's last record.
-  logic [STASH-1:0] entry_swept;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STASH; i++)
-      entry_swept[i] <= (view[i].level >= swept_first) & ({1'b0, view[i].level} < swept_end);
-  end
-
-  assign stash_swept = |(stash_valid & entry_swept & ~written);
 
   always_comb begin
     stash_free = 1'b0;

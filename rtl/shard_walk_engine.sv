@@ -17,9 +17,9 @@ module shard_walk_engine
   input  logic              start_read,
   input  walk_job_t         job_in,
   input  logic [SEQ_W-1:0]  sweep_seq_num,
-  input  logic [INSTR_W-1:0] sweep_instrument,
   input  logic [PRICE_W-1:0] job_price,
   output logic              idle,
+  output logic              single,
 
   output logic              request,
   output pointer_t          request_pointer,
@@ -51,8 +51,10 @@ module shard_walk_engine
     DRAIN  = 3'd6
   } state_t;
 
-  // what the engine keeps of its job
+  // What the engine keeps of its job. The event's sequence number is kept too, since the
+  // dispatcher may start the next sweep while this one still walks.
   typedef struct packed {
+    logic [SEQ_W-1:0]    seq_num;
     logic [LEVEL_W-1:0]  level;
     pointer_t            tail;
     logic [PRIO_W-1:0]   arrivals;
@@ -104,8 +106,8 @@ module shard_walk_engine
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (start),
-    .d       ({job_in.level, job_in.entry.tail, job_in.entry.arrivals, job_in.entry.instrument, job_in.purge,
-               job_in.ticket, job_in.side}),
+    .d       ({sweep_seq_num, job_in.level, job_in.entry.tail, job_in.entry.arrivals, job_in.entry.instrument,
+               job_in.purge, job_in.ticket, job_in.side}),
     .q       (job)
   );
 
@@ -155,6 +157,24 @@ module shard_walk_engine
   assign full = job.purge | (remaining >= record.quantity);
   assign last = (pointer == job.tail) | (~job.purge & (remaining <= record.quantity));
 
+  // whether the held record is the level's first, so that a first that is also the last
+  // tells the front end that the walk retires no other order
+  logic first;
+  logic held_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      held_first <= 1'b0;
+    end else if (start) begin
+      first <= 1'b1;
+      held_first <= 1'b0;
+    end else if (data_cycle) begin
+      first <= 1'b0;
+      held_first <= first;
+    end
+  end
+
   shard_register #(.WIDTH($bits(record_t) + PTR_W + 2)) u_held (
     .clk     (clk),
     .scan_en (scan_en),
@@ -203,6 +223,7 @@ module shard_walk_engine
 
   // requests, none after the level's last order
   assign idle = (state == IDLE);
+  assign single = held_first & held_last;
   assign request = ((state == READ) & (~pending | (build & ~held_last))) | (state == WRITE);
   assign request_pointer = (state == WRITE) ? held_pointer : pointer;
   assign request_write = (state == WRITE);
@@ -229,7 +250,7 @@ module shard_walk_engine
   assign delta.ticket = job.ticket;
   assign delta.slot = queue.slot;
   assign delta.ticket_last = queue.ticket_last;
-  assign delta.message.seq_num = sweep_seq_num;
+  assign delta.message.seq_num = job.seq_num;
   assign delta.message.level_quantity = queue.level_quantity;
   assign delta.message.level_orders = queue.level_orders;
   assign delta.message.prio = queue.prio;
@@ -237,7 +258,7 @@ module shard_walk_engine
   assign delta.message.quantity = queue.quantity;
   assign delta.message.price = price;
   assign delta.message.order_id = queue.order_id;
-  assign delta.message.instrument = sweep_instrument;
+  assign delta.message.instrument = job.owner;
   assign delta.message.cause = job.purge ? 2'd3 : 2'd1;
   assign delta.message.side = job.side;
   assign delta.message.kind = queue.retire ? MSG_DELETE : MSG_MODIFY;
