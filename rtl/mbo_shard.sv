@@ -511,6 +511,7 @@ module mbo_shard
   logic [3:0]        level_we;
   logic [3:0][7:0]   level_addr;
   logic [3:0][127:0] level_wdata;
+
   shard_bank_crossbar #(.ENGINES(ENGINES)) u_crossbar (
     .way_claim            (way_claim),
     .way_read             (way_read),
