@@ -35,9 +35,17 @@ An event is one of these shapes, on either shard:
 * an accept, cancel or amend with a message, on the swept instrument or
   another one, or without a message (an empty slot) on another one,
 * a fill that finds nothing (an empty slot),
-* a fill over two levels of 1 and 1 orders, or 1 and 2,
+* a fill over two levels of 1 and 1 orders, on either instrument, or of 1
+  and 2,
 * a fill over three levels of 4, 2 and 1 orders, whose first level is deeper
   than the buffer.
+
+Fills of the other shapes sweep only the first instrument. The dispatcher
+takes the next fill once it has given every level of the last one to an
+engine and no engine walks the new fill's instrument, so sweeps of the two
+instruments walk side by side. An event waits while the dispatcher or an
+engine holds a level of its instrument, and a parked event issues once no
+sweep is left.
 
 The buffer follows the specified rule. The oldest unfinished ticket takes
 slots one at a time. A later level, or a later event, reserves its whole
@@ -107,7 +115,8 @@ liveness search ran for minutes on two events without finishing).
 Cover points show that the interesting states are reached: a later level
 reserving while a deeper level is unfinished, a full buffer, a beat with two
 levels of one sweep, an event parked and one of another instrument issued
-during a sweep, and a full feed buffer that backs up through the return
+during a sweep, a sweep that starts while another instrument's walk runs,
+and a full feed buffer that backs up through the return
 queue, the shard and its command credit until ``ev_tready`` is low.
 
 The model leaves out the message contents (deltas carry only their tags),
@@ -133,7 +142,11 @@ the read cycle, and each merge happens in the stage that the specification
 names. The walk engine retires one order every two cycles and writes the
 level back once. Only the stalls of the specification are modelled: one
 issue every two cycles, buffer and queue room, the swept instrument and the
-parked order, and a fill waiting for empty stages and write structures.
+parked order, and a fill waiting for the engine, the parked event and the
+writes of its own instrument. The writes are followed as in the RTL, by a
+register that names the instrument of the events issued since the stages and
+write structures were last empty, or marks a mix, so a fill may start beside
+events of the other instrument and their writes.
 
 A run starts from one of four books and then takes five events, each chosen
 from 35 (accepts, cancels, amends that keep or lose priority, fills of one
@@ -188,14 +201,16 @@ specification defines it and applies each event to it in stage U. It checks:
   buffer and queue never overflow, so the room rules (2 or 4 buffer entries,
   4 queue pushes) are enough,
 * the engine never meets a swept record in the write buffer or a swept
-  level in the queue,
+  level in the queue, which is what the write register must ensure (a fill
+  that ignores the register fails on it in under a second),
 * no event waits 24 cycles at issue, and the pipeline is idle within 24
   cycles of the last event.
 
 The cover points include every hazard of the specification: two events for
 one order in consecutive slots, two cancels of neighbouring records, an
 amend that moves an order to a level under sweep, a cancel that takes its
-record's pointers from the write buffer, and the unlink of a head whose
+record's pointers from the write buffer, a fill that starts beside writes of
+the other instrument, and the unlink of a head whose
 previous slot was retired by a fill and reused by another order.
 
 Removing any one bypass (the buffer merge in stage M, the queue merge in
@@ -214,11 +229,15 @@ uses in that cycle, instead of choosing its ports a cycle ahead.
 Results
 -------
 
-The table gives the last ``make model`` run (``model/results.txt``), with 8
-threads on a machine shared with other jobs. Over the runs made while the
-models were written, ``ordering`` took 190 to 215 s and ``shard_pipeline``
-115 to 185 s. The variants stop at their first error, so their state counts
-change from run to run.
+The table gives the last ``make model`` run (``model/results.txt``), made
+with 4 threads and a limit of 1,200 seconds (``make model THREADS=4
+LIMIT=1200``) after fills began to overlap sweeps of the other instrument.
+With 8 threads, over the runs made while the models were written and before
+that change, ``ordering`` took 190 to 215 s and ``shard_pipeline`` 115 to
+185 s. Both now visit about a quarter more states, so with 8 threads they
+may come close to the 300-second limit; that has not been tried. The
+variants stop at their first error, so their state counts change from run to
+run.
 
 .. list-table::
    :header-rows: 1
@@ -229,20 +248,20 @@ change from run to run.
      - Time
      - Result
    * - ``ordering``
-     - 22,856,428
-     - 210 s
+     - 28,450,435
+     - 469 s
      - no error, every cover point reached
    * - ``ordering_first_plan``
-     - 30,168
-     - under 1 s
+     - 88,180
+     - 1 s
      - deadlock, as expected
    * - ``shard_pipeline``
-     - 24,337,623
-     - 182 s
+     - 29,772,470
+     - 303 s
      - no error, every cover point reached
    * - ``shard_pipeline_stale_prev``
-     - 281,212
-     - 1 s
+     - 176,860
+     - 2 s
      - level differs from the book, as expected
 
 Findings

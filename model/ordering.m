@@ -19,7 +19,8 @@ const
 
   -- Event shapes: an accept, cancel or amend without a message or with one,
   -- then a fill that finds nothing, and fills over levels of 1 and 1, 1 and 2,
-  -- and DEEP, 2 and 1 orders. Instrument 0 is the one that fills sweep.
+  -- and DEEP, 2 and 1 orders. Every fill may sweep instrument 0, and the fill
+  -- over levels of 1 and 1 instrument 1 too.
   SINGLES: 2;
   SHAPES: 6;
   MAX_TOTAL: 7;
@@ -324,16 +325,16 @@ begin
   end;
 end;
 
+-- The dispatcher is done with a sweep once every level has gone to an engine;
+-- the engines may still walk while the next sweep starts.
 procedure settle_sweep(s: shard_t);
 begin
   if shard[s].sweeping then
     if shard[s].sweep_next = ev[shard[s].sweep_seq].levels then
-      if forall g: engine_t do !shard[s].engine[g].busy end then
-        shard[s].sweeping := false;
-        undefine shard[s].sweep_seq;
-        undefine shard[s].sweep_tickets;
-        undefine shard[s].sweep_next;
-      end;
+      shard[s].sweeping := false;
+      undefine shard[s].sweep_seq;
+      undefine shard[s].sweep_tickets;
+      undefine shard[s].sweep_next;
     end;
   end;
 end;
@@ -371,12 +372,26 @@ begin
   return true;
 end;
 
+function walked(s: shard_t; e: seq_t): boolean;
+begin
+  return exists g: engine_t do
+    shard[s].engine[g].busy & ev[shard[s].engine[g].seq].instrument = ev[e].instrument
+  end;
+end;
+
 function swept(s: shard_t; e: seq_t): boolean;
 begin
   if shard[s].sweeping then
-    return ev[shard[s].sweep_seq].instrument = ev[e].instrument;
+    if ev[shard[s].sweep_seq].instrument = ev[e].instrument then
+      return true;
+    end;
   end;
-  return false;
+  return walked(s, e);
+end;
+
+function any_sweep(s: shard_t): boolean;
+begin
+  return shard[s].sweeping | exists g: engine_t do shard[s].engine[g].busy end;
 end;
 
 function can_issue(s: shard_t): boolean;
@@ -390,7 +405,7 @@ begin
   if ev[e].sweep | swept(s, e) then
     return false;
   end;
-  if shard[s].park.busy & !shard[s].sweeping then
+  if shard[s].park.busy & !any_sweep(s) then
     return false;
   end;
   return dispatcher_idle(s) & shard[s].tickets < TICKETS & room(s, e, 0, 1);
@@ -418,7 +433,7 @@ begin
   if e = EVENTS then
     return false;
   end;
-  return ev[e].sweep & !shard[s].sweeping & !shard[s].park.busy;
+  return ev[e].sweep & !shard[s].sweeping & !shard[s].park.busy & !walked(s, e);
 end;
 
 -- release side
@@ -548,7 +563,7 @@ end;
 ruleset s: shard_t; shape: shape_t; instrument: instrument_t do
   rule "core offers an event"
     !pending & next_seq < EVENTS
-    & (shape = 0 -> instrument = 1) & (shape >= SINGLES -> instrument = 0)
+    & (shape = 0 -> instrument = 1) & (shape >= SINGLES & shape != SINGLES + 1 -> instrument = 0)
   ==>
   begin
     ev[next_seq].shard := s;
@@ -593,7 +608,7 @@ ruleset s: shard_t do
   var
     e: seq_t;
   begin
-    if shard[s].sweeping then
+    if any_sweep(s) then
       cover "event of another instrument issues during a sweep" true;
     end;
     e := shard[s].commands[0];
@@ -620,7 +635,7 @@ ruleset s: shard_t do
   end;
 
   rule "parked event issues after the sweep"
-    shard[s].park.busy & !shard[s].sweeping
+    shard[s].park.busy & !any_sweep(s)
   ==>
   begin
     write_delta(s, shard[s].park);
@@ -633,6 +648,9 @@ ruleset s: shard_t do
     e: seq_t;
   begin
     e := shard[s].commands[0];
+    if any_sweep(s) then
+      cover "sweep starts while another instrument's walk runs" true;
+    end;
     pop_command(s);
     shard[s].sweeping := true;
     shard[s].sweep_seq := e;
@@ -663,6 +681,7 @@ ruleset s: shard_t; g: engine_t do
     shard[s].engine[g].written := 0;
     shard[s].engine[g].reserved := false;
     shard[s].sweep_next := shard[s].sweep_next + 1;
+    settle_sweep(s);
   end;
 
   rule "engine reserves its level"

@@ -144,6 +144,10 @@ var
   park: event_r;
   park_busy: boolean;
   issued_last: boolean;
+  -- instrument whose writes may still wait in the write structures, or a mix
+  write_pending: boolean;
+  write_mixed: boolean;
+  write_instrument: instrument_t;
   stage_m: stage_m_r;
   stage_u: stage_u_r;
   engine: engine_r;
@@ -716,7 +720,10 @@ var
   engine_write: boolean;
   wait: boolean;
   u_level: level_r;
+  writes_drained: boolean;
+  written_clear: boolean;
 begin
+  writes_drained := !stage_m.busy & !stage_u.busy & buffer_count = 0 & queue_count = 0;
   valid_next := record_valid;
   level_next := level_valid;
   for x: slot_t do record_read[x] := false; end;
@@ -747,9 +754,16 @@ begin
     end;
   elsif head_busy then
     if head.kind = FILL then
-      if !issued_last & !stage_m.busy & !stage_u.busy & buffer_count = 0 & queue_count = 0
-         & !engine.busy & !park_busy then
+      -- only writes of the swept instrument hold a fill back
+      written_clear := !write_pending;
+      if write_pending then
+        written_clear := !write_mixed & write_instrument != head.instrument;
+      end;
+      if !engine.busy & !park_busy & written_clear then
         to_sweep := true;
+        if stage_m.busy | stage_u.busy | buffer_count > 0 | queue_count > 0 then
+          cover "fill starts beside writes of another instrument" true;
+        end;
       else
         wait := true;
       end;
@@ -965,7 +979,20 @@ begin
     stage_u_step(u_level, valid_next, level_next);
   end;
 
-  -- end of cycle
+  -- end of cycle: the write register follows issues until the write structures drain
+  if issue then
+    if write_pending & !writes_drained then
+      write_mixed := write_mixed | write_instrument != issue_ev.instrument;
+    else
+      write_mixed := false;
+    end;
+    write_pending := true;
+    write_instrument := issue_ev.instrument;
+  elsif writes_drained then
+    write_pending := false;
+    write_mixed := false;
+    undefine write_instrument;
+  end;
   record_valid := valid_next;
   level_valid := level_next;
   stage_u := next_u;
@@ -1040,6 +1067,9 @@ ruleset b: book_t do
     undefine park;
     park_busy := false;
     issued_last := false;
+    write_pending := false;
+    write_mixed := false;
+    undefine write_instrument;
     undefine stage_m;
     stage_m.busy := false;
     undefine stage_u;
