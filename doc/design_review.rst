@@ -130,7 +130,12 @@ Plan review
      - Holding the front end for a whole sweep drops a shard to one event per
        three cycles when accepts alternate with one-order fills.
      - medium
-     - Only events of the instrument under sweep are held.
+     - Only events of an instrument under walk are held. A fill waits only
+       for pending writes and walks of its own instrument and for an accept
+       ahead of it that may still be parked, so sweeps of different
+       instruments walk side by side, and a fill that has waited at the head
+       reads its first level in its start cycle. The bench measures 489
+       events per 1,000 cycles (179 before the change).
      - ``+test=sweep`` (shard event rate with fills on other instruments,
        after the sweep cases)
    * - R13
@@ -296,10 +301,17 @@ the bench.
        another instrument waits about 45 cycles, against the specification's
        statement that other instruments go on beside a sweep.
      - medium
-     - Open, with R12. Taking each level's ticket and reservation when the
-       dispatcher reads it, with a short queue of levels waiting for an
-       engine, would bound the wait at about two cycles a level.
-     - none: ``+test=workload`` measures one-order fills only (listed open)
+     - Open. Since R12's change a fill no longer waits for the sweep before
+       it, and a one-level fill holds issue for one or two cycles, but a level
+       still takes its ticket only as an engine takes it, so a fill over
+       more levels than there are free engines holds every issue until its
+       last level has an engine. Taking each level's ticket and reservation
+       when the dispatcher reads it, with a short queue of levels waiting
+       for an engine, would bound the wait at about two cycles a level. The
+       queued levels would then need their own sequence number and price,
+       and the held and bounce checks would have to cover them.
+     - none: ``+test=workload`` and ``+test=sweep`` measure the rate beside
+       one-order fills only (listed open)
    * - R24
      - An accept A is parked because a way holds an order of the ladder
        under sweep, and its ways and the stash are full, so in sequence order

@@ -171,8 +171,8 @@ Condition                          Reason
 no event issued in ``t-1``         stage M of this event must follow stage U of the last one
 its banks claimed                  a claim that fails two cycles in a row is dropped for one
                                    cycle, so that the write buffer and the engines can drain
-not for the instrument under       events of the swept instrument wait for the sweep (see
-sweep, and not the parked order    below)
+not for an instrument under walk,  events of an instrument whose level an engine walks
+and not the parked order           wait for the walk (see below)
 a reorder buffer slot              one ticket and one slot, never the last free slot unless no
                                    unfinished ticket is ahead
 record write buffer room           free entries, less those the change register will take, at
@@ -184,27 +184,75 @@ new level bank not being written   an amend reads its new level in stage I
 dispatcher idle                    its tickets must all be taken before a later event's
 =================================  ===========================================================
 
-A fill or purge also waits until stage U is empty, both write structures are
-empty and the last sweep has ended. It then goes to the dispatcher instead of
-stage M. A fill of quantity 0 goes too and returns an empty slot.
+A fill or purge goes to the dispatcher instead of stage M, so it needs
+neither the cycle rule nor the room checks, and it may start in the cycle
+after an event has issued. It waits only for what its own walk could meet:
 
-While a sweep runs, the first event of the swept instrument that is an
-accept, cancel or amend moves from the head register to the park register
-with its ticket, and later events issue around it. An event that would need
-the park register while it is full, a fill or purge, an event of the parked
-event's instrument and an event with the parked order's identifier wait at
-the head. When the sweep ends the parked event issues before the queue.
+=================================  ===========================================================
+Condition                          Reason
+=================================  ===========================================================
+dispatcher idle                    one sweep is searched at a time
+no write of its instrument         the engines and the dispatcher read the banks without the
+pending                            write structures
+no engine walking its instrument   a later sweep must see the earlier one's write-back
+park register empty                the parked event comes first
+no accept ahead that may park      in stage M an accept that an engine busy at its issue
+                                   could bounce, in stage U one that bounces
+=================================  ===========================================================
 
-An accept of another instrument can still meet the sweep: its identifier may
-belong to an order that the sweep is about to retire, or its way slots and
+A fill of quantity 0 goes too and returns an empty slot.
+
+The pending writes are followed by instrument. A register takes the
+instrument of each event that issues, and is cleared in a cycle in which
+stages M and U are empty, the record write buffer is idle and the level write
+queue is empty. When events of two instruments issue before it clears, it
+marks a mix, and a fill of any instrument then waits for the clear. The
+register is coarse, but with accepts of one instrument between fills of
+others it never holds a fill back.
+
+Each engine keeps its sweep's sequence number, and the level entry names the
+instrument, so the dispatcher takes the next fill as soon as it has handed
+out every level of the last one. Sweeps of different instruments then walk
+side by side, at most one in each engine. The front end copies each engine's
+level, head pointer and instrument at the engine's start and keeps the copy
+valid for a cycle after the engine goes idle.
+
+While an engine walks a level of an instrument, the first event of that
+instrument that is an accept, cancel or amend moves from the head register
+to the park register with its ticket, and later events issue around it. An
+event that would need the park register while it is full, a fill or purge,
+an event of the parked event's instrument and an event with the parked
+order's identifier wait at the head. When every sweep has ended the parked
+event issues before the queue.
+
+An accept of another instrument can still meet a walk: its identifier may
+belong to an order that an engine is about to retire, or its way slots and
 the stash may hold such orders, so that the slot it takes depends on how far
-the sweep has gone. Stage U then drops the accept's effects and moves it to
-the park register instead, to issue again once the sweep has ended. So that
-the park register is free for it, an accept issues during a sweep only while
-the park register is empty, and nothing issues in the cycle in which such an
-accept is in stage U. While such an accept is parked, no accept, cancel or
-amend issues at all, because a cancel could free a way that the accept takes
-when it issues again, where in sequence order it found its set full.
+the walk has gone. Only engines that were busy when the accept issued count,
+since a later sweep comes after it in sequence order. Stage U compares the
+found order's level and the way levels with those engines' levels, and
+bounces the accept when
+
+* the found order lies on such a level,
+* the first taken way with no free way before it holds an order on such a
+  level (a free way before it decides the slot anyway), or
+* every way is taken, so that the stash decides, whatever the levels of its
+  entries.
+
+Once an engine has found that its level's head is also the level's last
+order, only the head can still be retired, and the compare with that engine
+asks for the head slot alone. Stage M compares the way slots with the
+engines' heads for that, and the engine's flag reaches the front end
+through a register, which is still in time for an accept that issued after
+the engine's start.
+
+A bounced accept's effects are dropped, and it moves to the park register
+instead, to issue again once every sweep has ended. So that the park
+register is free for it, an accept issues during a sweep only while the park
+register is empty, and nothing issues in the cycle in which such an accept is
+in stage U. While such an accept is parked, no accept, cancel or amend issues
+at all, because a cancel could free a way that the accept takes when it
+issues again, where in sequence order it found its set full.
 
 Reorder buffer
 --------------
@@ -305,10 +353,21 @@ data arrives, stage A runs again on the narrowed range while the level, its
 quantity to give up and a reorder buffer ticket go to a free walk engine, so
 the dispatcher hands out at most one level every two cycles.
 
-While no sweep runs, stage A runs every cycle on the command that the front
-end offers (the head register, else the input register), before the start
-decision is known, so that stage B can read the first level in the cycle
-after the start. A downward sweep (a fill of the bid side) reverses the
+While the dispatcher is idle, stage A runs every cycle on the command that
+the front end offers (the head register, else the input register), before
+the start decision is known, so that stage B can read the first level in the
+cycle after the start. A fill that has already waited a cycle at the head
+has its first level read in the start cycle itself, from the search of the
+cycle before, which ran on the same command and the same level bits of its
+ladder. The front end registers that case a cycle ahead from the head
+register, stage M and the conditions of *Stalls*, so the level banks are held
+for the read without a late decision, and a read whose fill does not start
+after all is not used. The first level's data then arrives a cycle after the
+start, and an accept can issue two cycles after a one-level fill.
+
+The dispatcher holds the level banks only in the cycles in which it may read,
+not for the whole search, so that an engine of an earlier sweep can write its
+level back while the dispatcher waits for an engine. A downward sweep (a fill of the bid side) reverses the
 ladder before stage A, so that both directions look for the lowest set bit.
 The search bounds are kept as registered group and bit codes, and the level
 just found becomes the new bound, exclusive on the lower side, so no adder
@@ -351,9 +410,10 @@ code (bits 4:0), from which stage M selects the record valid bits without a
 decoder. The level checks of a found order (whether an amend stays on its
 level, and whether the level lies in the command's ladder) run on every way's
 level and every stash entry beside the compares, and are picked with the
-hit. The sweep checks of an accept compare the registered way levels and the
-found level with the swept range in stage U, away from the level bank
-address.
+hit. The bounce checks of an accept compare the registered way levels, the
+found level and pointer, and the head compares of stage M with the front
+end's copies of the engines' levels and heads in stage U, away from the
+level bank address. They are equality compares on registers only.
 
 The valid and side bits of an accept's level and of an amend's new level are
 selected in stage M and carried to stage U, so the 1,024-way selects stay off
@@ -373,13 +433,12 @@ base made in stage M from the command (the ladder's first price less its
 first level shifted by the tick size) plus the level shifted by the tick
 size. The ladder's end and the shifted first level are made in stage I.
 
-The swept range is copied into the front end, and each stash entry keeps a
-registered flag for a level in the swept ladder. The dispatcher loads the
-range at the start of a sweep, when the front end is empty and waits for it,
-so neither is ever stale for an event in stages M and U. A stash entry that the
-event ahead has just written is left out of the flag, because its old flag
-may belong to the entry's last record and the new record's level is never
-swept.
+The copies of the engines' levels load at each engine's start, which comes
+after every event that the engine's sweep can bounce has issued, and an
+engine counted for an event keeps its job until that event has left stage
+U, because the next job needs a sweep that starts after the event. The
+stash entries carry no sweep flag: an accept bound for the stash bounces
+whenever an engine counts for it.
 
 An accept, cancel or amend reaches the return register five cycles after the
 command register takes it on the fast path, and six through the head
