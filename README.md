@@ -47,7 +47,7 @@ shard-ar, and from its slack and electrical checks on top-ca;
 | outline | 6:1 band, channels at most 10 µm | 218.9 x 295.9 µm | 218.8 x 1,313.3 µm (6.00:1), channels 7.02 and 8.64 µm |
 | cells after synthesis | plan 71,000 (shard), 38,000 (top) | 121,783 at two walk engines | 35,899 |
 | event to first message | at most 16 cycles | 15 cycles (accept 13, fill 15), the bench's `+test=workload` | |
-| shard event rate | one event per two cycles (500 per 1,000) | 503 on accepts and cancels over few levels; 179 to 181 with one-order fills beside them (R12, the bench's `+test=sweep`) | |
+| shard event rate | one event per two cycles (500 per 1,000) | 503 on accepts and cancels over few levels; 489 with one-order fills on other instruments beside them (R12, the bench's `+test=sweep`, on the RTL) | |
 | long sweep | about one delta a cycle | 841 per 1,000 cycles, the bench's `+test=sweep` | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
 | static IR drop | 3% per rail at 1.25 times peak | the shard's own drop 0.315% on VDD and 0.344% on VSS against its 0.6% (sign-off's IR check on run shard-ar; 0.682% before the M5 straps went to half the pitch) | not judged: the top's whole run of top-bl was killed before its IR check |
@@ -175,12 +175,14 @@ stand in `signoff/pending` with their figures):
 - The shard's slew: 39 pins over 0.32 ns at SS (worst 0.458 ns), among them
   scan enable pins that the ECO's repair with the enable free did not
   reach.
-- Rate beside fills (design review R12): a shard takes 179 to 181 events per
-  1,000 cycles when accepts alternate with one-order fills on other
-  instruments; the bench's sweep run fails on this check, on the RTL and
-  on both of the shard's netlists. Sign-off's coverage and mutation checks
-  need every run to pass, so they stay open. With two engines a fill over
-  several levels also holds other instruments until its last level has an
+- Rate beside fills (design review R12): a shard took 179 to 181 events per
+  1,000 cycles when accepts alternated with one-order fills on other
+  instruments. A fill now waits only for writes and walks of its own
+  instrument, sweeps of different instruments walk side by side, and the
+  RTL's sweep run passes at 489. The netlists of runs shard-am and shard-ar
+  predate the change, so the gate simulations, coverage and mutation checks
+  that failed on it are still to be run again. With two engines a fill over
+  several levels still holds other instruments until its last level has an
   engine (R23).
 - Size: the shard synthesizes to 121,783 cells, over the plan's 71,000 and
   over the 110,000 that the specification gives for one whole sign-off run
