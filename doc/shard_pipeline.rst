@@ -228,14 +228,14 @@ event issues before the queue.
 An accept of another instrument can still meet a walk: its identifier may
 belong to an order that an engine is about to retire, or its way slots and
 the stash may hold such orders, so that the slot it takes depends on how far
-the walk has gone. Only engines that were busy when the accept issued count,
-since a later sweep comes after it in sequence order. Stage U compares the
+the walk has gone. Only engines that were busy when the accept issued, or a
+cycle before, count, since a later sweep comes after it in sequence order. Stage U compares the
 found order's level and the way levels with those engines' levels, and
 bounces the accept when
 
 * the found order lies on such a level,
-* the first taken way with no free way before it holds an order on such a
-  level (a free way before it decides the slot anyway), or
+* a way in the run of taken ways from way 0 holds an order on such a level
+  (a free way before it decides the slot anyway), or
 * every way is taken, so that the stash decides, whatever the levels of its
   entries.
 
@@ -249,8 +249,9 @@ the engine's start.
 A bounced accept's effects are dropped, and it moves to the park register
 instead, to issue again once every sweep has ended. So that the park
 register is free for it, an accept issues during a sweep only while the park
-register is empty, and nothing issues in the cycle in which such an accept is
-in stage U. While such an accept is parked, no accept, cancel or amend issues
+register is empty, no accept, cancel or amend issues in the cycle in which
+such an accept is in stage U, and a fill starts then only if the accept does
+not bounce. While such an accept is parked, no accept, cancel or amend issues
 at all, because a cancel could free a way that the accept takes when it
 issues again, where in sequence order it found its set full.
 

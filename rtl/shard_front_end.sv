@@ -397,11 +397,12 @@ module shard_front_end
   logic park_now;
   logic fill_go;
 
-  // An accept of another instrument during a sweep may meet an order that the sweep is
-  // about to retire, and stage U then parks it until the sweep ends. Nothing issues while
-  // such an accept is in stage U, and the next one waits for a free park register. While
-  // an accept is parked, no later lookup issues either: a cancel could free a way that the
-  // accept, issued again, would take, where in sequence order it found its set full.
+  // An accept of another instrument during a sweep may meet an order that an engine is
+  // about to retire, and stage U then parks it until every sweep ends. No lookup issues
+  // while such an accept is in stage U, and the next one waits for a free park register.
+  // While an accept is parked, no later lookup issues either: a cancel could free a way
+  // that the accept, issued again, would take, where in sequence order it found its set
+  // full.
   logic bounce_possible;
   logic bounce;
   logic accept_blocked;
