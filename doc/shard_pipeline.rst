@@ -229,9 +229,9 @@ An accept of another instrument can still meet a walk: its identifier may
 belong to an order that an engine is about to retire, or its way slots and
 the stash may hold such orders, so that the slot it takes depends on how far
 the walk has gone. Only engines that were busy when the accept issued, or a
-cycle before, count, since a later sweep comes after it in sequence order. Stage U compares the
-found order's level and the way levels with those engines' levels, and
-bounces the accept when
+cycle before, count, since a later sweep comes after it in sequence order.
+Stage U compares the found order's level and the way levels with those
+engines' levels, and bounces the accept when
 
 * the found order lies on such a level,
 * a way in the run of taken ways from way 0 holds an order on such a level
@@ -366,13 +366,15 @@ for the read without a late decision, and a read whose fill does not start
 after all is not used. The first level's data then arrives a cycle after the
 start, and an accept can issue two cycles after a one-level fill.
 
+A downward sweep (a fill of the bid side) reverses the ladder before stage A,
+so that both directions look for the lowest set bit. The search bounds are
+kept as registered group and bit codes, and the level just found becomes the
+new bound, exclusive on the lower side, so no adder sits between stage B and
+the next stage A.
+
 The dispatcher holds the level banks only in the cycles in which it may read,
 not for the whole search, so that an engine of an earlier sweep can write its
-level back while the dispatcher waits for an engine. A downward sweep (a fill of the bid side) reverses the
-ladder before stage A, so that both directions look for the lowest set bit.
-The search bounds are kept as registered group and bit codes, and the level
-just found becomes the new bound, exclusive on the lower side, so no adder
-sits between stage B and the next stage A.
+level back while the dispatcher waits for an engine.
 
 An engine reads one record every two cycles. In the first cycle the record
 arrives and is registered with its two compares against the quantity still
