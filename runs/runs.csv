@@ -135,3 +135,12 @@ top-by,2026-12-21,celadon_mbo,route,trial of commit ad10599 with each incoming m
 top-bz,2026-12-21,celadon_mbo,route,trial of commit 8e42464 on the views of run shard-ao with soft blockages beside the feed buffers,35899,,,218.81 x 1313.28,,,,,,,20% of the die over what detailed routing can fill; 1774 gcell edges short,not routed,202% near 135.7 13.7 in the south end; stopped at global route
 top-ca,2026-12-21,celadon_mbo,final,flow of commit 8e42464 in the CI run of a clean clone (8 threads) with its shard as run shard-ar,35899,51420,,218.81 x 1313.28,65.0,2.1,2.5,-416.7,-353039,-5.7,16% of the die over what detailed routing can fill; 2 gcell edges short,7358,place -119.8 tree -223.4 (strip tree 307.5 to 320.1 ps; groups 652 to 663 ps); no ECO since the extraction refused the route; flow check func -789.9 hold -37.3 shift hold -63.1 on placement estimates
 shard-as,2026-12-21,mbo_shard,eco,trial of run shard-ar's ECO with a second timing repair after the slew repair,121783,,,218.92 x 295.92,,,,,,,0 router violations,45 after 20 minutes of the ECO's route,59 cells resized (18 up); the ECO's route did not settle; stopped; not kept
+top-cb,2026-12-22,celadon_mbo,route,trial of commit 98267d5 with the top's area at its measured growth (placed growth 1.56 for 1.47),35899,,,218.81 x 1317.60,,,,-189.8,-146444,0.5,9% of the die over what detailed routing can fill; 929 gcell edges short,182080 after the first pass,strip 101.52 um (6.02:1); place -56.4 tree -189.8; the crowding moved to the north channel (171% near 58.1 1008.9); stopped
+top-cc,2026-12-22,celadon_mbo,route,trial of commit 98267d5 with the directory SRAMs at the strip's middle height,35899,,,218.81 x 1313.28,,,,-382.8,-355140,-22.4,9% of the die over what detailed routing can fill; 182 gcell edges short,5670,place -86.3 tree -243.1 route -382.8 on estimates; first pass 59783 (top-ca 138871); violations moved to the north end (1965 at x 20-60) and the south end (1214 at x 120-140); 506 at feed buffer 0's corner (top-ca 1715)
+top-cd,2026-12-22,celadon_mbo,route,trial of top-cb and top-cc together,35899,,,218.81 x 1317.60,,,,-199.1,-176740,-0.4,15% of the die over what detailed routing can fill; 317 gcell edges short,70493 after five passes,first pass 148152; stopped
+top-ce,2026-12-22,celadon_mbo,route,trial of top-cb with double spacing on M7 for the 3106 nets whose pins stand over half a shard apart,35899,,,218.81 x 1317.60,,,,,,,59% of the die over what detailed routing can fill; 1696 gcell edges short,not routed,200% near (213.2 318.1) over u_shard2; stopped at global route
+top-cf,2026-12-22,celadon_mbo,route,trial of top-cc with the clock runs at five times the least width (commit 652d67c),35899,,,218.81 x 1313.28,,,,-235.2,-157024,-9.7,10% of the die over what detailed routing can fill; 113 gcell edges short,10956 after nine passes,first pass 163877; stopped
+shard-at,2026-12-22,mbo_shard,eco,trial of run shard-ar's ECO repairing hold at SS TT and FF with a second pass at zero margin,121783,,,218.92 x 295.92,,,,,,,,not routed,3832 then 3060 hold buffers; 15973 nets to reroute; stopped
+shard-au,2026-12-22,mbo_shard,eco,trial of run shard-ar's ECO repairing hold at SS TT and FF with a 5 ps margin,121783,,,218.92 x 295.92,,,,,,,,18 to 117 for many passes,624 hold ends; 3832 hold buffers; 9427 nets to reroute; the ECO's route did not settle; stopped
+shard-av,2026-12-22,mbo_shard,eco,trial of commit 98267d5's shard with hold repaired at SS TT and FF at the route and ECO stages,121783,,,218.92 x 295.92,,,,-62.0,,,,81 for many passes,route stage: 4284 hold ends and 10896 hold buffers at FF on global-route estimates (scan hops); ECO 3381 buffers 9378 nets; stopped
+shard-aw,2026-12-22,mbo_shard,eco,trial of commit a2c9932's shard (overlapping sweeps) with hold repaired at SS TT and FF at the route and ECO stages (8 threads),121369,,,218.92 x 295.92,,,,-87.5,-122900,1.0,0 gcell edges short,0,route -77.5 (TNS -120.5 ns); ECO 3130 hold buffers and 7935 nets rerouted; hold +1.0 ps at SS TT and FF on the flow's extraction; worst paths u_dispatcher.remaining[23] and group_first_q; synthesis estimate -155 ps
