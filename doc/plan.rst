@@ -164,8 +164,9 @@ The chip brings ``clk`` to the middle of the middle strip's west edge. The
 top's tree drives its own registers and the ``clk`` pin of each shard, which
 lies on the shard's inner edge. The clocks of ``u_shard0`` and ``u_shard3``,
 and the branches to both end strips, leave the strip through a driver at its
-edge and run on M7 over the inner shard at double width and spacing, to a
-buffer in the channel. The strip's tree is built first, without the ends,
+edge and run on M7 over the inner shard at five times the least width and
+double spacing (the kit's width rules bar even multiples of the least width on M4 to
+M7), to a buffer in the channel. The strip's tree is built first, without the ends,
 whose long branches would otherwise set its balance. Then the strip, each
 shard (its pin's arrival plus the insertion delay of its timing view) and
 each end's clock gates are brought to within 10 ps of the latest by buffers
@@ -173,6 +174,15 @@ ahead of whichever is early; the strip's tree is the one that waits, since a
 shard's own tree takes about 425 ps at SS. The macros' clock pins hang on
 the register tree, not on a tree of their own, so that a macro is clocked
 with the registers that feed and read it.
+
+The balance works on the flow's estimates, and those understate the runs
+over the shards. In sign-off's extraction of the routed top (run top-ca) the
+north end's first run took 244.5 ps at SS against 146.0 ps estimated, so the
+north end's registers were clocked 117 ps after the strip's at SS and 144 ps
+at FF, and ``u_shard0``'s clock 113 and 125 ps after it, where the balance
+had aimed within 10 ps. The event inputs' hold misses at the top follow from
+that. Balancing on extracted delays needs a routed top whose extraction the
+flow accepts, which it does not have yet.
 
 Registers that hold state while idle are clocked through ``mbo_clock_gate``,
 an ICG whose test enable is tied to ``scan_en``. Every gated register
@@ -586,6 +596,19 @@ the channel, such a run takes about 280 ps, most of it in the two wires over
 the shards (about 90 ps each) and in the slow edges at their far ends. An
 event input has 833 - 330 - 25 = 478 ps from its pin to the event register,
 and a feed output has 833 - 375 - 25 = 433 ps from its register to its pin.
+
+Sign-off's extraction of the routed top (run top-ca) gives the runs over the
+shards far more than these estimates: about 4.4 kohm and 42 fF at the median
+of the 3,003 nets over 4 kohm, and up to 8.3 kohm and 121 fF in the densest
+bundles, where neighbours at the least spacing give most of the load. Such a
+wire alone has edges of 1 ns and more at its far end, and 1,842 of the 1,885
+pins over the slew limit stand there. A buffer at the receiving end cannot
+help and no cell stands over a shard, so the remedy lies in the shards: a
+repeater inside each inner shard for every bus that crosses it (a pin pair
+and a buffer in the shard's abstract), or fewer crossing wires. Double
+spacing for the crossing nets alone does not fit (run top-ce: the M7 tracks
+over a shard, about 2,860 once the straps are taken off, against about 1,440
+wires over ``u_shard2`` at twice the pitch). Neither remedy is built.
 
 The 150 ps on the shard's side is tight once the tree is built. An input
 path starts from the reference register's late clock and is captured on the
