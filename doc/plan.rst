@@ -165,9 +165,9 @@ top's tree drives its own registers and the ``clk`` pin of each shard, which
 lies on the shard's inner edge. The clocks of ``u_shard0`` and ``u_shard3``,
 and the branches to both end strips, leave the strip through a driver at its
 edge and run on M7 over the inner shard at five times the least width and
-double spacing (the kit's width rules bar even multiples of the least width on M4 to
-M7), to a buffer in the channel. The strip's tree is built first, without the ends,
-whose long branches would otherwise set its balance. Then the strip, each
+double spacing (the kit's width rules bar even multiples of the least width
+on M4 to M7), to a buffer in the channel. The strip's tree is built first,
+without the ends, whose long branches would otherwise set its balance. Then the strip, each
 shard (its pin's arrival plus the insertion delay of its timing view) and
 each end's clock gates are brought to within 10 ps of the latest by buffers
 ahead of whichever is early; the strip's tree is the one that waits, since a
