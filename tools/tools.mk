@@ -6,8 +6,10 @@ THREADS ?= 8
 SYNTH = THREADS=$(THREADS) gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
-# place and route: laypnr runs one flow script and exits
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+# place and route: laypnr runs one flow script and exits, with the hooks of
+# tools/pnr_hooks.tcl
+FLOW_HOOKS = tools/pnr_hooks.tcl
+PNR = env FLOW_HOOKS=$(FLOW_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # simulation and equivalence
 SIM = poppy sim

@@ -1,0 +1,26 @@
+# Hooks of the layout flow for laypnr: settings and steps of its own that the
+# flow's OpenROAD scripts leave to this file (flow_hook in
+# flow/common/stage.tcl). The make include passes its path as FLOW_HOOKS.
+
+# After each read of a mode's constraints. laypnr prices area against period
+# at 1.2% of area for 1% of period and stopped the shard's repairs there
+# with slack missed and room left (RSZ-9933: 15,944 um2 free at the tree
+# stage of CI's build of commit 14036a1). At 20 the shard's route stage
+# ended at -30.6 ps (TNS -9.6 ns) against -76.1 ps (TNS -101.2 ns), runs
+# shard-ba and shard-ax.
+proc hook_constraints {level mode} {
+    if {$level eq "mbo_shard"} {
+        set_opt_config -area_per_period 20
+    }
+}
+
+# After the ECO's route: rounds of timing repair on extracted wires, each
+# routed and extracted again, a round that loses taken back. The ECO's slew
+# repair leaves some paths slower than its timing repair left them; three
+# rounds took the shard's ECO from -65.9 ps to -20.7 ps (runs shard-ba and
+# shard-bc).
+proc hook_eco_routed {level rules} {
+    remove_fillers
+    repair_routed_timing -rounds 3 -hold_margin 0 -extract_args [list -ext_model_file $rules]
+    filler_placement {FILLER* DECAP*}
+}
