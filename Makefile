@@ -12,7 +12,7 @@ RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 SHARD_RTL ?= $(filter rtl/mbo_% rtl/shard_% $(RTL_PACKAGES),$(RTL_FILES))
 TOP_RTL ?= $(RTL_FILES)
 
-COMMON_FLOW = flow/common/libraries.tcl flow/common/stage.tcl flow/common/scan.tcl
+COMMON_FLOW = flow/common/libraries.tcl flow/common/stage.tcl flow/common/scan.tcl $(FLOW_HOOKS)
 
 # Both floorplans size the band from both synthesized netlists.
 BAND = flow/common/band.tcl $(BUILD)/$(SHARD)/synth/synth.v $(BUILD)/$(TOP)/synth/synth.v

@@ -53,6 +53,17 @@ proc read_constraints {level mode} {
         set_wire_rc -signal -layers $::signal_wire_layers
     }
     set_dont_use $layout_dont_use
+    flow_hook constraints $level $mode
+}
+
+# A hook is a procedure hook_NAME that the file named by FLOW_HOOKS may
+# define; the flow runs on without it. Returns whether one ran.
+proc flow_hook {name args} {
+    if {[info commands ::hook_$name] eq ""} {
+        return 0
+    }
+    ::hook_$name {*}$args
+    return 1
 }
 
 # a value rounded up to a step of the site grid
@@ -165,4 +176,8 @@ proc report_stage {level stage} {
     set channel [open $reports/$stage.summary w]
     puts $channel $summary
     close $channel
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
 }

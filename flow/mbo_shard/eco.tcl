@@ -42,18 +42,8 @@ set eco [eco_begin]
 delay_port_registers [port_registers] BUFx4_ASAP7_75t_L 12 3 0
 read_constraints $level repair
 
-# Repair here only upsizes and buffers: allowed to size down and remove
-# buffers as well, it resized 37,167 cells and routed 31,241 nets again in a
-# trial of the chains in bands (the route had ended at -88.5 ps).
-repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 5
-
-# Input ports whose registers the routed tree reaches after the mean keep a
-# hold miss when their setup is short too (-17.9 ps at ten ports, run
-# shard-aj). Hold is fixed at their setup's cost: a setup miss is one of
-# frequency, a hold miss is not.
-repair_timing -hold -hold_margin 0 -allow_setup_violations
-
+# Slew first, so that the timing repair below sees the slew buffers: placed
+# after it, they stood on the worst paths (a BUFx2 into 31 fF, run shard-ar).
 # Slew on the extracted wires, with a margin: run shard-am's sign-off found
 # 18 pins over 0.32 ns at SS, scan inputs at the ends of long chain hops
 # among them, where the flow's own timing saw two. Then the scan outputs
@@ -66,9 +56,22 @@ repair_design -slew_margin 40
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 40
 read_constraints $level repair
+# Repair here only upsizes and buffers: allowed to size down and remove
+# buffers as well, it resized 37,167 cells and routed 31,241 nets again in a
+# trial of the chains in bands (the route had ended at -88.5 ps).
+repair_timing -setup -skip_pin_swap -skip_size_down -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 5
+
+# Input ports whose registers the routed tree reaches after the mean keep a
+# hold miss when their setup is short too (-17.9 ps at ten ports, run
+# shard-aj). Hold is fixed at their setup's cost: a setup miss is one of
+# frequency, a hold miss is not.
+repair_timing -hold -hold_margin 0 -allow_setup_violations
+
 buffer_bare_outputs BUFx4_ASAP7_75t_L
 eco_legalize $eco
 eco_end $eco $level M6
+flow_hook eco_routed $level $platform_dir/rcx_patterns.rules
 save_stage $level eco
 
 extract_stage $level eco
