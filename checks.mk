@@ -8,6 +8,7 @@ SHARD ?= mbo_shard
 TOP ?= celadon_mbo
 BUILD ?= build
 SIDE = $(BUILD)/side
+SIGNOFF_OUT ?= $(BUILD)/signoff
 CASES = tests/cases
 
 # the final views of both levels; a placed layout can stand in with IDEAL_CLOCKS=1
@@ -17,11 +18,15 @@ SHARD_SPEF ?= $(BUILD)/$(SHARD)/final/final.spef
 SHARD_DB ?= $(BUILD)/$(SHARD)/final/final.odb
 TOP_NETLIST ?= $(BUILD)/$(TOP)/final/final.v
 TOP_DEF ?= $(BUILD)/$(TOP)/final/final.def
-TOP_SPEF ?= $(BUILD)/$(TOP)/final/final.spef
+# The flow's extraction refuses a routed top with router violations; the top's
+# SPEF then comes from sign-off's extraction at SS (its parasitics folder),
+# which the slow and the fast sessions both read.
+TOP_FLOW_SPEF = $(BUILD)/$(TOP)/final/final.spef
+TOP_SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/SS.spef
+TOP_SPEF ?= $(if $(wildcard $(TOP_FLOW_SPEF)),$(TOP_FLOW_SPEF),$(TOP_SIGNOFF_SPEF))
 TOP_DB ?= $(BUILD)/$(TOP)/final/final.odb
 IDEAL_CLOCKS ?= 0
 
-SIGNOFF_OUT ?= $(BUILD)/signoff
 VIEWS ?= $(BUILD)/views
 SLVT_MAX = 28
 
@@ -80,8 +85,10 @@ level-port-skew:
 	exit $$status
 
 # static IR drop of both levels' sign-off runs, added per rail
+IR_SHARD_REPORT ?= $(SIGNOFF_OUT)/$(SHARD)/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/$(TOP)/report.json
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --shard $(SIGNOFF_OUT)/$(SHARD)/report.json --top $(SIGNOFF_OUT)/$(TOP)/report.json
+	$(PYTHON) scripts/ir_sum.py --shard $(IR_SHARD_REPORT) --top $(IR_TOP_REPORT)
 
 # SRAM Liberty views without their own power, for sign-off's [[macro]] lib
 macro-views:
