@@ -276,8 +276,13 @@ the bench.
        of the slot under release can go ahead, and that includes the read
        stop, so the delta is written at once and fills the kept entry.
        *Shard front-end pipeline* now states the rule.
-     - none: no bench case drives other traffic at full rate across a level
-       change of a sweep (listed open)
+     - ``+test=model_cases`` (16 fills over two levels on one shard, each
+       followed by 16 accepts and cancels of another instrument at one event
+       per two cycles, with a bound of 300 idle cycles). A probe outside the
+       bench counted 26 releases stepping past a slot with the delta still
+       due, 7 of them arriving during a read stop (seed 1). The bench sees
+       only the ports, so a later RTL change could leave the case unreached
+       without a failure.
    * - R21
      - A fill, counted stage by stage from the documents, takes 16 cycles,
        not 15, and 17 when its command does not take the fast path.
@@ -322,8 +327,11 @@ the bench.
      - While an accept is parked, no accept, cancel or amend issues, so
        sequence order holds. The pipeline model has too few ways to reach
        the case.
-     - none: no bench case builds a full set with a swept order in it
-       (listed open)
+     - ``+test=model_cases`` (a full set and stash with the swept order in
+       one way, the accept parked behind a fill, and a cancel that frees one
+       of its ways, sent at once and 12 cycles later). The accept must be
+       rejected and never added. Only a cancel overtakes it, and the set is
+       full by every way being taken, not by the walked-order rule alone.
    * - R25
      - The plan's 12,000 flip-flops per shard and its port strip are out of
        date: the release queue, the engines' second deltas and the port

@@ -197,6 +197,11 @@ module celadon_mbo_tb;
   longint take_forbidden_from = -1;
   int first_full_occupancy = -1;
 
+  // adds published for one order id
+  bit watching = 1'b0;
+  logic [OID_W-1:0] watched_id = '0;
+  int watched_adds = 0;
+
   function automatic int expected_size(int feed);
     return feed == 0 ? expected0.size() : expected1.size();
   endfunction
@@ -234,6 +239,7 @@ module celadon_mbo_tb;
     last_activity = cycle;
     first_seen[feed] = 1'b0;
     seen = message_t'(data);
+    if (watching && seen.kind == MSG_ADD && seen.order_id == watched_id) watched_adds++;
     if (expected_size(feed) == 0) begin
       fail($sformatf("feed %0d published an unexpected message (tlast %0b): %s", feed, last, describe(seen)));
       return;
@@ -686,6 +692,40 @@ module celadon_mbo_tb;
   function automatic int take_rate();
     if (take_log.size() < 2) return 0;
     return int'((longint'(take_log.size() - 1) * 1000) / (take_log[take_log.size() - 1] - take_log[0]));
+  endfunction
+
+  // free stash entries of a shard in the model
+  function automatic int stash_free(int shard);
+    int count;
+    count = 0;
+    for (int entry = 0; entry < STASH; entry++) if (!model.books[shard].slot_used[RECORDS + entry]) count++;
+    return count;
+  endfunction
+
+  // Eight fresh order ids that share all four way slots. The slots must be free in the
+  // model and not in claimed, which holds the slots of sets sent since the model was last
+  // up to date.
+  function automatic void free_set(int shard, ref bit claimed [int], ref logic [OID_W-1:0] group [8]);
+    logic [OID_W-1:0] kernel [3];
+    bit fresh;
+    kernel[0] = 40'h00_0003_FFFF;
+    kernel[1] = 40'h00_07FC_01FF;
+    kernel[2] = 40'h0F_F800_01FF;
+    do begin
+      group[0] = stim.fresh_id();
+      fresh = 1'b1;
+      for (int way = 0; way < WAYS; way++) begin
+        int slot;
+        slot = way * 512 + int'(way_hash(group[0], way));
+        if (model.books[shard].slot_used[slot] || claimed.exists(slot)) fresh = 1'b0;
+      end
+    end while (!fresh);
+    for (int way = 0; way < WAYS; way++) claimed[way * 512 + int'(way_hash(group[0], way))] = 1'b1;
+    for (int member = 1; member < 8; member++) begin
+      group[member] = group[0];
+      for (int bit_index = 0; bit_index < 3; bit_index++) if (member[bit_index]) group[member] ^= kernel[bit_index];
+      stim.id_used[group[member]] = 1'b1;
+    end
   endfunction
 
   // Tests
@@ -1582,6 +1622,9 @@ module celadon_mbo_tb;
     logic [OID_W-1:0] d_id;
     logic [OID_W-1:0] e_id;
     logic [OID_W-1:0] c_id;
+    logic [OID_W-1:0] live [$];
+    logic [OID_W-1:0] order_id;
+    int full_before;
     cycle_limit = 60000;
     stim.configure(711, 0, 0, 1000, 0, 0, 16, 1);
     stim.configure(712, 0, 1, 1000, 0, 16, 16);
@@ -1681,6 +1724,104 @@ module celadon_mbo_tb;
     end
     cycles(1500);
     set_ready(100, 100);
+    drain();
+
+    note("parked accept with a full set and stash, then a cancel that frees one of its ways");
+    stim.configure(721, 3, 0, 400, 0, 100, 16);
+    stim.configure(722, 3, 1, 600, 0, 200, 8);
+    stim.configure(723, 3, 0, 800, 0, 300, 8);
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [OID_W-1:0] group [8];
+      logic [OID_W-1:0] filler [8];
+      bit claimed [int];
+      int wanted;
+      int count;
+      ids.delete();
+      stim.build_level(721, 0, 6 + variant, 60, 1, 1, ids);
+      drain();
+
+      // The swept order joins the tail of the best bid level, which the fill
+      // leaves standing, so in sequence order the set stays full.
+      free_set(3, claimed, group);
+      stim.add(721, 0, group[0], 6 + variant, 1);
+      stim.add(723, 1, group[1], 2, 5);
+      stim.add(722, 0, group[2], 4, 5);
+      stim.add(722, 0, group[3], 4, 5);
+
+      // fill the stash
+      wanted = stash_free(3);
+      for (int member = 4; member < 7 && wanted > 0; member++) begin
+        stim.add(722, 0, group[member], 5, 1);
+        wanted--;
+      end
+      while (wanted > 0) begin
+        free_set(3, claimed, filler);
+        count = (wanted < 4) ? wanted : 4;
+        for (int member = 0; member < 4 + count; member++) stim.add(722, 0, filler[member], member % 4, 1);
+        wanted -= count;
+        wait_room(8);
+      end
+      drain();
+      for (int member = 0; member < 4; member++)
+        if (model.books[3].orders[group[member]].slot >= RECORDS) fail("bench: the accept's set is not in its ways");
+      if (model.books[3].free_slot(group[7]) >= 0) fail("bench: the accept's set and the stash are not full");
+
+      // fill, the accept that parks, and the cancel held behind it
+      watched_id = group[7];
+      watched_adds = 0;
+      watching = 1'b1;
+      full_before = model.counters[COUNT_TABLE_FULL];
+      stim.fill(721, 0, stim.price_at(721, 6 + variant), 60);
+      stim.add(722, 0, group[7], 4, 9);
+      stim.cancel(723, 1, group[1], variant == 1 ? 12 : 0);
+      drain();
+      watching = 1'b0;
+      if (model.counters[COUNT_TABLE_FULL] != full_before + 1)
+        fail("bench: the model did not reject the accept as table full");
+      if (watched_adds != 0)
+        fail($sformatf("accept %h was added after the sweep, although its set and the stash were full in sequence order",
+                       group[7]));
+    end
+
+    note("last delta of a level late beside accepts and cancels at full rate");
+    stim.configure(724, 2, 0, 2000, 0, 400, 32);
+    stim.configure(725, 2, 1, 3000, 0, 440, 32);
+    for (int pair = 0; pair < 16; pair++) begin
+      stim.build_level(724, 0, 31 - 2 * pair, 2 + pair % 8, 1, 1, ids);
+      stim.build_level(724, 0, 30 - 2 * pair, 10, 1, 1, ids);
+      wait_room(8);
+    end
+    drain();
+
+    // Each fill takes two levels, so both get an engine at once and the
+    // accepts and cancels behind it issue while the first level is walked.
+    // The second level's engine then wins the write port over the first
+    // level's last delta once the release has stepped past that slot.
+    live.delete();
+    for (int pair = 0; pair < 16; pair++) begin
+      stim.fill(724, 0, stim.price_at(724, 30 - 2 * pair), 1000000);
+      for (int index = 0; index < 16; index++) begin
+        int quantity;
+        if (index % 3 == 2) begin
+          stim.cancel(725, 1, live.pop_front());
+          continue;
+        end
+        order_id = stim.fresh_id();
+        quantity = stim.random_range(1, 50);
+        live.push_back(order_id);
+        stim.add(725, 1, order_id, 16 + index, quantity);
+      end
+    end
+    while (stim.beats.size() != 0 || offering || expected0.size() != 0 || expected1.size() != 0) begin
+      tick();
+      if (cycle - last_activity > 300) begin
+        fail($sformatf("shard 2 hung beside a sweep: idle for %0d cycles, %0d beats waiting, %0d and %0d messages due on feeds 0 and 1",
+                       cycle - last_activity, stim.beats.size() + int'(offering), expected0.size(), expected1.size()));
+        if (expected0.size() != 0) $display("  feed 0 waits for %s", describe(expected0[0].message));
+        if (expected1.size() != 0) $display("  feed 1 waits for %s", describe(expected1[0].message));
+        finish_run();
+      end
+    end
     drain();
     check_status("end of model cases");
   endtask
