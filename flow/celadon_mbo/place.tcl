@@ -24,6 +24,14 @@ channel_fence south_channel u_shard2 u_shard3 {}
 adopt_loose_cells
 detailed_placement
 
+# The feed stages moved under their pins after the stitch, so the chains'
+# runs in the south end are put in order along it. In CI's build of commit
+# bc532a9 (run top-ch), 954 of their 1,552 hops there ran over 20 um, 58 mm
+# in all, and the global route had 7,165 gcell edges short along the end;
+# in order, 165 were short and the route ended with 11,455 violations
+# against 54,611 (run top-ci).
+scan_order_region $scan_in_ports south_end
+
 # repeaters in the channels for the wires between the strip and the band's ends,
 # found on legal places, with their drivers
 channel_repeaters u_shard0 u_shard1 north_channel BUFx24_ASAP7_75t_L

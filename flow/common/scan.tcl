@@ -171,3 +171,115 @@ proc scan_stitch {in_ports out_ports} {
     puts "scan: chains of [join $lengths {, }] flops"
     return $lengths
 }
+
+# Each chain's run of flops inside a region is put in order along x, so that
+# its hops stay short once placement has moved the region's flops after the
+# stitch. The run keeps its place in the chain.
+proc scan_order_region {in_ports region_name} {
+    set block [ord::get_db_block]
+    set region [$block findRegion $region_name]
+    if {$region eq "NULL"} {
+        error "scan: no region $region_name"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set moved 0
+    set saved 0
+    foreach port $in_ports {
+        # the chain's flops in order
+        set flops {}
+        set net [port_net $port]
+        set seen [dict create]
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                    set next $inst
+                    break
+                }
+                # an input port buffer stands ahead of the first flop
+                if {[$iterm isInputSignal] && [llength $flops] == 0 && [string match BUF* [[$inst getMaster] getName]]} {
+                    set next $inst
+                }
+            }
+            if {$next eq "" || [dict exists $seen [$next getName]]} break
+            dict set seen [$next getName] 1
+            if {[string match SDFH* [[$next getMaster] getName]]} {
+                lappend flops $next
+                set net [[$next findITerm QN] getNet]
+            } else {
+                set net [[$next findITerm Y] getNet]
+            }
+            if {$net eq "NULL"} break
+        }
+
+        # runs inside the region, neither at the chain's start nor at its end
+        set index 0
+        set count [llength $flops]
+        while {$index < $count} {
+            set inst [lindex $flops $index]
+            if {![in_box $box $inst]} {
+                incr index
+                continue
+            }
+            set last $index
+            while {$last + 1 < $count && [in_box $box [lindex $flops [expr {$last + 1}]]]} {
+                incr last
+            }
+            if {$index > 0 && $last < $count - 1 && $last - $index >= 2} {
+                lassign [scan_order_run [lrange $flops $index $last] [lindex $flops $index] \
+                    [lindex $flops [expr {$last + 1}]]] length before
+                incr moved $length
+                set saved [expr {$saved + $before}]
+            }
+            set index [expr {$last + 1}]
+        }
+    }
+    puts "scan: $moved flops put in order along x in $region_name, whose runs had [format %.0f $saved] um of hops along x"
+    return $moved
+}
+
+proc in_box {box inst} {
+    lassign [$inst getLocation] x y
+    expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
+}
+
+# One run: the flops sorted by x, in the direction that leaves the shorter
+# hops to the flops around it, then linked from the run's first SI net on.
+proc scan_order_run {run first successor} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set entry [[$first findITerm SI] getNet]
+    set before 0.0
+    set previous_x ""
+    foreach inst $run {
+        lassign [$inst getLocation] x y
+        if {$previous_x ne ""} {
+            set before [expr {$before + abs($x - $previous_x) / double($dbu)}]
+        }
+        set previous_x $x
+    }
+    set places {}
+    foreach inst $run {
+        lassign [$inst getLocation] x y
+        lappend places [list $inst $x]
+    }
+    set rising [lmap place [lsort -integer -index 1 $places] { lindex $place 0 }]
+    lassign [[[$entry getFirstOutput] getInst] getLocation] entry_x entry_y
+    lassign [$successor getLocation] exit_x exit_y
+    lassign [[lindex $rising 0] getLocation] low_x low_y
+    lassign [[lindex $rising end] getLocation] high_x high_y
+    if {abs($entry_x - $high_x) + abs($exit_x - $low_x) < abs($entry_x - $low_x) + abs($exit_x - $high_x)} {
+        set rising [lreverse $rising]
+    }
+    set net $entry
+    foreach inst $rising {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    set si [$successor findITerm SI]
+    $si disconnect
+    $si connect $net
+    list [llength $run] $before
+}
