@@ -21,7 +21,7 @@ TOP_SDC = $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/modes/*.
 
 .PHONY: all synth-shard synth-top floorplan-shard floorplan-top pdn-shard pdn-top \
 	place-shard place-top abstract-shard bumps check-shard check-top slvt \
-	cts-shard cts-top route-shard route-top eco-shard eco-top final-shard final-top \
+	cts-shard cts-top route-shard route-top eco-shard eco-top hold-shard final-shard final-top \
 	gds-shard gds-top unit-synth clean
 
 all: check-shard check-top slvt gds-shard gds-top
@@ -127,7 +127,8 @@ endef
 $(eval $(call later_stage,cts,shard,place-shard,$(SHARD),place,SHARD))
 $(eval $(call later_stage,route,shard,cts-shard,$(SHARD),cts,SHARD))
 $(eval $(call later_stage,eco,shard,route-shard,$(SHARD),route,SHARD))
-$(eval $(call later_stage,final,shard,eco-shard,$(SHARD),eco,SHARD))
+$(eval $(call later_stage,hold,shard,eco-shard,$(SHARD),eco,SHARD))
+$(eval $(call later_stage,final,shard,hold-shard,$(SHARD),hold,SHARD))
 $(eval $(call later_stage,cts,top,place-top,$(TOP),place,TOP))
 $(eval $(call later_stage,route,top,cts-top,$(TOP),cts,TOP))
 $(eval $(call later_stage,eco,top,route-top,$(TOP),route,TOP))

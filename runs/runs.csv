@@ -144,3 +144,19 @@ shard-at,2026-12-22,mbo_shard,eco,trial of run shard-ar's ECO repairing hold at 
 shard-au,2026-12-22,mbo_shard,eco,trial of run shard-ar's ECO repairing hold at SS TT and FF with a 5 ps margin,121783,,,218.92 x 295.92,,,,,,,,18 to 117 for many passes,624 hold ends; 3832 hold buffers; 9427 nets to reroute; the ECO's route did not settle; stopped
 shard-av,2026-12-22,mbo_shard,eco,trial of commit 98267d5's shard with hold repaired at SS TT and FF at the route and ECO stages,121783,,,218.92 x 295.92,,,,-62.0,,,,81 for many passes,route stage: 4284 hold ends and 10896 hold buffers at FF on global-route estimates (scan hops); ECO 3381 buffers 9378 nets; stopped
 shard-aw,2026-12-22,mbo_shard,eco,trial of commit a2c9932's shard (overlapping sweeps) with hold repaired at SS TT and FF at the route and ECO stages (8 threads),121369,,,218.92 x 295.92,,,,-87.5,-122900,1.0,0 gcell edges short,0,route -77.5 (TNS -120.5 ns); ECO 3130 hold buffers and 7935 nets rerouted; hold +1.0 ps at SS TT and FF on the flow's extraction; worst paths u_dispatcher.remaining[23] and group_first_q; synthesis estimate -155 ps
+shard-ax,2026-12-22,mbo_shard,eco,flow of commit 14036a1 in the CI run of a clean clone (8 threads),121369,,,218.81 x 295.65,65.1,,,-59.1,-103318,0.0,0 gcell edges short,0,place -40.6 tree -65.7 route -76.1 (TNS -101.2 ns); the repairs stop on the tool's default price of area against period with 15944 um2 free
+shard-ay,2026-12-22,mbo_shard,eco,trial of shard-ax with the repairs aimed at sign-off's reading (set_signoff_aim),121369,,,218.81 x 295.65,,,,-359.9,-1550678,1.1,,0,place -251.0 tree -275.4 route -323.1 in the flow's reports and check (the database keeps the aim); a record bank's read data behind two slew buffers; not kept
+shard-az,2026-12-22,mbo_shard,eco,trial of shard-ay with area priced at 20% for 1% of period,121369,,,218.81 x 295.65,,,,-407.8,-1670574,0.8,,0,place -157.1 tree -257.1 route -370.7; not kept
+shard-ba,2026-12-22,mbo_shard,eco,trial of shard-ax with area priced at 20% for 1% of period,121369,,,218.81 x 295.65,,,,-65.9,-8438,2.9,,0,place -34.2 tree -27.1 route -30.6 (TNS -9.6 ns); the ECO's slew buffers (BUFx2 after a record bank's read data) set the worst paths
+shard-bb,2026-12-22,mbo_shard,eco,trial of shard-ax with three rounds of repair on extracted wires after the ECO route,121369,,,218.81 x 295.65,,,,-46.0,-101437,0.9,,0,route as shard-ax (the flow repeats to the picosecond)
+shard-bc,2026-12-22,mbo_shard,eco,trial of shard-ba and shard-bb together,121369,,,218.81 x 295.65,,,,-20.7,-2680,2.9,,0,2986 nets routed again in the ECO
+shard-bd,2026-12-22,mbo_shard,eco,trial of shard-bc with the ECO's slew repair ahead of its timing repair (commit b01df24),121369,,,218.81 x 295.65,67.0,,,-18.6,-2339,2.6,,0,first round -44.3 to -22.4 kept and the second undone; worst ends u_dispatcher.group_pick_q and u_levels side bits and record bank addresses at -15 to -19 ps
+shard-be,2026-12-22,mbo_shard,eco,trial of shard-bd with five rounds and any gain taken,121369,,,218.81 x 295.65,,,,-18.6,-2339,2.6,,0,the same result as shard-bd; not kept
+shard-bf,2026-12-22,mbo_shard,eco,trial of shard-bd with hold margins of 12 ps in the ECO and 10 ps in its routed rounds at SS,121369,,,218.81 x 295.65,,,,-20.8,-5465,2.6,,0,2302 hold buffers more; sign-off hold -3.7 ps at TT and -8.6 ps at FF on the same scan hops as shard-bd; not kept
+shard-bg,2026-12-22,mbo_shard,eco,trial of shard-bd with SS and FF loaded in the ECO and its parasitics read once for both,121369,,,218.81 x 295.65,,,,-39.9,-7872,-2.4,,0,1134 hold ends at FF and 7406 hold buffers; 16675 nets routed again; not kept
+shard-bh,2026-12-22,mbo_shard,hold,trial of a hold stage after shard-bd's ECO with FF loaded alone,121369,,,218.81 x 295.65,67.5,,,-66.5,,9.7,,0,1047 hold ends at FF (every output port among them) and 4406 hold buffers; 9808 nets routed again; not kept
+shard-bi,2026-12-22,mbo_shard,hold,trial of shard-bh with the ports left out of the repair,121369,,,218.81 x 295.65,,,,-54.1,,12.5,,0,388 hold ends at FF and 3701 hold buffers; setup at SS unseen by the repair; not kept
+shard-bj,2026-12-22,mbo_shard,hold,trial of a hold stage after shard-bd's ECO with SS and FF loaded and the parasitics read for each (the flow of the next commit),121369,,,218.81 x 295.65,67.4,,,-18.6,-5519,4.5,,0,93 hold ends at FF and 3395 hold buffers; 7541 nets routed again; setup at SS as before the stage
+top-cg,2026-12-22,celadon_mbo,final,flow of commit 14036a1 in the CI run of a clean clone (8 threads) with its shard as run shard-ax,35909,,,218.81 x 1313.28,,,,-1112.4,-893344,-37.4,20% of the die over what detailed routing can fill; 1677 gcell edges short,53632,route rests after 9 rounds; 36934 violations in the south end (y under 50 um) and 13401 in the strip's south rows; place -140.2 tree -262.3
+top-ch,2026-12-22,celadon_mbo,final,flow of commit bc532a9 in the CI run of a clean clone (8 threads) with its shard as run shard-bd,35909,,,218.81 x 1313.28,,,,-539.1,-335972,-16.0,20% of the die over what detailed routing can fill; 7165 gcell edges short,54611,place -175.0 tree -303.2; 954 of the south end's 1552 scan hops over 20 um (58 mm in all); the congestion over u_shard3's south edge at zero horizontal capacity
+top-ci,2026-12-22,celadon_mbo,route,trial of top-ch with the chains' runs in the south end put in order along it (commit f613310),35909,,,218.81 x 1313.28,,,,,,,19% of the die over what detailed routing can fill; 165 gcell edges short,11455,place -151.1 tree -259.7; south end hops 6 mm; violations 8108 in the strip's south rows 1883 in the north end 588 in the north channel and none in the south end
