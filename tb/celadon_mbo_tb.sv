@@ -1633,6 +1633,110 @@ module celadon_mbo_tb;
     stim.configure(715, 2, 0, 300, 0, 0, 8);
     stim.configure(716, 3, 1, 300, 0, 0, 8);
 
+    // These cases come first, while shard 0's stash and record valid groups are untouched.
+    note("a freed way slot is not found again once its valid group is written");
+    stim.configure(730, 0, 1, 2000, 0, 40, 8);
+    for (int tries = 0; tries < 100000; tries++) begin
+      order_id = OID_W'(stim.next_random());
+      if (way_hash(order_id, 1) == 9'd94 && !stim.id_used.exists(order_id) && !stim.id_used.exists(order_id ^ 40'h202) &&
+          !stim.id_used.exists(order_id ^ 40'h404))
+        break;
+    end
+    if (way_hash(order_id, 1) != 9'd94) fail("bench found no order id for way slot 606");
+
+    // a_id holds way 0 of the set, order_id takes way 1 slot 606, and c_id takes another
+    // slot of the same group of 32 valid bits
+    a_id = order_id ^ 40'h202;
+    c_id = order_id ^ 40'h404;
+    stim.id_used[order_id] = 1'b1;
+    stim.id_used[a_id] = 1'b1;
+    stim.id_used[c_id] = 1'b1;
+    stim.add(730, 0, a_id, 2, 5);
+    stim.add(730, 0, order_id, 2, 6);
+    drain();
+    if (model.books[0].orders[order_id].slot != 606) fail("bench: the order did not take way slot 606");
+    stim.cancel(730, 0, order_id);
+    stim.add(730, 0, c_id, 3, 7);
+    stim.cancel(730, 0, order_id);
+    stim.amend(730, 0, order_id, 3, 8);
+    stim.add(730, 0, order_id, 4, 9);
+    stim.fill(730, 0, stim.price_at(730, 0), 1000);
+    drain();
+
+    note("stash records in the lists of two levels: cancels, amends, re-adds and one sweep");
+    stim.configure(731, 0, 0, 3000, 0, 64, 8);
+    begin
+      logic [OID_W-1:0] group [8];
+      logic [OID_W-1:0] sets [8][8];
+      bit claimed [int];
+      if (stash_free(0) != STASH) fail("bench: shard 0's stash is not empty");
+
+      // Members 0 to 3 of a set take its ways and 4 to 7 the stash, so the eight sets
+      // fill the stash in entry order. Bit 18 of every quantity is set.
+      for (int set = 0; set < 8; set++) begin
+        free_set(0, claimed, group);
+        sets[set] = group;
+        for (int member = 0; member < 8; member++)
+          stim.add(731, 0, group[member], member % 2, 24'h04_0000 + stim.random_range(1, 500));
+        wait_room(8);
+      end
+      drain();
+      if (stash_free(0) != 0) fail("bench: the crafted sets did not fill shard 0's stash");
+
+      // A way record is cancelled ahead of its stash neighbour, so the neighbour's previous
+      // pointer changes, and then the neighbour goes from the middle of its list.
+      for (int set = 0; set < 8; set++) stim.cancel(731, 0, sets[set][3]);
+      for (int set = 0; set < 8; set++) stim.cancel(731, 0, sets[set][5]);
+      for (int set = 7; set >= 0; set--) stim.cancel(731, 0, sets[set][7]);
+      for (int set = 0; set < 8; set++) begin
+        stim.amend(731, 0, sets[set][4], 0, 24'h04_0000);
+        stim.amend(731, 0, sets[set][6], set % 2, 24'h0C_0000 + set);
+      end
+      drain();
+      for (int set = 7; set >= 0; set--) begin
+        stim.add(731, 0, sets[set][7], 1, 24'h05_0000 + set);
+        stim.add(731, 0, sets[set][5], 0, 24'h06_0000 + set);
+        stim.add(731, 0, sets[set][3], 1, 24'h07_0000 + set);
+      end
+      drain();
+      stim.fill(731, 0, stim.price_at(731, 0), 24'hFF_FFFF);
+      stim.fill(731, 0, stim.price_at(731, 0), 24'hFF_FFFF);
+      drain(48, 3000);
+      if (stim.book_quantity(731, 0) != 0) fail("bids left on instrument 731 after the sweep");
+    end
+
+    note("far end of the price table: sides of neighbouring levels and an ask sweep to level 1023");
+    stim.configure(732, 1, 0, 7000, 0, 300, 724);
+    stim.add(732, 0, stim.fresh_id(), 14, 5);
+    stim.add(732, 1, stim.fresh_id(), 15, 6);
+    stim.add(732, 0, stim.fresh_id(), 14, 7);
+    stim.add(732, 1, stim.fresh_id(), 550, 8);
+    stim.add(732, 1, stim.fresh_id(), 677, 9);
+    stim.add(732, 1, stim.fresh_id(), 723, 10);
+    drain();
+    stim.fill(732, 1, stim.price_at(732, 800), 1000);
+    drain();
+    stim.add(732, 0, stim.fresh_id(), 677, 11);
+    stim.add(732, 0, stim.fresh_id(), 550, 12);
+    stim.fill(732, 0, stim.price_at(732, 0), 1000);
+    drain();
+
+    note("amends at full rate that move orders between levels");
+    stim.configure(733, 2, 1, 4000, 0, 100, 16);
+    ids.delete();
+    for (int step = 0; step < 8; step++) stim.build_level(733, 0, step, 3, 1, 50, ids);
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < ids.size(); index++) begin
+        int step;
+        step = (round == 0) ? 4 * stim.random_range(0, 3) : stim.random_range(0, 7);
+        stim.amend(733, 0, ids[index], step, stim.random_range(51, 99));
+      end
+      drain();
+    end
+    stim.fill(733, 0, stim.price_at(733, 0), 1000000);
+    drain();
+
     note("reorder buffer: a reservation never takes the last free slot");
     for (int variant = 0; variant < 4; variant++) begin
       int deep;
@@ -1866,3 +1970,4 @@ module celadon_mbo_tb;
   end
 
 endmodule
+
