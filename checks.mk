@@ -134,7 +134,7 @@ ir-sum-bad:
 	$(call expect_failure,ir_sum_high,$(PYTHON) scripts/ir_sum.py --shard $(IR_CASES)/mbo_shard.json \
 		--top $(IR_CASES)/celadon_mbo_high.json,VDD .* over)
 	$(call expect_failure,ir_sum_no_vss,$(PYTHON) scripts/ir_sum.py --shard $(IR_CASES)/mbo_shard.json \
-		--top $(IR_CASES)/celadon_mbo_no_vss.json,has no figure ir_drop_VSS_pct)
+		--top $(IR_CASES)/celadon_mbo_no_vss.json,has no drop for VSS)
 
 macro-views-bad:
 	$(call expect_failure,macro_views_bad,$(PYTHON) scripts/macro_views.py --lib-dir $(CASES)/macro_views_bad \

@@ -2,6 +2,7 @@
 """Static IR drop of the shard and the top added per rail, at 1.25 times peak power, against 3% of the supply."""
 import argparse
 import json
+import re
 import sys
 
 # The workload window of both power runs is the peak case (every shard
@@ -27,6 +28,11 @@ def figure(report, name):
     return None
 
 
+# the ir check's item for one rail, as sign-off 1.6d writes it:
+# {"name": "drop/VDD", "status": "pass", "text": "0.36486 % (at most 0.6), 2.55 mV at ..."}
+DROP_TEXT = re.compile(r"\s*(\d+(?:\.\d+)?) % ")
+
+
 def rail_drops(path, level, rails):
     try:
         with open(path) as handle:
@@ -35,18 +41,23 @@ def rail_drops(path, level, rails):
         raise ReportError(f"{path}: {error}")
     if report.get("top") != level:
         raise ReportError(f"{path} is a run of {report.get('top')}, not {level}")
-    status = report.get("checks", {}).get("ir", {}).get("status")
+    check = report.get("checks", {}).get("ir", {})
+    status = check.get("status")
     if status not in ("pass", "fail"):
         raise ReportError(f"{path}: the ir check did not run (status {status})")
+    items = {item.get("name"): item for item in check.get("items", [])}
     drops, missing = {}, []
     for rail in rails:
-        value = figure(report, f"ir_drop_{rail}_pct")
-        if value is None:
-            missing.append(f"ir_drop_{rail}_pct")
-        else:
-            drops[rail] = value
+        item = items.get(f"drop/{rail}")
+        if item is None:
+            missing.append(rail)
+            continue
+        match = DROP_TEXT.match(item.get("text", ""))
+        if not match:
+            raise ReportError(f"{path}: item drop/{rail} reads {item.get('text')!r}, not a drop in %")
+        drops[rail] = float(match.group(1))
     if missing:
-        raise ReportError(f"{path} has no figure {' or '.join(missing)}")
+        raise ReportError(f"{path} has no drop for {' or '.join(missing)}")
     worst = figure(report, "ir_drop_pct")
     if worst is not None and abs(worst - max(drops.values())) > 0.01:
         raise ReportError(f"{path}: ir_drop_pct {worst} is not the worst rail's drop {max(drops.values())}")
