@@ -153,10 +153,13 @@ shard-bc,2026-12-22,mbo_shard,eco,trial of shard-ba and shard-bb together,121369
 shard-bd,2026-12-22,mbo_shard,eco,trial of shard-bc with the ECO's slew repair ahead of its timing repair (commit b01df24),121369,,,218.81 x 295.65,67.0,,,-18.6,-2339,2.6,,0,first round -44.3 to -22.4 kept and the second undone; worst ends u_dispatcher.group_pick_q and u_levels side bits and record bank addresses at -15 to -19 ps
 shard-be,2026-12-22,mbo_shard,eco,trial of shard-bd with five rounds and any gain taken,121369,,,218.81 x 295.65,,,,-18.6,-2339,2.6,,0,the same result as shard-bd; not kept
 shard-bf,2026-12-22,mbo_shard,eco,trial of shard-bd with hold margins of 12 ps in the ECO and 10 ps in its routed rounds at SS,121369,,,218.81 x 295.65,,,,-20.8,-5465,2.6,,0,2302 hold buffers more; sign-off hold -3.7 ps at TT and -8.6 ps at FF on the same scan hops as shard-bd; not kept
-shard-bg,2026-12-22,mbo_shard,eco,trial of shard-bd with SS and FF loaded in the ECO and its parasitics read once for both,121369,,,218.81 x 295.65,,,,-39.9,-7872,-2.4,,0,1134 hold ends at FF and 7406 hold buffers; 16675 nets routed again; not kept
+shard-bg,2026-12-22,mbo_shard,eco,trial of shard-bd with SS and FF loaded in the ECO and its parasitics read once for both,121369,,,218.81 x 295.65,,,,-39.9,-7872,-2.4,,0,1134 hold ends at FF and 7559 hold buffers; 16675 nets routed again; not kept
 shard-bh,2026-12-22,mbo_shard,hold,trial of a hold stage after shard-bd's ECO with FF loaded alone,121369,,,218.81 x 295.65,67.5,,,-66.5,,9.7,,0,1047 hold ends at FF (every output port among them) and 4406 hold buffers; 9808 nets routed again; not kept
 shard-bi,2026-12-22,mbo_shard,hold,trial of shard-bh with the ports left out of the repair,121369,,,218.81 x 295.65,,,,-54.1,,12.5,,0,388 hold ends at FF and 3701 hold buffers; setup at SS unseen by the repair; not kept
 shard-bj,2026-12-22,mbo_shard,hold,trial of a hold stage after shard-bd's ECO with SS and FF loaded and the parasitics read for each (the flow of the next commit),121369,,,218.81 x 295.65,67.4,,,-18.6,-5519,4.5,,0,93 hold ends at FF and 3395 hold buffers; 7541 nets routed again; setup at SS as before the stage
 top-cg,2026-12-22,celadon_mbo,final,flow of commit 14036a1 in the CI run of a clean clone (8 threads) with its shard as run shard-ax,35909,,,218.81 x 1313.28,,,,-1112.4,-893344,-37.4,20% of the die over what detailed routing can fill; 1677 gcell edges short,53632,route rests after 9 rounds; 36934 violations in the south end (y under 50 um) and 13401 in the strip's south rows; place -140.2 tree -262.3
 top-ch,2026-12-22,celadon_mbo,final,flow of commit bc532a9 in the CI run of a clean clone (8 threads) with its shard as run shard-bd,35909,,,218.81 x 1313.28,,,,-539.1,-335972,-16.0,20% of the die over what detailed routing can fill; 7165 gcell edges short,54611,place -175.0 tree -303.2; 954 of the south end's 1552 scan hops over 20 um (58 mm in all); the congestion over u_shard3's south edge at zero horizontal capacity
 top-ci,2026-12-22,celadon_mbo,route,trial of top-ch with the chains' runs in the south end put in order along it (commit f613310),35909,,,218.81 x 1313.28,,,,,,,19% of the die over what detailed routing can fill; 165 gcell edges short,11455,place -151.1 tree -259.7; south end hops 6 mm; violations 8108 in the strip's south rows 1883 in the north end 588 in the north channel and none in the south end
+shard-bk,2026-12-22,mbo_shard,final,flow of commit 963b515 in the CI run of a clean clone (8 threads),121369,169714,,218.81 x 295.65,67.4,15.0,24.2,-18.6,,4.5,0 gcell edges short,0,the same layout as shard-bj to the byte; sign-off setup -19.3 ps at SS (290 ends) and -11.0 ps in shift; hold met at SS TT and FF (+2.0 ps at FF); 20 pins over the slew limit
+top-cj,2026-12-22,celadon_mbo,final,flow of commit 963b515 in the CI run of a clean clone (8 threads) with its shard as run shard-bk,35899,52647,,218.81 x 1313.28,65.7,2.1,4.0,-719.6,-503915,-35.3,19% of the die over what detailed routing can fill; 171 gcell edges short,14059,place -177.5 tree -292.2 on estimates; flow check func -860.6 hold -68.6 shift hold -92.4 on placement estimates since the extraction refuses the route; sign-off setup -607.9 ps and hold -36.9 ps at SS on its own extraction
+shard-bl,2026-12-22,mbo_shard,final,trial of shard-bk with the layout tool's high effort in every stage,121369,158133,,218.81 x 295.65,66.5,15.0,23.0,-11.9,,6.8,,0,place -14.1 tree -8.9 route -35.7 ECO -11.4 (TNS -0.03 ns) hold stage 59 ends and 3248 buffers; about twice the run time; not yet in the flow
