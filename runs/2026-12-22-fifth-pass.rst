@@ -117,16 +117,22 @@ setup at SS               -19.3 ps (290 ends)         -607.9 ps (1,721 ends)
 hold                      met (+2.0 ps at FF)         -36.9 ps at SS, -78.9 at FF
 slew over 0.32 ns         20 pins (worst 0.378 ns)    2,131 pins (worst 1.427 ns)
 port register skew        passes                      +108.1 ps at SS
-IR drop                   0.365% VDD, 0.382% VSS      see below
+IR drop                   0.365% VDD, 0.382% VSS      1.438% VDD, 1.741% VSS
 mutants (all draw)        25 of 30                    see below
 ========================  ==========================  ==========================
 
 The shard passes lock, design, bench, coverage, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, power (25.7 mW), ir, drc and
-lvs. The rtl check passes now that the groups' state bits are registers of
-their own; it had been listed as a tool limit. The top passes lock, design,
-bench, goals, size, equiv, rtl, structure, crossings, corners, parasitics,
-sdc, constrained, exceptions, placement and grid.
+crossings, placement, macros, grid, routing, power (25.7 mW), ir, drc, lvs,
+parasitics, corners and gatesim. The rtl check passes now that the groups'
+state bits are registers of their own; it had been listed as a tool limit.
+The top passes lock, design, bench, goals, size, equiv, rtl, structure,
+crossings, corners, parasitics, sdc, constrained, exceptions, placement,
+grid, macros, power (25.2 mW of its own cells), ir (1.438% on VDD and 1.741%
+on VSS against its 1.8%), coverage and gatesim, and fails slack,
+electrical, clocks, routing (16,903 rule violations, no open net), lvs (438
+shorts) and levels. Both levels' IR drops add up to 2.25% on VDD and 2.65%
+on VSS at 1.25 times peak, against 3% (``make ir-sum``, whose reading of the
+report had to follow the per-rail items of these first real runs).
 
 The trial with the layout tool's high effort (shard-bl) read -11.9 ps in the
 flow's check, at 66.5% utilization and 23.0% SLVT.
