@@ -116,9 +116,9 @@ Check                     Shard (shard-bk)            Top (top-cj)
 setup at SS               -19.3 ps (290 ends)         -607.9 ps (1,721 ends)
 hold                      met (+2.0 ps at FF)         -36.9 ps at SS, -78.9 at FF
 slew over 0.32 ns         20 pins (worst 0.378 ns)    2,131 pins (worst 1.427 ns)
-port register skew        passes                      +108.1 ps at SS
+port register skew        -11.9 to +20.9 ps (own)     +108.1 ps at SS
 IR drop                   0.365% VDD, 0.382% VSS      1.438% VDD, 1.741% VSS
-mutants (all draw)        25 of 30                    see below
+mutants (all draw)        25 of 30                    18 of 30
 ========================  ==========================  ==========================
 
 The shard passes lock, design, bench, coverage, size, equiv, rtl, structure,
