@@ -378,6 +378,192 @@ proc channel_repeaters {north_shard south_shard channel cell} {
     puts "fence: [llength $crossings] repeaters between $north_shard and $south_shard, $drivers drivers"
 }
 
+# One stage in a channel for every pin of the far shard whose wire crosses
+# the near shard to the strip: the far shard's pins face the channel, and
+# without a stage there the slew repair put its buffers in the channel for
+# them. In CI's build of commit 6bd50cf (run top-ck) it put 2,123 there for
+# u_shard0's ret_data and cmd_data pins, clustered over 21 um at the middle
+# of the band, so each pin's wire ran along the channel on M6 to its buffer:
+# 35.8 mm of M6 in a 7 um channel and 92,276 of the route's 120,655
+# violations. Here each stage stands at its pin's x, so the pin's wire drops
+# straight into the channel and the far wire leaves it on M7 at the same x.
+# An output pin's stage (out_cell) drives the wire to the strip; an input
+# pin's stage (in_cell) drives the pin alone, and is fed by a driver of
+# out_cell in the source's fence, on its edge next to the near shard at the
+# pin's x, so that the wire between them runs straight. Repair leaves the
+# stages, the pins' short wires and the drivers' long wires alone;
+# crossing_receivers then ends the output stages' wires.
+proc shard_pin_stages {far_shard near_shard channel out_cell in_cell} {
+    set block [ord::get_db_block]
+    set group [lindex [[$block findRegion $channel] getGroups] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set far_inst [$block findInst $far_shard]
+    set near_box [[$block findInst $near_shard] getBBox]
+    set channel_box [lindex [[$block findRegion $channel] getBoundaries] 0]
+    set middle [expr {([$channel_box yMin] + [$channel_box yMax]) / 2.0 / $dbu}]
+    # the strip lies beyond the near shard, on the side away from the channel
+    set strip_south [expr {[$near_box yMax] <= [$channel_box yMin]}]
+
+    set outputs 0
+    set inputs 0
+    set drivers 0
+    foreach shard_iterm [$far_inst getITerms] {
+        set net [$shard_iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[[$shard_iterm getMTerm] getName] eq "clk"} continue
+        lassign [$shard_iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            error "shard_pin_stages: no shape for $far_shard/[[$shard_iterm getMTerm] getName]"
+        }
+        set shard_pin [get_pins "$far_shard/[[$shard_iterm getMTerm] getName]"]
+        set loads {}
+        set crosses 0
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $shard_iterm} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            if {$strip_south ? $y < [$near_box yMin] : $y > [$near_box yMax]} {
+                set crosses 1
+            }
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+            } elseif {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set y [[$bterm getBBox] yMin]
+            if {$strip_south ? $y < [$near_box yMin] : $y > [$near_box yMax]} {
+                set crosses 1
+            }
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads [get_ports [$bterm getName]]
+            }
+        }
+        if {!$crosses} continue
+        set location [list [expr {double($pin_x) / $dbu}] $middle]
+        set name [string map {[ _ ] _} [[$shard_iterm getMTerm] getName]]
+        if {[$shard_iterm isOutputSignal]} {
+            if {![llength $loads]} continue
+            set stage [insert_buffer -buffer_cell $out_cell -load_pins $loads -location $location \
+                -buffer_name ${far_shard}_${name}_stage -net_name ${far_shard}_${name}_far]
+            set stage [$block findInst [get_full_name $stage]]
+            $group addInst $stage
+            $stage setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr outputs
+        } else {
+            set stage_pin [insert_buffer -buffer_cell $in_cell -load_pins $shard_pin -location $location \
+                -buffer_name ${far_shard}_${name}_stage -net_name ${far_shard}_${name}_pin]
+            set stage_name [get_full_name $stage_pin]
+            set stage [$block findInst $stage_name]
+            $group addInst $stage
+            [[$stage findITerm Y] getNet] setDoNotTouch 1
+            incr inputs
+            if {$source eq "" || [$source getGroup] eq "NULL" || [port_buffer $source]} {
+                $stage setDoNotTouch 1
+                continue
+            }
+            set driver [insert_buffer -buffer_cell $out_cell -load_pins [get_pins $stage_name/A] \
+                -location [edge_location [[$source getGroup] getRegion] $pin_x $channel_box] \
+                -buffer_name ${far_shard}_${name}_driver -net_name ${far_shard}_${name}_far]
+            set driver [$block findInst [get_full_name $driver]]
+            [$source getGroup] addInst $driver
+            $stage setDoNotTouch 1
+            $driver setDoNotTouch 1
+            [[$driver findITerm Y] getNet] setDoNotTouch 1
+            incr drivers
+        }
+    }
+    puts "fence: $far_shard pins across $near_shard: $outputs output stages, $inputs input stages, $drivers drivers in $channel"
+}
+
+# the location (um) in a fence's region at x (dbu) on its edge toward a
+# channel, half a micron in
+proc edge_location {region x channel_box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [lindex [$region getBoundaries] 0]
+    if {[$box yMin] >= [$channel_box yMax]} {
+        set y [expr {[$box yMin] + $dbu / 2}]
+    } else {
+        set y [expr {[$box yMax] - $dbu / 2}]
+    }
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# A receiver at the far end of every wire that leaves a channel's stage or
+# repeater over a shard: of cell, in the fence where the loads stand, on its
+# edge next to the shard at the stage's x; the clock's repeaters are left to
+# the tree. Without it the slew repair met the
+# limit on these wires with chains of buffers, which can stand nowhere over a
+# shard and so went back into the channel: in run top-cm, with the pin
+# stages, 2,121 of them in the north channel and 993 in the south, 1,335
+# driving one another along the channel, and the global route had 88,185
+# gcell edges short. The wire from the stage to its receivers is left alone
+# by repair, which may still buffer the loads behind a receiver.
+proc crossing_receivers {channel cell} {
+    set block [ord::get_db_block]
+    set channel_region [$block findRegion $channel]
+    set channel_box [lindex [$channel_region getBoundaries] 0]
+    set regions {}
+    foreach region [$block getRegions] {
+        if {$region eq $channel_region} continue
+        set box [lindex [$region getBoundaries] 0]
+        lappend regions [list $region [$box yMin] [$box yMax]]
+    }
+    set clock_net [[$block findBTerm clk] getNet]
+    set receivers 0
+    set wires 0
+    foreach inst [[lindex [$channel_region getGroups] 0] getInsts] {
+        set name [plain_name $inst]
+        if {![string match *_stage* $name] && ![string match *_repeater* $name]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        # the clock's repeaters toward the end strips are the tree's
+        if {[[$inst findITerm A] getNet] eq $clock_net} continue
+        lassign [$inst getLocation] x y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            foreach entry $regions {
+                lassign $entry region low high
+                if {$load_y >= $low && $load_y < $high} {
+                    dict lappend far $region [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+                    break
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set load_y [[$bterm getBBox] yMin]
+            foreach entry $regions {
+                lassign $entry region low high
+                if {$load_y >= $low && $load_y <= $high} {
+                    dict lappend far $region [get_ports [$bterm getName]]
+                    break
+                }
+            }
+        }
+        if {![dict size $far]} continue
+        dict for {region pins} $far {
+            set receiver [insert_buffer -buffer_cell $cell -load_pins $pins \
+                -location [edge_location $region $x $channel_box] \
+                -buffer_name ${channel}_receiver -net_name ${channel}_received]
+            set receiver [$block findInst [get_full_name $receiver]]
+            [lindex [$region getGroups] 0] addInst $receiver
+            $receiver setDoNotTouch 1
+            incr receivers
+        }
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr wires
+    }
+    puts "fence: $receivers receivers on $wires wires from $channel"
+}
+
 # a buffer that an input port drives
 proc port_buffer {inst} {
     foreach iterm [$inst getITerms] {

@@ -41,6 +41,13 @@ channel_repeaters u_shard2 u_shard3 south_channel BUFx24_ASAP7_75t_L
 foreach port {rst_n feed0_tready feed1_tready} {
     port_branches $port BUFx24_ASAP7_75t_L
 }
+
+# a stage in the channel at each pin of the far shards whose wire crosses
+# the near shard to the strip
+shard_pin_stages u_shard0 u_shard1 north_channel BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+shard_pin_stages u_shard3 u_shard2 south_channel BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+crossing_receivers north_channel BUFx6f_ASAP7_75t_L
+crossing_receivers south_channel BUFx6f_ASAP7_75t_L
 estimate_parasitics -placement
 
 # Wires up to a shard's length stay whole, because no repeater can stand
