@@ -389,8 +389,8 @@ proc channel_repeaters {north_shard south_shard channel cell} {
 # straight into the channel and the far wire leaves it on M7 at the same x.
 # An output pin's stage (out_cell) drives the wire to the strip; an input
 # pin's stage (in_cell) drives the pin alone, and is fed by a driver of
-# out_cell in the source's fence, on its edge next to the near shard at the
-# pin's x, so that the wire between them runs straight. Repair leaves the
+# out_cell in the source's fence, at the pin's x and the source's y, so that
+# the wire between them runs straight. Repair leaves the
 # stages, the pins' short wires and the drivers' long wires alone;
 # crossing_receivers then ends the output stages' wires.
 proc shard_pin_stages {far_shard near_shard channel out_cell in_cell} {
@@ -468,7 +468,7 @@ proc shard_pin_stages {far_shard near_shard channel out_cell in_cell} {
                 continue
             }
             set driver [insert_buffer -buffer_cell $out_cell -load_pins [get_pins $stage_name/A] \
-                -location [edge_location [[$source getGroup] getRegion] $pin_x $channel_box] \
+                -location [fence_location [[$source getGroup] getRegion] $pin_x [lindex [$source getLocation] 1]] \
                 -buffer_name ${far_shard}_${name}_driver -net_name ${far_shard}_${name}_far]
             set driver [$block findInst [get_full_name $driver]]
             [$source getGroup] addInst $driver
@@ -481,23 +481,22 @@ proc shard_pin_stages {far_shard near_shard channel out_cell in_cell} {
     puts "fence: $far_shard pins across $near_shard: $outputs output stages, $inputs input stages, $drivers drivers in $channel"
 }
 
-# the location (um) in a fence's region at x (dbu) on its edge toward a
-# channel, half a micron in
-proc edge_location {region x channel_box} {
+# the location (um) in a fence's region at x and y (dbu), y kept a micron
+# inside the region
+proc fence_location {region x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [lindex [$region getBoundaries] 0]
-    if {[$box yMin] >= [$channel_box yMax]} {
-        set y [expr {[$box yMin] + $dbu / 2}]
-    } else {
-        set y [expr {[$box yMax] - $dbu / 2}]
-    }
+    set y [expr {min(max($y, [$box yMin] + $dbu), [$box yMax] - $dbu)}]
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
 # A receiver at the far end of every wire that leaves a channel's stage or
-# repeater over a shard: of cell, in the fence where the loads stand, on its
-# edge next to the shard at the stage's x; the clock's repeaters are left to
-# the tree. Without it the slew repair met the
+# repeater over a shard: of cell, in the fence where the loads stand, at the
+# stage's x and the mean y of the loads there; the clock's repeaters are left
+# to the tree. Put on the fence's edge next to the shard, the receivers and
+# the south channel's drivers, 1,339 cells, stood in the strip's south rows
+# beside u_shard2's pin wires, and the detailed route left 19,206 of its
+# 27,657 violations in the strip's southmost 20 um (trial top-cn). Without it the slew repair met the
 # limit on these wires with chains of buffers, which can stand nowhere over a
 # shard and so went back into the channel: in run top-cm, with the pin
 # stages, 2,121 of them in the north channel and 993 in the south, 1,335
@@ -526,6 +525,7 @@ proc crossing_receivers {channel cell} {
         if {[[$inst findITerm A] getNet] eq $clock_net} continue
         lassign [$inst getLocation] x y
         set far {}
+        set far_y {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
             lassign [[$iterm getInst] getLocation] load_x load_y
@@ -533,6 +533,7 @@ proc crossing_receivers {channel cell} {
                 lassign $entry region low high
                 if {$load_y >= $low && $load_y < $high} {
                     dict lappend far $region [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+                    dict lappend far_y $region $load_y
                     break
                 }
             }
@@ -543,14 +544,17 @@ proc crossing_receivers {channel cell} {
                 lassign $entry region low high
                 if {$load_y >= $low && $load_y <= $high} {
                     dict lappend far $region [get_ports [$bterm getName]]
+                    dict lappend far_y $region $load_y
                     break
                 }
             }
         }
         if {![dict size $far]} continue
         dict for {region pins} $far {
+            set ys [dict get $far_y $region]
+            set mean_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
             set receiver [insert_buffer -buffer_cell $cell -load_pins $pins \
-                -location [edge_location $region $x $channel_box] \
+                -location [fence_location $region $x $mean_y] \
                 -buffer_name ${channel}_receiver -net_name ${channel}_received]
             set receiver [$block findInst [get_full_name $receiver]]
             [lindex [$region getGroups] 0] addInst $receiver

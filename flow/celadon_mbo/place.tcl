@@ -7,6 +7,18 @@ source flow/celadon_mbo/fences.tcl
 open_stage $level pdn repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The strip's rows next to u_shard2's pin edge take its pin wires and the
+# south channel's drivers and receivers. Filled to 65 to 83% there, against
+# 36% over the whole strip, they held 11,123 of the detailed route's 14,909
+# violations in their 20 um (trial top-co), so the global placement keeps
+# their density down. The legalizer takes such a cap for a full blockage, so
+# it goes before the first legalization.
+set strip_box [lindex [[[ord::get_db_block] findRegion strip] getBoundaries] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strip_south [expr {double([$strip_box yMin]) / $dbu}]
+create_blockage -region [list 0 $strip_south [expr {double([$strip_box xMax]) / $dbu}] [expr {$strip_south + 20}]] \
+    -max_density 45
+
 # a quick placement for the chains only
 global_placement -density 0.6 -skip_io
 scan_stitch $scan_in_ports $scan_out_ports
@@ -14,6 +26,11 @@ scan_stitch $scan_in_ports $scan_out_ports
 # The timed placement adds no buffers of its own: they would belong to no
 # fence, and the only rows outside the fences are the channels.
 global_placement -timing_driven -density 0.6 -skip_initial_place -keep_resize_below_overflow 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 buffer_ports
 align_feed_stages south_end 3
 
