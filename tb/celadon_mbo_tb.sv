@@ -1959,6 +1959,40 @@ module celadon_mbo_tb;
     stim.fill(740, 0, stim.price_at(740, 1) + 1024, 3);
     stim.fill(740, 1, stim.price_at(740, 0), 1000);
     drain();
+
+    // The first candidate sits two levels into its byte of the level table, with
+    // the two levels ahead of it empty, once going up and once going down.
+    note("sweeps that start on the third level of a byte of the level table");
+    stim.configure(741, 2, 1, 9000, 0, 700, 24);
+    stim.configure(742, 2, 0, 6000, 0, 310, 10);
+    stim.add(741, 1, stim.fresh_id(), 6, 4);
+    stim.add(741, 1, stim.fresh_id(), 6, 5);
+    stim.add(741, 1, stim.fresh_id(), 7, 6);
+    stim.add(741, 1, stim.fresh_id(), 11, 7);
+    stim.add(742, 0, stim.fresh_id(), 7, 4);
+    stim.add(742, 0, stim.fresh_id(), 7, 5);
+    stim.add(742, 0, stim.fresh_id(), 6, 6);
+    stim.add(742, 0, stim.fresh_id(), 2, 7);
+    drain();
+    stim.fill(741, 1, stim.price_at(741, 23), 7);
+    stim.fill(742, 0, stim.price_at(742, 0), 7);
+    drain(48, 2000);
+    stim.fill(741, 1, stim.price_at(741, 23), 1000);
+    stim.fill(742, 0, stim.price_at(742, 0), 1000);
+    drain(48, 2000);
+
+    note("orders joining the last but one level of a group of 32");
+    stim.configure(743, 3, 0, 12000, 0, 570, 8);
+    for (int index = 0; index < 3; index++) begin
+      stim.add(743, 0, stim.fresh_id(), 4, 10 + index);
+      stim.add(743, 0, stim.fresh_id(), 3, 20 + index);
+      stim.add(743, 1, stim.fresh_id(), 5, 30 + index);
+    end
+    drain();
+    stim.fill(743, 0, stim.price_at(743, 0), 1000);
+    stim.fill(743, 1, stim.price_at(743, 7), 1000);
+    drain();
+
     check_status("end of model cases");
   endtask
 
