@@ -1993,6 +1993,26 @@ module celadon_mbo_tb;
     stim.fill(743, 1, stim.price_at(743, 7), 1000);
     drain();
 
+    // With both feeds stopped, 403 deletes fill feed buffer 0, its output stage and
+    // the return path, and leave one slot of shard 2's reorder buffer free with every
+    // ticket finished. Each empty fill is then followed at once by an accept, and the
+    // second accept finds the ring full and must wait for the feeds.
+    note("empty fills each followed at once by an accept on a nearly full reorder buffer");
+    stim.configure(745, 2, 0, 20000, 0, 800, 4);
+    stim.configure(746, 2, 0, 30000, 0, 820, 4);
+    stim.configure(747, 2, 1, 40000, 0, 840, 4);
+    stim.build_level(745, 0, 1, 403, 1, 1, ids);
+    drain();
+    set_ready(0, 0);
+    stim.fill(745, 0, stim.price_at(745, 0), 403);
+    cycles(1000);
+    for (int pair = 0; pair < 3; pair++) begin
+      stim.fill(746, 0, stim.price_at(746, 0), 10);
+      stim.add(747, 1, stim.fresh_id(), 2, 5 + pair);
+    end
+    cycles(200);
+    set_ready(100, 100);
+    drain();
     check_status("end of model cases");
   endtask
 
