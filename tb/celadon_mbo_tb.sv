@@ -2013,6 +2013,39 @@ module celadon_mbo_tb;
     cycles(200);
     set_ready(100, 100);
     drain();
+    // Each fill takes whole orders and part of the next, whose record the engine writes
+    // back, while an accept of another instrument writes its record into the same
+    // record bank. Sets of ids that share their way slots put both records in way k
+    // of an odd bank (2k + 1), behind orders of the other instrument in ways 0 to
+    // k - 1. The fill takes one to four whole orders first, which moves
+    // its write back past the accept's.
+    note("a part fill written back beside an accept in the same odd record bank, on shard 3");
+    stim.configure(748, 3, 1, 50000, 0, 880, 40);
+    stim.configure(749, 3, 0, 60000, 0, 940, 16);
+    for (int round = 0; round < 32; round++) begin
+      logic [OID_W-1:0] sets [2][8];
+      bit claimed [int];
+      int way;
+      int step;
+      way = round / 8;
+      step = 39 - round;
+      for (int index = 0; index < 2; index++) begin
+        do free_set(3, claimed, sets[index]);
+        while (!way_hash(sets[index][0], way)[8]);
+        for (int member = 0; member < way; member++) stim.add(749, 0, sets[index][member], round % 16, 1);
+      end
+      for (int index = 0; index <= round % 4; index++) stim.add(748, 1, stim.fresh_id(), step, 5);
+      stim.add(748, 1, sets[0][way], step, 10);
+      drain();
+      if (model.books[3].orders[sets[0][way]].slot != way * 512 + 256 + int'(way_hash(sets[0][way], way)[7:0]))
+        fail("bench: the part-filled order is not in its odd bank");
+      stim.fill(748, 1, stim.price_at(748, step), 5 * (round % 4) + 10);
+      stim.add(749, 0, sets[1][way], round % 16, 3, (round / 4) % 2);
+      drain();
+    end
+    stim.fill(748, 1, stim.price_at(748, 39), 1000000);
+    stim.fill(749, 0, stim.price_at(749, 0), 1000000);
+    drain();
     check_status("end of model cases");
   endtask
 
