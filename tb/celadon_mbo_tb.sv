@@ -2046,6 +2046,29 @@ module celadon_mbo_tb;
     stim.fill(748, 1, stim.price_at(748, 39), 1000000);
     stim.fill(749, 0, stim.price_at(749, 0), 1000000);
     drain();
+    // Each amend moves its order four levels, into the bank of the level it leaves,
+    // so the level write queue writes one entry a cycle. A one-lot fill of another
+    // instrument after every second amend claims the level banks, and the queue
+    // fills to all four entries.
+    note("amends into the bank of the level they leave, between one-lot fills, on shard 1");
+    stim.configure(734, 1, 1, 4000, 0, 300, 16);
+    stim.configure(736, 1, 0, 7000, 0, 500, 64);
+    ids.delete();
+    for (int step = 0; step < 8; step++) stim.build_level(734, 0, step, 3, 1, 50, ids);
+    for (int step = 0; step < 60; step++) stim.add(736, 0, stim.fresh_id(), step, 1);
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < ids.size(); index++) begin
+        int step;
+        step = (model.books[1].orders[ids[index]].level - 300 + 4) % 8;
+        stim.amend(734, 0, ids[index], step, stim.random_range(51, 99));
+        if (index % 2 == 1) stim.fill(736, 0, stim.price_at(736, 0), 1);
+      end
+      drain();
+    end
+    stim.fill(734, 0, stim.price_at(734, 0), 1000000);
+    stim.fill(736, 0, stim.price_at(736, 0), 1000000);
+    drain();
     check_status("end of model cases");
   endtask
 
