@@ -114,12 +114,13 @@ module celadon_mbo_tb;
   end
 
   bit tck_running = 1'b0;
+  real tck_half_ns = 10.0;
 
   initial begin
     forever begin
       wait (tck_running);
-      #10.0 tck = 1'b1;
-      #10.0 tck = 1'b0;
+      #(tck_half_ns) tck = 1'b1;
+      #(tck_half_ns) tck = 1'b0;
     end
   end
 
@@ -1600,6 +1601,17 @@ module celadon_mbo_tb;
     traffic_on = 1'b1;
     run_traffic(100, 1);
     drain();
+
+    // With tck at an even number of core clock periods, the TAP samples the taken
+    // flag at the same phase of the core clock on every tck edge, so a flag that
+    // does not hold until start falls may never be seen.
+    note("BIST with tck at 26 core clock periods");
+    tck_stop();
+    tck_half_ns = 13.0 * real'(period_ps) / 1000.0;
+    tck_start();
+    run_bist(1'b1, "with tck at 26 core clock periods");
+    tck_stop();
+    tck_half_ns = 10.0;
   endtask
 
   // random traffic
