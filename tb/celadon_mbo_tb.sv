@@ -2035,6 +2035,7 @@ module celadon_mbo_tb;
     stim.configure(748, 3, 1, 50000, 0, 880, 40);
     stim.configure(749, 3, 0, 60000, 0, 940, 16);
     for (int round = 0; round < 32; round++) begin
+      logic [OID_W-1:0] group [8];
       logic [OID_W-1:0] sets [2][8];
       bit claimed [int];
       int way;
@@ -2042,8 +2043,9 @@ module celadon_mbo_tb;
       way = round / 8;
       step = 39 - round;
       for (int index = 0; index < 2; index++) begin
-        do free_set(3, claimed, sets[index]);
-        while (!way_hash(sets[index][0], way)[8]);
+        free_set(3, claimed, group);
+        while (!way_hash(group[0], way)[8]) free_set(3, claimed, group);
+        sets[index] = group;
         for (int member = 0; member < way; member++) stim.add(749, 0, sets[index][member], round % 16, 1);
       end
       for (int index = 0; index <= round % 4; index++) stim.add(748, 1, stim.fresh_id(), step, 5);
