@@ -176,7 +176,12 @@ stand in `signoff/pending` with their figures):
   over the shard and top units, for which no better test was written in that pass. The bench since
   commit `be64728` plants a fault in one record bank during the BIST run and
   expects exactly its fail flag, and adds cases aimed at two of the parser's
-  survivors; sign-off's mutants and gatesim checks have not run on it.
+  survivors. Since commit `8ca1e2b` it adds model cases aimed at the
+  survivors in a shard's dispatcher, level state, crossbar, reorder buffer
+  and level queue register, and a BIST test at a tck of 26 core clock
+  periods aimed at the BIST control's. Each was seen to fail with its
+  mutation written into a copy of the RTL by hand. Sign-off's mutants and
+  gatesim checks have not run on this bench.
 - With two engines a fill over several levels still holds other instruments
   until its last level has an engine (design review R23).
 - Size: the shard synthesizes to 121,369 cells, over the plan's 71,000.
