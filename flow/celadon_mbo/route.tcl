@@ -19,6 +19,12 @@ global_route -start_incremental
 # so the chain inputs into the shards had no hold buffers (-284.8 ps at SS in
 # run top-bl's sign-off). Read after it, the repair constraints replace the
 # shift mode's clock, case analysis and port budgets.
+# The event inputs' hold repair fills the north end, whose rows stood at 92%
+# with 2,686 buffers there and kept 5,837 of the route's 6,026 violations
+# (run top-cp). Delay cells give more delay a site than buffers, so the
+# platform's bar on them is lifted here: 1,983 hold cells then stood in the
+# north end and the route ended with 3,247 violations (trial top-cs).
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 read_constraints $level repair
 repair_timing -setup
