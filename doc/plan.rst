@@ -471,6 +471,18 @@ elsewhere (muxes beside the buffers, pins to the east, the buffers at the
 strip's north edge or facing each other) was worse at global route (*Third
 pass: shard port hold, top strip and clock*).
 
+The outer shards' pins face their channels, and their wires cross the inner
+shard to the strip. Left to slew repair, those wires got chains of buffers
+that could stand nowhere over a shard and so went back into the channel,
+where the wires ran along it on M6 to reach them. Each such pin now has a
+stage in the channel at its own x, an input pin's stage has a driver in the
+strip at the same x, and every wire that leaves a channel over a shard ends
+in a receiver at the mean y of its loads. The wires then run straight over
+the shard on M7, and repair works only on the strip's side of the receiver.
+The strip's rows beside u_shard2's pin edge, which take that shard's pin
+wires and the south channel's drivers and receivers, are held to 45% in
+global placement (*Seventh pass: channel stages and receivers*).
+
 Shard
 ~~~~~
 

@@ -166,3 +166,12 @@ shard-bl,2026-12-22,mbo_shard,final,trial of shard-bk with the layout tool's hig
 top-cl,2026-12-22,celadon_mbo,route,trial of the top with shard-bl's views and a wide M7 rule (0.16 um) on the 397 channel crossing nets with negative slack,35899,,,218.81 x 1313.28,,,,-477.9,,,48439 overflow,120603,place -94.6 route -470.0 on estimates; 55251 violations in the strip's south rows and 20826 in the north channel; the same count as top-ck without the rule
 shard-bm,2026-12-22,mbo_shard,final,flow of commit 6bd50cf in the CI run of a clean clone (8 threads),121369,158133,,218.81 x 295.65,66.5,15.0,23.0,-11.9,,6.8,0 gcell edges short,0,the same figures as shard-bl; sign-off setup -14.9 ps at SS in every mode (ret_credit to return_credit; 90 ends); 50 pins over the slew limit at SS and 2 at TT
 top-ck,2026-12-22,celadon_mbo,final,flow of commit 6bd50cf in the CI run of a clean clone (8 threads) with its shard as run shard-bm,35899,,,218.81 x 1313.28,,,,-939.9,,-48.9,23% of the die over what detailed routing can fill; 41161 gcell edges short,120655,place -141.9; 92276 violations in the north channel (y 1000 to 1050 um; 86266 on M6 in all) against about 2000 in top-cj; flow check func and bist -939.9 hold -48.9 shift hold -111.0 on placement estimates since the extraction refuses the route; not run through sign-off
+shard-bn,2026-12-22,mbo_shard,final,flow of commit 59b1533 in the checkout (8 threads),121369,158133,,218.81 x 295.65,66.5,15.0,23.0,-11.9,,6.8,0 gcell edges short,0,the same figures as shard-bm; its views serve every top run of the seventh pass
+top-cm,2026-12-22,celadon_mbo,route,trial: a stage in the channel at each far shard pin (u_shard0 and u_shard3),35899,,,218.81 x 1313.28,,,,-281.3,-38842.2,19.2,88185 gcell edges short,stopped,place figures; slew repair still chained 2121 buffers along the north channel and 993 along the south; stopped in detailed route
+top-cn,2026-12-22,celadon_mbo,route,trial: and a receiver on the far fence's edge of each wire that leaves a channel over a shard,35899,,,218.81 x 1313.28,,,,-909.6,-910989.6,-60.0,56 gcell edges short,27657,place -162.1; 19206 violations in the strip's southmost 20 um beside u_shard2's pins
+top-co,2026-12-22,celadon_mbo,route,trial: receivers at the mean y of their loads,35899,,,218.81 x 1313.28,,,,-1189.2,-816565.2,5.6,48 gcell edges short,14909,place -276.8; 11123 violations still in the strip's southmost 20 um (rows there at 65 to 83%)
+top-cp,2026-12-22,celadon_mbo,final,flow of commit 8eca709 (strip's south 20 um capped at 45% in global placement) in the checkout and in the CI run of a clean clone,35899,54543,,218.81 x 1313.28,66.1,2.1,3.6,-630.2,-421024.0,-11.1,25 gcell edges short,6026,place -169.3 tree -328.5 route -630.2 on extracted wires; 5837 violations in the north end (92% full; 2686 hold buffers on the event inputs); the extraction refuses the route so no ECO runs; flow check func and bist -939.1 hold -4.1 shift hold -73.6 on placement estimates
+top-cq,2026-12-22,celadon_mbo,route,trial: north end sized for 1.4 um2 an input (5.94 um) with the rows taken from the strip (96.12 um),35899,,,218.81 x 1313.28,,,,-896.1,-920273.8,8.1,5 gcell edges short,19139,place -141.6 tree -283.7; north end clean (53) but 18515 violations in the strip between x 120 and 180 um around the feed buffers; not in the flow
+top-cr,2026-12-22,celadon_mbo,route,trial: north end 5.40 um (1.1 um2 an input) with the rows taken from both channels (6.48 and 8.10 um),35899,,,218.81 x 1313.28,,,,-735.5,-609679.3,-20.0,3 gcell edges short,32725,place -257.3 tree -415.6; the route stage's repairs took the global route to 3798 short edges around the feed buffers; not in the flow
+top-cs,2026-12-22,celadon_mbo,final,flow of commit 8eca709 with delay cells (HB) freed for the route stage's hold repair; trial from top-cp's tree then the flow of commit 19ad5ed in the checkout and in the CI run of a clean clone,35899,52591,,218.81 x 1313.28,65.1,2.1,3.9,-743.4,-505583.9,-16.8,25 gcell edges short,3247,the north end holds 1983 hold cells (143.6 um2) against 2686 (200.3 um2) and 3090 of the violations; the extraction refuses the route so no ECO runs; flow check func and bist -934.9 hold -21.0 shift hold -55.7 on placement estimates; sign-off setup -692.6 ps and hold -17.2 ps at SS on its own extraction
+top-ct,2026-12-22,celadon_mbo,route,trial of top-cs with the event data pins spread in bit order over the north edge,35899,,,218.81 x 1313.28,,,,-1163.7,-958134.9,-47.8,100 gcell edges short,29056,place -166.6 tree -264.7; 24394 violations in the strip between x 120 and 180 um around the feed buffers and 2133 still in the north end at x 40 to 60 um; not in the flow

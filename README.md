@@ -10,98 +10,98 @@ levels: the `mbo_shard` block, hardened once and placed four times, under the
 
 ![routed top](doc/images/celadon_mbo_final.png)
 
-The routed top of run top-cj (fifth pass), north to the right: `u_shard3`, `u_shard2`,
+The routed top of run top-cs (seventh pass), north to the right: `u_shard3`, `u_shard2`,
 the top strip, `u_shard1` and `u_shard0` (`make pictures`). The cells show
 by their M1, and the pink is the top's M7 running over the shards.
 
 ![routed shard](doc/images/mbo_shard_final.png)
 
-The routed shard of run shard-bk (fifth pass), its pin edge at the bottom: twelve banks
+The routed shard of run shard-bn (seventh pass), its pin edge at the bottom: twelve banks
 and the reorder buffer's two macros among the cells.
 
 **The design is not signed off.** Both levels go from RTL to GDS in `make`.
-The shard routes clean, meets hold at every corner and misses setup by
-14.9 ps in sign-off; the top's detailed route ends with 120,655 violations
-with the shard's present views (14,059 with its earlier ones), and its
-timing misses by far more. The misses are listed below
+The shard routes clean, meets hold at every corner, passes sign-off's drc
+and misses setup by 14.9 ps in sign-off; the top's detailed route ends with
+3,247 violations, and its timing misses by far more. The misses are listed below
 and in `signoff/pending`.
 
 ## Targets and results
 
-The shard's figures come from the sixth pass (run shard-bm in
-`runs/runs.csv`, record in `runs/2026-12-22-sixth-pass.rst`), CI's build
-of commit `6bd50cf` in a clean clone. The top's sign-off figures come from
-the fifth pass (run top-cj, record in `runs/2026-12-22-fifth-pass.rst`),
-CI's build of commit `963b515`, because the top of the sixth pass (run
-top-ck) was not run through sign-off. Flow timing is at SS with the platform's
+The figures come from the seventh pass (record in
+`runs/2026-12-22-seventh-pass.rst`). The shard's are those of run shard-bn
+in `runs/runs.csv`, the checkout's build of commit `59b1533`, whose flow
+repeats run shard-bm (CI's build of commit `6bd50cf`) exactly and has not
+changed since. The top's are those of run top-cs, the checkout's build of
+commit `19ad5ed`, which CI's build of that commit in a clean clone repeated.
+Flow timing is at SS with the platform's
 extraction rules, 5% derates and 25 ps of setup uncertainty; SRAM arcs rest
 on their typical-only model. The sign-off command's figures come from its
-checks run in parts on that build (below); `runs/signoff/` holds excerpts.
+runs on copies of those builds (below); `runs/signoff/` holds excerpts.
 
 | Target | Specification | Shard | Top |
 |---|---|---|---|
-| core clock at SS, routed | 833 ps | -14.9 ps in every mode (90 ends; sign-off); -11.9 ps in the flow | -607.9 ps (sign-off, on its own extraction of the faulty route): feed buffer 1's read data into an output stage |
-| hold, routed | 0 at every corner | met at every corner (sign-off); +6.8 ps at SS in the flow | -36.9 ps at SS, -64.8 at TT, -78.9 at FF on event inputs; shift -199.6 ps into `u_shard3`'s scan input (sign-off) |
-| routing | M1-M6 (shard), M1-M7 (top), no violation | 0 router violations; sign-off's routing, drc and lvs pass | 14,059 router violations (top-cj); 120,655 (top-ck) |
-| SLVT share of cells | at most 28% | 23.0% (158,133 cells) | 4.0% (52,647 cells) |
-| utilization | 63% (accepted 60 to 70%) | 66.5% | 65.7% |
+| core clock at SS, routed | 833 ps | -14.9 ps in every mode (90 ends; sign-off); -11.9 ps in the flow | -692.6 ps (sign-off, on its own extraction of the faulty route): feed buffer 0's read data register into an output stage |
+| hold, routed | 0 at every corner | met at every corner (sign-off); +6.8 ps at SS in the flow | -17.2 ps at SS, -21.0 at TT, -66.8 at FF, the parser's ready register and event inputs; shift -58.3 ps into `u_shard3`'s scan input (sign-off) |
+| routing | M1-M6 (shard), M1-M7 (top), no violation | 0 router violations; sign-off's routing, drc and lvs pass | 3,247 router violations (top-cs); 120,655 in the sixth pass (top-ck) |
+| SLVT share of cells | at most 28% | 23.0% (158,133 cells) | 3.9% (52,591 cells) |
+| utilization | 63% (accepted 60 to 70%) | 66.5% | 65.1% |
 | outline | 6:1 band, channels at most 10 µm | 218.8 x 295.7 µm | 218.8 x 1,313.3 µm (6.00:1), channels 7.02 and 8.64 µm |
 | cells after synthesis | plan 71,000 (shard), 38,000 (top) | 121,369 at two walk engines | 35,899 |
 | event to first message | at most 16 cycles | 15 cycles (accept 13, fill 15), the bench's `+test=workload` | |
 | shard event rate | one event per two cycles (500 per 1,000) | 503 on accepts and cancels over few levels; 489 with one-order fills on other instruments beside them (`+test=sweep`) | |
 | long sweep | about one delta a cycle | 841 per 1,000 cycles, `+test=sweep` | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
-| static IR drop | 3% per rail at 1.25 times peak | 0.365% on VDD and 0.382% on VSS against the shard's 0.6% (sign-off on run shard-bk, 25.7 mW in the workload's window; the power and ir checks pass on shard-bm) | 1.438% on VDD and 1.741% on VSS against the top's 1.8% (sign-off, 25.2 mW of the top's own cells) |
+| static IR drop | 3% per rail at 1.25 times peak | 0.365% on VDD and 0.382% on VSS against the shard's 0.6% (sign-off on run shard-bk, 25.7 mW in the workload's window; the power and ir checks pass on shard-bm and shard-bn) | 1.438% on VDD and 1.741% on VSS against the top's 1.8% (sign-off on run top-cj, 25.2 mW of the top's own cells; the power and ir checks pass on top-cs) |
 | RTL coverage of the bench | 90% of lines and branches | 99.1% of lines, 98.2% of branches (`doc/coverage.rst`); sign-off's coverage check passes at both levels | |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%, bench of commit `92d61de` on run shard-bk); the control draw passes | 18 of 30 (60%); the control draw passes |
+| mutants caught | 85% of 30, 70% of 20 in control logic | the all and control draws pass (sign-off's bench and mutants checks on the bench of commit `51032df`) | 25 of 30 (83.3%, the same bench); the control draw passes |
 
 ## Sign-off
 
-The sign-off command ran whole on the shard of the sixth pass (run
-shard-bm, signoff 1.6d with `--record`, on a copy of CI's build of commit
-`6bd50cf`). It had not ended when this was written: its drc, timing,
-mutants and layout checks were still running, so the checks below are those
-that had ended, and no record was written. The top's figures are from the
-fifth pass, whose checks ran in groups on CI's build of commit `963b515`;
-its drc had not ended there. The record check needs a whole run's figures
-and `runs/signoff.csv`, so it is not judged at either level. Excerpts of the
-console output stand in `runs/signoff/`.
+The sign-off command (signoff 1.6d) ran on copies of this pass's builds:
+whole with `--record` on the shard (run shard-bn, commit `59b1533`), and on
+the top (run top-cs, commit `19ad5ed`) with every check but drc, mutants and
+record, since the top's drc takes longer than the pass had. The bench and
+mutants checks of both levels ran alone on the bench of commit `51032df`.
+Excerpts of the console output stand in `runs/signoff/`.
 
-- Shard (shard-bm, whole run, checks ended): design, bench, coverage, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
-  ir, lvs, parasitics, corners and gatesim pass; rebuilt, frozen, lock and
-  antenna have nothing to judge. It fails on slack (setup -14.9 ps at SS in
-  every mode, 90 ends, on `ret_credit` into `return_credit`) and electrical
-  (50 pins over the 0.32 ns slew limit at SS, 2 at TT, worst 0.485 ns at a
-  scan enable pin of the front end's code register). The mutants check of
-  the fifth pass caught 25 of 30 in the all draw.
-- Top (top-cj): lock, design, bench, goals, size, equiv, rtl, structure,
-  crossings, corners, parasitics, sdc, constrained, exceptions, placement,
-  grid, macros, power (25.2 mW), ir, coverage and gatesim pass; frozen,
-  rebuilt, faults and antenna have nothing to judge. It fails on slack
-  (setup -607.9 ps at SS, hold -36.9 ps at SS and -78.9 ps at FF on event
-  inputs, shift hold -199.6 ps, min period at `u_shard0/clk` -18.6 ps,
-  output setup -369.9 ps from `rst_n` to `feed0_tvalid`), electrical (2,131
-  pins over the slew limit at SS, worst 1.427 ns at a south channel
-  repeater), clocks (port registers up to +108.1 ps from the mean at SS, 525
-  of 705 over the 41.7 ps bound), levels (the shard's own run does not
-  pass), mutants (18 of 30 in the all draw), routing (39 of 43 items,
-  16,903 rule violations in the routed wires, no open net) and lvs (438
-  shorts in the GDS, no open).
+- Shard (shard-bn, whole run; checks ended when this was written): design,
+  bench, coverage, size, equiv, rtl, structure, crossings, placement,
+  macros, grid, routing, drc, lvs, power, ir, parasitics, corners and
+  gatesim pass; rebuilt, frozen, lock and antenna have nothing to judge. It
+  fails on slack (setup -14.9 ps at SS in every mode, 90 ends, on
+  `ret_credit` into `return_credit`) and electrical (50 pins over the
+  0.32 ns slew limit at SS, 2 at TT, worst 0.485 ns at a scan enable pin of
+  the front end's code register). Its timing audit and mutants checks had
+  not ended, so no record was written. On the bench of commit `51032df`
+  the mutants check passes both draws.
+- Top (top-cs): design, bench, coverage, size, equiv, rtl, structure,
+  crossings, corners, parasitics, placement, grid, macros, power, ir, sdc,
+  constrained, exceptions and goals pass; frozen, rebuilt, faults, lock and antenna have nothing to
+  judge. It fails on slack (setup -692.6 ps at SS on the feed paths across
+  two shards, hold -17.2 ps at SS and -66.8 ps at FF, shift hold -58.3 ps,
+  output setup -233.4 ps from `rst_n` to `feed0_tvalid`, min period at
+  `u_shard0/clk` -2.8 ps), electrical (2,210 pins over the slew limit at SS,
+  worst 1.763 ns at a south channel repeater), routing (33 of 37 items,
+  3,899 rule violations, 3,659 in the north end; no open net), lvs (84
+  shorts, no open), gatesim (the final netlist fails every run at one seed
+  of random initial values on the bench's TAP check; see `signoff/pending`),
+  clocks (port registers up to +141.6 ps from the mean at SS, 703 of 705
+  over the 41.7 ps bound), levels (no shard run judged the same GDS in that
+  folder) and mutants (25 of 30 in the all draw).
 
 The project's own checks beside it (`make signoff` runs them too), on the
-final netlists and layouts of runs shard-bk and top-cj (fifth pass) unless the row says otherwise:
+final netlists and layouts of runs shard-bn and top-cs (seventh pass) unless the row says otherwise:
 
 | Check | Result |
 |---|---|
-| scan shift through every chain (`make scan-sim-shard`, `scan-sim-top`) | passes on both final netlists |
+| scan shift through every chain (`make scan-sim-shard`, `scan-sim-top`) | passes on both final netlists (20 chains at the top, 256 bits through each) |
 | four-state reset, no unknown control output (`make reset-sim`) | passes on the final netlists |
 | BIST of all 62 macros through the TAP, final netlists (`make bist-sim`) | passes |
-| flat timing across the hierarchy (`make flat-timing`) | runs, on sign-off's SS extraction of the top (the flow's extraction refuses the route) and the shard's own SPEF in its four places, and fails: func setup -607.7 ps at SS and -375.8 ps at FF, hold -14.5 ps at SS and -47.5 ps at FF, shift hold -177.0 ps at SS; it also finds 20 unconstrained scan inputs of chain heads in func and bist and five reset register inputs in shift; the 82 event bits that drive nothing are counted apart as a note (run on the fifth pass's layouts) |
-| utilization, SLVT and port-register skew (`make level-report`) | utilization (67.4%, 65.7%) and SLVT (24.2%, 4.0%) pass; port registers lie -11.9 to +20.9 ps from the mean at SS in the shard, and -133.3 to +108.1 ps at the top (sign-off's extraction); this report bounds nothing, and sign-off's clocks check fails the top on it |
-| static IR of both levels at 1.25 times peak (`make ir-sum`) | passes: 0.36% + 1.44% on VDD and 0.38% + 1.74% on VSS, 2.25% and 2.65% at 1.25 times peak against 3% (sign-off's IR checks of both levels) |
-| flow checks on each routed level (`make flow-check-shard`, `flow-check-top`) | shard (shard-bm): layout passes, setup -11.9 ps in every mode (listed), hold +6.8 ps at SS; top (top-ck): 120,655 router violations, no SPEF of the flow's own, and on estimates func setup -939.9 ps, hold -48.9 ps, shift hold -111.0 ps (listed) |
-| equivalence of each level's last netlist to the RTL (`make equiv-shard`, `equiv-top`) | shard proved equal (111 s in CI's build of commit `6bd50cf`), top proved equal (184 s) |
+| flat timing across the hierarchy (`make flat-timing`) | runs, on sign-off's SS and FF extraction of the top (the flow's extraction refuses the route) and the shard's own SPEF in its four places, and fails: func setup -692.6 ps at SS and -417.7 ps at FF, hold -17.3 ps at SS and -58.5 ps at FF, shift hold -53.0 ps at SS and -72.5 ps at FF; it also finds 20 unconstrained scan inputs of chain heads in func and bist and five reset register inputs in shift; the 82 event bits that drive nothing are counted apart as a note |
+| utilization, SLVT and port-register skew (`make level-report`) | utilization (66.5%, 65.1%) and SLVT (23.0%, 3.9%) pass; port registers lie -8.7 to +4.7 ps from the mean at SS in the shard, and -28.0 to +141.7 ps at the top (sign-off's extraction); this report bounds nothing, and sign-off's clocks check judges the skew |
+| static IR of both levels at 1.25 times peak (`make ir-sum`) | passes: 0.36% + 1.44% on VDD and 0.38% + 1.74% on VSS, 2.25% and 2.65% at 1.25 times peak against 3% (sign-off's IR checks of the fifth pass; not run again in this pass, in which sign-off's ir check passed at both levels) |
+| flow checks on each routed level (`make flow-check-shard`, `flow-check-top`) | shard (shard-bn): layout passes, setup -11.9 ps in every mode (listed), hold +6.8 ps at SS; top (top-cs): 3,247 router violations, no SPEF of the flow's own, and on estimates func setup -934.9 ps, hold -21.0 ps, shift hold -55.7 ps (listed) |
+| equivalence of each level's last netlist to the RTL (`make equiv-shard`, `equiv-top`) | shard proved equal (49 s in CI's build of commit `19ad5ed`), top proved equal (92 s) |
 
 Each of these checks has a target that must fail on a small bad input
 (`scan-sim-bad`, `reset-sim-bad`, `bist-sim-bad`, `side-checks-bad`,
@@ -142,46 +142,44 @@ sign-off's layout, decks, logic, power and IR checks.
 Open (the project's own open items and the sign-off command's failing items
 stand in `signoff/pending` with their figures):
 
-- The top does not route. With the shard's present views (run top-ck) its
-  detailed route ends with 120,655 violations, 92,276 of them in the 7 µm
-  north channel between `u_shard1` and `u_shard0`, where 2,526 nets put
-  35.8 mm of M6, about three times what the channel's tracks hold. With
-  the shard's earlier views (run top-cj) it ended with 14,059, most in the
-  strip's south rows under feed buffer 0 and at the event pins. The top's slew
-  repair put 2,123 buffers on `u_shard0`'s data pins in that channel,
-  clustered at x from 105 to 126 µm, and the pins' wires run along the
-  channel to them; which change in the shard's views set this off is not
-  yet shown. The
+- The top does not route clean. Its detailed route ends with 3,247
+  violations (run top-cs, commit `19ad5ed`), 3,090 of them in the north end,
+  whose eight rows the event inputs' hold cells fill. This pass removed the
+  north channel's congestion (120,655 violations in run top-ck): the outer
+  shards' pins now get a stage in their channel at their own x, and each
+  wire that crosses a shard a receiver at the mean y of its loads, so slew
+  repair no longer chains buffers along the channels. Trials that gave the
+  north end more rows cleared it but moved the violations to the strip
+  around the feed buffers (18,515 and 32,725), where the route stage's
+  repairs crowd the wires (`runs/2026-12-22-seventh-pass.rst`). The
   extraction refuses the layout, so the flow's figures for the top rest on
   placement estimates and no ECO runs on it.
-- The top's timing: in sign-off's extraction the wires that cross a shard
-  run about 300 µm on M7 with no repeater, up to 8.3 kΩ and 121 fF in the
-  densest bundles (`doc/plan.rst`), so the feed buffers' read data miss
-  setup by 607.9 ps and 2,131 pins are over the slew limit. The end
-  strips' clocks cross shards too, and the balance works on estimates that
-  understate those runs (in run top-ca the north end was clocked 117 ps
-  after the strip at SS), which gives the event inputs' hold misses and the
-  port skew. Repeaters inside the inner shards for the crossing buses are
-  the remedy that the plan names; they are not built.
+- The top's timing: the feed buffers' read data cross `u_shard2` and
+  `u_shard3` to the south end's output stages in one cycle, about 600 µm
+  with a repeater only in the south channel, and miss setup by far more than
+  any repair can mend (-934.9 ps in the flow on estimates). The end strips'
+  clocks cross shards too, which gives the event inputs' hold misses and the
+  port skew. A register stage at each crossing is the remedy; it changes the
+  RTL and the plan and is not built.
 - The shard misses setup by 14.9 ps in sign-off (90 ends, the worst a port
   path) and has 50 pins over the slew limit at SS. The layout tool's high
-  effort, in the flow since this pass, took the flow's figure from -18.6 to
+  effort, in the flow since the sixth pass, took the flow's figure from -18.6 to
   -11.9 ps.
 - A wide M7 rule on the 397 failing crossing nets (trial run top-cl) took
   the top's route stage to -470.0 ps on estimates and is not in the flow.
-- Mutants: 25 of 30 caught in the shard's all draw. Of the five left, four
-  cannot be reached by the bench by reasoning (listed in `signoff/pending`
-  with each cause) and one needs a fault inside a macro, which the bench may
-  not reach. The top's all draw has 18 of 30, with twelve survivors spread
-  over the shard and top units, for which no better test was written in that pass. The bench since
-  commit `be64728` plants a fault in one record bank during the BIST run and
-  expects exactly its fail flag, and adds cases aimed at two of the parser's
-  survivors. Since commit `8ca1e2b` it adds model cases aimed at the
-  survivors in a shard's dispatcher, level state, crossbar, reorder buffer
-  and level queue register, and a BIST test at a tck of 26 core clock
-  periods aimed at the BIST control's. Each was seen to fail with its
-  mutation written into a copy of the RTL by hand. Sign-off's mutants and
-  gatesim checks have not run on this bench.
+- Some of the bench's cases aim at their faults through exact counts (403
+  deletes fill the feeds and the return path, one to four whole orders line
+  a write-back up with an accept's write), so a change of those depths or
+  latencies would leave them passing without reaching the fault.
+- Mutants: the shard's all draw passes on the bench of commit `51032df`
+  (sign-off's bench and mutants checks alone). The top's all draw catches
+  25 of 30 (83.3%, one short of 85%). Of its five survivors, three cannot be
+  reached by reasoning (the sequencer's straight path for a beat's second
+  delta, the level queue's count after two pushes, and three of the nine
+  places of the reorder buffer's stuck term, which this draw hit), and two
+  are probably out of the bench's reach (a clock gate's test enable and feed
+  buffer 0's BIST enable); each is listed in `signoff/pending` with its
+  cause.
 - With two engines a fill over several levels still holds other instruments
   until its last level has an engine (design review R23).
 - Size: the shard synthesizes to 121,369 cells, over the plan's 71,000.
