@@ -111,8 +111,9 @@ Sign-off
 
 Sign-off ran on copies of the builds. On the shard (shard-bn) its whole run
 with ``--record`` repeated shard-bm's figures (setup -14.9 ps at SS in every
-mode, 50 pins over the slew limit) and passed drc in 12,510 s; its timing
-audit and mutants checks had not ended when this was written. On the top,
+mode, 50 pins over the slew limit), passed drc in 12,510 s and every other
+check but the mutants row of the open items, which nothing failed under (its
+all draw now passes), and wrote ``runs/signoff.csv`` after 17,918 s. On the top,
 every check but drc, mutants and record ran on top-cp and again on top-cs:
 
 =====================  ===================  ===================
@@ -144,7 +145,6 @@ What was not run
 ----------------
 
 The top's drc and record checks were not run, since the top's drc takes
-longer than this pass had. The shard's whole run had not ended, so
-``runs/signoff.csv`` was not written. The trials top-cq, top-cr and top-ct
+longer than this pass had. The trials top-cq, top-cr and top-ct
 were stopped after their routes. The static IR sum over both levels
 (``make ir-sum``) was not run again.

@@ -58,22 +58,27 @@ runs on copies of those builds (below); `runs/signoff/` holds excerpts.
 ## Sign-off
 
 The sign-off command (signoff 1.6d) ran on copies of this pass's builds:
-whole with `--record` on the shard (run shard-bn, commit `59b1533`), and on
+whole with `--record` on the shard (run shard-bn, commit `59b1533`, with the
+bench of that commit), and on
 the top (run top-cs, commit `19ad5ed`) with every check but drc, mutants and
 record, since the top's drc takes longer than the pass had. The bench and
 mutants checks of both levels ran alone on the bench of commit `51032df`.
 Excerpts of the console output stand in `runs/signoff/`.
 
-- Shard (shard-bn, whole run; checks ended when this was written): design,
-  bench, coverage, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, routing, drc, lvs, power, ir, parasitics, corners and
-  gatesim pass; rebuilt, frozen, lock and antenna have nothing to judge. It
+- Shard (shard-bn, whole run, 17,918 s): design, bench, coverage, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, routing, drc,
+  lvs, power, ir, parasitics, corners, gatesim, clocks, sdc, constrained
+  and exceptions pass; rebuilt, frozen, lock, antenna, levels, goals and
+  faults have nothing to judge, and the record check wrote the run's 22
+  figures to `runs/signoff.csv` (written by sign-off's `--record`) with
+  nothing before them to compare. It
   fails on slack (setup -14.9 ps at SS in every mode, 90 ends, on
   `ret_credit` into `return_credit`) and electrical (50 pins over the
   0.32 ns slew limit at SS, 2 at TT, worst 0.485 ns at a scan enable pin of
-  the front end's code register). Its timing audit and mutants checks had
-  not ended, so no record was written. On the bench of commit `51032df`
-  the mutants check passes both draws.
+  the front end's code register). Its mutants check passes both draws, and
+  the run's verdict (FAIL) comes only from the open-item row of the all
+  draw, which nothing failed under and which is now removed. On the bench
+  of commit `51032df` the mutants check passes both draws too.
 - Top (top-cs): design, bench, coverage, size, equiv, rtl, structure,
   crossings, corners, parasitics, placement, grid, macros, power, ir, sdc,
   constrained, exceptions and goals pass; frozen, rebuilt, faults, lock and antenna have nothing to
