@@ -44,7 +44,7 @@ outputs of an interface, and the minimum is 0 on every port.
      - 10 ns, counted from the falling edge of ``tck`` that launches it
    * - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - west
-     - 2.5 ns of the 5 ns shift cycle, in shift mode only
+     - 2.0 ns of the 5 ns shift cycle, in shift mode only
    * - ``rst_n``
      - west
      - asynchronous in func and bist, 2.5 ns in shift mode, where it drives

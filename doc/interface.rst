@@ -74,7 +74,9 @@ command from ``cmd_valid`` with no handshake, so the top sends a command only
 while it holds a credit. The top starts with 8 command credits per shard and
 gets one back for each cycle in which ``cmd_credit`` is high. The shard starts
 with 4 return credits and gets one back for each cycle in which
-``ret_credit`` is high. Credits are restored by reset on both sides.
+``ret_credit`` is high. Credits are restored by reset on both sides. The
+shard ignores ``cmd_valid`` on the first ``clk`` edge that samples ``rst_n``
+high and takes commands from the next edge on.
 
 Event beat
 ----------
@@ -86,7 +88,9 @@ ignored.
 Bits        Field           Meaning
 ==========  ==============  =================================================
 2:0         ``kind``        0 accept, 1 fill, 2 amend, 3 cancel, 4 configuration
-3           ``side``        0 bid, 1 ask (for a fill, the resting side swept)
+3           ``side``        0 bid, 1 ask (for a fill, the resting side swept;
+                            ignored for a cancel or an amend, whose order
+                            keeps its own side)
 13:4        ``instrument``  instrument number
 53:14       ``order_id``    order identifier (accept, amend, cancel)
 85:54       ``price``       order price, fill limit price, or amend's new price
@@ -189,6 +193,9 @@ published.
 * A larger quantity, or another price: the order leaves its level and joins
   the tail of its new level with a new priority. An amend to a level that
   holds the other side is rejected as a side conflict.
+* The only order of a level that moves to the tail of that same level (same
+  price, larger quantity) leaves an empty level first, so its new priority
+  is 0.
 
 Fill
 ~~~~
@@ -197,7 +204,9 @@ A fill names the resting side swept (``side``), a limit price and a
 quantity. It retires resting orders of that side from the best level (highest
 bid, lowest ask) towards the limit, at each level from the head, until the
 quantity is used up. Bids at or above the limit and asks at or below it take
-part. A limit beyond the far end of the ladder is taken as that end, and a
+part. An order of quantity 0 that the fill reaches before its quantity is
+used up is retired with a delete whose ``change_quantity`` is 0. A limit
+beyond the far end of the ladder is taken as that end, and a
 limit that is not a whole number of ticks is rounded towards the best price.
 A limit beyond the near end, or a fill of quantity 0, takes nothing. The fill
 is never rejected for its limit.
@@ -266,7 +275,7 @@ Command
 ~~~~~~~
 
 The command is 256 bits. ``kind`` is 0 accept, 1 fill, 2 amend, 3 cancel,
-4 purge.
+4 purge. A field that a command kind does not use is ignored by the shard.
 
 ==========  =================  =====================================================
 Bits        Field              Meaning
@@ -324,7 +333,8 @@ beat that ends the event.
 Throughput and latency
 ----------------------
 
-* The top takes one event beat a cycle while nothing is full.
+* The top takes one event beat a cycle while nothing is full. A
+  configuration packet holds the event port for three cycles.
 * A shard takes one event every two cycles when all events go to it and none
   is a fill (at least 500 events per 1,000 cycles).
 * From the edge that takes an event to the edge that raises ``tvalid`` with
@@ -370,16 +380,19 @@ After the reset the directory is cleared by a 256-cycle sweep, while
 ``ev_tready`` stays low. Every instrument is then disabled. A beat offered in
 the first cycle in which ``ev_tready`` is high is taken.
 
-The core reset also clears ``test_mode`` and BIST start in the TAP (through a
-reset synchronizer on ``tck``), but leaves the TAP controller and its
-instruction as they are.
+The core reset also clears ``test_mode`` and BIST_CTRL (start and
+algorithm) in the TAP, through a reset synchronizer on ``tck``. Both stay
+clear until the second rising edge of ``tck`` after ``rst_n`` rises, so a
+SCAN_CTRL or BIST_CTRL Update-DR on either of those two edges is lost. The
+TAP controller and its instruction are left as they are.
 
 TAP reset
 ~~~~~~~~~
 
 There is no TRST pin. Five ``tck`` rising edges with ``tms`` high put the
 controller in Test-Logic-Reset from any state. Test-Logic-Reset selects
-IDCODE, and clears ``test_mode`` and BIST start. It has no effect on traffic.
+IDCODE, and clears ``test_mode`` and BIST_CTRL (start and algorithm). It
+has no effect on traffic.
 
 Test access port
 ----------------
@@ -387,7 +400,8 @@ Test access port
 The TAP follows IEEE Std 1149.1 with the full 16-state controller, a 4-bit
 instruction register, and ``tdo`` driven on the falling edge of ``tck``.
 ``tdo`` is the last bit of the selected register, or of the instruction
-register in its shift state, and holds its last value elsewhere. Registers
+register in its shift state. It is driven to 0 in Test-Logic-Reset and
+holds its last value in the other states outside Shift-IR and Shift-DR. Registers
 shift from ``tdi`` towards ``tdo``, least significant bit first out. The
 instruction register captures ``0001``.
 
