@@ -106,10 +106,11 @@ module top_bist_control
     fail_in <= shard_fail;
   end
 
-  // A shard's done from an earlier test can still be high for a few cycles after the start,
-  // so it only counts once it has been seen low.
+  // A shard's done from an earlier test stays high until a few cycles after the launch, so it
+  // only counts once it has been seen low since the start was taken. The bits must already be
+  // clear when the state enters RUN, or the old dones would end the test in its first cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n || launch)
+    if (!rst_n || take)
       armed <= '0;
     else
       armed <= armed | ~done_in;
