@@ -212,7 +212,10 @@ module mbo_tap (
   logic taken_seen;
   logic update;
 
-  assign update = state == UPDATE_DR;
+  // A write takes effect only on the edge from Update-DR to Run-Test/Idle. The five tms-high
+  // edges of a TAP reset can pass Update-DR from the DR column with any shift register contents,
+  // also from the state the TAP powers up in, and that pass must not reach the core.
+  assign update = (state == UPDATE_DR) & ~tms;
 
   always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
