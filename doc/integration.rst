@@ -101,9 +101,10 @@ sequence numbers. After power-up and after any core reset, the chip runs:
    its first event.
 
 The TAP has no TRST pin. Once after power-up, and before the TAP is used, the
-chip holds ``tms`` high for five ``tck`` cycles. Traffic does not depend on
-it, because a core reset alone clears ``test_mode`` and BIST start, even with
-``tck`` stopped.
+chip holds ``tms`` high for five ``tck`` cycles, and ``tck`` must not run with
+``tms`` low before then. Traffic does not depend on that reset, because a
+core reset alone clears ``test_mode`` and BIST_CTRL, even with ``tck``
+stopped.
 
 TAP chaining
 ------------
@@ -146,7 +147,8 @@ Memory BIST
 BIST tests all 62 macros at once at 1.2 GHz and leaves the books invalid.
 
 #. Through the TAP, load BIST_CTRL (``1001``) and write start (bit 0) with
-   the algorithm (bit 1, 0 for March C- and 1 for MATS+).
+   the algorithm (bit 1, 0 for March C- and 1 for MATS+), leaving Update-DR
+   for Run-Test/Idle.
 #. The block lowers ``ev_tready`` and publishes every event already taken.
    The packetizer must keep taking feed messages until both feeds stand at
    a packet boundary, or the test does not start.

@@ -383,7 +383,8 @@ the first cycle in which ``ev_tready`` is high is taken.
 The core reset also clears ``test_mode`` and BIST_CTRL (start and
 algorithm) in the TAP, through a reset synchronizer on ``tck``. Both stay
 clear until the second rising edge of ``tck`` after ``rst_n`` rises, so a
-SCAN_CTRL or BIST_CTRL Update-DR on either of those two edges is lost. The
+SCAN_CTRL or BIST_CTRL write that would take effect on either of those two
+edges is lost. The
 TAP controller and its instruction are left as they are.
 
 TAP reset
@@ -416,6 +417,11 @@ STATUS        1011    128     reject counters
 BYPASS        1111    1       bypass; every unlisted code also selects it
 ============  ======  ======  ================================================
 
+A write to SCAN_CTRL or BIST_CTRL takes effect on the rising edge of ``tck``
+on which the controller goes from Update-DR to Run-Test/Idle. Leaving
+Update-DR for Select-DR-Scan discards the write, so the TAP reset and every
+other path with ``tms`` high write neither ``test_mode`` nor BIST_CTRL.
+
 IDCODE
 ~~~~~~
 
@@ -432,7 +438,7 @@ Capture-DR loads the current ``test_mode`` and Update-DR writes it. While
 BIST_CTRL
 ~~~~~~~~~
 
-Update-DR with bit 0 set starts the memory test of all 62 macros at once, with
+A write with bit 0 set starts the memory test of all 62 macros at once, with
 the algorithm of bit 1 (0 March C-, 1 MATS+). Capture-DR loads start and the
 algorithm. Start clears itself once the core has taken it.
 
