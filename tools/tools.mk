@@ -28,6 +28,12 @@ SIM_GATE = $(SIM) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS)
 # $(call sim_gate_options,TOP,INCLUDE_DIRS,DEFINES,CELL_LIBRARIES)
 sim_gate_options = --top $(1) $(addprefix -I ,$(2)) $(addprefix -D ,$(3)) $(addprefix -v ,$(4))
 
+# RTL benches run by sims.mk, with the same options less -nospecify
+SIM_RTL = $(SIM) --timescale 1ns/1ps --threads $(SIM_THREADS)
+
+# $(call sim_parameters,NAME=VALUE ...) sets parameters of the bench's top
+sim_parameters = $(addprefix -G ,$(1))
+
 # RTL coverage. poppy verilate takes --coverage-line but builds no counts
 # ("%Warning-PVCOVER: counts of coverage are not built: the file is written
 # without points", poppy 2026-12-14), so this build runs Verilator itself.
