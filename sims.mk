@@ -36,7 +36,8 @@ RESET_CYCLES ?= 1000
 CUT_RESET = u_shard0
 
 .PHONY: gate-sims scan-sim-shard scan-sim-top reset-sim bist-sim scan-sim-bad-run \
-	scan-sim-bad reset-sim-bad bist-sim-bad scan-trace-shard scan-trace-top
+	scan-sim-bad reset-sim-bad bist-sim-bad scan-trace-shard scan-trace-top \
+	shard-bench shard-bench-run shard-bench-bad
 
 gate-sims: scan-sim-shard scan-sim-top reset-sim bist-sim scan-sim-bad reset-sim-bad bist-sim-bad
 
@@ -138,3 +139,29 @@ bist-sim-bad: $(CELLS)
 	others=$$(grep "^  flag" $(GATE)/bist_bad/bist.log | grep -vc "$(STUCK_FLAG)"); \
 	if [ $$runs -eq 0 ] || [ $$hits -ne $$runs ] || [ $$others -ne 0 ]; then \
 		echo "the fail flags do not name the faulty macro alone in each of $$runs runs"; exit 1; fi
+
+# RTL bench of the shard alone, once for each walk engine count. Every count
+# runs even after one fails. The bad run expects one delete more in every
+# sweep, at a count that passes, over every 16th start place.
+SHARD_BENCH_ENGINES ?= 7 2
+SHARD_BENCH_BAD_ENGINES ?= 2
+SHARD_BENCH_TIME_LIMIT ?= 300
+SHARD_BENCH_LOGS = $(BUILD)/shard_bench
+SHARD_BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mbo_shard.json"))["files"]))')
+SHARD_BENCH = $(SIM_RTL) $(call sim_gate_options,mbo_shard_tb,,,) $(SHARD_BENCH_RTL) $(SHARD_MACROS) \
+	$(CLOCK_GATE) tb/mbo_ref.sv tb/mbo_shard_tb.sv
+
+shard-bench-run shard-bench-bad: SIM_TIME_LIMIT = $(SHARD_BENCH_TIME_LIMIT)
+
+shard-bench:
+	@status=0; for engines in $(SHARD_BENCH_ENGINES); do \
+		$(MAKE) --no-print-directory -f sims.mk shard-bench-run ENGINES=$$engines || status=1; \
+	done; exit $$status
+
+shard-bench-run:
+	$(call good_run,$(SHARD_BENCH_LOGS)/engines_$(ENGINES).log,$(SHARD_BENCH) \
+		$(call sim_parameters,WALK_ENGINES=$(ENGINES)),SHARD)
+
+shard-bench-bad:
+	$(call bad_run,$(SHARD_BENCH_LOGS)/bad.log,$(SHARD_BENCH) \
+		$(call sim_parameters,WALK_ENGINES=$(SHARD_BENCH_BAD_ENGINES)) +extra_deletes=1 +place_step=16,SHARD)
