@@ -186,7 +186,7 @@ include coverage.mk
 # to GDS, the sign-off command on the shard and then on the top, and the
 # project's own checks beside it. Every step runs; the last line counts them.
 SIGNOFF_STEPS = signoff-shard-whole signoff-top-whole flat-timing level-report ir-sum \
-	scan-sim-shard scan-sim-top reset-sim bist-sim coverage
+	scan-sim-shard scan-sim-top reset-sim bist-sim shard-bench coverage
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-step-%)
 signoff: all abstract-shard macro-views

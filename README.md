@@ -102,6 +102,7 @@ final netlists and layouts of runs shard-bn and top-cs (seventh pass) unless the
 | scan shift through every chain (`make scan-sim-shard`, `scan-sim-top`) | passes on both final netlists (20 chains at the top, 256 bits through each) |
 | four-state reset, no unknown control output (`make reset-sim`) | passes on the final netlists |
 | BIST of all 62 macros through the TAP, final netlists (`make bist-sim`) | passes |
+| long sweeps and purges of one shard in RTL from each of the 128 reorder buffer start places, at 7 and 2 walk engines (`make shard-bench`, 14 s) | fails at 7 engines in 376 of 1,152 cases, where one delete comes twice, 128 deltas apart, and another never comes; passes at 2 engines |
 | flat timing across the hierarchy (`make flat-timing`) | runs, on sign-off's SS and FF extraction of the top (the flow's extraction refuses the route) and the shard's own SPEF in its four places, and fails: func setup -692.6 ps at SS and -417.7 ps at FF, hold -17.3 ps at SS and -58.5 ps at FF, shift hold -53.0 ps at SS and -72.5 ps at FF; it also finds 20 unconstrained scan inputs of chain heads in func and bist and five reset register inputs in shift; the 82 event bits that drive nothing are counted apart as a note |
 | utilization, SLVT and port-register skew (`make level-report`) | utilization (66.5%, 65.1%) and SLVT (23.0%, 3.9%) pass; port registers lie -8.7 to +4.7 ps from the mean at SS in the shard, and -28.0 to +141.7 ps at the top (sign-off's extraction); this report bounds nothing, and sign-off's clocks check judges the skew |
 | static IR of both levels at 1.25 times peak (`make ir-sum`) | passes: 0.36% + 1.44% on VDD and 0.38% + 1.74% on VSS, 2.25% and 2.65% at 1.25 times peak against 3% (sign-off's IR checks of the fifth pass; not run again in this pass, in which sign-off's ir check passed at both levels) |
@@ -109,7 +110,7 @@ final netlists and layouts of runs shard-bn and top-cs (seventh pass) unless the
 | equivalence of each level's last netlist to the RTL (`make equiv-shard`, `equiv-top`) | shard proved equal (49 s in CI's build of commit `19ad5ed`), top proved equal (92 s) |
 
 Each of these checks has a target that must fail on a small bad input
-(`scan-sim-bad`, `reset-sim-bad`, `bist-sim-bad`, `side-checks-bad`,
+(`scan-sim-bad`, `reset-sim-bad`, `bist-sim-bad`, `shard-bench-bad`, `side-checks-bad`,
 `flow-check-bad`, `equiv-bad`, `coverage-bad`), and each was seen to fail
 there when it was written; they were not run again in this pass.
 
