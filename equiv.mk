@@ -76,4 +76,10 @@ flow-check-bad:
 	$(FLOW_CHECK) --level $(SHARD) --stage $(STAGE) --layout-only --out $(CASE_OUT)/broken_layout \
 		--db $(CASE_OUT)/broken_layout/broken.odb --drc $(CASES)/flowcheck_broken_layout/drc.rpt \
 		--expect $(CASES)/flowcheck_broken_layout/expected.txt || failed=$$((failed + 1)); \
-	echo "flow-check-bad: $$failed of 4 cases did not fail as expected"; test $$failed -eq 0
+	$(FLOW_CHECK) --level $(SHARD) --stage $(STAGE) --modes-only --out $(CASE_OUT)/listed_slack \
+		--sdc $(CASES)/flowcheck_pending_without_key/fast.sdc --pending $(CASES)/flowcheck_listed_figures/pending \
+		--expect $(CASES)/flowcheck_listed_figures/expected_slack.txt || failed=$$((failed + 1)); \
+	$(FLOW_CHECK) --level $(SHARD) --stage $(STAGE) --layout-only --out $(CASE_OUT)/listed_route \
+		--drc $(CASES)/flowcheck_broken_layout/drc.rpt --pending $(CASES)/flowcheck_listed_figures/pending \
+		--expect $(CASES)/flowcheck_listed_figures/expected_route.txt || failed=$$((failed + 1)); \
+	echo "flow-check-bad: $$failed of 6 cases did not fail as expected"; test $$failed -eq 0

@@ -30,10 +30,9 @@ run as ``make TARGET``.
        ``NETLIST`` names, equal to its RTL. The run folder is
        ``build/equiv/LEVEL``.
    * - ``flow-check-bad``
-     - Runs the four cases in ``tests/cases/flowcheck_*`` on the shard's
+     - Runs the six cases of ``tests/cases/flowcheck_*`` on the shard's
        saved ``STAGE``, which has to be routed. It passes only if the check
-       fails on each case with the lines in the case's ``expected.txt``
-       (23 s on the routed shard).
+       fails on each case with the lines that the case expects.
    * - ``equiv-bad``
      - Changes one gate of the top's netlist (the synthesized one unless
        ``NETLIST`` is given) and passes only if the equivalence check proves
@@ -77,7 +76,10 @@ each check, with its figure.
        check and to sign-off
    * - drc
      - any violation in the router's report of the stage
-       (``reports/STAGE_drc.rpt``; the ECO's report for the final stage)
+       (``reports/STAGE_drc.rpt``; the ECO's report for the final stage),
+       unless ``signoff/pending`` lists ``flow_route_violations_LEVEL`` with a
+       count ("3,247 router violations") at least as high; a listed count is
+       printed as open
      - rules that the router does not check
 
 Mode checks
@@ -106,7 +108,9 @@ estimated from the placement.
    * - slack
      - negative setup or hold slack at SS, unless ``signoff/pending`` lists
        the key that the line names (``flow_slack_LEVEL_MODE``, for example
-       ``flow_slack_mbo_shard_bist``); a listed mode is printed as open
+       ``flow_slack_mbo_shard_bist``) with a figure for that side ("setup
+       -11.9 ps", "hold -21.0 ps") that the slack reaches; a listed mode is
+       printed as open, and a slack worse than its figure fails
      - the fast corner, crosstalk and the top's paths into a shard's
        interior
    * - endpoints

@@ -61,8 +61,9 @@ if {$stage eq "final"} {
     set spef [setting CHECK_SPEF build/$level/$stage.spef]
     set spef_required 0
 }
+set pending_path [setting CHECK_PENDING signoff/pending]
 set blocking [list database $database]
-set needed {}
+set needed [list open-items $pending_path]
 if {$part eq "layout"} {
     # The final database is the ECO's, so the ECO's router report counts.
     set drc_stage [expr {$stage eq "final" ? "eco" : $stage}]
@@ -71,9 +72,7 @@ if {$part eq "layout"} {
 } else {
     set mode $part
     set sdc [setting CHECK_SDC constraints/$level/modes/$mode.sdc]
-    set pending_path [setting CHECK_PENDING signoff/pending]
     lappend blocking constraints $sdc
-    lappend needed slack $pending_path
     if {$spef_required} {
         lappend needed parasitics $spef
     }
@@ -92,6 +91,19 @@ foreach {check path} $blocking {
 }
 if {$stopped} {
     finish
+}
+
+# Open items by key. A listed router violation count or slack is the worst
+# that the item allows, so a layout that gets worse still fails.
+set pending {}
+if {[file exists $pending_path]} {
+    set channel [open $pending_path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^([^#\s]\S*)\s*(.*)$} $line -> key text]} {
+            dict set pending $key $text
+        }
+    }
+    close $channel
 }
 
 set ::clock_tree_built 1
@@ -277,10 +289,22 @@ if {$part eq "layout"} {
     if {[llength $unparsed]} {
         fail drc "[llength $unparsed] lines of $drc_report not understood, first at line [lindex $unparsed 0]"
     }
+    set key flow_route_violations_$level
     if {$violations > 0} {
-        fail drc "$violations router violations in $drc_report"
+        if {![dict exists $pending $key]} {
+            fail drc "$violations router violations in $drc_report; not listed as $key in $pending_path"
+        } elseif {![regexp {([0-9,]+) router violations} [dict get $pending $key] -> listed]} {
+            fail drc "$violations router violations in $drc_report; $key in $pending_path gives no count"
+        } elseif {$violations > [string map {, {}} $listed]} {
+            fail drc "$violations router violations in $drc_report, more than the $listed listed as $key"
+        } else {
+            note drc "$violations router violations in $drc_report, open item $key in $pending_path ($listed listed)"
+        }
     } elseif {![llength $unparsed]} {
         pass drc "0 router violations in $drc_report"
+        if {[dict exists $pending $key]} {
+            note drc "$key in $pending_path is listed, but no router violation is left"
+        }
     }
 
     finish
@@ -354,19 +378,10 @@ if {$extracted} {
 }
 
 # Slack at the slow corner, the only one read. A negative slack may be listed
-# as an open item in the pending file under the key that is printed.
-set pending_keys {}
-if {[file exists $pending_path]} {
-    set channel [open $pending_path]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^([^#\s]\S*)} $line -> key]} {
-            lappend pending_keys $key
-        }
-    }
-    close $channel
-}
+# as an open item under the key that is printed, whose text gives the worst
+# setup and hold figures allowed ("setup -11.9 ps", "hold -21.0 ps").
 set key flow_slack_${level}_$mode
-set listed [expr {$key in $pending_keys}]
+set listed [dict exists $pending $key]
 set negative 0
 foreach {side label} {max setup min hold} {
     set slack [worst_slack -$side]
@@ -384,7 +399,13 @@ foreach {side label} {max setup min hold} {
     }
     incr negative
     if {$listed} {
-        note slack "$figure, open item $key in $pending_path"
+        if {![regexp "$label (-\[0-9.\]+) ps" [dict get $pending $key] -> bound]} {
+            fail slack "$figure; $key in $pending_path gives no $label figure"
+        } elseif {$slack < $bound - 0.05} {
+            fail slack "$figure, worse than the $bound ps listed as $key"
+        } else {
+            note slack "$figure, open item $key in $pending_path ($bound ps listed)"
+        }
     } else {
         fail slack "$figure; not listed as $key in $pending_path"
     }
