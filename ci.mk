@@ -6,7 +6,7 @@
 # group run side by side.
 
 CHECK_OUT = $(BUILD)/check
-CHECK_GROUP_1 = flow-shard signoff-shard signoff-top coverage
+CHECK_GROUP_1 = flow-shard signoff-shard signoff-top coverage shard-bench
 CHECK_GROUP_2 = flow-top early-shard flow-check-shard equiv-shard layout-shard
 CHECK_GROUP_3 = early-top flow-check-top equiv-top layout-top slvt-share
 CHECK_STEPS = $(CHECK_GROUP_1) $(CHECK_GROUP_2) $(CHECK_GROUP_3)
@@ -59,6 +59,10 @@ check-step-signoff-top:
 
 check-step-coverage:
 	$(MAKE) --no-print-directory coverage
+
+# the shard's own bench at two engine counts, and once on a bad input
+check-step-shard-bench:
+	$(MAKE) --no-print-directory shard-bench shard-bench-bad
 
 # constraints and taps on the routed layouts; the configurations name the
 # run-time SRAM views
