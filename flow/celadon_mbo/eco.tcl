@@ -31,11 +31,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# A route that the extraction refused has only placement estimates, against
-# which repair is no better than the route stage's at global route, and its
-# ECO routes cost more violations than they mended (run top-bn: 2,026 after
-# the route, 5,356 after the ECO). Such a layout goes on as routed.
-if {[file exists build/$level/route.spef]} {
+# On a route with violations the ECO's routes cost more violations than they
+# mended (run top-bn: 2,026 after the route, 5,356 after the ECO), so such a
+# layout goes on as routed.
+set channel [open build/$level/reports/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$violations == 0} {
     set eco [eco_begin]
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin 5
@@ -43,7 +45,7 @@ if {[file exists build/$level/route.spef]} {
     eco_legalize $eco
     eco_end $eco $level M7
 } else {
-    puts "eco: build/$level/route.spef missing, so the routed layout goes on without an ECO"
+    puts "eco: $violations router violations after the route, so the layout goes on without an ECO"
     file copy -force build/$level/reports/route_drc.rpt build/$level/reports/eco_drc.rpt
 }
 save_stage $level eco

@@ -145,9 +145,18 @@ proc extract_stage {level stage} {
     define_process_corner -ext_model_index 0 X
     if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
         puts "extract: $message"
-        puts "extract: no parasitics for $level $stage, timing goes on with placement estimates"
-        estimate_parasitics -placement
-        return
+
+        # The extraction refuses a route with shorts. Those are the router's
+        # violations, which fail or are listed on their own, and the wires
+        # still time better than placement estimates, so we keep them.
+        if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules \
+                        -allow_connection_faults} message]} {
+            puts "extract: $message"
+            puts "extract: no parasitics for $level $stage, timing goes on with placement estimates"
+            estimate_parasitics -placement
+            return
+        }
+        puts "extract: parasitics of $level $stage kept despite the connection faults above"
     }
     write_spef build/$level/$stage.spef
     read_spef build/$level/$stage.spef
