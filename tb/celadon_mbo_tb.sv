@@ -431,7 +431,8 @@ module celadon_mbo_tb;
   bit tap_known = 1'b0;
 
   // The controller is followed from tms once five tms-high edges have put it in
-  // Test-Logic-Reset, and tdo may change only on a falling edge in a shift state.
+  // Test-Logic-Reset. A falling edge may change tdo in a shift state, must drive it
+  // to 0 in Test-Logic-Reset, and holds it everywhere else.
   typedef enum int {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
     TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
@@ -440,7 +441,7 @@ module celadon_mbo_tb;
   tap_state_t tap_state = TAP_RESET;
   bit tap_tracked = 1'b0;
   int tms_high_run = 0;
-  bit shift_at_fall = 1'b0;
+  tap_state_t state_at_fall = TAP_RESET;
   bit fall_seen = 1'b0;
   logic tdo_before_fall = 1'b0;
 
@@ -467,14 +468,21 @@ module celadon_mbo_tb;
 
   always @(negedge tck) begin
     tdo_before_fall = tdo;
-    shift_at_fall = (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR);
+    state_at_fall = tap_state;
     fall_seen = 1'b1;
   end
 
   always @(posedge tck) begin
-    if (tap_tracked && fall_seen && !shift_at_fall && tdo !== tdo_before_fall)
-      fail($sformatf("tdo changed from %b to %b on a falling edge outside the shift states", tdo_before_fall, tdo));
-    if (tap_tracked && fall_seen && shift_at_fall && tdo !== 1'b0 && tdo !== 1'b1) fail("tdo unknown in a shift state");
+    if (tap_tracked && fall_seen) begin
+      case (state_at_fall)
+        TAP_SHIFT_DR, TAP_SHIFT_IR: if (tdo !== 1'b0 && tdo !== 1'b1) fail("tdo unknown in a shift state");
+        TAP_RESET: if (tdo !== 1'b0) fail($sformatf("tdo %b after a falling edge in Test-Logic-Reset", tdo));
+        default:
+          if (tdo !== tdo_before_fall)
+            fail($sformatf("tdo changed from %b to %b on a falling edge in %s", tdo_before_fall, tdo,
+                           state_at_fall.name()));
+      endcase
+    end
     tap_state = tap_next(tap_state, tms);
     tms_high_run = (tms === 1'b1) ? tms_high_run + 1 : 0;
     if (tms_high_run >= 5) begin
@@ -1469,6 +1477,14 @@ module celadon_mbo_tb;
     if (seen[0] !== 1'b1) fail("SCAN_CTRL did not capture the test_mode written");
     read_register(IR_BIST_CTRL, 2, seen);
     if (seen[0] !== 1'b0) fail("BIST start set without a start");
+
+    // bit 0 of IDCODE leaves tdo at 1 until Test-Logic-Reset
+    note("tdo holds outside the shift states and falls in Test-Logic-Reset");
+    shift_ir(IR_IDCODE);
+    shift_dr(1, '0, seen);
+    if (tdo !== 1'b1) fail("tdo did not hold the last bit of IDCODE shifted out");
+    tap_reset();
+    if (tdo !== 1'b0) fail("tdo not 0 after Test-Logic-Reset");
 
     note("TAP accesses beside traffic");
     setup_traffic(1'b1);
