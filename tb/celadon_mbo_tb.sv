@@ -444,6 +444,8 @@ module celadon_mbo_tb;
   tap_state_t state_at_fall = TAP_RESET;
   bit fall_seen = 1'b0;
   logic tdo_before_fall = 1'b0;
+  longint update_dr_cycle = 0;
+  longint capture_dr_cycle = 0;
 
   function automatic tap_state_t tap_next(tap_state_t state, logic tms_value);
     case (state)
@@ -483,6 +485,11 @@ module celadon_mbo_tb;
                            state_at_fall.name()));
       endcase
     end
+
+    // edges that update and capture a data register
+    if (tap_state == TAP_UPDATE_DR) update_dr_cycle = cycle;
+    if (tap_state == TAP_CAPTURE_DR) capture_dr_cycle = cycle;
+
     tap_state = tap_next(tap_state, tms);
     tms_high_run = (tms === 1'b1) ? tms_high_run + 1 : 0;
     if (tms_high_run >= 5) begin
@@ -648,12 +655,16 @@ module celadon_mbo_tb;
   // shard has 14 (record banks 0 to 7 first).
   logic [61:0] bist_expected_fail = '0;
 
-  task automatic run_bist(bit algorithm, string where);
+  // Done must read 0 at every capture less than earliest clk cycles after the start's update.
+  task automatic run_bist(bit algorithm, string where, int earliest = 0);
     logic [127:0] seen;
     logic [61:0] flags;
+    longint started;
+    longint done_at;
     int polls;
     shift_ir(IR_BIST_CTRL);
     shift_dr(2, {126'b0, algorithm, 1'b1}, seen);
+    started = update_dr_cycle;
     take_forbidden_from = cycle + 8;
     // poll done alone, one bit a shift, then read the flags
     shift_ir(IR_BIST_STATUS);
@@ -661,6 +672,10 @@ module celadon_mbo_tb;
     do begin
       shift_dr(1, '0, seen);
       polls++;
+      done_at = capture_dr_cycle - started;
+      if (seen[0] === 1'b1 && done_at < earliest)
+        fail($sformatf("BIST %s: done captured %0d cycles after the start, before the %0d the test needs", where,
+                       done_at, earliest));
     end while (seen[0] !== 1'b1 && polls < 400);
     if (seen[0] !== 1'b1) fail($sformatf("BIST %s: done not set after %0d polls", where, polls));
     shift_dr(63, '0, seen);
@@ -675,7 +690,8 @@ module celadon_mbo_tb;
     if (seen[1:0] !== {algorithm, 1'b0})
       fail($sformatf("BIST_CTRL %s captured %b after the test, expected algorithm %0b and start clear", where,
                      seen[1:0], algorithm));
-    $display("BIST %s: algorithm %0d done after %0d polls, fail flags %h", where, algorithm, polls, flags);
+    $display("BIST %s: algorithm %0d done after %0d polls, captured %0d cycles after the start, fail flags %h", where,
+             algorithm, polls, done_at, flags);
   endtask
 
   // Random traffic, generated just in time so that it sees the model's books
@@ -1596,14 +1612,6 @@ module celadon_mbo_tb;
     traffic_on = 1'b1;
     run_traffic(80, 0);
     drain();
-    run_bist(1'b0, "idle");
-    core_reset(10, 1'b0);
-    read_register(IR_BIST_STATUS, 63, seen);
-    if (seen[62:0] !== '0) fail($sformatf("BIST_STATUS %h after the core reset", seen[62:0]));
-    setup_traffic(1'b1);
-    traffic_on = 1'b1;
-    run_traffic(100, 1);
-    drain();
 
     note("start in mid-traffic: everything taken is published first");
     set_ready(80, 70);
@@ -1628,6 +1636,17 @@ module celadon_mbo_tb;
     run_bist(1'b1, "with tck at 26 core clock periods");
     tck_stop();
     tck_half_ns = 10.0;
+
+    // March C- takes 10 operations on each of 256 words for each of two backgrounds,
+    // 5,120 cycles. We mark the update on the rising edge that leaves Update-DR, but a
+    // register may update on the falling edge before it, so half a tck is allowed.
+    note("March C- on an idle block right after MATS+, with no core reset between them");
+    tck_start();
+    run_bist(1'b0, "idle after MATS+", 5120 - $rtoi($ceil(tck_half_ns * 1000.0 / real'(period_ps))));
+    core_reset(10, 1'b0);
+    read_register(IR_BIST_STATUS, 63, seen);
+    if (seen[62:0] !== '0) fail($sformatf("BIST_STATUS %h after the core reset", seen[62:0]));
+    tck_stop();
   endtask
 
   // random traffic
