@@ -427,6 +427,22 @@ module celadon_mbo_tb;
     release_reset();
   endtask
 
+  // drain that returns instead of ending the run
+  task automatic settle(int limit, output bit settled);
+    longint start;
+    start = cycle;
+    settled = 1'b0;
+    forever begin
+      tick();
+      if (stim.beats.size() == 0 && !offering && expected0.size() == 0 && expected1.size() == 0 &&
+          cycle - last_activity >= 48) begin
+        settled = 1'b1;
+        break;
+      end
+      if (cycle - start > limit) break;
+    end
+  endtask
+
   // TAP driver: tms and tdi change on the falling edge, tdo is read on the rising edge
   bit tap_known = 1'b0;
 
@@ -1474,6 +1490,56 @@ module celadon_mbo_tb;
     drain();
   endtask
 
+  // Five tms-high cycles from Shift-DR pass Update-DR on the way to Test-Logic-Reset
+  // while the shift register holds ones. Traffic must go on as if nothing happened.
+  task automatic tap_reset_from_shift(logic [3:0] code, int ones, string where);
+    bit bit_out;
+    bit settled;
+    logic [127:0] seen;
+    int low_run;
+    int low_longest;
+    int errors_before;
+    errors_before = errors;
+    shift_ir(code);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    repeat (ones) tap_step(1'b0, 1'b1, bit_out);
+    repeat (5) tap_step(1'b1, 1'b1, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+
+    // The event port may stall for a few cycles beside this traffic, never for hundreds.
+    low_run = 0;
+    low_longest = 0;
+    repeat (500) begin
+      tick();
+      low_run = (ev_tready === 1'b1) ? 0 : low_run + 1;
+      if (low_run > low_longest) low_longest = low_run;
+    end
+    traffic_on = 1'b0;
+    $display("TAP reset from Shift-DR of %s: ev_tready low for at most %0d cycles in a row", where, low_longest);
+    if (low_run >= 250)
+      fail($sformatf("ev_tready low for the last %0d cycles after a TAP reset from Shift-DR of %s", low_run, where));
+    settle(2000, settled);
+    if (!settled)
+      fail($sformatf("traffic did not drain after a TAP reset from Shift-DR of %s: %0d beats waiting, %0d and %0d messages due",
+                     where, stim.beats.size() + int'(offering), expected0.size(), expected1.size()));
+
+    if (code == IR_BIST_CTRL) begin
+      read_register(IR_BIST_STATUS, 1, seen);
+      if (seen[0] !== 1'b0) fail($sformatf("BIST done after a TAP reset from Shift-DR of %s", where));
+    end else begin
+      read_register(IR_SCAN_CTRL, 1, seen);
+      if (seen[0] !== 1'b0) fail($sformatf("test_mode set after a TAP reset from Shift-DR of %s", where));
+    end
+
+    // A memory test that started holds the event port until a core reset.
+    if (errors != errors_before) begin
+      core_reset(10, 1'b0);
+      setup_traffic(1'b1);
+    end
+  endtask
+
   // test access port
   task automatic test_tap();
     logic [127:0] seen;
@@ -1526,6 +1592,17 @@ module celadon_mbo_tb;
     if (seen[0] !== 1'b0) fail("BIST start set after Test-Logic-Reset");
     cycles(150);
     traffic_on = 1'b0;
+    set_ready(100, 100);
+    drain();
+
+    note("TAP reset from Shift-DR of SCAN_CTRL holding a 1, in mid-traffic");
+    set_ready(80, 90);
+    background_traffic(1);
+    tap_reset_from_shift(IR_SCAN_CTRL, 1, "SCAN_CTRL");
+
+    note("TAP reset from Shift-DR of BIST_CTRL holding two 1s, in mid-traffic");
+    background_traffic(1);
+    tap_reset_from_shift(IR_BIST_CTRL, 2, "BIST_CTRL");
     set_ready(100, 100);
     drain();
   endtask
