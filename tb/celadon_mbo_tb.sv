@@ -203,6 +203,12 @@ module celadon_mbo_tb;
   logic [OID_W-1:0] watched_id = '0;
   int watched_adds = 0;
 
+  // A guarded case stops comparing at its first difference and ends with a core reset,
+  // which puts the model and the design back in step for the cases after it.
+  bit guarded = 1'b0;
+  bit guard_tripped = 1'b0;
+  int guard_skipped = 0;
+
   function automatic int expected_size(int feed);
     return feed == 0 ? expected0.size() : expected1.size();
   endfunction
@@ -241,14 +247,20 @@ module celadon_mbo_tb;
     first_seen[feed] = 1'b0;
     seen = message_t'(data);
     if (watching && seen.kind == MSG_ADD && seen.order_id == watched_id) watched_adds++;
+    if (guard_tripped) begin
+      guard_skipped++;
+      return;
+    end
     if (expected_size(feed) == 0) begin
       fail($sformatf("feed %0d published an unexpected message (tlast %0b): %s", feed, last, describe(seen)));
+      guard_tripped = guarded;
       return;
     end
     item = (feed == 0) ? expected0.pop_front() : expected1.pop_front();
     if (data !== item.message || last !== item.last) begin
       fail($sformatf("feed %0d message %0d of %0d of an event taken at cycle %0d differs\n  expected tlast %0b %s\n  seen     tlast %0b %s",
                      feed, item.index, item.count, item.taken, item.last, describe(item.message), last, describe(seen)));
+      guard_tripped = guarded;
     end
   endfunction
 
@@ -434,13 +446,40 @@ module celadon_mbo_tb;
     settled = 1'b0;
     forever begin
       tick();
-      if (stim.beats.size() == 0 && !offering && expected0.size() == 0 && expected1.size() == 0 &&
-          cycle - last_activity >= 48) begin
+      if (stim.beats.size() == 0 && !offering && cycle - last_activity >= 48 &&
+          (guard_tripped || (expected0.size() == 0 && expected1.size() == 0))) begin
         settled = 1'b1;
         break;
       end
       if (cycle - start > limit) break;
     end
+  endtask
+
+  task automatic guarded_drain(string where, int limit = 20000);
+    bit settled;
+    settle(limit, settled);
+    if (!settled && !guard_tripped) begin
+      fail($sformatf("%s: %0d beats waiting, %0d and %0d messages due on feeds 0 and 1 after %0d cycles", where,
+                     stim.beats.size() + int'(offering), expected0.size(), expected1.size(), limit));
+      guard_tripped = 1'b1;
+    end
+  endtask
+
+  task automatic start_guard();
+    guarded = 1'b1;
+    guard_tripped = 1'b0;
+    guard_skipped = 0;
+  endtask
+
+  task automatic end_guard(string where);
+    guarded_drain(where);
+    guarded = 1'b0;
+    if (guard_tripped) begin
+      $display("case %s failed: %0d later messages not compared, core reset to resync", where, guard_skipped);
+      core_reset(10, 1'b0);
+    end
+    guard_tripped = 1'b0;
+    guard_skipped = 0;
   endtask
 
   // TAP driver: tms and tdi change on the falling edge, tdo is read on the rising edge
@@ -1755,6 +1794,103 @@ module celadon_mbo_tb;
     check_status("end of random run");
   endtask
 
+  // The model's answer to the fill through 0xA1 to 0xA4, checked by hand
+  function automatic void check_model_zero_fill();
+    mbo_ref reference;
+    entry_t entry;
+    message_t message;
+    logic [OID_W-1:0] zero_ids [4];
+    int zero_changes [4];
+    zero_ids = '{40'hA1, 40'hA2, 40'hA3, 40'hA4};
+    zero_changes = '{1, 0, 0, 2};
+    reference = new();
+    entry = stim.make_entry(1, 1'b1, 1'b0, 100, 0, 0, 8);
+    void'(reference.apply(stim.event_beat(4, 21, 1'b0, '0, 0, 0, entry, 1'b1)));
+    void'(reference.apply(stim.event_beat(0, 21, 1'b0, 40'hA1, 105, 1, '0, 1'b0)));
+    void'(reference.apply(stim.event_beat(0, 21, 1'b0, 40'hA2, 105, 0, '0, 1'b0)));
+    void'(reference.apply(stim.event_beat(0, 21, 1'b0, 40'hA3, 104, 0, '0, 1'b0)));
+    void'(reference.apply(stim.event_beat(0, 21, 1'b0, 40'hA4, 103, 2, '0, 1'b0)));
+    void'(reference.apply(stim.event_beat(1, 21, 1'b0, '0, 100, 10, '0, 1'b0)));
+    if (reference.deltas.size() != 4)
+      fail($sformatf("model: fill through quantity-0 bids gave %0d messages, not 4", reference.deltas.size()));
+    foreach (reference.deltas[index]) begin
+      message = reference.deltas[index].message;
+      if (index < 4 && (message.kind != MSG_DELETE || message.order_id != zero_ids[index] ||
+                        message.change_quantity != QTY_W'(zero_changes[index])))
+        fail($sformatf("model: message %0d of the fill through quantity-0 bids is %s", index + 1, describe(message)));
+    end
+  endfunction
+
+  // quantity-0 orders in the path of a fill
+  task automatic zero_quantity_cases();
+    logic [OID_W-1:0] zeros [$];
+    logic [OID_W-1:0] ids [$];
+
+    note("fill of the bids through quantity-0 orders on two better levels");
+    start_guard();
+    for (int index = 'hA1; index <= 'hA4; index++) stim.id_used[OID_W'(index)] = 1'b1;
+    stim.configure(21, 1, 0, 100, 0, 0, 8);
+    stim.add_price(21, 0, 40'hA1, 105, 1);
+    stim.add_price(21, 0, 40'hA2, 105, 0);
+    stim.add_price(21, 0, 40'hA3, 104, 0);
+    stim.add_price(21, 0, 40'hA4, 103, 2);
+    guarded_drain("accepts 0xA1 to 0xA4");
+    stim.fill(21, 0, 100, 10);
+    stim.cancel(21, 0, 40'hA2);
+    end_guard("fill through quantity-0 bids");
+
+    note("a level of three quantity-0 bids reached with quantity left");
+    start_guard();
+    stim.configure(22, 2, 1, 2000, 1, 16, 8);
+    zeros.delete();
+    for (int index = 0; index < 3; index++) begin
+      zeros.push_back(stim.fresh_id());
+      stim.add(22, 0, zeros[index], 6, 0);
+    end
+    stim.add(22, 0, stim.fresh_id(), 4, 3);
+    guarded_drain("quantity-0 bids");
+    stim.fill(22, 0, stim.price_at(22, 0), 2);
+    stim.cancel(22, 0, zeros[1]);
+    stim.cancel(22, 0, zeros[2]);
+    stim.fill(22, 0, stim.price_at(22, 0), 1000);
+    end_guard("level of quantity-0 bids");
+
+    // The fill is used up by the first ask, so the quantity-0 asks behind it stay.
+    note("a fill used up exactly by an ask with quantity-0 asks behind it");
+    start_guard();
+    stim.configure(23, 3, 0, 700, 0, 40, 8);
+    zeros.delete();
+    stim.add(23, 1, stim.fresh_id(), 1, 4);
+    for (int index = 0; index < 2; index++) begin
+      zeros.push_back(stim.fresh_id());
+      stim.add(23, 1, zeros[index], 1, 0);
+    end
+    stim.add(23, 1, stim.fresh_id(), 2, 5);
+    guarded_drain("asks with quantity-0 asks behind");
+    stim.fill(23, 1, stim.price_at(23, 7), 4);
+    stim.cancel(23, 1, zeros[0]);
+    stim.fill(23, 1, stim.price_at(23, 7), 1);
+    stim.fill(23, 1, stim.price_at(23, 7), 1000);
+    end_guard("fill used up ahead of quantity-0 asks");
+
+    note("quantity-0 asks at the head and tail of a level, around a part fill");
+    start_guard();
+    stim.configure(24, 0, 1, 3000, 0, 64, 8);
+    zeros.delete();
+    ids.delete();
+    zeros.push_back(stim.fresh_id());
+    stim.add(24, 1, zeros[0], 2, 0);
+    stim.build_level(24, 1, 2, 1, 3, 3, ids);
+    zeros.push_back(stim.fresh_id());
+    stim.add(24, 1, zeros[1], 2, 0);
+    stim.build_level(24, 1, 3, 1, 5, 5, ids);
+    guarded_drain("asks around quantity-0 asks");
+    stim.fill(24, 1, stim.price_at(24, 7), 2);
+    stim.fill(24, 1, stim.price_at(24, 7), 3);
+    stim.fill(24, 1, stim.price_at(24, 7), 1000);
+    end_guard("quantity-0 asks around a part fill");
+  endtask
+
   // protocol model counterexamples
   task automatic test_model_cases();
     logic [OID_W-1:0] ids [$];
@@ -2196,6 +2332,11 @@ module celadon_mbo_tb;
     stim.fill(736, 0, stim.price_at(736, 0), 1000000);
     drain();
     check_status("end of model cases");
+
+    // The cases below start from a core reset, so that the levels they name are free.
+    check_model_zero_fill();
+    core_reset(10, 1'b0);
+    zero_quantity_cases();
   endtask
 
   initial begin

@@ -441,6 +441,9 @@ package mbo_ref_pkg;
         if (event_beat.side == 1'b0 && level < limit) break;
         if (event_beat.side == 1'b1 && level > limit) break;
         if (book.orders_at(level) == 0 || book.level_side[level] != event_beat.side) continue;
+
+        // A quantity-0 order reached while quantity is left is retired with a change of 0.
+        // Quantity-0 orders behind the order that uses up the quantity stay.
         while (book.orders_at(level) != 0 && remaining > 0) begin
           logic [OID_W-1:0] order_id;
           order_t order;
