@@ -1821,6 +1821,36 @@ module celadon_mbo_tb;
     end
   endfunction
 
+  // The model's answer to a purge followed at once by another ladder on its levels
+  function automatic void check_model_purge();
+    mbo_ref reference;
+    entry_t entry;
+    message_t message;
+    reference = new();
+    entry = stim.make_entry(1, 1'b1, 1'b0, 100, 0, 0, 32);
+    void'(reference.apply(stim.event_beat(4, 1, 1'b0, '0, 0, 0, entry, 1'b1)));
+    for (int step = 0; step < 32; step++)
+      for (int index = 0; index < 3; index++)
+        void'(reference.apply(stim.event_beat(0, 1, step >= 16, OID_W'(256 + 4 * step + index), 100 + step, 5, '0,
+                                              1'b0)));
+    entry.enable = 1'b0;
+    void'(reference.apply(stim.event_beat(4, 1, 1'b0, '0, 0, 0, entry, 1'b1)));
+    if (reference.deltas.size() != 96) fail($sformatf("model: the purge gave %0d deletes, not 96", reference.deltas.size()));
+    if (reference.books[1].orders.size() != 0) fail("model: orders left on shard 1 after the purge");
+
+    entry = stim.make_entry(1, 1'b1, 1'b1, 500, 0, 0, 32);
+    void'(reference.apply(stim.event_beat(4, 2, 1'b0, '0, 0, 0, entry, 1'b1)));
+    void'(reference.apply(stim.event_beat(1, 2, 1'b1, '0, 32'hFFFF_FFFF, 5, '0, 1'b0)));
+    if (reference.deltas.size() != 0) fail("model: an ask fill after the purge took something");
+    void'(reference.apply(stim.event_beat(1, 2, 1'b0, '0, 0, 5, '0, 1'b0)));
+    if (reference.deltas.size() != 0) fail("model: a bid fill after the purge took something");
+    void'(reference.apply(stim.event_beat(0, 2, 1'b0, OID_W'(256), 503, 7, '0, 1'b0)));
+    message = (reference.deltas.size() == 1) ? reference.deltas[0].message : '0;
+    if (message.kind != MSG_ADD || message.prio != '0 || message.level_orders != COUNT_W'(1) ||
+        message.level_quantity != AGG_W'(7))
+      fail($sformatf("model: an accept on a purged level gave %s", describe(message)));
+  endfunction
+
   // quantity-0 orders in the path of a fill
   task automatic zero_quantity_cases();
     logic [OID_W-1:0] zeros [$];
@@ -1889,6 +1919,65 @@ module celadon_mbo_tb;
     stim.fill(24, 1, stim.price_at(24, 7), 3);
     stim.fill(24, 1, stim.price_at(24, 7), 1000);
     end_guard("quantity-0 asks around a part fill");
+  endtask
+
+  // A purge followed in the next beats by another instrument's ladder over the same levels.
+  // The purge walks its levels upwards, so the top ask levels are walked last.
+  task automatic purge_handover_cases();
+    logic [OID_W-1:0] purged [$];
+    logic [OID_W-1:0] fresh [$];
+    for (int round = 0; round < 3; round++) begin
+      int levels;
+      note($sformatf("purge of instrument 1, then instrument 2 on its levels (round %0d)", round));
+      levels = (round < 2) ? 32 : stim.random_range(8, 31);
+      start_guard();
+      stim.configure(1, 1, 0, 100, 0, 0, 32);
+      purged.delete();
+      for (int index = 0; index < levels; index++) begin
+        int step;
+        step = (index % 2 == 0) ? 15 - index / 2 : 16 + index / 2;
+        stim.build_level(1, step >= 16, step, stim.random_range(4, round == 0 ? 16 : 8), 1, 50, purged);
+        wait_room(8);
+      end
+      guarded_drain("instrument 1's book");
+
+      stim.disable_instrument(1);
+      stim.configure(2, 1, 1, 500, 0, 0, 32);
+      fresh.delete();
+      case (round)
+        0: begin
+          stim.fill(2, 1, 32'hFFFF_FFFF, 5);
+          stim.fill(2, 0, 0, 5);
+          for (int step = 0; step < 32; step++) stim.add(2, step >= 16, stim.fresh_id(), step, 7);
+        end
+        1: begin
+          for (int step = 31; step > 25; step--) begin
+            fresh.push_back(stim.fresh_id());
+            stim.add(2, 1, fresh[31 - step], step, 4);
+          end
+          stim.amend(2, 1, fresh[0], 30, 9);
+          stim.amend(2, 1, fresh[2], 29, 2);
+          stim.cancel(2, 1, fresh[3]);
+          stim.fill(2, 1, 32'hFFFF_FFFF, 6);
+        end
+        default: begin
+          // asks on the top three levels that take the identifiers of purged orders
+          for (int index = 0; index < 8; index++)
+            stim.add(2, 1, purged[3 * index], 16 + (levels - 2) / 2 - index % 3, 5);
+          stim.cancel(2, 1, purged[0]);
+          stim.amend(2, 1, purged[3], 20, 8);
+          stim.fill(2, 1, 32'hFFFF_FFFF, 8);
+          stim.fill(2, 0, 0, 8);
+        end
+      endcase
+      for (int index = 1; index < 4; index++) begin
+        stim.cancel(2, index % 2, purged[3 * index + 1]);
+        stim.amend(2, index % 2, purged[3 * index + 2], 15 + index % 2, 3);
+      end
+      guarded_drain("events behind the purge");
+      stim.disable_instrument(2);
+      end_guard($sformatf("purge handover round %0d", round));
+    end
   endtask
 
   // protocol model counterexamples
@@ -2335,8 +2424,10 @@ module celadon_mbo_tb;
 
     // The cases below start from a core reset, so that the levels they name are free.
     check_model_zero_fill();
+    check_model_purge();
     core_reset(10, 1'b0);
     zero_quantity_cases();
+    purge_handover_cases();
   endtask
 
   initial begin
