@@ -350,9 +350,9 @@ instrument's ladder from the best level in two alternating stages. Stage A
 finds, over the level valid and side bits, the first candidate of each group
 of 32 levels and the first group with a candidate, and registers both. Stage
 B selects the level that they name and reads it from its bank. When the level
-data arrives, stage A runs again on the narrowed range while the level, its
-quantity to give up and a reorder buffer ticket go to a free walk engine, so
-the dispatcher hands out at most one level every two cycles.
+data arrives, stage A runs again on the narrowed range while the level, the
+fill's remaining quantity and a reorder buffer ticket go to a free walk
+engine, so the dispatcher hands out at most one level every two cycles.
 
 While the dispatcher is idle, stage A runs every cycle on the command that
 the front end offers (the head register, else the input register), before
@@ -384,6 +384,14 @@ read, while the delta is built from the registered record. The engine leaves
 the loop in that second cycle when the registered compare marks the level's
 last order, without a further read, and it goes idle as soon as the level is
 written back and its last delta has been taken.
+
+Each level of a fill starts from the whole quantity still to take, not from
+the part that the level's sum can give. A level therefore ends at the order
+that uses the fill up, or at its tail. Orders of quantity 0 that the walk
+reaches before that point are retired with a delete whose change is 0, and a
+level whose sum is 0 is walked to its tail. Orders of quantity 0 behind the
+order that uses the fill up stay. For example, a fill of 10 on a level that
+holds 1 and then 0 deletes both orders and goes on to the next level with 9.
 
 Built deltas wait for the reorder buffer in a two-entry queue in each engine.
 The engine offers the head entry, and it stops building only while both

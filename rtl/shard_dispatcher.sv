@@ -1,7 +1,7 @@
 // Sweep dispatcher. A fill or purge walks its instrument's ladder from the best level. Two
 // stages alternate: stage A finds the first candidate of every group of 32 levels over the
 // level valid and side flip-flops, and the first group, and stage B reads the level they
-// name. The level goes with the quantity it must give up, a reorder buffer ticket and its
+// name. The level goes with the fill's remaining quantity, a reorder buffer ticket and its
 // price to a free walk engine. The search stops when the quantity is used up or the range
 // is empty, and the sweep lasts until every engine is idle.
 module shard_dispatcher
@@ -248,14 +248,13 @@ module shard_dispatcher
   assign early_miss = early & searches & ~group_found_q;
   assign level_read_index = found_level;
 
-  // level data: quantity to give up, ticket and engine
+  // level data: remaining quantity, ticket and engine
   level_t             entry;
   logic [LEVEL_W-1:0] data_level;
   logic [3:0]         data_bank;
   logic [31:0]        data_group_code;
   logic [31:0]        data_bit_code;
   logic [LEVEL_W-1:0] job_level;
-  logic [QTY_W-1:0]   take;
   logic               last;
   logic               job_side;
   logic               handoff_valid;
@@ -265,12 +264,10 @@ module shard_dispatcher
 
   level_t             hold_entry;
   logic [LEVEL_W-1:0] hold_level;
-  logic [QTY_W-1:0]   hold_take;
   logic               hold_last;
   logic               hold_side;
 
   level_t             data_entry;
-  logic [QTY_W-1:0]   data_take;
   logic               data_last;
   logic               data_side;
   logic               data_covers;
@@ -295,7 +292,6 @@ module shard_dispatcher
   assign level_sum_large = |data_entry.aggregate[AGG_W-1:QTY_W];
   assign short_by = remaining - level_sum;
   assign data_covers = level_sum_large | (remaining <= level_sum);
-  assign data_take = data_covers ? remaining : level_sum;
   assign data_last = ~purge & data_covers;
   assign data_rest = data_covers ? '0 : short_by;
 
@@ -315,7 +311,6 @@ module shard_dispatcher
 
   assign entry = hold_valid ? hold_entry : data_entry;
   assign job_level = hold_valid ? hold_level : data_level;
-  assign take = hold_valid ? hold_take : data_take;
   assign last = hold_valid ? hold_last : data_last;
   assign job_side = hold_valid ? hold_side : data_side;
   assign handoff_valid = hold_valid | data_valid;
@@ -345,7 +340,9 @@ module shard_dispatcher
 
   assign job.level = job_level;
   assign job.entry = entry;
-  assign job.take = take;
+  // Every level gets the whole remaining quantity, so the engine walks past orders of
+  // quantity 0 until the fill is used up. A level that does not cover it is walked to its tail.
+  assign job.take = remaining;
   assign job.purge = purge;
   assign job.ticket = reserve_ticket;
   assign job.base = reserve_base;
@@ -452,12 +449,12 @@ module shard_dispatcher
 
   assign hold_entry = level_t'({17'b0, hold_stored});
 
-  shard_register #(.WIDTH(111 + LEVEL_W + 2 * QTY_W + 2)) u_hold (
+  shard_register #(.WIDTH(111 + LEVEL_W + QTY_W + 2)) u_hold (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (data_valid),
-    .d       ({data_entry[110:0], data_level, data_take, data_rest, data_last, data_side}),
-    .q       ({hold_stored, hold_level, hold_take, hold_rest, hold_last, hold_side})
+    .d       ({data_entry[110:0], data_level, data_rest, data_last, data_side}),
+    .q       ({hold_stored, hold_level, hold_rest, hold_last, hold_side})
   );
 
   // A sweep lasts until every engine is idle. The flag is registered, so it rises a cycle

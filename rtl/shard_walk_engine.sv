@@ -154,6 +154,8 @@ module shard_walk_engine
         record = record | record_t'(record_rdata[b]);
   end
 
+  // The remaining quantity is the fill's own and above 0 at every record read, so an order
+  // of quantity 0 ends a level only at its tail.
   assign full = job.purge | (remaining >= record.quantity);
   assign last = (pointer == job.tail) | (~job.purge & (remaining <= record.quantity));
 
