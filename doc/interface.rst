@@ -492,7 +492,9 @@ Where requests meet
 * A configuration packet takes effect for every later event, including the
   next beat.
 * An event for the instrument under sweep waits until the sweep ends; events
-  for other instruments go on around it.
+  for other instruments go on around a fill. Behind a purge every event and
+  fill of the shard waits until the purge ends, because a new ladder may
+  already cover the levels that it is still clearing.
 * An accept for another instrument whose order identifier, hash slots or
   stash entry meet an order that a running sweep is retiring waits until the
   sweep ends, so it too takes effect in sequence order. Every later accept,

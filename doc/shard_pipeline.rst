@@ -182,6 +182,7 @@ level write queue room             entries and pushes, plus the most that stage 
                                    this one can push, at most 4
 new level bank not being written   an amend reads its new level in stage I
 dispatcher idle                    its tickets must all be taken before a later event's
+no purge walking                   another ladder may cover the levels that it still clears
 =================================  ===========================================================
 
 A fill or purge goes to the dispatcher instead of stage M, so it needs
@@ -198,9 +199,22 @@ no engine walking its instrument   a later sweep must see the earlier one's writ
 park register empty                the parked event comes first
 no accept ahead that may park      in stage M an accept that an engine busy at its issue
                                    could bounce, in stage U one that bounces
+no purge walking                   another ladder may cover the levels that it still clears
 =================================  ===========================================================
 
 A fill of quantity 0 goes too and returns an empty slot.
+
+Once a purge has started, no event issues and no sweep starts until every
+engine is idle. The configuration that disables an instrument may be followed
+at once by one that gives another instrument a ladder over the same levels,
+and the holds by instrument number would let that instrument's events and
+fills reach the levels that the purge has not yet cleared. A flag set at the
+purge's start and cleared with the sweep flag makes this hold. Because the
+dispatcher already holds every issue until the purge has handed out its last
+level, the hold adds only the walk of the levels still in the engines, about
+two cycles for each order of the last level. An accept of another instrument
+right behind a purge whose last level holds ten orders therefore issues
+about 20 cycles later than the search alone would allow.
 
 The pending writes are followed by instrument. A register takes the
 instrument of each event that issues, and is cleared in a cycle in which

@@ -374,6 +374,11 @@ module shard_front_end
 
   assign head_slot_valid = head_loaded ? {WAYS{1'b1}} : kept_slot_valid;
 
+  // Nothing issues and no sweep starts until a purge's last level is walked. The purged
+  // levels may already lie in another instrument's new ladder, which the holds by
+  // instrument number cannot see.
+  logic purge_hold;
+
   // The banks of a registered candidate are claimed before the issue decision, so that
   // the buffer and the engines arbitrate against registers. A claim that fails twice in
   // a row is dropped for one cycle, which lets them drain whatever the candidate waits for.
@@ -381,7 +386,7 @@ module shard_front_end
   logic claim_skip;
 
   assign claim = (park_go ? park_kind.lookup : head_valid & head_kind.lookup) & ~m_valid & ~claim_skip
-                 & ~dispatcher_busy;
+                 & ~dispatcher_busy & ~purge_hold;
 
   always_comb begin
     way_claim = '0;
@@ -459,7 +464,7 @@ module shard_front_end
     issue = 1'b0;
     park_now = 1'b0;
     fill_go = 1'b0;
-    if (candidate_valid & ~dispatcher_busy) begin
+    if (candidate_valid & ~dispatcher_busy & ~purge_hold) begin
       if (kind.sweep) begin
         fill_go = ~park_valid & ~m_may_bounce & ~bounce & (head_valid ? head_fill_ready : fast_fill_ready);
       end else if (~m_valid & ~bounce_possible) begin
@@ -525,14 +530,24 @@ module shard_front_end
 
   assign sweep_start = fill_go;
 
+  // The purge hold falls in the same cycle as the sweep flag, which the dispatcher registers
+  // from the same terms.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      purge_hold <= 1'b0;
+    else
+      purge_hold <= (fill_go & (candidate.kind == CMD_PURGE))
+                    | (purge_hold & (dispatcher_busy | ~(&engine_idle)));
+  end
+
   // The dispatcher reads a sweep's first level in the cycle of its start when the fill has
   // waited at the head for a cycle, since its search then ran on the same command and level
   // bits. The flag is registered from the cycle before, so that the level banks are held
   // for the read without a late decision, and a read whose fill does not start is unused.
   logic early_next;
 
-  assign early_next = head_valid & head_kind.sweep & ~pop & ~dispatcher_busy & ~issue & ~park_valid & ~park_now
-                      & ~bounce & head_fill_ready
+  assign early_next = head_valid & head_kind.sweep & ~pop & ~dispatcher_busy & ~purge_hold & ~issue & ~park_valid
+                      & ~park_now & ~bounce & head_fill_ready
                       & ((head_command.quantity != '0) | (head_command.kind == CMD_PURGE));
 
   always_ff @(posedge clk) begin

@@ -187,7 +187,9 @@ stand in `signoff/pending` with their figures):
   buffer 0's BIST enable); each is listed in `signoff/pending` with its
   cause.
 - With two engines a fill over several levels still holds other instruments
-  until its last level has an engine (design review R23).
+  until its last level has an engine (design review R23). A purge holds
+  every event of its shard until its last level is walked, so that a new
+  ladder on the same levels never meets the purged orders.
 - Size: the shard synthesizes to 121,369 cells, over the plan's 71,000.
 - Weaknesses found by reasoning and listed with their cause: the 30-bit
   arrival count wraps after 2^30 joins (R19); accepts spread over many
