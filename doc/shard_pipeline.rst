@@ -303,6 +303,14 @@ in the same cycle. On the read path an entry stays taken for four cycles
 entries are taken, because the beat stage cannot use more and an engine
 could use the macro instead. Bypasses and markers may take every entry.
 
+A beat holds deltas of one event and ends with the event's last delta. A
+delta that is not the last takes the next entry as its second slot when
+that entry is filled, and waits one cycle when the entry's read data is due
+in the current cycle. Otherwise it leaves alone. A fill's first delete
+therefore does not wait for the engine to build the next one, and a long
+sweep, whose entries fill from the macros one a cycle, still sends most of
+its deltas two to a beat.
+
 A level whose release waits only for the delta of its last slot steps past
 that slot and keeps the queue entry for it, so that the next ticket's reads
 start without waiting for the engine. When that delta comes, it fills the

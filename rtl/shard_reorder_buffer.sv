@@ -494,15 +494,22 @@ module shard_reorder_buffer
   assign status0 = item_status(view_marker[0], view_last[0], owner0.last, next0);
   assign status1 = item_status(view_marker[1], view_last[1], ticket[view_ticket[1]].last, next1);
 
+  // A delta that more of its event follows waits only for a next entry whose read lands
+  // in this cycle, so that a long sweep still fills both slots. Otherwise it goes alone,
+  // because the next delta may still be with its engine.
+  logic second_landing;
+
+  assign second_landing = read_pending & (|(read_entry & head_second));
+
   always_comb begin
     emit = 1'b0;
     pair = 1'b0;
     if (view_valid[0] & (credits != 3'd0)) begin
       if (status0[1]) begin
         emit = 1'b1;
-      end else if (status0[0] & view_valid[1]) begin
+      end else if (status0[0] & (view_valid[1] | ~second_landing)) begin
         emit = 1'b1;
-        pair = status1[1] | status1[0];
+        pair = view_valid[1] & (status1[1] | status1[0]);
       end
     end
   end

@@ -193,11 +193,11 @@ stand in `signoff/pending` with their figures):
 - Size: the shard synthesizes to 121,369 cells, over the plan's 71,000.
 - Weaknesses found by reasoning and listed with their cause: the 30-bit
   arrival count wraps after 2^30 joins (R19); accepts spread over many
-  levels run below one event per two cycles; the reorder buffer's beat
-  pairing and its step past a level's last slot are not in the ordering
-  model; the front end's sweep-start assumptions have no assertion; the
-  bench's cases for R20 and R24 reach their states through the RTL's
-  present arbitration only; the port-skew report bounds nothing.
+  levels run below one event per two cycles; the reorder buffer's step
+  past a level's last slot is not in the ordering model; the front end's
+  sweep-start assumptions have no assertion; the bench's cases for R20
+  and R24 reach their states through the RTL's present arbitration only;
+  the port-skew report bounds nothing.
 - The top's shift mode gives `rst_n` no input delay, where the integration
   notes give 2.5 ns.
 
