@@ -342,9 +342,11 @@ These hazards are covered:
   never above the true count and the slot rule of *Stalls* still holds.
 * A front-end ticket has one slot, so while it is the ticket under release
   the release pointer is on that slot and its bypass needs no slot compare.
-* A slot that the release has stepped past counts as used until its late
-  delta arrives, so no reservation can take it in the meantime. That delta
-  is matched by ticket as well as slot.
+* While a slot that the release has stepped past waits for its late delta,
+  the free count ends at that slot instead of at the release pointer.
+  Reservations are contiguous from the reserve pointer, so none can reach
+  the kept slot, and the slots released after it are counted again once
+  the delta arrives. That delta is matched by ticket as well as slot.
 
 Examples
 --------

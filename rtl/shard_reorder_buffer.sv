@@ -305,8 +305,11 @@ module shard_reorder_buffer
   logic                skip_valid;
   logic [QUEUE-1:0]    skip_entry;
   logic [SLOT_W-1:0]   skip_slot;
+  logic [7:0]          skip_pointer;
   logic [TICKET_W-1:0] skip_ticket;
   logic                late;
+
+  assign skip_slot = skip_pointer[SLOT_W-1:0];
 
   always_comb begin
     late = 1'b0;
@@ -679,7 +682,13 @@ module shard_reorder_buffer
 
   assign complete_front = deliver;
   assign complete_engine = engine_write & picked.ticket_last;
-  assign free_now = 8'd128 - (reserve_pointer - release_pointer) - 8'(skip_valid);
+  // While a slot is kept, the free slots end at it rather than at the release pointer.
+  // Reservations are contiguous from the reserve pointer, so counting the released slots
+  // beyond it would let a reservation cover the kept slot before its late delta comes.
+  logic [7:0] free_limit;
+
+  assign free_limit = skip_valid ? skip_pointer : release_pointer;
+  assign free_now = 8'd128 - (reserve_pointer - free_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -769,7 +778,7 @@ module shard_reorder_buffer
       slot_last[write_slot] <= write_last;
     if (release_skip) begin
       skip_entry <= tail;
-      skip_slot <= slot;
+      skip_pointer <= release_pointer;
       skip_ticket <= release_ticket[TICKET_W-1:0];
     end
   end
