@@ -181,8 +181,11 @@ package mbo_pkg;
     chunk2 = order_id[26:18];
     chunk3 = order_id[35:27];
     chunk4 = {5'b0, order_id[39:36]};
-    way_hash = rotate9(chunk0, way) ^ rotate9(chunk1, 1 + 2 * way) ^ rotate9(chunk2, 2 + 3 * way)
-             ^ rotate9(chunk3, 3 + 4 * way) ^ rotate9(chunk4, 4 + 5 * way);
+    // The fold is turned six places so that the bank bit comes from order id bit 2 in way 0.
+    // Consecutive ids then take the two banks of a way in turns of four, where bit 0 or 1
+    // would leave every second or every fourth id in one bank.
+    way_hash = rotate9(rotate9(chunk0, way) ^ rotate9(chunk1, 1 + 2 * way) ^ rotate9(chunk2, 2 + 3 * way)
+                       ^ rotate9(chunk3, 3 + 4 * way) ^ rotate9(chunk4, 4 + 5 * way), 6);
   endfunction
 
 endpackage
