@@ -814,7 +814,52 @@ module celadon_mbo_tb;
     end
   endfunction
 
+  // A figure and its bound, printed ahead of the check so that a miss shows both
+  function automatic void check_figure(string name, int value, int bound, bit at_least);
+    string side;
+    bit met;
+    side = at_least ? "at least" : "at most";
+    met = at_least ? (value >= bound) : (value <= bound);
+    $display("FIGURE %s %0d", name, value);
+    if (met) $display("  bound %s %0d: met", side, bound);
+    else begin
+      $display("  bound %s %0d: missed", side, bound);
+      fail($sformatf("%s is %0d, bound %s %0d", name, value, side, bound));
+    end
+  endfunction
+
   // Tests
+  // First message latency of fills by the shape of the book, on an idle block
+  int latency_one_order = 0;
+  int latency_several_orders = 0;
+  int latency_several_levels = 0;
+
+  task automatic fill_latency(int shard);
+    int instrument;
+    instrument = 16 * shard + 9;
+    stim.configure(instrument, shard, shard & 1, 70000, 0, 240, 16);
+    drain(24);
+
+    stim.add(instrument, 0, stim.fresh_id(), 3, 5, 0, 1);
+    drain(24);
+    stim.fill(instrument, 0, stim.price_at(instrument, 3), 5, 0, 1);
+    drain(24);
+    if (latency_last > latency_one_order) latency_one_order = latency_last;
+
+    for (int index = 0; index < 2; index++) stim.add(instrument, 0, stim.fresh_id(), 6, 5);
+    drain(24);
+    stim.fill(instrument, 0, stim.price_at(instrument, 6), 10, 0, 1);
+    drain(24);
+    if (latency_last > latency_several_orders) latency_several_orders = latency_last;
+
+    for (int step = 10; step >= 8; step--)
+      for (int index = 0; index < 2; index++) stim.add(instrument, 0, stim.fresh_id(), step, 5);
+    drain(24);
+    stim.fill(instrument, 0, stim.price_at(instrument, 8), 30, 0, 1);
+    drain(24);
+    if (latency_last > latency_several_levels) latency_several_levels = latency_last;
+  endtask
+
   // sustained workload, rates, latency and the power window
   task automatic test_workload();
     int rate;
@@ -840,8 +885,7 @@ module celadon_mbo_tb;
     wait_sent();
     take_logging = 1'b0;
     rate = take_rate();
-    $display("FIGURE shard_events_per_kcycle %0d", rate);
-    if (rate < 500) fail($sformatf("shard event rate %0d per 1000 cycles, below 500", rate));
+    check_figure("shard_events_per_kcycle", rate, 500, 1'b1);
     drain();
 
     note("the top takes a beat a cycle with events spread over the four shards");
@@ -854,8 +898,7 @@ module celadon_mbo_tb;
     wait_sent();
     take_logging = 1'b0;
     rate = take_rate();
-    $display("FIGURE top_events_per_kcycle %0d", rate);
-    if (rate < 1000) fail($sformatf("top took %0d event beats per 1000 cycles with no queue full", rate));
+    check_figure("top_events_per_kcycle", rate, 1000, 1'b1);
     drain();
 
     note("latency of isolated events on every shard");
@@ -874,10 +917,16 @@ module celadon_mbo_tb;
       stim.cancel(instrument, 0, order_id, 0, 1);
       drain(24);
     end
+
+    note("latency of fills of one order, of several orders on one level and of several levels");
+    for (int shard = 0; shard < 4; shard++) fill_latency(shard);
     $display("latency by kind: accept %0d, fill %0d, amend %0d, cancel %0d", latency_kind_max[0], latency_kind_max[1],
              latency_kind_max[2], latency_kind_max[3]);
-    $display("FIGURE latency_cycles %0d", latency_max);
-    if (latency_max > 16) fail($sformatf("event to first message latency %0d cycles, above 16", latency_max));
+    check_figure("latency_accept_cycles", latency_kind_max[0], 13, 1'b0);
+    check_figure("latency_one_order_fill_cycles", latency_one_order, 15, 1'b0);
+    check_figure("latency_several_order_fill_cycles", latency_several_orders, 15, 1'b0);
+    check_figure("latency_several_level_fill_cycles", latency_several_levels, 15, 1'b0);
+    check_figure("latency_cycles", latency_max, 16, 1'b0);
 
     note("four shards sweep at once while both feeds stream");
     for (int shard = 0; shard < 4; shard++) stim.configure(16 * shard + 13, shard, shard & 1, 200000, 0, 200, 32);
