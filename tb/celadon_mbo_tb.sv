@@ -829,6 +829,45 @@ module celadon_mbo_tb;
   endfunction
 
   // Tests
+  // Accepts on consecutive order ids over four levels, and cancels of the oldest order once
+  // more than 40 rest. Runs of 256 consecutive ids fall in one record bank, which random ids
+  // hardly ever do.
+  task automatic consecutive_id_rate();
+    logic [OID_W-1:0] base_id;
+    logic [OID_W-1:0] resting [$];
+    longint span;
+    int rate;
+    base_id = 40'h00_0010_0000;
+    stim.configure(1, 0, 0, 20000, 0, 0, 1024);
+    drain(24);
+
+    for (int index = 0; index < 2400; index++) begin
+      if (index % 2 == 1 && resting.size() > 40) begin
+        stim.cancel(1, 0, resting.pop_front());
+      end else begin
+        logic [OID_W-1:0] order_id;
+        order_id = base_id + OID_W'(index);
+        stim.id_used[order_id] = 1'b1;
+        stim.add(1, 0, order_id, (7 * index) % 4, stim.random_range(1, 50));
+        resting.push_back(order_id);
+      end
+    end
+    take_log.delete();
+    take_logging = 1'b1;
+    wait_sent();
+    take_logging = 1'b0;
+
+    // from the 400th to the 2,000th taken event
+    span = take_log[1999] - take_log[399];
+    rate = int'(longint'(1600 * 1000) / span);
+    check_figure("consecutive_shard_events_per_kcycle", rate, 500, 1'b1);
+    drain();
+
+    // the purge frees shard 0's levels for the ladders below
+    stim.disable_instrument(1);
+    drain();
+  endtask
+
   // First message latency of fills by the shape of the book, on an idle block
   int latency_one_order = 0;
   int latency_several_orders = 0;
@@ -867,6 +906,10 @@ module celadon_mbo_tb;
     longint from_ns;
     longint to_ns;
     cycle_limit = 60000;
+
+    note("shard event rate on consecutive order ids over four levels");
+    consecutive_id_rate();
+
     for (int shard = 0; shard < 4; shard++) begin
       stim.configure(16 * shard + 3, shard, shard & 1, 10000 + 1000 * shard, 0, 0, 64, shard == 0);
       stim.configure(16 * shard + 5, shard, ~shard & 1, 50000, 1, 64, 64);
