@@ -899,12 +899,68 @@ module celadon_mbo_tb;
     if (latency_last > latency_several_levels) latency_several_levels = latency_last;
   endtask
 
+  // Power window. While both feeds stream from their buffers, the buffer macros are read in
+  // every cycle and the sequencer cannot write them, so no shard releases a delta and each
+  // stops once its reorder buffer is full. The window therefore lasts only 108 cycles, in
+  // which the sweeps fill those reorder buffers while the feeds drain 256 messages each that
+  // were buffered with both feeds stopped.
+  longint power_from_ns = 0;
+  longint power_to_ns = 0;
+
+  task automatic power_window();
+    longint mark;
+    longint moved [2];
+
+    // books of 8 levels, 16 orders a level for the feed buffers and 21 for the window
+    for (int shard = 0; shard < 4; shard++) begin
+      stim.configure(16 * shard + 13, shard, shard & 1, 200000, 0, 200, 32);
+      for (int book = 0; book < 4; book++)
+        stim.configure(256 + 16 * shard + book, shard, shard & 1, 300000 + 1000 * book, 0, 256 + 32 * book, 32);
+    end
+    for (int level = 0; level < 8; level++) begin
+      for (int index = 0; index < 21; index++) begin
+        for (int shard = 0; shard < 4; shard++) begin
+          if (index < 16) stim.add(16 * shard + 13, 0, stim.fresh_id(), 31 - level, stim.random_range(1, 50));
+          stim.add(256 + 16 * shard + level % 4, 0, stim.fresh_id(), 31 - level / 4, stim.random_range(1, 50));
+        end
+        wait_room(8);
+      end
+    end
+    drain();
+
+    // 256 messages for each feed buffer, at one a cycle through the sequencer
+    set_ready(0, 0);
+    for (int shard = 0; shard < 4; shard++) stim.fill(16 * shard + 13, 0, stim.price_at(16 * shard + 13, 0), 1000000);
+    cycles(612);
+
+    // sweeps of two levels in shard order, and the window once the fourth has started
+    mark = events_taken;
+    for (int book = 0; book < 4; book++)
+      for (int shard = 0; shard < 4; shard++)
+        stim.fill(256 + 16 * shard + book, 0, stim.price_at(256 + 16 * shard + book, 30), 1000000);
+    while (events_taken < mark + 4) tick();
+    cycles(12);
+    set_ready(100, 100);
+    power_from_ns = longint'($realtime);
+    moved = transfers;
+    cycles(108);
+    power_to_ns = longint'($realtime);
+    $display("FIGURE power_from_ns %0d", power_from_ns);
+    $display("FIGURE power_to_ns %0d", power_to_ns);
+
+    for (int feed = 0; feed < 2; feed++) begin
+      int count;
+      count = int'(transfers[feed] - moved[feed]);
+      $display("power window: feed %0d moved %0d messages in 108 cycles", feed, count);
+      if (count < 98) fail($sformatf("feed %0d moved %0d messages in the 108-cycle power window, fewer than 98", feed, count));
+    end
+    drain();
+  endtask
+
   // sustained workload, rates, latency and the power window
   task automatic test_workload();
     int rate;
     logic [OID_W-1:0] order_id;
-    longint from_ns;
-    longint to_ns;
     cycle_limit = 60000;
 
     note("shard event rate on consecutive order ids over four levels");
@@ -971,29 +1027,8 @@ module celadon_mbo_tb;
     check_figure("latency_several_level_fill_cycles", latency_several_levels, 15, 1'b0);
     check_figure("latency_cycles", latency_max, 16, 1'b0);
 
-    note("four shards sweep at once while both feeds stream");
-    for (int shard = 0; shard < 4; shard++) stim.configure(16 * shard + 13, shard, shard & 1, 200000, 0, 200, 32);
-    for (int level = 0; level < 12; level++) begin
-      for (int index = 0; index < 24; index++) begin
-        for (int shard = 0; shard < 4; shard++) stim.add(16 * shard + 13, 0, stim.fresh_id(), 31 - level, stim.random_range(1, 50));
-        wait_room(8);
-      end
-    end
-    drain();
-    for (int shard = 0; shard < 4; shard++) stim.fill(16 * shard + 13, 0, stim.price_at(16 * shard + 13, 0) - 1, 1000000);
-    begin
-      longint mark0;
-      longint mark1;
-      mark0 = transfers[0];
-      mark1 = transfers[1];
-      while (transfers[0] == mark0 || transfers[1] == mark1) tick();
-      from_ns = longint'($realtime);
-      while (expected0.size() != 0 && expected1.size() != 0) tick();
-      to_ns = longint'($realtime);
-    end
-    $display("FIGURE power_from_ns %0d", from_ns);
-    $display("FIGURE power_to_ns %0d", to_ns);
-    drain();
+    note("four shards sweep with both engines busy while both feeds stream");
+    power_window();
     check_status("end of workload");
   endtask
 
