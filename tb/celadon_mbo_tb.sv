@@ -1556,22 +1556,57 @@ module celadon_mbo_tb;
     check_status("after full sets");
   endtask
 
-  // a cycle inside a packet with both ports open
-  task automatic wait_mid_packet(int feed, int started);
+  // messages still due in the packet a feed is inside, 0 between packets
+  function automatic int packet_left(int feed);
+    expected_t head;
+    if (expected_size(feed) == 0) return 0;
+    head = (feed == 0) ? expected0[0] : expected1[0];
+    if (head.first) return 0;
+    return head.count - head.index + 1;
+  endfunction
+
+  // accepts and cancels on every shard but the swept one
+  function automatic void side_traffic(int swept_shard, int count);
+    int instruments [$];
+    foreach (traffic_instruments[index])
+      if (stim.shard_of(traffic_instruments[index]) != swept_shard) instruments.push_back(traffic_instruments[index]);
+    repeat (count) stim.random_event(instruments[stim.random_range(0, instruments.size() - 1)], 0);
+  endfunction
+
+  // Reset inside the packet of a sweep while the event port takes traffic. At most eight
+  // events go beside the sweep, all to other shards, which keeps ev_tready high however late the
+  // packet comes. Keep that number small, because with the feed held, 18 events to one shard on
+  // that feed took ev_tready low. With hold set, the feed's tready is held low once the packet
+  // is under way, so that the packet cannot end before the reset.
+  task automatic reset_mid_packet(int feed, int swept_shard, longint started, bit hold);
     longint start;
+    int sent;
+    side_traffic(swept_shard, 4);
+    start = cycle;
+    do begin
+      tick();
+      if (cycle - start > 5000) begin
+        fail($sformatf("no packet of the sweep on feed %0d", feed));
+        return;
+      end
+    end while (transfers[feed] < started || packet_left(feed) < 12);
+
+    if (hold) ready_percent[feed] = 0;
+    sent = 0;
     start = cycle;
     forever begin
-      @(posedge clk);
-      #(real'(period_ps) / 4000.0);
-      if (((feed == 0) ? feed0_tvalid : feed1_tvalid) === 1'b1 && ev_tready === 1'b1 &&
-          transfers[feed] >= started && expected_size(feed) > 4) begin
-        if ((feed == 0 ? expected0[0].first : expected1[0].first) == 1'b0) break;
+      if (stim.beats.size() == 0 && sent < 4) begin
+        side_traffic(swept_shard, 1);
+        sent++;
       end
-      if (cycle - start > 5000) begin
+      tick();
+      if (packet_left(feed) <= 4 || cycle - start > 1000) begin
         fail("no cycle with a feed inside a packet and ev_tready high");
-        break;
+        return;
       end
+      if (((feed == 0) ? feed0_tvalid : feed1_tvalid) === 1'b1 && ev_tready === 1'b1 && ev_tvalid === 1'b1) break;
     end
+    core_reset(10, 1'b1);
   endtask
 
   task automatic setup_traffic(bit first_on_ready);
@@ -1589,6 +1624,7 @@ module celadon_mbo_tb;
     logic [127:0] seen;
     logic [OID_W-1:0] ids [$];
     longint mark;
+    int feed;
     cycle_limit = 60000;
     tap_reset();
     shift_ir(IR_SCAN_CTRL);
@@ -1605,15 +1641,13 @@ module celadon_mbo_tb;
     stim.build_level(3, 0, 20, 120, 1, 9, ids);
     drain();
 
+    // Traffic of every kind may have moved instrument 3 to the other feed.
     note("reset while a sweep's packet is half out on a throttled feed");
-    set_ready(60, 100);
-    mark = transfers[0];
+    feed = model.directory[3].feed;
+    set_ready(feed ? 100 : 60, feed ? 60 : 100);
+    mark = transfers[feed];
     stim.fill(3, 0, stim.price_at(3, 0), 1000000);
-    traffic_instruments.delete(0);
-    background_traffic(0);
-    wait_mid_packet(0, int'(mark) + 10);
-    traffic_on = 1'b0;
-    core_reset(10, 1'b1);
+    reset_mid_packet(feed, stim.shard_of(3), mark + 10, 1'b1);
     set_ready(100, 100);
     setup_traffic(1'b1);
     traffic_on = 1'b1;
@@ -1634,11 +1668,7 @@ module celadon_mbo_tb;
     drain();
     mark = transfers[1];
     stim.fill(5, 0, stim.price_at(5, 0), 1000000);
-    traffic_instruments.delete(1);
-    background_traffic(0);
-    wait_mid_packet(1, int'(mark) + 20);
-    traffic_on = 1'b0;
-    core_reset(10, 1'b1);
+    reset_mid_packet(1, stim.shard_of(5), mark + 20, 1'b0);
     setup_traffic(1'b1);
     traffic_on = 1'b1;
     run_traffic(300, 1);
