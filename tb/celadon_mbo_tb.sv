@@ -2531,6 +2531,7 @@ module celadon_mbo_tb;
     for (int round = 0; round < 32; round++) begin
       logic [OID_W-1:0] group [8];
       logic [OID_W-1:0] sets [2][8];
+      logic [OID_W-1:0] extras [$];
       bit claimed [int];
       int way;
       int step;
@@ -2542,9 +2543,27 @@ module celadon_mbo_tb;
         sets[index] = group;
         for (int member = 0; member < way; member++) stim.add(749, 0, sets[index][member], round % 16, 1);
       end
-      for (int index = 0; index <= round % 4; index++) stim.add(748, 1, stim.fresh_id(), step, 5);
+
+      // Ids for the orders ahead of the set's order keep all four way slots out of claimed,
+      // so that whichever way one lands in, no set member loses its slot.
+      for (int index = 0; index <= round % 4; index++) begin
+        logic [OID_W-1:0] order_id;
+        bit apart;
+        do begin
+          order_id = stim.fresh_id();
+          apart = 1'b1;
+          for (int other_way = 0; other_way < WAYS; other_way++)
+            if (claimed.exists(other_way * 512 + int'(way_hash(order_id, other_way)))) apart = 1'b0;
+        end while (!apart);
+        extras.push_back(order_id);
+        stim.add(748, 1, order_id, step, 5);
+      end
       stim.add(748, 1, sets[0][way], step, 10);
       drain();
+
+      foreach (extras[index])
+        if (model.books[3].orders.exists(extras[index]) && claimed.exists(model.books[3].orders[extras[index]].slot))
+          fail($sformatf("bench: order %h took slot %0d of a set", extras[index], model.books[3].orders[extras[index]].slot));
       if (model.books[3].orders[sets[0][way]].slot != way * 512 + 256 + int'(way_hash(sets[0][way], way)[7:0]))
         fail("bench: the part-filled order is not in its odd bank");
       stim.fill(748, 1, stim.price_at(748, step), 5 * (round % 4) + 10);
