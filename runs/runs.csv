@@ -175,3 +175,9 @@ top-cq,2026-12-22,celadon_mbo,route,trial: north end sized for 1.4 um2 an input 
 top-cr,2026-12-22,celadon_mbo,route,trial: north end 5.40 um (1.1 um2 an input) with the rows taken from both channels (6.48 and 8.10 um),35899,,,218.81 x 1313.28,,,,-735.5,-609679.3,-20.0,3 gcell edges short,32725,place -257.3 tree -415.6; the route stage's repairs took the global route to 3798 short edges around the feed buffers; not in the flow
 top-cs,2026-12-22,celadon_mbo,final,flow of commit 8eca709 with delay cells (HB) freed for the route stage's hold repair; trial from top-cp's tree then the flow of commit 19ad5ed in the checkout and in the CI run of a clean clone,35899,52591,,218.81 x 1313.28,65.1,2.1,3.9,-743.4,-505583.9,-16.8,25 gcell edges short,3247,the north end holds 1983 hold cells (143.6 um2) against 2686 (200.3 um2) and 3090 of the violations; the extraction refuses the route so no ECO runs; flow check func and bist -934.9 hold -21.0 shift hold -55.7 on placement estimates; sign-off setup -692.6 ps and hold -17.2 ps at SS on its own extraction
 top-ct,2026-12-22,celadon_mbo,route,trial of top-cs with the event data pins spread in bit order over the north edge,35899,,,218.81 x 1313.28,,,,-1163.7,-958134.9,-47.8,100 gcell edges short,29056,place -166.6 tree -264.7; 24394 violations in the strip between x 120 and 180 um around the feed buffers and 2133 still in the north end at x 40 to 60 um; not in the flow
+shard-bo,2026-12-23,mbo_shard,final,flow of commit e36518b in the checkout (8 threads),121369,158133,,218.81 x 295.65,66.5,15.0,23.0,-11.9,,6.8,0 gcell edges short,0,the same figures as shard-bn; its views serve the trials top-cu to top-cw
+top-cu,2026-12-23,celadon_mbo,final,flow of commit e36518b in the checkout on shard-bo's views,35899,52591,,218.81 x 1313.28,65.1,2.1,3.9,-743.4,-505583.9,-16.8,25 gcell edges short,3247,the same figures as top-cs; an extraction with connection faults allowed (a probe) reads setup -647.0 ps and hold -16.6 ps at SS on its route
+top-cv,2026-12-23,celadon_mbo,route,trial: route stage of commit 0415b48 (global routes' estimates with the extraction rules) on top-cu's tree,35899,,,218.81 x 1313.28,,,,-633.2,-120112.8,-1.0,25 gcell edges short,1354,1058 + 71 hold buffers against 4481; 1277 violations in the north end at x 20 to 60 um (750 on ev_tdata nets); timing on the flow's extraction with connection faults allowed
+top-cw,2026-12-23,celadon_mbo,route,trial of top-cv with the event data pins spread in bit order over the north edge,35899,,,218.81 x 1313.28,,,,-417.5,-79695.2,-50.3,,2573,2157 violations in the north end at x 40 to 80 um; not in the flow
+shard-bp,2026-12-23,mbo_shard,final,flow of commit a787089 in the checkout (8 threads): the mended RTL,121793,156427,,218.81 x 295.65,65.9,,20.4,-48.5,,0.9,0 gcell edges short,0,place -46.9 tree -37.2 route -63.1 ECO -48.7 hold stage -47.3; the record and level banks' read and address paths and the reorder buffer's beat register to ret_data
+top-cx,2026-12-23,celadon_mbo,final,flow of commit a787089 in the checkout on shard-bp's views: the mended RTL,35873,47715,,218.81 x 1313.28,63.9,,5.2,-254.2,-75123.3,-5.6,1670 gcell edges short,6534,5571 violations in the north end at x 20 to 80 um where the first global route asked 226% of the tracks near (46.7 1306.4); 1070 hold buffers; setup on feed buffer 1's read data into the output stages
