@@ -18,12 +18,14 @@ SHARD_SPEF ?= $(BUILD)/$(SHARD)/final/final.spef
 SHARD_DB ?= $(BUILD)/$(SHARD)/final/final.odb
 TOP_NETLIST ?= $(BUILD)/$(TOP)/final/final.v
 TOP_DEF ?= $(BUILD)/$(TOP)/final/final.def
-# The flow's extraction refuses a routed top with router violations; the top's
-# SPEF then comes from sign-off's extraction at SS (its parasitics folder),
-# which the slow and the fast sessions both read.
+# The top's SPEF is sign-off's extraction at SS (its parasitics folder), which
+# the slow and the fast sessions both read, and the flow's own where sign-off
+# has not run. The flow extracts a route with shorts only with its faults
+# allowed, and it saw the clock runs over the shards at 129 ps where
+# sign-off's extraction gives 249 (run top-cx).
 TOP_FLOW_SPEF = $(BUILD)/$(TOP)/final/final.spef
 TOP_SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics/SS.spef
-TOP_SPEF ?= $(if $(wildcard $(TOP_FLOW_SPEF)),$(TOP_FLOW_SPEF),$(TOP_SIGNOFF_SPEF))
+TOP_SPEF ?= $(if $(wildcard $(TOP_SIGNOFF_SPEF)),$(TOP_SIGNOFF_SPEF),$(TOP_FLOW_SPEF))
 TOP_DB ?= $(BUILD)/$(TOP)/final/final.odb
 IDEAL_CLOCKS ?= 0
 
