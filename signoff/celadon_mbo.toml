@@ -14,6 +14,10 @@ gds = "build/celadon_mbo/final/final.gds"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# Each shard copy draws the shard's own power in the same window (sign-off's power
+# check on run shard-bp, dut.u_shard0 at the peak); the top's run does not take it
+# from the shard's run by itself, so the copies would draw nothing.
+macro_mw.mbo_shard = 34.6
 
 [[mode]]
 name = "func"
