@@ -130,14 +130,18 @@ Plan review
      - Holding the front end for a whole sweep drops a shard to one event per
        three cycles when accepts alternate with one-order fills.
      - medium
-     - Only events of an instrument under walk are held. A fill waits only
-       for pending writes and walks of its own instrument and for an accept
-       ahead of it that may still be parked, so sweeps of different
-       instruments walk side by side, and a fill that has waited at the head
-       reads its first level in its start cycle. The bench measures 489
-       events per 1,000 cycles (179 before the change).
+     - Behind a fill, only events of an instrument under walk are held. A
+       fill waits only for pending writes and walks of its own instrument and
+       for an accept ahead of it that may still be parked, so sweeps of
+       different instruments walk side by side, and a fill that has waited at
+       the head reads its first level in its start cycle. The bench measures
+       489 events per 1,000 cycles (179 before the change). Behind a purge,
+       every event and fill of the shard waits until the purge's last level
+       is walked, about two cycles for each order of that level, since a new
+       ladder may already cover the levels it is still clearing.
      - ``+test=sweep`` (shard event rate with fills on other instruments,
-       after the sweep cases)
+       after the sweep cases); ``+test=model_cases`` (a purge followed by
+       another instrument's ladder on its levels)
    * - R13
      - The top's cells were estimated at 0.10 um² each, but its return queues
        alone are 10,240 flip-flops, and its 84 um macros do not fit the strip
