@@ -696,8 +696,8 @@ IR drop
 ~~~~~~~
 
 The specification allows 3% per rail at 1.25 times peak power. The drop
-scales with current, so that is 3% / 1.25 = 2.4% at peak, shared out as 1.8%
-for the top and 0.6% for the shard (11.3 mV and 3.8 mV at 0.63 V), because
+scales with current, so that is 3% / 1.25 = 2.4% at peak, shared out as 2.0%
+for the top and 0.4% for the shard (12.6 mV and 2.5 mV at 0.63 V), because
 the drops of the two levels add. A project script adds the two levels' worst
 drops and scales them by 1.25 to report against 3%.
 

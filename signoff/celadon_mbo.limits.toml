@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 76000
 
 [limits]
-# 3% per rail at 1.25 times peak power is 2.4% at peak; the top's share
-ir_drop_pct = 1.8
+# 3% per rail at 1.25 times peak power is 2.4% at peak; the top's share (the shard has 0.4)
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"

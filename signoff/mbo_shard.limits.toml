@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 142000
 
 [limits]
-# 3% per rail at 1.25 times peak power is 2.4% at peak; the shard's share
-ir_drop_pct = 0.6
+# 3% per rail at 1.25 times peak power is 2.4% at peak; the shard's share (the top has 2.0)
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
