@@ -62,7 +62,7 @@ synth-top: $(BUILD)/$(TOP)/synth/rtl.f
 # shard layout
 floorplan-shard: synth-shard synth-top
 	$(call stage,$(BUILD)/$(SHARD)/stamps/floorplan,$(BAND) $(COMMON_FLOW) $(SHARD_SDC) \
-		flow/$(SHARD)/setup.tcl flow/$(SHARD)/floorplan.tcl,\
+		flow/$(SHARD)/setup.tcl flow/$(SHARD)/floorplan.tcl flow/$(SHARD)/pins.tcl,\
 		$(PNR) flow/$(SHARD)/floorplan.tcl,$(BUILD)/$(SHARD)/logs/floorplan.log)
 
 pdn-shard: floorplan-shard

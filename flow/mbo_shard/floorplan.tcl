@@ -92,8 +92,12 @@ foreach in_port $scan_in_ports out_port $scan_out_ports chain {0 1 2 3} {
     place_pin -pin_name $out_port -layer $pin_layer -pin_size {0.024 0.084} -force_to_die_boundary \
         -location [list [snap [expr {($chain + 0.75) * $strip_width}] 0.096] 0]
 }
-set_io_pin_constraint -pin_names [get_ports *] -region bottom:2-[expr {$width - $pin_clear_east}]
-place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# The other pins stand where they are fixed for the top. Left to place_pins
+# after each placement, they moved up to 120 um between runs of nearly equal
+# netlists, and the top's routes to them with them (runs shard-bo, shard-bp).
+# They keep clear of the band's east 92 um, where the top's feed buffers and
+# their pin channel stand.
+source flow/mbo_shard/pins.tcl
 
 scan_swap $scan_enable $scan_exclude
 

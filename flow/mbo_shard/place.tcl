@@ -6,13 +6,8 @@ source flow/mbo_shard/setup.tcl
 open_stage $level pdn repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a quick placement for the pins, then the chains through the port registers
-# at their pins
+# a quick placement, then the chains through the port registers at their pins
 global_placement -density 0.6 -skip_io
-set die [[ord::get_db_block] getDieArea]
-set die_width [expr {double([$die xMax] - [$die xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set_io_pin_constraint -pin_names [get_ports *] -region bottom:2-[expr {$die_width - $pin_clear_east}]
-place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 place_port_registers
 scan_stitch $scan_in_ports $scan_out_ports
 

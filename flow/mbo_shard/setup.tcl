@@ -10,11 +10,6 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
 
-# The pins keep clear of the band's east 92 um, where the top's feed buffers
-# and their pin channel stand: the strip reaches pins there only over the
-# SRAMs on M6, and did not route when the pins had moved east (run top-bg).
-set pin_clear_east 92.0
-
 # Clock wires are estimated on M5 (19 ohm/um), where the tree is routed,
 # instead of the platform's 51 ohm/um average.
 set clock_wire_layer M5
