@@ -868,6 +868,79 @@ module celadon_mbo_tb;
     drain();
   endtask
 
+  // Accepts whose ids step by a multiple of 4 on a ladder of 8 levels, and cancels of the
+  // oldest order once more than 40 rest. The cancels take every odd event, so the accepts'
+  // ids lie twice the step apart.
+  task automatic stepped_id_rate(int step);
+    logic [OID_W-1:0] base_id;
+    logic [OID_W-1:0] resting [$];
+    longint span;
+    int rate;
+    base_id = 40'h00_0020_0000;
+    stim.configure(1, 0, 0, 20000, 0, 512, 8);
+    drain(24);
+
+    for (int index = 0; index < 2400; index++) begin
+      if (index % 2 == 1 && resting.size() > 40) begin
+        stim.cancel(1, 0, resting.pop_front());
+      end else begin
+        logic [OID_W-1:0] order_id;
+        order_id = base_id + OID_W'(step * index);
+        stim.id_used[order_id] = 1'b1;
+        stim.add(1, 0, order_id, (3 * index) % 4, 3);
+        resting.push_back(order_id);
+      end
+    end
+    take_log.delete();
+    take_logging = 1'b1;
+    wait_sent();
+    take_logging = 1'b0;
+
+    // from the 400th to the 2,000th taken event
+    span = take_log[1999] - take_log[399];
+    rate = int'(longint'(1600 * 1000) / span);
+    check_figure($sformatf("id_step%0d_shard_events_per_kcycle", 2 * step), rate, 500, 1'b1);
+    drain();
+
+    stim.disable_instrument(1);
+    drain();
+  endtask
+
+  // Accepts alone over four levels of a ladder of 8, on consecutive or on random ids
+  task automatic accept_only_rate(bit random_ids);
+    logic [OID_W-1:0] base_id;
+    longint span;
+    int rate;
+    base_id = 40'h00_0040_0000;
+    stim.configure(1, 0, 0, 20000, 0, 512, 8);
+    drain(24);
+
+    for (int index = 0; index < 1000; index++) begin
+      logic [OID_W-1:0] order_id;
+      if (random_ids) order_id = stim.fresh_id();
+      else begin
+        order_id = base_id + OID_W'(index);
+        stim.id_used[order_id] = 1'b1;
+      end
+      stim.add(1, 0, order_id, (3 * index) % 4, 3);
+    end
+    take_log.delete();
+    take_logging = 1'b1;
+    wait_sent();
+    take_logging = 1'b0;
+
+    // from the 100th to the 900th taken event
+    span = take_log[899] - take_log[99];
+    rate = int'(longint'(800 * 1000) / span);
+    check_figure(random_ids ? "accept_only_random_id_shard_events_per_kcycle"
+                            : "accept_only_consecutive_id_shard_events_per_kcycle", rate, 500, 1'b1);
+    drain();
+
+    // the purge takes the 1,000 resting orders with the levels
+    stim.disable_instrument(1);
+    drain();
+  endtask
+
   // First message latency of fills by the shape of the book, on an idle block
   int latency_one_order = 0;
   int latency_several_orders = 0;
@@ -1029,6 +1102,20 @@ module celadon_mbo_tb;
 
     note("four shards sweep with both engines busy while both feeds stream");
     power_window();
+
+    // The rate cases below come after the power window, which then stays early in the
+    // run for the gate-level power simulation. Shard 0's window books are purged first,
+    // and the cases' ladder lies on levels that no other book of shard 0 holds.
+    stim.disable_instrument(13);
+    for (int book = 0; book < 4; book++) stim.disable_instrument(256 + book);
+    drain();
+
+    note("shard event rate on accepts 8, 16 and 32 ids apart with cancels");
+    for (int step = 4; step <= 16; step *= 2) stepped_id_rate(step);
+
+    note("shard event rate on accepts alone over four levels, consecutive and random ids");
+    accept_only_rate(1'b0);
+    accept_only_rate(1'b1);
     check_status("end of workload");
   endtask
 
