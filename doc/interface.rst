@@ -347,15 +347,20 @@ Capacity
 
 The order table holds 2,048 records in four hashed ways of 512 and a
 32-entry stash. An order can take only the slot that each way's hash gives
-it, or a free stash entry. Way ``w`` (0 to 3) takes the 9-bit hash
+it, or a free stash entry. Way ``w`` (0 to 3) folds the identifier to the
+9-bit value
 
-``h_w = rot(rot(c0, w) ^ rot(c1, 1+2w) ^ rot(c2, 2+3w) ^ rot(c3, 3+4w) ^ rot(c4, 4+5w), 6)``
+``f_w = rot(c0, w) ^ rot(c1, 1+2w) ^ rot(c2, 2+3w) ^ rot(c3, 3+4w) ^ rot(c4, 4+5w)``
 
 where ``c0`` to ``c3`` are order id bits 8:0, 17:9, 26:18 and 35:27, ``c4`` is
 bits 39:36 widened to 9 bits, and ``rot`` rotates a 9-bit value left by its
-amount modulo 9. Bit 8 of ``h_w`` selects bank ``2w`` or ``2w+1`` and bits 7:0
-the address. In way 0 the bank bit is order id bits 2, 10, 18 and 35 added
-modulo 2, so consecutive identifiers change bank every four. A new order takes the first free way in order 0 to 3, else the
+amount modulo 9. Bits 7:0 of ``f_w`` are the address, and the parity of the
+whole order id (the XOR of the nine bits of ``f_w``) selects bank ``2w`` or
+``2w+1``, the same parity in every way. Along any step of a power of two
+(consecutive identifiers, or identifiers 2, 4, 8 or more apart) the bank
+changes at least every second identifier; steps of ``2^j - 1`` or
+``2^j + 1``, such as 255 or 257, keep one bank for up to ``2^j``
+identifiers. A new order takes the first free way in order 0 to 3, else the
 lowest free stash entry, else it is rejected as table full. Orders never move
 between slots.
 

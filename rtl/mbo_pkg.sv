@@ -176,16 +176,20 @@ package mbo_pkg;
     logic [8:0] chunk2;
     logic [8:0] chunk3;
     logic [8:0] chunk4;
+    logic [8:0] fold;
     chunk0 = order_id[8:0];
     chunk1 = order_id[17:9];
     chunk2 = order_id[26:18];
     chunk3 = order_id[35:27];
     chunk4 = {5'b0, order_id[39:36]};
-    // The fold is turned six places so that the bank bit comes from order id bit 2 in way 0.
-    // Consecutive ids then take the two banks of a way in turns of four, where bit 0 or 1
-    // would leave every second or every fourth id in one bank.
-    way_hash = rotate9(rotate9(chunk0, way) ^ rotate9(chunk1, 1 + 2 * way) ^ rotate9(chunk2, 2 + 3 * way)
-                       ^ rotate9(chunk3, 3 + 4 * way) ^ rotate9(chunk4, 4 + 5 * way), 6);
+    fold = rotate9(chunk0, way) ^ rotate9(chunk1, 1 + 2 * way) ^ rotate9(chunk2, 2 + 3 * way)
+         ^ rotate9(chunk3, 3 + 4 * way) ^ rotate9(chunk4, 4 + 5 * way);
+    // The bank is the parity of the whole order id (the parity of the fold), the same in
+    // every way. Along any step of 2^k it changes at least every second id, since the bit
+    // sums' parity of consecutive numbers never repeats three times; steps of 2^j - 1 and
+    // 2^j + 1 keep it for up to 2^j ids. The address is the fold's low eight bits, so ids
+    // that share a slot are those that share the fold, as before.
+    way_hash = {^fold, fold[7:0]};
   endfunction
 
 endpackage
