@@ -13,16 +13,13 @@ file mkdir build/$level/reports
 # whole layout.
 global_route -allow_congestion -congestion_report_file build/$level/reports/congestion.rpt
 
-# Estimated without the extraction rules, the global routes price the clock
-# runs over the shards as wires of the least width, though they are routed
-# five times as wide. The north end's clock then came 306 ps late on its run
-# (110 ps once extracted) and the south end's 511 ps (138), so the hold
-# repair filled the end strips with delay cells: ev_tdata[5] kept 285 ps of
-# hold slack at SS on the extracted route (run top-cs). With the rules the
-# runs read 88 and 104 ps. Each read of the constraints goes back to the
-# platform's wire values, so the rules are read again after it.
-define_process_corner -ext_model_index 0 X
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# The global routes' estimates stay on the platform's wire values, which
+# price the end strips' clock runs over the shards at 306 ps (north) and
+# 511 ps (south). Sign-off reads those runs at about 400 ps, since it puts
+# their neighbours' coupling behind 3.7 kohm of M7. With the extraction
+# rules the estimates gave 88 and 104 ps, the hold repair held back, and
+# sign-off found hold -112.6 ps at SS on the north end's event inputs
+# (trial of commit 3c5485d), against 0 ps missed at SS with these values.
 estimate_parasitics -global_routing
 global_route -start_incremental
 
@@ -38,8 +35,6 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 read_constraints $level repair
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 adopt_loose_cells
