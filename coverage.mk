@@ -12,7 +12,7 @@ COVERAGE_CASES = $(sort $(wildcard tests/cases/coverage_*))
 # that runs in simulation. The reason for each is in *Celadon-MBO RTL coverage*.
 COVERAGE_NO_POINTS = rtl/mbo_pkg.sv rtl/shard_pkg.sv rtl/mbo_clock_gate.sv
 
-.PHONY: coverage coverage-build coverage-bad
+.PHONY: coverage coverage-build coverage-bad accept-rate
 
 $(COVERAGE_LIST): FORCE
 	@mkdir -p $(dir $@)
@@ -45,3 +45,12 @@ coverage-bad:
 		fi; \
 		echo "$$case: $$(grep -F "$$expected" $$out | head -1)"; \
 	done
+
+# The shard's event rate on accepts alone, a run of the bench kept out of the
+# twelve that sign-off repeats; it passes only on the bench's pass line
+accept-rate: coverage-build
+	@mkdir -p $(COVERAGE_OUT)/accept_rate
+	@$(COVERAGE_BINARY) +test=accept_rate +period_ns=0.833 > $(COVERAGE_OUT)/accept_rate/run.log 2>&1; \
+	grep "^FIGURE\|^ERROR" $(COVERAGE_OUT)/accept_rate/run.log; \
+	test "$$(tail -1 $(COVERAGE_OUT)/accept_rate/run.log | grep -c '^BENCH PASS')" = 1 || \
+	{ echo "accept-rate: $$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log || echo 'no bench result line')"; exit 1; }
