@@ -181,3 +181,7 @@ top-cv,2026-12-23,celadon_mbo,route,trial: route stage of commit 0415b48 (global
 top-cw,2026-12-23,celadon_mbo,route,trial of top-cv with the event data pins spread in bit order over the north edge,35899,,,218.81 x 1313.28,,,,-417.5,-79695.2,-50.3,,2573,2157 violations in the north end at x 40 to 80 um; not in the flow
 shard-bp,2026-12-23,mbo_shard,final,flow of commit a787089 in the checkout (8 threads): the mended RTL,121793,156427,,218.81 x 295.65,65.9,,20.4,-48.5,,0.9,0 gcell edges short,0,place -46.9 tree -37.2 route -63.1 ECO -48.7 hold stage -47.3; the record and level banks' read and address paths and the reorder buffer's beat register to ret_data
 top-cx,2026-12-23,celadon_mbo,final,flow of commit a787089 in the checkout on shard-bp's views: the mended RTL,35873,47715,,218.81 x 1313.28,63.9,,5.2,-254.2,-75123.3,-5.6,1670 gcell edges short,6534,5571 violations in the north end at x 20 to 80 um where the first global route asked 226% of the tracks near (46.7 1306.4); 1070 hold buffers; setup on feed buffer 1's read data into the output stages
+shard-bq,2026-12-23,mbo_shard,final,flow of commit 3c5485d in a checkout (8 threads): the parity record bank and the pins fixed from flow/mbo_shard/pins.tcl,121899,157274,,218.81 x 295.65,66.2,,22.0,-23.9,-6912.9,1.8,0 gcell edges short,0,place -57.5 tree -47.7 route -48.9 ECO -30.2 hold stage -23.9 (ret_data outputs; sign-off meets them); sign-off setup -21.0 ps at SS (a level bank's read data into the records' engine read register)
+top-cy,2026-12-23,celadon_mbo,final,flow of commit 3c5485d in a checkout on shard-bq's views,35873,48844,,218.81 x 1313.28,64.2,,3.5,-493.0,-135485.2,-2.1,1 gcell edge short,557,sign-off hold -112.6 ps at SS on the north end's event inputs: the north end's clock run reads 412 ps in sign-off against 190 ps in the flow
+top-cz,2026-12-23,celadon_mbo,final,trial of top-cy with the clock rule on the end runs' second leg (channel repeater to the end tree),35873,,,218.81 x 1313.28,,,,-359.8,-91323.7,-23.3,,997,the leg kept 3752 ohm in sign-off's extraction; sign-off hold -199.3 ps at SS; not in the flow
+top-da,2026-12-23,celadon_mbo,final,flow of commit 4fcde79 in a checkout on shard-bq's views: the route stage's estimates on the platform's wire values,35873,51562,,218.81 x 1313.28,65.0,,2.7,-1061.9,-628698.8,1.8,1 gcell edge short,1858,sign-off hold met at SS and -16.9 ps at FF; setup -975.6 ps on the event inputs behind their hold cells
