@@ -106,6 +106,32 @@ router violations    557        997        1,858      3,247
 Figures in ps. Top-da trades setup on the event inputs, where its hold
 cells now sit, for hold at every corner. It is the layout handed on.
 
+Sign-off
+--------
+
+The shard ran whole with ``--record`` (``-j 4``). The top ran in three
+parts with their own output folders, so that memory held them beside the
+shard's run: drc alone (4,902 s), power and ir, and the other checks but
+levels and record. Two earlier attempts of the top's main part were stopped
+when the machine ran short of memory, and the first whole run of the shard
+was ended by the kernel's out-of-memory killer and started again.
+
+==============  ==========================================  ===============================================
+Check           Shard (shard-bq)                            Top (top-da)
+==============  ==========================================  ===============================================
+slack           setup -21.0 ps (func, bist), -6.9 (shift)   see the table above
+electrical      54 pins over 0.32 ns at SS (scan enable)    2,364 pins over 0.32 ns at SS
+routing, lvs    pass                                        2,194 rule violations, 50 shorts
+drc             not ended in this pass                      197 rule hits (190 in the north end)
+clocks          not ended in this pass                      port registers up to +192.6 ps from the mean
+power, ir       pass; 0.33% and 0.30% against 0.4%          163.6 mW; 1.82% and 1.85% against 2.0%
+gatesim         24 of 24                                    24 of 24
+bench, coverage pass                                        pass
+mutants         not ended in this pass                      not ended in this pass
+==============  ==========================================  ===============================================
+
+The top's IR passes under the new shares, so its open item went.
+
 What was not done
 -----------------
 
