@@ -6,8 +6,8 @@
 # group run side by side.
 
 CHECK_OUT = $(BUILD)/check
-CHECK_GROUP_1 = flow-shard signoff-shard signoff-top coverage shard-bench accept-rate
-CHECK_GROUP_2 = flow-top early-shard flow-check-shard equiv-shard layout-shard
+CHECK_GROUP_1 = flow-shard signoff-shard signoff-top coverage shard-bench
+CHECK_GROUP_2 = flow-top early-shard flow-check-shard equiv-shard layout-shard accept-rate
 CHECK_GROUP_3 = early-top flow-check-top equiv-top layout-top slvt-share
 CHECK_STEPS = $(CHECK_GROUP_1) $(CHECK_GROUP_2) $(CHECK_GROUP_3)
 
@@ -60,6 +60,7 @@ check-step-signoff-top:
 check-step-coverage:
 	$(MAKE) --no-print-directory coverage
 
+# after the coverage step, whose bench model it runs
 check-step-accept-rate:
 	$(MAKE) --no-print-directory accept-rate
 
