@@ -127,7 +127,7 @@ clocks          not ended in this pass                      port registers up to
 power, ir       pass; 0.33% and 0.30% against 0.4%          163.6 mW; 1.82% and 1.85% against 2.0%
 gatesim         24 of 24                                    24 of 24
 bench, coverage pass                                        pass
-mutants         not ended in this pass                      25 of 30 (all draw), control draw passes
+mutants         26 of 30, 18 of 20 in control logic         25 of 30 (all draw), control draw passes
 ==============  ==========================================  ===============================================
 
 The top's IR passes under the new shares, so its open item went.

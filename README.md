@@ -52,7 +52,7 @@ command's figures come from its runs on those builds (below);
 | usable order table | stated by the specification | first reject at 1,370 orders | |
 | static IR drop | 3% per rail at 1.25 times peak | 0.33% on VDD and 0.30% on VSS against the shard's 0.4% (sign-off on run shard-bq, peak window of `dut.u_shard0`) | 1.82% on VDD and 1.85% on VSS against the top's 2.0% (sign-off on run top-da, 163.6 mW with each shard copy at 34.6 mW) |
 | RTL coverage of the bench | 90% of lines and branches | sign-off's coverage check passes at both levels (runs shard-bq and top-da) | |
-| mutants caught | 85% of 30, 70% of 20 in control logic | the shard's whole run had not reached its mutants check when this pass ended (26 of 30 and 18 of 20 on the eighth pass's bench) | 25 of 30 (83.3%), one short, the same five survivors as on the eighth pass's bench; the control draw passes (sign-off on run top-da) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 in control logic (sign-off on run shard-bq) | 25 of 30 (83.3%), one short, the same five survivors as on the eighth pass's bench; the control draw passes (sign-off on run top-da) |
 
 ## Sign-off
 
@@ -61,7 +61,7 @@ top-da in a checkout of commit `f41ba10`, whose flow and RTL are those of
 the layout. The shard ran whole (with `--record`). The top ran in parts, each with its own output folder, so that the machine's memory held them beside the shard's run: drc alone, power and ir, and the other checks but record and levels. Excerpts of the console output stand in
 `runs/signoff/`.
 
-- Shard (shard-bq, whole run): design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, bench, coverage, power, ir (0.33% and 0.30%) and gatesim (24 of 24) pass; frozen, rebuilt, lock and antenna have nothing to judge. It fails on slack (setup -21.0 ps at SS in func and bist, -6.9 ps in shift; hold met at every corner) and electrical (54 pins over the slew limit at SS on a branch of the scan enable's tree). Its drc passes; its clocks, sdc, constrained, exceptions, mutants, goals, faults and record checks had not ended when this pass closed.
+- Shard (shard-bq, whole run): design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, bench, coverage, power, ir (0.33% and 0.30%), gatesim (24 of 24), drc and mutants pass; frozen, rebuilt, lock and antenna have nothing to judge. It fails on slack (setup -21.0 ps at SS in func and bist, -6.9 ps in shift; hold met at every corner) and electrical (54 pins over the slew limit at SS on a branch of the scan enable's tree). Its clocks, sdc, constrained, exceptions, goals, faults and record checks had not ended when this pass closed.
 
 - Top (top-da, in parts): design, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, bench, coverage, gatesim (24 of 24), power (163.6 mW) and ir (1.82% and 1.85% against 2.0%) pass. It fails on drc (197 rule hits, 190 of them in the north end), lvs (50 shorts, no open), routing (31 of 35 items, 2,194 rule violations), electrical (2,364 pins over the slew limit at SS), slack (setup -975.6 ps at SS, output setup -231.8 ps, min period at `u_shard0/clk` -16.0 ps, hold -5.3 ps at TT and -16.9 ps at FF, shift hold -92.7 ps) and clocks (port registers up to +192.6 ps from the mean). It fails on mutants too (25 of 30 in the all draw, the control draw passes); goals passes and faults has nothing to judge. Levels and record were not run on the top.
 
