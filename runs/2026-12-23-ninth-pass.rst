@@ -123,7 +123,7 @@ slack           setup -21.0 ps (func, bist), -6.9 (shift)   see the table above
 electrical      54 pins over 0.32 ns at SS (scan enable)    2,364 pins over 0.32 ns at SS
 routing, lvs    pass                                        2,194 rule violations, 50 shorts
 drc             pass                                        197 rule hits (190 in the north end)
-clocks          not ended in this pass                      port registers up to +192.6 ps from the mean
+clocks          pass                                        port registers up to +192.6 ps from the mean
 power, ir       pass; 0.33% and 0.30% against 0.4%          163.6 mW; 1.82% and 1.85% against 2.0%
 gatesim         24 of 24                                    24 of 24
 bench, coverage pass                                        pass

@@ -61,7 +61,7 @@ top-da in a checkout of commit `f41ba10`, whose flow and RTL are those of
 the layout. The shard ran whole (with `--record`). The top ran in parts, each with its own output folder, so that the machine's memory held them beside the shard's run: drc alone, power and ir, and the other checks but record and levels. Excerpts of the console output stand in
 `runs/signoff/`.
 
-- Shard (shard-bq, whole run): design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, bench, coverage, power, ir (0.33% and 0.30%), gatesim (24 of 24), drc and mutants pass; frozen, rebuilt, lock and antenna have nothing to judge. It fails on slack (setup -21.0 ps at SS in func and bist, -6.9 ps in shift; hold met at every corner) and electrical (54 pins over the slew limit at SS on a branch of the scan enable's tree). Its clocks, sdc, constrained, exceptions, goals, faults and record checks had not ended when this pass closed.
+- Shard (shard-bq, whole run): design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, bench, coverage, power, ir (0.33% and 0.30%), gatesim (24 of 24), drc and mutants pass; frozen, rebuilt, lock and antenna have nothing to judge. It fails on slack (setup -21.0 ps at SS in func and bist, -6.9 ps in shift; hold met at every corner) and electrical (54 pins over the slew limit at SS on a branch of the scan enable's tree). Its clocks, sdc, constrained and exceptions pass, levels, goals and faults have nothing to judge, and record wrote the run's 30 figures to `runs/signoff.csv`. The run's verdict was SIGNOFF FAIL, because the electrical row was not yet in `signoff/pending`.
 
 - Top (top-da, in parts): design, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, bench, coverage, gatesim (24 of 24), power (163.6 mW) and ir (1.82% and 1.85% against 2.0%) pass. It fails on drc (197 rule hits, 190 of them in the north end), lvs (50 shorts, no open), routing (31 of 35 items, 2,194 rule violations), electrical (2,364 pins over the slew limit at SS), slack (setup -975.6 ps at SS, output setup -231.8 ps, min period at `u_shard0/clk` -16.0 ps, hold -5.3 ps at TT and -16.9 ps at FF, shift hold -92.7 ps) and clocks (port registers up to +192.6 ps from the mean). It fails on mutants too (25 of 30 in the all draw, the control draw passes); goals passes and faults has nothing to judge. Levels and record were not run on the top.
 
