@@ -183,8 +183,10 @@ and are open. A step of the project's own checks whose name is listed in
 violations and slack under keys of their own, with the figure they allow.
 A clean clone of commit `7c4f2f3` passed it in 36 minutes with both levels'
 flows run again, and its builds repeated runs shard-bp and top-cx exactly.
-The accept-only rate step (`make accept-rate`) is new in this pass and is
-open; `make check` was not run by hand on this pass's last commit. Results of long runs stay in
+A clean clone of commit `d036616` (later commits change only documents and
+open items) passed it with an empty HOME in 38 minutes on the warm cache,
+its flows repeating runs shard-bq and top-da: 15 steps passed, none failed,
+and the new accept-only rate step (`make accept-rate`) is open. Results of long runs stay in
 `/var/cache/celadon-ci` between runs, and a stage runs again only when the
 content of its inputs changes.
 
