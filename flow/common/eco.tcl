@@ -103,3 +103,12 @@ proc eco_route_again {level top_layer iterations} {
             -droute_end_iter $iterations
     }
 }
+
+# The scan enable is held constant by case analysis in the repair
+# constraints, so no repair there sees the slew of its tree; this one runs
+# with the enable free and then restores the constraints.
+proc repair_scan_enable_slew {level} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 40
+    read_constraints $level repair
+}

@@ -53,9 +53,7 @@ repair_design -slew_margin 40
 # The scan enable's tree is held constant by case analysis in these
 # constraints, so its slew goes unseen: 12 of its pins were over 0.32 ns at
 # SS in sign-off (run shard-ao). It is repaired with the enable free.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 40
-read_constraints $level repair
+repair_scan_enable_slew $level
 # Repair here only upsizes and buffers: allowed to size down and remove
 # buffers as well, it resized 37,167 cells and routed 31,241 nets again in a
 # trial of the chains in bands (the route had ended at -88.5 ps).
@@ -67,6 +65,12 @@ repair_timing -hold -hold_margin 5
 # shard-aj). Hold is fixed at their setup's cost: a setup miss is one of
 # frequency, a hold miss is not.
 repair_timing -hold -hold_margin 0 -allow_setup_violations
+
+# The repairs above resize cells of the scan enable's tree, whose slew the
+# case analysis hides from them: a BUFx8 at the head of 24 enable pins came
+# out as a BUFx2, and sign-off found 54 pins over 0.32 ns at SS (run
+# shard-bq). The tree is repaired once more with the enable free, last.
+repair_scan_enable_slew $level
 
 buffer_bare_outputs BUFx4_ASAP7_75t_L
 eco_legalize $eco

@@ -39,6 +39,7 @@ set_false_path -hold -to [all_outputs]
 
 set eco [eco_begin]
 repair_timing -hold -hold_margin 2
+repair_scan_enable_slew $level
 eco_legalize $eco
 eco_end $eco $level M6
 save_stage $level hold
