@@ -169,8 +169,8 @@ or two lots), with any number of idle cycles between them.
      - 3 (two of instrument X, one of Y)
      - 1,024
    * - record write buffer
-     - 4 entries
-     - 8 entries
+     - 4 entries, no clean copies
+     - 16 entries, clean copies of written records
    * - level write queue
      - 4 entries
      - 4 entries

@@ -21,8 +21,9 @@ record valid bits                 flip-flops  one bit per record slot
 stash                             flip-flops  32 records with valid bits, and a change register
 level banks                       4 banks     1,024 levels, bank = level bits 1:0
 level valid and side bits         flip-flops  two bits per level
-record write buffer               flip-flops  8 pending record writes, at most one per slot,
-                                              and a change register
+record write buffer               flip-flops  16 entries, pending record writes or clean
+                                              copies, at most one per slot, and a change
+                                              register
 level write queue                 flip-flops  4 pending level writes in order, and a push register
 reorder buffer tickets            flip-flops  8 tickets, one per event or swept level
 ================================  ==========  ================================================
@@ -32,7 +33,7 @@ bank, bits 7:0 the address) and set for a stash entry (bits 4:0 the index).
 
 Commands reach stage I from a head register, which the command queue loads
 with the command and its four way hashes. When the shard is quiet (no sweep,
-nothing in the record write buffer) and the queue is empty, stage I may take
+no pending write in the record write buffer) and the queue is empty, stage I may take
 the command straight from the input register instead (the fast path).
 
 Stages
@@ -92,7 +93,18 @@ An entry with only pointer fields first reads its slot and merges the bank
 data under its own fields, and then writes the whole record. The buffer has
 two ports, each serving the four banks of one parity with one write and one read in another
 bank a cycle. Ports are chosen a cycle ahead, check their entry again when
-they fire, and fire only in banks that stage I has not claimed. Stash records
+they fire, and fire only in banks that stage I has not claimed.
+
+A written entry stays as a clean copy of its slot's record until its place
+is taken. A later change of that slot merges into the copy, which is whole,
+so it needs only the write: an accept's change of its level's old tail
+record, written a few events before, usually finds that record here. Free
+entries are those without a pending write; changes take them in turn from a
+pointer that moves past the last one taken, so the copies written last stay
+longest, and a copy that a change of its own slot names is not free. Clean
+copies take no part in stage M's lookup, and all of them are dropped in any
+cycle in which a walk engine asks to write a record bank, since the engines
+write the banks around the buffer. Stash records
 never enter the buffer. Their changes wait one cycle in a change register of
 the stash and are then written in place.
 
@@ -100,8 +112,9 @@ Every record read by stage M is merged with the buffer: the entry for the
 slot replaces the bank data where it sets a field, and a change still in the
 change register replaces both. Stash records are merged in the same way with
 the stash's change register, so a lookup compares a pending whole record's
-order identifier beside the stored ones. The buffer never holds a record of an
-instrument under sweep, so walk engines read the banks without it.
+order identifier beside the stored ones. The buffer never holds a pending
+write of a record of an instrument under sweep, so walk engines read the
+banks without it.
 
 The unlink follows the level entry, not the record's own pointers, at the
 ends of a list. A retired order costs no bank write, so the record behind it

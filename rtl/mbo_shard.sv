@@ -25,7 +25,7 @@ module mbo_shard
 );
 
   localparam int ENGINES = WALK_ENGINES;
-  localparam int BUFFER_ENTRIES = 8;
+  localparam int BUFFER_ENTRIES = 16;
 
   // ---------------------------------------------------------------------------
   // boundary registers
@@ -348,6 +348,7 @@ module mbo_shard
   logic [1:0][BANK_SLOT_W-1:0] buffer_write_slot;
   record_t [1:0]               buffer_write_data;
   logic [1:0]                  buffer_write_fire;
+  logic                        engine_bank_write;
 
   shard_record_buffer #(.ENTRIES(BUFFER_ENTRIES)) u_buffer (
     .clk           (clk),
@@ -368,6 +369,7 @@ module mbo_shard
     .write_slot    (buffer_write_slot),
     .write_data    (buffer_write_data),
     .write_fire    (buffer_write_fire),
+    .engine_bank_write (engine_bank_write),
     .free_count    (buffer_free),
     .idle          (buffer_idle)
   );
@@ -486,6 +488,14 @@ module mbo_shard
       .delta_pointer   (delta_pointer[e]),
       .delta_taken     (delta_taken[e])
     );
+  end
+
+  // a walk engine that asks to write a record bank, granted or not; the buffer drops its
+  // clean copies then
+  always_comb begin
+    engine_bank_write = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      engine_bank_write = engine_bank_write | (engine_request[e] & engine_write[e] & ~engine_pointer[e][11]);
   end
 
   // a retired order's valid bit clears as its delta enters the reorder buffer

@@ -4,6 +4,14 @@
 // odd) with a write and a read a cycle, chosen a cycle ahead and fired only in banks that
 // stage I has not claimed. Stage M merges the entry for each way slot into the bank data,
 // so the banks may lag the front end.
+//
+// A written entry stays as a clean copy of its slot's record until its place is taken, so
+// that a later pointer change of that slot merges into the whole record and needs no bank
+// read: an accept's change of its level's old tail record usually finds that record here.
+// Places are taken in turn from a pointer that follows the last one taken, so the copies
+// written last stay longest. Clean copies count as free, take no part in stage M's lookup
+// and are all dropped in a cycle in which a walk engine asks to write a record bank, since
+// the engines write the banks around the buffer.
 module shard_record_buffer
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -31,6 +39,7 @@ module shard_record_buffer
   output logic [1:0][BANK_SLOT_W-1:0]      write_slot,
   output record_t [1:0]                    write_data,
   input  logic [1:0]                       write_fire,
+  input  logic                             engine_bank_write,
 
   output logic [4:0]                       free_count,
   output logic                             idle
@@ -108,6 +117,10 @@ module shard_record_buffer
   end
 
   logic [ENTRIES-1:0]                  valid;
+  logic [ENTRIES-1:0]                  clean;
+  logic [ENTRIES-1:0]                  dirty;
+  logic [ENTRIES-1:0]                  kept;
+  logic [ENTRIES-1:0]                  live;
   logic [ENTRIES-1:0]                  reading;
   logic [ENTRIES-1:0]                  reading_port;
   logic [ENTRIES-1:0]                  whole;
@@ -118,6 +131,11 @@ module shard_record_buffer
   pointer_t [ENTRIES-1:0]              next;
   pointer_t [ENTRIES-1:0]              previous;
   record_t [ENTRIES-1:0]               record;
+
+  // dirty entries still owe a bank write; kept ones are clean copies that stay this cycle
+  assign dirty = valid & ~clean;
+  assign kept = valid & clean & {ENTRIES{~engine_bank_write}};
+  assign live = dirty | kept;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_record
     assign record[i] = '{level: rest[i].level, prev: previous[i], next: next[i], prio: rest[i].prio,
@@ -137,9 +155,9 @@ module shard_record_buffer
   // is registered with the choice: an entry that was valid then keeps its slot until it is
   // freed, which the check sees.
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign read_request[p] = read_q[p] & (|(read_pick_q[p] & valid & ~whole & ~reading));
+    assign read_request[p] = read_q[p] & (|(read_pick_q[p] & dirty & ~whole & ~reading));
     assign read_slot[p] = read_slot_q[p];
-    assign write_request[p] = write_q[p] & (|(write_pick_q[p] & valid & whole));
+    assign write_request[p] = write_q[p] & (|(write_pick_q[p] & dirty & whole));
     assign write_slot[p] = write_slot_q[p];
     always_comb begin
       write_data[p] = '0;
@@ -182,7 +200,7 @@ module shard_record_buffer
       entry_previous = 1'b0;
       entry_record = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_match[i] = valid[i] & (slot[i] == lookup_slot[w]);
+        entry_match[i] = dirty[i] & (slot[i] == lookup_slot[w]);
         entry_whole = entry_whole | (entry_match[i] & whole[i]);
         entry_next = entry_next | (entry_match[i] & set_next[i]);
         entry_previous = entry_previous | (entry_match[i] & set_previous[i]);
@@ -232,10 +250,11 @@ module shard_record_buffer
     assign port_data[p] = record_t'(bank_rdata[data_bank_q[p]]);
   end
 
-  // changes: merge into the entry of the same slot, else take a free entry. One event
-  // never names a slot twice, so an entry takes at most one change a cycle.
-  // The k-th change that needs an entry takes the k-th free one, found by counting rather
-  // than one search after another. Targets stay one-hot throughout.
+  // changes: merge into the entry of the same slot, dirty or kept, else take a free entry.
+  // One event never names a slot twice, so an entry takes at most one change a cycle.
+  // The k-th change that needs an entry takes the k-th free one after the pointer, found by
+  // counting rather than one search after another. A kept copy that a change names is
+  // not free. Targets stay one-hot throughout.
   logic [3:0]               change_bank;
   logic [3:0]               change_hit;
   logic [3:0][ENTRIES-1:0]  change_same;
@@ -243,38 +262,66 @@ module shard_record_buffer
   logic [3:0]               allocating;
   logic [ENTRIES-1:0][2:0]  free_rank;
   logic [3:0][ENTRIES-1:0]  free_by_rank;
+  logic [ENTRIES-1:0]       free;
+  logic [ENTRIES-1:0]       named;
+
+  localparam int PLACE_W = $clog2(ENTRIES);
+
+  logic [PLACE_W-1:0]       place;
+  logic [PLACE_W-1:0]       place_next;
+  logic [ENTRIES-1:0]       after_place;
 
   always_comb begin
-    logic [2:0] seen;
-    seen = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      free_rank[i] = seen;
-      if (~valid[i] & (seen != 3'd4))
-        seen = seen + 3'd1;
+      named[i] = 1'b0;
+      for (int c = 0; c < 4; c++)
+        named[i] = named[i] | (change[c].valid & change_same[c][i]);
+      free[i] = ~live[i] | (kept[i] & ~named[i]);
+      after_place[i] = (PLACE_W'(i) >= place);
+    end
+    // entry j comes before entry i when it lies at or after the pointer and i does not,
+    // or both lie on the same side and j has the lower index
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [3:0] seen;
+      seen = '0;
+      for (int j = 0; j < ENTRIES; j++)
+        if ((j != i) & free[j] & ((after_place[j] & ~after_place[i]) | ((after_place[j] == after_place[i]) & (j < i))))
+          seen = seen + 4'd1;
+      free_rank[i] = (seen > 4'd4) ? 3'd4 : seen[2:0];
     end
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < ENTRIES; i++)
-        free_by_rank[k][i] = ~valid[i] & (free_rank[i] == 3'(k));
+        free_by_rank[k][i] = free[i] & (free_rank[i] == 3'(k));
   end
 
   always_comb begin
-    logic [1:0] rank;
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < ENTRIES; i++)
+        change_same[c][i] = live[i] & (slot[i] == change[c].pointer[10:0]);
+  end
+
+  always_comb begin
+    logic [2:0] rank;
     rank = '0;
     for (int c = 0; c < 4; c++) begin
       change_bank[c] = change[c].valid;
-      for (int i = 0; i < ENTRIES; i++)
-        change_same[c][i] = valid[i] & (slot[i] == change[c].pointer[10:0]);
       change_hit[c] = |change_same[c];
       allocating[c] = change_bank[c] & ~change_hit[c] & ~change[c].discard;
       change_target[c] = (change_bank[c] & ~change[c].discard) ? change_same[c] : '0;
       if (allocating[c])
-        change_target[c] = free_by_rank[rank];
-      rank = rank + 2'(allocating[c]);
+        change_target[c] = free_by_rank[rank[1:0]];
+      rank = rank + 3'(allocating[c]);
     end
+    // the pointer moves past the last entry taken
+    place_next = place;
+    for (int i = 0; i < ENTRIES; i++)
+      if ((rank != 3'd0) & free[i] & (free_rank[i] == rank - 3'd1))
+        place_next = (i == ENTRIES - 1) ? '0 : PLACE_W'(i + 1);
   end
 
   // next state of every entry
   logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] clean_next;
   logic [ENTRIES-1:0] reading_next;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -300,7 +347,7 @@ module shard_record_buffer
         target[c] = change_target[c][i];
       allocated = |(target & ~change_hit);
       dropped = change_bank[2] & change[2].discard & change_same[2][i];
-      merge = valid[i] & reading[i] & ~whole[i];
+      merge = dirty[i] & reading[i] & ~whole[i];
 
       // bank data first, then the change on top
       rest_load = target[2] | merge;
@@ -338,7 +385,8 @@ module shard_record_buffer
           slot_next = change[c].pointer[10:0];
       meta_load = (|target) | merge;
 
-      valid_next[i] = (valid[i] & ~dropped) | (|target);
+      valid_next[i] = (live[i] & ~dropped) | (|target);
+      clean_next[i] = kept[i] & ~(|target);
       reading_next[i] = 1'b0;
       port_next = reading_port[i];
       for (int p = 0; p < 2; p++) begin
@@ -348,7 +396,7 @@ module shard_record_buffer
         end
         // a change that lands in the cycle of the write keeps the entry for another write
         if (write_request[p] & write_fire[p] & write_pick_q[p][i] & ~(|target))
-          valid_next[i] = 1'b0;
+          clean_next[i] = 1'b1;
       end
     end
 
@@ -409,8 +457,8 @@ module shard_record_buffer
     logic [ENTRIES-1:0]              read_ready;
     logic [ENTRIES-1:0][ENTRIES-1:0] same_bank;
     for (int i = 0; i < ENTRIES; i++) begin
-      write_ready[i] = valid[i] & (whole[i] | reading[i]);
-      read_ready[i] = valid[i] & ~whole[i] & ~reading[i];
+      write_ready[i] = dirty[i] & (whole[i] | reading[i]);
+      read_ready[i] = dirty[i] & ~whole[i] & ~reading[i];
       for (int j = 0; j < ENTRIES; j++)
         same_bank[i][j] = (slot[i][10:8] == slot[j][10:8]);
     end
@@ -437,11 +485,15 @@ module shard_record_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      clean <= '0;
+      place <= '0;
       reading <= '0;
       read_q <= '0;
       write_q <= '0;
     end else begin
       valid <= valid_next;
+      clean <= clean_next;
+      place <= place_next;
       reading <= reading_next;
       for (int p = 0; p < 2; p++) begin
         read_q[p] <= |read_choice[p];
@@ -473,9 +525,9 @@ module shard_record_buffer
       data_bank_q[p] <= read_slot_q[p][10:8];
   end
 
-  assign idle = ~(|valid) & ~(|change_valid);
+  assign idle = ~(|dirty) & ~(|change_valid);
 
-  // Free entries. The count is registered from the entries and the change register, and
+  // Free entries: those that owe no write. The count is registered from the entries and the change register, and
   // the changes that have entered the change register since are taken off on the way out,
   // so stage U's late changes never reach the count's register. Counting each change as a
   // new entry is conservative, since some merge into an existing one, and entries freed
@@ -487,7 +539,7 @@ module shard_record_buffer
   always_comb begin
     free_next = 5'(ENTRIES);
     for (int i = 0; i < ENTRIES; i++)
-      free_next = free_next - 5'(valid[i]);
+      free_next = free_next - 5'(dirty[i]);
     change_entries = '0;
     for (int c = 0; c < 4; c++)
       change_entries = change_entries + 3'(change[c].valid && !change[c].discard);
