@@ -14,10 +14,12 @@ gds = "build/celadon_mbo/final/final.gds"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-# Each shard copy draws the shard's own power in the same window (sign-off's power
-# check on run shard-bp, dut.u_shard0 at the peak); the top's run does not take it
-# from the shard's run by itself, so the copies would draw nothing.
-macro_mw.mbo_shard = 34.6
+# Each shard copy draws the shard's own power in the same window: the sum of the
+# instance table of sign-off's power check on run shard-br (dut.u_shard0 at the
+# peak, 21.9 mW) and its SRAMs' figures from the locked limits (12 at 1.1 mW and
+# 2 at 0.8 mW); the top's run does not take it from the shard's run by itself, so
+# the copies would draw nothing.
+macro_mw.mbo_shard = 36.7
 
 [[mode]]
 name = "func"
