@@ -10,28 +10,27 @@ levels: the `mbo_shard` block, hardened once and placed four times, under the
 
 ![routed top](doc/images/celadon_mbo_final.png)
 
-The routed top of run top-da (ninth pass), north to the right: `u_shard3`, `u_shard2`,
+The routed top of run top-db (tenth pass), north to the right: `u_shard3`, `u_shard2`,
 the top strip, `u_shard1` and `u_shard0` (`make pictures`). The cells show
 by their M1, and the pink is the top's M7 running over the shards.
 
 ![routed shard](doc/images/mbo_shard_final.png)
 
-The routed shard of run shard-bq (ninth pass), its pin edge at the bottom: twelve banks
+The routed shard of run shard-br (tenth pass), its pin edge at the bottom: twelve banks
 and the reorder buffer's two macros among the cells.
 
 **The design is not signed off.** Both levels go from RTL to GDS in `make`.
-The shard routes clean and misses setup by 21.0 ps in sign-off; the top's
-detailed route ends with 1,858 violations, it meets hold at SS and misses
-it by 16.9 ps at FF, and its setup misses by far more. The misses are
-listed below and in `signoff/pending`.
+The shard routes clean and misses setup by 42.3 ps in sign-off; the top's
+detailed route ends with 2,371 violations, it misses hold by 3.0 ps at SS and 32.5 ps at FF, and its setup
+misses by far more. The misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from the ninth pass (record in
-`runs/2026-12-23-ninth-pass.rst`): the shard of run shard-bq, the layout of
-commit `3c5485d`, and the top of run top-da, the layout of commit `4fcde79`
-on shard-bq's views (`runs/runs.csv`). Later commits change only the bench's
-accept-only run, checks, documents and open items. Flow timing is at SS
+The figures come from the tenth pass (record in
+`runs/2026-12-23-tenth-pass.rst`): the shard of run shard-br and the top of
+run top-db on shard-br's views, both the layout of commit `ab84dcd`
+(`runs/runs.csv`). Later commits change only documents, open items and
+the shard's power figure in the top's sign-off settings. Flow timing is at SS
 with the platform's extraction rules, 5% derates and 25 ps of setup
 uncertainty; SRAM arcs rest on their typical-only model. The sign-off
 command's figures come from its runs on those builds (below);
@@ -39,61 +38,66 @@ command's figures come from its runs on those builds (below);
 
 | Target | Specification | Shard | Top |
 |---|---|---|---|
-| core clock at SS, routed | 833 ps | -21.0 ps in func and bist, -6.9 ps in shift (sign-off); -22.1 ps in the flow | -975.6 ps (sign-off): the event inputs into the parser's first beat register, behind their hold cells; the feed buffers' read data across two shards -734.9 ps at TT |
-| hold, routed | 0 at every corner | met at SS, TT and FF (sign-off) | met at SS, -5.3 ps at TT, -16.9 ps at FF (scan inputs of the strip's dispatch registers); shift -92.7 ps at SS into `u_shard3`'s scan input (sign-off) |
-| routing | M1-M6 (shard), M1-M7 (top), no violation | 0 router violations; sign-off's routing and lvs pass | 1,858 router violations (top-da); 3,247 in the seventh pass (top-cs) |
-| SLVT share of cells | at most 28% | 22.0% (157,274 cells) | 2.7% (51,562 cells) |
-| utilization | 63% (accepted 60 to 70%) | 66.2% | 65.0% |
-| outline | 6:1 band, channels at most 10 µm | 218.8 x 295.7 µm | 218.8 x 1,313.3 µm (6.00:1), channels 7.02 and 8.64 µm |
-| cells after synthesis | plan 71,000 (shard), 38,000 (top) | 121,899 at two walk engines | 35,873 |
+| core clock at SS, routed | 833 ps | -42.3 ps in func and bist, -8.8 ps in shift (sign-off); -48.5 ps in the flow | -2,267.0 ps (sign-off): the feed buffers' read data across two shards into the south end's output stages, behind the route stage's delay cells; -753.8 ps at FF |
+| hold, routed | 0 at every corner | met at SS, TT and FF (sign-off) | -3.0 ps at SS, -21.3 ps at TT, -32.5 ps at FF (the parser's beat registers into its directory macros, scan inputs of the sequencer's queue); shift -104.9 ps at SS into `u_shard3`'s scan input (sign-off) |
+| routing | M1-M6 (shard), M1-M7 (top), no violation | 0 router violations; sign-off's lvs passes, and its routing check had not ended | 2,371 router violations (top-db); 1,858 in the ninth pass (top-da), 3,247 in the seventh (top-cs) |
+| SLVT share of cells | at most 28% | 24.1% (183,550 cells) | 2.8% (49,557 cells) |
+| utilization | 63% (accepted 60 to 70%) | 67.5% | 64.5% |
+| outline | 6:1 band, channels at most 10 µm | 223.8 x 303.8 µm | 223.8 x 1,342.7 µm (6.00:1), channels 7.02 and 8.64 µm |
+| cells after synthesis | plan 71,000 (shard), 38,000 (top) | 134,731 at two walk engines | 35,863 |
 | event to first message | at most 16 cycles | 15 cycles: accept 13, a fill of one order, of two orders at a level and over three levels all 15 (`+test=workload`) | |
-| shard event rate | one event per two cycles (500 per 1,000) | 500 on accepts and cancels of consecutive ids over four levels and of ids 8, 16 and 32 apart, 502 on random ids over few levels (`+test=workload`); 485 with one-order fills on other instruments beside them (`+test=sweep`); accepts alone over four levels 334 (consecutive ids) and 367 (random ids), which misses (`make accept-rate`) | |
+| shard event rate | one event per two cycles (500 per 1,000) | 500 on accepts and cancels of consecutive ids over four levels and of ids 8, 16 and 32 apart, 503 on random ids over few levels (`+test=workload`); 490 with one-order fills on other instruments beside them (`+test=sweep`); 500 on accepts alone over four levels, on consecutive and on random ids (`make accept-rate`) | |
 | long sweep | about one delta a cycle | 835 per 1,000 cycles, counted from the first delete, `+test=sweep` | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
-| static IR drop | 3% per rail at 1.25 times peak | 0.33% on VDD and 0.30% on VSS against the shard's 0.4% (sign-off on run shard-bq, peak window of `dut.u_shard0`) | 1.82% on VDD and 1.85% on VSS against the top's 2.0% (sign-off on run top-da, 163.6 mW with each shard copy at 34.6 mW) |
-| RTL coverage of the bench | 90% of lines and branches | sign-off's coverage check passes at both levels (runs shard-bq and top-da) | |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 in control logic (sign-off on run shard-bq) | 25 of 30 (83.3%), one short, the same five survivors as on the eighth pass's bench; the control draw passes (sign-off on run top-da) |
+| static IR drop | 3% per rail at 1.25 times peak | 0.37% on VDD and 0.39% on VSS against the shard's 0.4% (sign-off on run shard-br, peak window of `dut.u_shard0`) | 2.02% on VDD and 3.02% on VSS against the top's 2.0%, which misses (sign-off on run top-db, 172.07 mW with each shard copy at 36.7 mW); worst at the strip's south edge among the route stage's packed cells |
+| RTL coverage of the bench | 90% of lines and branches | sign-off's coverage check passes on the shard (run shard-br); the top's was not run in this pass | |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), one short, and the control draw passes (sign-off on run shard-br); the new survivor lies in the write buffer's order of free entries | not run in this pass; 25 of 30 on the ninth pass's RTL (run top-da) |
 
 ## Sign-off
 
-The sign-off command (signoff 1.6d) ran on the builds of shard-bq and
-top-da in a checkout of commit `f41ba10`, whose flow and RTL are those of
-the layout. The shard ran whole (with `--record`). The top ran in parts, each with its own output folder, so that the machine's memory held them beside the shard's run: drc alone, power and ir, and the other checks but record and levels. Excerpts of the console output stand in
-`runs/signoff/`.
+The sign-off command (signoff 1.6d) ran on the builds of shard-br and
+top-db in the checkout of commit `ab84dcd`, whose flow and RTL are those of
+the layout. The shard ran whole (with `--record`). The machine's memory
+held the shard's whole run and only one part of the top's at a time: three
+attempts of the top's other checks beside the shard's run were ended for
+memory, and the top ran in parts with their own output folders. Excerpts
+of the console output stand in `runs/signoff/`.
 
-- Shard (shard-bq, whole run): design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, parasitics, corners, bench, coverage, power, ir (0.33% and 0.30%), gatesim (24 of 24), drc and mutants pass; frozen, rebuilt, lock and antenna have nothing to judge. It fails on slack (setup -21.0 ps at SS in func and bist, -6.9 ps in shift; hold met at every corner) and electrical (54 pins over the slew limit at SS on a branch of the scan enable's tree). Its clocks, sdc, constrained and exceptions pass, levels, goals and faults have nothing to judge, and record wrote the run's 30 figures to `runs/signoff.csv`. The run's verdict was SIGNOFF FAIL, because the electrical row was not yet in `signoff/pending`.
+- Shard (shard-br, whole run): lock, design, size, equiv, rtl (3 of 73,562 compare points, bits of the write buffer's free count, rest on 20,000 random cycles), structure, crossings, placement, macros, grid, lvs, parasitics, corners, bench, coverage, power, ir (0.37% and 0.39% against 0.4%), gatesim (24 of 24) and drc pass; frozen, rebuilt and antenna have nothing to judge. Slack is open as listed: setup -42.3 ps at SS in func and bist (2,841 ends) and -8.8 ps in shift, hold met at every corner. Electrical meets every limit now; its one failing item asked for the ninth pass's row of slew misses to go, and it went. Mutants fail: 25 of 30 in the all draw, the control draw passes. Routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended when this was written, five hours into the run (the timing audits behind clocks, sdc and constrained had run for over two hours on two modes), so the run wrote no record and no verdict line; `runs/signoff.csv` still holds the ninth pass's figures.
 
-- Top (top-da, in parts): design, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, bench, coverage, gatesim (24 of 24), power (163.6 mW) and ir (1.82% and 1.85% against 2.0%) pass. It fails on drc (197 rule hits, 190 of them in the north end), lvs (50 shorts, no open), routing (31 of 35 items, 2,194 rule violations), electrical (2,364 pins over the slew limit at SS), slack (setup -975.6 ps at SS, output setup -231.8 ps, min period at `u_shard0/clk` -16.0 ps, hold -5.3 ps at TT and -16.9 ps at FF, shift hold -92.7 ps) and clocks (port registers up to +192.6 ps from the mean). It fails on mutants too (25 of 30 in the all draw, the control draw passes); goals passes and faults has nothing to judge. Levels and record were not run on the top.
+- Top (top-db, in parts): slack, electrical, routing, lvs, corners and parasitics ran to the end in one part (-j 1): corners and parasitics pass; slack fails (23 of 72 items: setup -2,267.0 ps at SS, output setup -349.0 ps, min period at `u_shard0/clk` -48.5 ps, hold -3.0 ps at SS, -21.3 ps at TT and -32.5 ps at FF, shift hold -104.9 ps), electrical (2,489 pins over the slew limit at SS, one delay cell over its capacitance limit), routing (39 of 43 items) and lvs (199 shorts, no open). Clocks was stopped in its timing audit, and a part with the other logic, layout and project checks was ended for memory after lock, size, structure, placement, design, grid, equiv and crossings had passed. Power and ir ran in a part of their own with each shard copy at 36.7 mW (172.07 mW; ir fails with 2.02% on VDD and 3.02% on VSS against the top's 2.0%). Drc was stopped twice at two to three minutes a window over 621 windows. Bench, coverage, gatesim, mutants, sdc, constrained, exceptions, rtl, levels, goals, faults and record were not run on this layout.
 
 The project's own checks beside it (`make signoff` runs them too), on the
-final netlists and layouts of runs shard-bq and top-da (ninth pass) unless
+final netlists and layouts of runs shard-br and top-db (tenth pass) unless
 the row says otherwise:
 
 | Check | Result |
 |---|---|
-| the shard's event rate on accepts alone (`make accept-rate`, in CI) | fails as listed: 334 accepts per 1,000 cycles on consecutive ids and 367 on random ones, against 500 |
-| long sweeps and purges of one shard in RTL from each of the 128 reorder buffer start places, at 7 and 2 walk engines (`make shard-bench`, 16 s) | passes at both engine counts (CI) |
-| utilization, SLVT and port-register skew (`make level-report`) | utilization (66.2%, 65.0%) and SLVT (22.0%, 2.7%) pass; port registers lie -10.0 to +12.7 ps from the mean at SS in the shard, and -170.4 to +91.8 ps at the top on the flow's own extraction; this report bounds nothing, and sign-off's clocks check judges the skew |
-| flow checks on each routed level (`make flow-check-shard`, `flow-check-top`) | shard (shard-bq): layout passes, setup -22.1 ps in every mode on the reorder buffer's beat registers to `ret_data` (listed; sign-off meets those outputs); top (top-da): 1,858 router violations (listed), and on the flow's extraction func setup -1,061.9 ps with hold met, shift hold -73.1 ps (listed) |
-| equivalence of each level's last netlist to the RTL (`make equiv-shard`, `equiv-top`) | not run apart from sign-off on this layout; sign-off's equiv check passes at both levels |
-| scan shift through every chain, four-state reset, BIST through the TAP (`make scan-sim-shard`, `scan-sim-top`, `reset-sim`, `bist-sim`), flat timing (`make flat-timing`) and the two levels' IR sum (`make ir-sum`) | not run on this layout (they passed, and flat timing failed, on the eighth pass's layouts, runs shard-bp and top-cx) |
+| the shard's event rate on accepts alone (`make accept-rate`, in CI) | passes: 500 accepts per 1,000 cycles on consecutive ids and 500 on random ones (334 and 367 before commit `ab84dcd`) |
+| long sweeps and purges of one shard in RTL from each of the 128 reorder buffer start places, at 7 and 2 walk engines (`make shard-bench`, 11 s) | passes at both engine counts |
+| utilization, SLVT and port-register skew (`make level-report`) | utilization (67.5%, 64.5%) and SLVT (24.1%, 2.8%) pass; port registers lie -11.7 to +13.9 ps from the mean at SS in the shard, and -166.6 to +38.1 ps at the top on the flow's own extraction; this report bounds nothing, and sign-off's clocks check judges the skew |
+| flow checks on each routed level (`make flow-check-shard`, `flow-check-top`) | shard (shard-br): layout passes, setup -48.5 ps in func and bist and -39.9 ps in shift, hold met (listed); top (top-db): 2,371 router violations, func setup -2,330.8 ps and hold -1.3 ps, shift hold -77.2 ps on the flow's extraction (listed) |
+| equivalence of each level's last netlist to the RTL (`make equiv-shard`, `equiv-top`) | both equivalent (113 s and 161 s) |
+| scan shift through every chain, four-state reset, BIST through the TAP (`make scan-sim-shard`, `scan-sim-top`, `reset-sim`, `bist-sim`), flat timing (`make flat-timing`) and the two levels' IR sum (`make ir-sum`) | not run on this layout: the machine's memory went to the sign-off runs (they passed, and flat timing failed, on the eighth pass's layouts, runs shard-bp and top-cx) |
 
 Each of these checks has a target that must fail on a small bad input
 (`scan-sim-bad`, `reset-sim-bad`, `bist-sim-bad`, `shard-bench-bad`, `side-checks-bad`,
 `flow-check-bad`, `equiv-bad`, `coverage-bad`), and each was seen to fail
-there when it was written. The new `accept-rate` check fails on the present
-RTL. In this pass `shard-bench-bad` ran in CI and failed as it must; the
-others were not run again.
+there when it was written. The `accept-rate` check failed on the RTL before
+commit `ab84dcd` (334 and 367) and passes on it. No bad-input target was run again in this pass.
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit `b7388b4`. From there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
 commit. The eighth pass mended seven defects (commits `e1aa18e` to
-`f9321dc`, listed in its run record). This pass mends one: identifiers that
-step by 8 or more shared a record bank, and the bank of every way is now the
-parity of the whole order id (`3c5485d`), with the workload's cases of ids
-8, 16 and 32 apart, which failed before it.
+`f9321dc`, listed in its run record), the ninth one (the record bank of
+every way is the parity of the whole order id, `3c5485d`). This pass mends
+one more: accepts alone over a few levels filled the record write buffer
+faster than it drained, and the buffer now keeps written records as clean
+copies at 16 entries (`ab84dcd`), so that a pointer change of a level's old
+tail record needs no bank read; the accept-only run (`make accept-rate`),
+which failed before it, passes.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
@@ -115,42 +119,42 @@ its feed points, and the GDS merge. The shard routes clean.
 Open (the project's own open items and the sign-off command's failing items
 stand in `signoff/pending` with their figures):
 
-- Accepts alone over a few levels: 334 and 367 per 1,000 cycles against 500
-  (`make accept-rate`). Each accept leaves its record and a pointer change
-  of its level's old tail record in the record write buffer, the change is
-  read and merged before it is written, and the buffer's ports fire only in
-  banks that the lookups have not claimed. No mend is built.
-- The shard misses setup by 21.0 ps in sign-off (109 ends), against 14.9 ps
-  before the eighth pass's mends. The worst paths run from a level or
-  record bank's read data (240 ps from the clock) through 550 to 600 ps of
-  logic into the records' engine read register and the dispatcher's group
-  registers. Placements of nearly equal netlists put these paths anywhere
-  from -14.1 to -57.5 ps, so no single mend costs the slack.
-- The top does not route clean: 1,858 violations (top-da), most of them
-  among the end strips' hold cells. With the shard's pins fixed the first
-  global route has one short gcell edge, where the eighth pass's had 1,670.
-  The route stage's estimates are the platform's wire values, which give
-  the hold repair clock runs close to sign-off's; read with the extraction
-  rules they gave 557 violations (top-cy) and hold -112.6 ps at SS.
-- The top's setup: the event inputs lose 975.6 ps to their hold cells in
-  sign-off, and the parser's first beat register and the feed buffers' read
-  data each cross two shards in one cycle to their next register. A
-  register stage at each crossing is the remedy; it changes the RTL and the
-  plan and is not built.
+- The shard misses setup by 42.3 ps in sign-off (2,841 ends in func), against 14.9 ps
+  before the eighth pass's mends and 21.0 ps in the ninth pass. The worst
+  paths run from a level or record bank's read data (240 ps from the clock)
+  through 550 to 600 ps of logic into the records' engine read register, the
+  front end's stage registers and the dispatcher's group registers, and the
+  clock gate enables of the command queue. On run shard-br the SRAMs' clock
+  pins are reached about 80 ps after the registers that their read data
+  reach. Placements of nearly equal netlists put these paths anywhere from
+  -14.1 to -57.5 ps, so no single mend costs the slack; this pass's larger
+  buffer placed at -31.7 ps and routed at -48.5 ps in the flow.
+- The top does not route clean: 2,371 violations (top-db; 1,858 in top-da),
+  most of them among the end strips' hold cells. The route stage's hold
+  repair found -512.7 ps (shift) and -368.1 ps before it ran, on paths into
+  the south end, and filled its rows with delay cells that stand 110 to
+  370 ps each once legalized; the feed buffers' read data into the south
+  end's output stages then miss setup by 2,330.8 ps in the flow. The hold
+  repair runs at SS alone on the platform's wire values, and the tree is
+  balanced on estimates that sign-off does not share for the end strips'
+  clock runs (below); a repair with both corners loaded and a tree balanced
+  to those runs as sign-off reads them are the next steps, not built.
+- The top's setup: the feed buffers' read data into the south end's output stages lose over 2 ns to the route stage's delay cells in sign-off (-2,267.0 ps at SS). The parser's first beat register and
+  the feed buffers' read data each cross two shards in one cycle to their
+  next register. A register stage at each crossing is the remedy; it
+  changes the RTL and the plan and is not built.
 - The top's hold and clocks: sign-off reads each end strip's clock run over
   a shard at about 400 ps, the flow's extraction at about 190 ps. Both give
   the run's 300 µm of M7 about 3.7 kohm, the wider clock rule
   notwithstanding, and sign-off places the neighbours' coupling behind that
-  resistance. Hold is met at SS and misses by 5.3 ps at TT and 16.9 ps at FF
-  on scan inputs in the strip; shift hold misses by 92.7 ps into
-  `u_shard3`.
+  resistance. Hold misses by 3.0 ps at SS, 21.3 ps at TT and 32.5 ps at FF (the parser's beat registers into its directory macros' write data, and scan inputs in the strip); shift hold misses by 104.9 ps into `u_shard3`.
 - With two engines a fill over several levels still holds other instruments
   until its last level has an engine (design review R23). A purge holds
   every event of its shard until its last level is walked.
 - The power window of the workload holds the peak (every shard's engines
   busy, both feeds streaming) for 108 cycles only, since the feeds then
   drain their buffers faster than the sequencer can fill them.
-- Size: the shard synthesizes to 121,899 cells, over the plan's 71,000.
+- Size: the shard synthesizes to 134,731 cells, over the plan's 71,000.
 - Weaknesses found by reasoning, probes or review and listed with their
   cause: the 30-bit arrival count wraps after 2^30 joins (R19); identifiers
   that step by 2^j - 1 or 2^j + 1 (255, 257) keep one record bank for up to
@@ -161,7 +165,12 @@ stand in `signoff/pending` with their figures):
   BIST restart case cannot tell the two tests' flags apart; random traffic
   has no quantity-0 orders; the TAP's power-up states are covered only by a
   scratch bench; the port-skew report bounds nothing; `make coverage`
-  reports on a run that ends in BENCH FAIL without failing itself.
+  reports on a run that ends in BENCH FAIL without failing itself; the
+  pipeline model has no clean copies in its write buffer, whose drop on an
+  engine's bank write rests on the engines being the only other writers in
+  operation; the accept-only run's margin (488 with 12 entries, 500 with
+  16) is measured on one draw of each id kind, outside the runs that the
+  mutants check repeats.
 - The top's shift mode gives `rst_n` no input delay, where the integration
   notes give 2.5 ns.
 
@@ -181,12 +190,14 @@ side by side, and ends with a line counting the steps that passed, failed
 and are open. A step of the project's own checks whose name is listed in
 `signoff/pending` counts as open; the flow checks list their router
 violations and slack under keys of their own, with the figure they allow.
-A clean clone of commit `7c4f2f3` passed it in 36 minutes with both levels'
-flows run again, and its builds repeated runs shard-bp and top-cx exactly.
-A clean clone of commit `d036616` (later commits change only documents and
-open items) passed it with an empty HOME in 38 minutes on the warm cache,
-its flows repeating runs shard-bq and top-da: 15 steps passed, none failed,
-and the new accept-only rate step (`make accept-rate`) is open. Results of long runs stay in
+A clean clone of commit `d036616` passed it with an empty HOME in 38
+minutes on the warm cache. This pass's commits were not run through it on a
+clean clone before hand-off; its steps were run one by one in the main
+checkout on the builds of runs shard-br and top-db: the accept-only rate,
+coverage and the shard's bench (on the RTL of commit `ab84dcd`), both flow
+checks, both equivalence checks, both layout checks and the SLVT check
+pass, and the sign-off steps on the sources, the early sign-off and the
+shard bench's bad-input run were not run. Results of long runs stay in
 `/var/cache/celadon-ci` between runs, and a stage runs again only when the
 content of its inputs changes.
 
@@ -218,3 +229,4 @@ tools that `tools/README.rst` names with their versions and steps.
 | `tools/` | the tool layer: make include, synthesis script, versions |
 | `runs/` | run table, records and sign-off report excerpts |
 | `doc/` | specification, plan, review table, models, integration notes |
+
