@@ -52,5 +52,5 @@ accept-rate: coverage-build
 	@mkdir -p $(COVERAGE_OUT)/accept_rate
 	@$(COVERAGE_BINARY) +test=accept_rate +period_ns=0.833 > $(COVERAGE_OUT)/accept_rate/run.log 2>&1; \
 	grep "^FIGURE\|^ERROR" $(COVERAGE_OUT)/accept_rate/run.log; \
-	test "$$(tail -1 $(COVERAGE_OUT)/accept_rate/run.log | grep -c '^BENCH PASS')" = 1 || \
+	test "$$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log | tail -1)" = "BENCH PASS" || \
 	{ echo "accept-rate: $$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log || echo 'no bench result line')"; exit 1; }
