@@ -1,5 +1,5 @@
 Tenth pass: clean copies in the record write buffer, and a new layout
-===================================================================
+=====================================================================
 
 Runs shard-br and top-db in ``runs.csv``, in the main checkout on the
 machine's cache, eight threads, with the flow and RTL of commit ``ab84dcd``.
@@ -103,7 +103,10 @@ top-da's with the larger shard.
 Sign-off
 --------
 
-The shard ran whole with ``--record`` (``-j 4``), from 23:11. The machine's
+The shard ran whole with ``--record`` (``-j 4``), from 23:11 until it was
+stopped at 04:17 to free the machine for CI: its timing audits for clocks,
+sdc and constrained had then run for two and a half hours on the func and
+shift modes, about a quarter through the func mode's 926 ports. The machine's
 memory held it and one part of the top's checks at a time: a whole top run
 at ``-j 1`` and then at ``-j 2`` were ended when free memory fell under
 2.5 GB, beside the shard's coverage and mutant builds and its timing audits.
@@ -126,9 +129,10 @@ routing, lvs    lvs passes; routing had not ended               39 of 43 routing
 drc             pass                                            not judged (stopped)
 power, ir       pass; 0.37% and 0.39% against 0.4%              172.07 mW; 2.02% and 3.02% against 2.0%
 gatesim         24 of 24                                        not run
-bench, coverage pass                                            not run
+bench           pass                                            not run
+coverage        pass                                            not run
 mutants         25 of 30, control draw passes                   not run
-clocks, sdc,    not ended after two hours of timing audits      clocks stopped in its audit; the others not run
+clocks, sdc,    stopped in their timing audits                  clocks stopped in its audit; the others not run
 constrained
 record, levels  not ended                                       not run
 ==============  ==============================================  ===================================================

@@ -40,7 +40,7 @@ command's figures come from its runs on those builds (below);
 |---|---|---|---|
 | core clock at SS, routed | 833 ps | -42.3 ps in func and bist, -8.8 ps in shift (sign-off); -48.5 ps in the flow | -2,267.0 ps (sign-off): the feed buffers' read data across two shards into the south end's output stages, behind the route stage's delay cells; -753.8 ps at FF |
 | hold, routed | 0 at every corner | met at SS, TT and FF (sign-off) | -3.0 ps at SS, -21.3 ps at TT, -32.5 ps at FF (the parser's beat registers into its directory macros, scan inputs of the sequencer's queue); shift -104.9 ps at SS into `u_shard3`'s scan input (sign-off) |
-| routing | M1-M6 (shard), M1-M7 (top), no violation | 0 router violations; sign-off's lvs passes, and its routing check had not ended | 2,371 router violations (top-db); 1,858 in the ninth pass (top-da), 3,247 in the seventh (top-cs) |
+| routing | M1-M6 (shard), M1-M7 (top), no violation | 0 router violations; sign-off's lvs passes; its routing check had not ended when the run was stopped | 2,371 router violations (top-db); 1,858 in the ninth pass (top-da), 3,247 in the seventh (top-cs) |
 | SLVT share of cells | at most 28% | 24.1% (183,550 cells) | 2.8% (49,557 cells) |
 | utilization | 63% (accepted 60 to 70%) | 67.5% | 64.5% |
 | outline | 6:1 band, channels at most 10 µm | 223.8 x 303.8 µm | 223.8 x 1,342.7 µm (6.00:1), channels 7.02 and 8.64 µm |
@@ -63,7 +63,7 @@ attempts of the top's other checks beside the shard's run were ended for
 memory, and the top ran in parts with their own output folders. Excerpts
 of the console output stand in `runs/signoff/`.
 
-- Shard (shard-br, whole run): lock, design, size, equiv, rtl (3 of 73,562 compare points, bits of the write buffer's free count, rest on 20,000 random cycles), structure, crossings, placement, macros, grid, lvs, parasitics, corners, bench, coverage, power, ir (0.37% and 0.39% against 0.4%), gatesim (24 of 24) and drc pass; frozen, rebuilt and antenna have nothing to judge. Slack is open as listed: setup -42.3 ps at SS in func and bist (2,841 ends) and -8.8 ps in shift, hold met at every corner. Electrical meets every limit now; its one failing item asked for the ninth pass's row of slew misses to go, and it went. Mutants fail: 25 of 30 in the all draw, the control draw passes. Routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended when this was written, five hours into the run (the timing audits behind clocks, sdc and constrained had run for over two hours on two modes), so the run wrote no record and no verdict line; `runs/signoff.csv` still holds the ninth pass's figures.
+- Shard (shard-br, whole run): lock, design, size, equiv, rtl (3 of 73,562 compare points, bits of the write buffer's free count, rest on 20,000 random cycles), structure, crossings, placement, macros, grid, lvs, parasitics, corners, bench, coverage, power, ir (0.37% and 0.39% against 0.4%), gatesim (24 of 24) and drc pass; frozen, rebuilt and antenna have nothing to judge. Slack is open as listed: setup -42.3 ps at SS in func and bist (2,841 ends) and -8.8 ps in shift, hold met at every corner. Electrical meets every limit now; its one failing item asked for the ninth pass's row of slew misses to go, and it went. Mutants fail: 25 of 30 in the all draw, the control draw passes. Routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not ended when the run was stopped at 04:17, five hours in, to free the machine for CI (the timing audits behind clocks, sdc and constrained had run for two and a half hours on two modes and were about a quarter through the func mode's ports), so the run wrote no record and no verdict line; `runs/signoff.csv` still holds the ninth pass's figures.
 
 - Top (top-db, in parts): slack, electrical, routing, lvs, corners and parasitics ran to the end in one part (-j 1): corners and parasitics pass; slack fails (23 of 72 items: setup -2,267.0 ps at SS, output setup -349.0 ps, min period at `u_shard0/clk` -48.5 ps, hold -3.0 ps at SS, -21.3 ps at TT and -32.5 ps at FF, shift hold -104.9 ps), electrical (2,489 pins over the slew limit at SS, one delay cell over its capacitance limit), routing (39 of 43 items) and lvs (199 shorts, no open). Clocks was stopped in its timing audit, and a part with the other logic, layout and project checks was ended for memory after lock, size, structure, placement, design, grid, equiv and crossings had passed. Power and ir ran in a part of their own with each shard copy at 36.7 mW (172.07 mW; ir fails with 2.02% on VDD and 3.02% on VSS against the top's 2.0%). Drc was stopped twice at two to three minutes a window over 621 windows. Bench, coverage, gatesim, mutants, sdc, constrained, exceptions, rtl, levels, goals, faults and record were not run on this layout.
 
