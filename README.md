@@ -84,7 +84,7 @@ Each of these checks has a target that must fail on a small bad input
 (`scan-sim-bad`, `reset-sim-bad`, `bist-sim-bad`, `shard-bench-bad`, `side-checks-bad`,
 `flow-check-bad`, `equiv-bad`, `coverage-bad`), and each was seen to fail
 there when it was written. The `accept-rate` check failed on the RTL before
-commit `ab84dcd` (334 and 367) and passes on it. No bad-input target was run again in this pass.
+commit `ab84dcd` (334 and 367) and passes on it. In this pass `shard-bench-bad` ran in CI and failed as it must, and the accept-rate test was seen to fail on a failing log and on one without a result line; the other bad-input targets were not run again.
 
 ## What is closed and what is open
 
@@ -190,14 +190,16 @@ side by side, and ends with a line counting the steps that passed, failed
 and are open. A step of the project's own checks whose name is listed in
 `signoff/pending` counts as open; the flow checks list their router
 violations and slack under keys of their own, with the figure they allow.
-A clean clone of commit `d036616` passed it with an empty HOME in 38
-minutes on the warm cache. This pass's commits were not run through it on a
-clean clone before hand-off; its steps were run one by one in the main
-checkout on the builds of runs shard-br and top-db: the accept-only rate,
-coverage and the shard's bench (on the RTL of commit `ab84dcd`), both flow
-checks, both equivalence checks, both layout checks and the SLVT check
-pass, and the sign-off steps on the sources, the early sign-off and the
-shard bench's bad-input run were not run. Results of long runs stay in
+A clean clone of commit `b42863d` ran it with an empty HOME on the warm
+cache (the builds of runs shard-br and top-db): flow-shard, flow-top,
+signoff-shard, signoff-top, coverage, shard-bench, accept-rate,
+layout-shard, flow-check-shard and equiv-shard passed, and early-shard,
+early-top, flow-check-top, equiv-top, layout-top and slvt-share had not
+ended when this pass was handed on, 35 minutes in (early-shard in its
+timing audits). Run alone in the main checkout on the same builds,
+flow-check-top, equiv-top, layout-top and slvt-share pass; the early
+sign-off was not run apart from CI. A clean clone of commit `d036616`
+passed it whole in 38 minutes. Results of long runs stay in
 `/var/cache/celadon-ci` between runs, and a stage runs again only when the
 content of its inputs changes.
 
