@@ -54,6 +54,7 @@ module celadon_mbo_tb;
   string test_name = "workload";
   int seed = 1;
   int errors = 0;
+  int error_limit = 20;
   longint cycle = 0;
   longint cycle_limit = 200000;
   int period_ps = 833;
@@ -95,7 +96,7 @@ module celadon_mbo_tb;
   function automatic void fail(string text);
     errors++;
     $display("ERROR test %s seed %0d time %0.3f ns cycle %0d: %s", test_name, seed, $realtime, cycle, text);
-    if (errors >= 20) finish_run();
+    if (errors >= error_limit) finish_run();
   endfunction
 
   function automatic void note(string text);
@@ -949,6 +950,170 @@ module celadon_mbo_tb;
     accept_only_rate(1'b0);
     accept_only_rate(1'b1);
     check_status("end of accept rate");
+  endtask
+
+  // Rate between two taken commands of the batch just sent, by index into take_log
+  function automatic void window_rate(string name, int from, int to);
+    if (take_log.size() <= to) begin
+      fail($sformatf("%s: %0d commands taken, fewer than the %0d the window needs", name, take_log.size(), to + 1));
+      return;
+    end
+    check_figure(name, int'(longint'(to - from) * 1000 / (take_log[to] - take_log[from])), 500, 1'b1);
+  endfunction
+
+  // Sends the batch waiting in the stimulus queue and logs the edges that take it
+  task automatic send_logged();
+    take_log.delete();
+    take_logging = 1'b1;
+    wait_sent();
+    take_logging = 1'b0;
+  endtask
+
+  // Accepts alone on instrument 1 of shard 0, then a purge. Accept i goes to step
+  // (multiplier * i) mod levels, or to a random step when the multiplier is 0, and an id
+  // step of 0 draws random ids.
+  task automatic accept_batch(string name, int count, int first, int ladder, int levels, int multiplier,
+                              logic [OID_W-1:0] base_id, longint id_step, int from, int to);
+    int full_before;
+    stim.configure(1, 0, 0, 20000, 0, first, ladder);
+    drain(24);
+
+    for (int index = 0; index < count; index++) begin
+      logic [OID_W-1:0] order_id;
+      int step;
+      if (id_step == 0) order_id = stim.fresh_id();
+      else begin
+        order_id = base_id + OID_W'(longint'(index) * id_step);
+        stim.id_used[order_id] = 1'b1;
+      end
+      step = (multiplier == 0) ? stim.random_range(0, levels - 1) : (multiplier * index) % levels;
+      stim.add(1, 0, order_id, step, stim.random_range(1, 9));
+    end
+    full_before = model.counters[COUNT_TABLE_FULL];
+    send_logged();
+    window_rate(name, from, to);
+    if (model.counters[COUNT_TABLE_FULL] != full_before)
+      note($sformatf("%s: %0d accepts rejected as table full", name, model.counters[COUNT_TABLE_FULL] - full_before));
+    drain();
+
+    stim.disable_instrument(1);
+    drain();
+  endtask
+
+  // Accepts alone over 1, 2, 4, 8 and 16 levels, the four-level ladder of accept_rate over
+  // fresh draws of random ids, and accepts spread over a ladder of 1,024 levels. Ids that
+  // step by 255 keep one record bank for runs of up to 256 ids.
+  task automatic test_accept_levels();
+    int ladders [5] = '{1, 2, 4, 8, 16};
+    int spread_draws;
+    spread_draws = 10;
+    if ($value$plusargs("spread_draws=%d", spread_draws)) begin
+    end
+    cycle_limit = 45000 + 11000 * longint'(spread_draws);
+    error_limit = 40;
+    note("shard event rate on accepts alone over 1 to 16 levels");
+    foreach (ladders[index]) begin
+      int levels;
+      levels = ladders[index];
+      if (levels == 4)
+        accept_batch("accept_levels4_id_step255_shard_events_per_kcycle", 1000, 512, 16, 4, 7, 40'h00_1000_0000,
+                     255, 99, 899);
+      else
+        accept_batch($sformatf("accept_levels%0d_random_id_shard_events_per_kcycle", levels), 1000, 512, 16, levels,
+                     7, '0, 0, 99, 899);
+    end
+
+    note("shard event rate on accepts alone over four levels of eight, six draws of random ids");
+    for (int draw = 0; draw < 6; draw++)
+      accept_batch($sformatf("accept_four_levels_draw%0d_shard_events_per_kcycle", draw), 1000, 512, 8, 4, 3, '0, 0,
+                   99, 899);
+
+    note($sformatf("shard event rate on accepts over random levels of 1,024, consecutive ids, %0d draws",
+                   spread_draws));
+    for (int draw = 0; draw < spread_draws; draw++)
+      accept_batch($sformatf("accept_spread_draw%0d_shard_events_per_kcycle", draw), 2400, 0, 1024, 1024, 0,
+                   40'h00_0080_0000 + OID_W'(draw) * 40'h1_0000, 1, 399, 1999);
+    check_status("end of accept levels");
+  endtask
+
+  // Resting orders of instrument 1 in shard 0, from the model after a drain
+  function automatic void resting_orders(ref logic [OID_W-1:0] ids [$]);
+    ids.delete();
+    foreach (model.books[0].orders[order_id])
+      if (model.books[0].orders[order_id].instrument == INSTR_W'(1)) ids.push_back(order_id);
+  endfunction
+
+  // Bids of quantity 1,000 to 1,999 on steps 0 to 3 of an eight-level ladder, then a drain
+  task automatic build_bids(int count, ref logic [OID_W-1:0] ids [$], ref int step [logic [OID_W-1:0]],
+                            ref int quantity [logic [OID_W-1:0]]);
+    stim.configure(1, 0, 0, 20000, 0, 512, 8);
+    for (int index = 0; index < count; index++) stim.add_random(1, 0, '0, 0, 3, 1000, 1999);
+    drain();
+    resting_orders(ids);
+    step.delete();
+    quantity.delete();
+    foreach (ids[index]) begin
+      step[ids[index]] = model.books[0].orders[ids[index]].level - 512;
+      quantity[ids[index]] = int'(model.books[0].orders[ids[index]].quantity);
+    end
+  endtask
+
+  // Amends and cancels over a book at rest. Mix 0 moves an order to another of the four
+  // steps, mix 1 lowers its quantity by 1 in place, mix 2 cancels, and mix 3 draws each of
+  // move, amend in place, and accept or cancel by turns, keeping about 500 orders.
+  task automatic amend_batch(string name, int mix, int orders, int count);
+    logic [OID_W-1:0] ids [$];
+    int step [logic [OID_W-1:0]];
+    int quantity [logic [OID_W-1:0]];
+    build_bids(orders, ids, step, quantity);
+
+    for (int index = 0; index < count; index++) begin
+      int kind;
+      int pick;
+      logic [OID_W-1:0] order_id;
+      kind = (mix == 3) ? stim.random_range(0, 2) : mix;
+      if (mix == 3 && kind == 2 && ids.size() < 500) kind = 3;
+      pick = stim.random_range(0, ids.size() - 1);
+      order_id = ids[pick];
+      case (kind)
+        0: begin
+          step[order_id] = (step[order_id] + stim.random_range(1, 3)) % 4;
+          quantity[order_id] = stim.random_range(1000, 1999);
+          stim.amend(1, 0, order_id, step[order_id], quantity[order_id]);
+        end
+        1: begin
+          quantity[order_id]--;
+          stim.amend(1, 0, order_id, step[order_id], quantity[order_id]);
+        end
+        2: begin
+          stim.cancel(1, 0, order_id);
+          ids.delete(pick);
+        end
+        default: begin
+          order_id = stim.fresh_id();
+          step[order_id] = stim.random_range(0, 3);
+          quantity[order_id] = stim.random_range(1000, 1999);
+          stim.add(1, 0, order_id, step[order_id], quantity[order_id]);
+          ids.push_back(order_id);
+        end
+      endcase
+    end
+    send_logged();
+    window_rate(name, 99, count - 101);
+    drain();
+
+    stim.disable_instrument(1);
+    drain();
+  endtask
+
+  task automatic test_amend_rate();
+    cycle_limit = 60000;
+    note("shard event rate on amends and cancels over a book at rest");
+    amend_batch("amend_move_shard_events_per_kcycle", 0, 400, 1600);
+    amend_batch("amend_in_place_shard_events_per_kcycle", 1, 400, 1600);
+    amend_batch("cancel_shard_events_per_kcycle", 2, 1200, 1000);
+    amend_batch("amend_mixed_shard_events_per_kcycle", 3, 400, 1600);
+    check_status("end of amend rate");
   endtask
 
   // First message latency of fills by the shape of the book, on an idle block
@@ -2738,6 +2903,8 @@ module celadon_mbo_tb;
       "random": test_random();
       "model_cases": test_model_cases();
       "accept_rate": test_accept_rate();
+      "accept_levels": test_accept_levels();
+      "amend_rate": test_amend_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
