@@ -1060,7 +1060,9 @@ module celadon_mbo_tb;
 
   // Amends and cancels over a book at rest. Mix 0 moves an order to another of the four
   // steps, mix 1 lowers its quantity by 1 in place, mix 2 cancels, and mix 3 draws each of
-  // move, amend in place, and accept or cancel by turns, keeping about 500 orders.
+  // move, amend in place, and accept or cancel by turns, keeping about 500 orders. Mix 4
+  // moves an order four steps, so that both levels of every amend lie in one level bank
+  // and the level write queue drains one entry at a time.
   task automatic amend_batch(string name, int mix, int orders, int count);
     logic [OID_W-1:0] ids [$];
     int step [logic [OID_W-1:0]];
@@ -1089,6 +1091,11 @@ module celadon_mbo_tb;
           stim.cancel(1, 0, order_id);
           ids.delete(pick);
         end
+        4: begin
+          step[order_id] = step[order_id] ^ 4;
+          quantity[order_id] = stim.random_range(1000, 1999);
+          stim.amend(1, 0, order_id, step[order_id], quantity[order_id]);
+        end
         default: begin
           order_id = stim.fresh_id();
           step[order_id] = stim.random_range(0, 3);
@@ -1113,6 +1120,7 @@ module celadon_mbo_tb;
     amend_batch("amend_in_place_shard_events_per_kcycle", 1, 400, 1600);
     amend_batch("cancel_shard_events_per_kcycle", 2, 1200, 1000);
     amend_batch("amend_mixed_shard_events_per_kcycle", 3, 400, 1600);
+    amend_batch("amend_same_bank_shard_events_per_kcycle", 4, 400, 1600);
     check_status("end of amend rate");
   endtask
 
