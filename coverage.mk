@@ -8,6 +8,10 @@ COVERAGE_MODELS = $(sort $(wildcard models/*.v models/*.sv))
 COVERAGE_MIN = 90
 COVERAGE_CASES = $(sort $(wildcard tests/cases/coverage_*))
 
+# The sign-off command's design check rejects a bench that binds into the design, so
+# the shard's assertions join only this build and stay out of design.json.
+COVERAGE_CHECKS = tb/shard_checks.sv
+
 # Two packages and the clock gate's wrapper hold no procedure and no branch
 # that runs in simulation. The reason for each is in *Celadon-MBO RTL coverage*.
 COVERAGE_NO_POINTS = rtl/mbo_pkg.sv rtl/shard_pkg.sv rtl/mbo_clock_gate.sv
@@ -16,7 +20,8 @@ COVERAGE_NO_POINTS = rtl/mbo_pkg.sv rtl/shard_pkg.sv rtl/mbo_clock_gate.sv
 
 $(COVERAGE_LIST): FORCE
 	@mkdir -p $(dir $@)
-	@$(PYTHON) scripts/coverage.py files --design design.json $(COVERAGE_MODELS:%=--model %) > $@.new
+	@$(PYTHON) scripts/coverage.py files --design design.json $(COVERAGE_MODELS:%=--model %) \
+		$(COVERAGE_CHECKS:%=--check %) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 coverage-build: $(COVERAGE_LIST)

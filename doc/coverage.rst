@@ -189,6 +189,40 @@ build and 98 s to run. The longest run is ``bist`` at 6 to 10 s. Without
 coverage, the sign-off command takes 41 to 42 s for the same runs one after
 the other.
 
+Assertions
+----------
+
+``tb/shard_checks.sv`` binds two checkers into the shard's write structures
+by module name, so they sit in every shard copy. They report an ERROR line
+and call ``$error``, which ends the run without a bench verdict, and they
+judge nothing before the first clock edge with the shard's reset low.
+
+==========================  ===============================================
+Module                      Checked on every clock edge
+==========================  ===============================================
+``shard_record_buffer``     no two live entries (dirty, or clean copies
+                            that stay) hold the same slot; the changes that
+                            take an entry are no more than the free entries
+``shard_level_queue``       the entries kept after the cycle's writes and
+                            the two pushes fit in the queue's 4 entries
+==========================  ===============================================
+
+Verilator drops a bind whose module the build lacks without a word, so a
+third checker, bound into the bench's top, counts the others at time 0 and
+fails the run unless each of the four shards carries both. Each check was
+seen to fail once on the amend-rate run over a copy of the RTL with a fault
+put in by hand: two live entries of one slot when entry 5 loses its place
+after the pointer in the order of free entries, an allocation past the free
+entries when the front end issues without buffer room, and a queue overflow
+when the queue's writes never fire and the front end ignores its room.
+
+The sign-off command's design check fails a bench that binds into the
+design, so the file is not among the bench files of ``design.json``. It is
+added to the coverage build alone, which makes ``make coverage`` and the
+``accept-rate`` target carry the checks, while the sign-off command's bench,
+gate-level and mutant runs do not. No gate-level run sees the file, and
+the project's own gate-level benches in ``tb/gate`` do not use it.
+
 Bad inputs
 ----------
 

@@ -34,10 +34,10 @@ def read_design(path):
     return design, runs
 
 
-# file list for the build: packages and RTL, simulation models, then the bench
+# file list for the build: packages and RTL, simulation models, the bench, then its assertions
 def command_files(args):
     design, _ = read_design(args.design)
-    for name in design["files"] + args.model + design["bench"]["files"]:
+    for name in design["files"] + args.model + design["bench"]["files"] + args.check:
         print(name)
     return 0
 
@@ -276,6 +276,7 @@ def main():
     files = commands.add_parser("files", help="file list of the coverage build")
     files.add_argument("--design", type=Path, default=Path("design.json"))
     files.add_argument("--model", action="append", default=[], help="simulation model, placed before the bench")
+    files.add_argument("--check", action="append", default=[], help="assertions bound into the RTL, placed after the bench")
 
     run = commands.add_parser("run", help="run every bench run of design.json")
     run.add_argument("--design", type=Path, default=Path("design.json"))

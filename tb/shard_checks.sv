@@ -1,0 +1,119 @@
+// Assertions on the shard's record write buffer and level write queue, bound by module name
+
+// checker instances, counted at time 0
+package shard_checks_pkg;
+  int record_buffers = 0;
+  int level_queues = 0;
+endpackage
+
+module record_buffer_checks #(
+  parameter int ENTRIES = 8,
+  parameter int SLOT_W = 11
+) (
+  input logic                           clk,
+  input logic                           rst_n,
+  input logic [ENTRIES-1:0]             live,
+  input logic [ENTRIES-1:0][SLOT_W-1:0] slot,
+  input logic [ENTRIES-1:0]             free,
+  input logic [3:0]                     allocating
+);
+
+  // Registers start in any state, so nothing is judged before the first edge with the
+  // reset low.
+  bit reset_seen = 1'b0;
+
+  initial shard_checks_pkg::record_buffers++;
+
+  function automatic int ones(input logic [ENTRIES-1:0] bits);
+    ones = 0;
+    for (int i = 0; i < ENTRIES; i++) ones += int'(bits[i]);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    else if (reset_seen) begin
+      // one live entry a slot
+      for (int i = 0; i < ENTRIES; i++)
+        for (int j = i + 1; j < ENTRIES; j++)
+          if (live[i] && live[j] && slot[i] == slot[j]) begin
+            $display("ERROR record write buffer %m: entries %0d and %0d both hold slot %h", i, j, slot[i]);
+            $error("two live entries of one slot");
+          end
+
+      // room for the changes that take an entry
+      if (ones(ENTRIES'(allocating)) > ones(free)) begin
+        $display("ERROR record write buffer %m: %0d changes need an entry, %0d entries are free",
+                 ones(ENTRIES'(allocating)), ones(free));
+        $error("record write buffer overflow");
+      end
+    end
+  end
+
+endmodule
+
+module level_queue_checks #(
+  parameter int DEPTH = 4
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [DEPTH-1:0] valid,
+  input logic [1:0]       pushed,
+  input logic [1:0]       write_fire
+);
+
+  bit reset_seen = 1'b0;
+  int written;
+  int kept;
+
+  initial shard_checks_pkg::level_queues++;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    else if (reset_seen) begin
+      // entries left after this cycle's writes, and the pushes that join them
+      written = write_fire[1] ? 2 : write_fire[0] ? 1 : 0;
+      kept = 0;
+      for (int i = 0; i < DEPTH; i++) kept += int'(valid[i] && i >= written);
+      if (kept + int'(pushed[0]) + int'(pushed[1]) > DEPTH) begin
+        $display("ERROR level write queue %m: %0d entries kept and %0d pushed, depth %0d", kept,
+                 int'(pushed[0]) + int'(pushed[1]), DEPTH);
+        $error("level write queue overflow");
+      end
+    end
+  end
+
+endmodule
+
+// A bind to a module that the build lacks is dropped without a word, so the bench's top
+// counts the checkers and fails the run unless every shard carries both.
+module shard_checks_count #(
+  parameter int SHARDS = 4
+);
+  initial begin
+    #1;
+    if (shard_checks_pkg::record_buffers != SHARDS || shard_checks_pkg::level_queues != SHARDS) begin
+      $display("ERROR shard assertions: %0d record write buffers and %0d level write queues checked, %0d shards",
+               shard_checks_pkg::record_buffers, shard_checks_pkg::level_queues, SHARDS);
+      $error("shard assertions not bound");
+    end
+  end
+endmodule
+
+bind celadon_mbo_tb shard_checks_count #(.SHARDS(mbo_pkg::SHARDS)) u_shard_checks ();
+
+bind shard_record_buffer record_buffer_checks #(.ENTRIES(ENTRIES), .SLOT_W(BANK_SLOT_W)) u_checks (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .live       (live),
+  .slot       (slot),
+  .free       (free),
+  .allocating (allocating)
+);
+
+bind shard_level_queue level_queue_checks #(.DEPTH(DEPTH)) u_checks (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .valid      (valid),
+  .pushed     (pushed),
+  .write_fire (write_fire)
+);
