@@ -7,7 +7,7 @@
 
 CHECK_OUT = $(BUILD)/check
 CHECK_GROUP_1 = flow-shard signoff-shard signoff-top coverage shard-bench
-CHECK_GROUP_2 = flow-top early-shard flow-check-shard equiv-shard layout-shard accept-rate
+CHECK_GROUP_2 = flow-top early-shard flow-check-shard equiv-shard layout-shard accept-rate amend-rate accept-levels
 CHECK_GROUP_3 = early-top flow-check-top equiv-top layout-top slvt-share
 CHECK_STEPS = $(CHECK_GROUP_1) $(CHECK_GROUP_2) $(CHECK_GROUP_3)
 
@@ -60,9 +60,15 @@ check-step-signoff-top:
 check-step-coverage:
 	$(MAKE) --no-print-directory coverage
 
-# after the coverage step, whose bench model it runs
+# after the coverage step, whose bench model they run
 check-step-accept-rate:
 	$(MAKE) --no-print-directory accept-rate
+
+check-step-amend-rate:
+	$(MAKE) --no-print-directory amend-rate
+
+check-step-accept-levels:
+	$(MAKE) --no-print-directory accept-levels
 
 # the shard's own bench at two engine counts, and once on a bad input
 check-step-shard-bench:

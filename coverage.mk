@@ -16,7 +16,7 @@ COVERAGE_CHECKS = tb/shard_checks.sv
 # that runs in simulation. The reason for each is in *Celadon-MBO RTL coverage*.
 COVERAGE_NO_POINTS = rtl/mbo_pkg.sv rtl/shard_pkg.sv rtl/mbo_clock_gate.sv
 
-.PHONY: coverage coverage-build coverage-bad accept-rate
+.PHONY: coverage coverage-build coverage-bad accept-rate amend-rate accept-levels
 
 $(COVERAGE_LIST): FORCE
 	@mkdir -p $(dir $@)
@@ -59,3 +59,21 @@ accept-rate: coverage-build
 	grep "^FIGURE\|^ERROR" $(COVERAGE_OUT)/accept_rate/run.log; \
 	test "$$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log | tail -1)" = "BENCH PASS" || \
 	{ echo "accept-rate: $$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log || echo 'no bench result line')"; exit 1; }
+
+# Runs of the bench outside the twelve, each with its own folder: $(1) is the case. They
+# print the case's figures and errors, and pass only on the bench's last result line.
+define bench_case
+	@mkdir -p $(COVERAGE_OUT)/$(1)
+	@$(COVERAGE_BINARY) +test=$(1) +period_ns=0.833 > $(COVERAGE_OUT)/$(1)/run.log 2>&1; \
+	grep "^FIGURE\|^ERROR" $(COVERAGE_OUT)/$(1)/run.log; \
+	test "$$(grep '^BENCH' $(COVERAGE_OUT)/$(1)/run.log | tail -1)" = "BENCH PASS" || \
+	{ echo "$@: $$(grep '^BENCH' $(COVERAGE_OUT)/$(1)/run.log || echo 'no bench result line')"; exit 1; }
+endef
+
+# the shard's event rate on amends and cancels over a book at rest
+amend-rate: coverage-build
+	$(call bench_case,amend_rate)
+
+# the shard's event rate on accepts alone over 1 to 1,024 levels and over several draws
+accept-levels: coverage-build
+	$(call bench_case,accept_levels)

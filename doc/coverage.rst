@@ -189,6 +189,58 @@ build and 98 s to run. The longest run is ``bist`` at 6 to 10 s. Without
 coverage, the sign-off command takes 41 to 42 s for the same runs one after
 the other.
 
+Runs beside the twelve
+----------------------
+
+Three cases of the bench measure the shard's event rate and stay out of
+``design.json``, since the shard misses the rate in them on the present RTL
+and the twelve runs must pass for the gate-level and mutant runs. They run
+on the coverage build, each from its own make target, which prints the
+case's figures and passes only when the bench's last result line is
+BENCH PASS. All events go to one instrument of shard 0, every order is a bid,
+and the events are offered back to back. Each figure is the rate over one
+draw, counted from the 100th taken command to the 100th before the last
+unless the table says otherwise, and checked against the interface's 500
+events per 1,000 cycles.
+
+=================  ===================  ==============================================
+Target             Plusarg              Draws
+=================  ===================  ==============================================
+``accept-rate``    ``accept_rate``      1,000 accepts over four levels of a ladder of
+                                        8, on consecutive and on random ids
+``amend-rate``     ``amend_rate``       over 400 resting bids of quantity 1,000 to
+                                        1,999 on four levels of a ladder of 8: 1,600
+                                        amends that move an order to another of the
+                                        four levels, 1,600 that lower a quantity by 1
+                                        in place, and 1,600 mixed by thirds of both
+                                        amends and accepts or cancels that keep about
+                                        500 orders; over 1,200 resting bids, 1,000
+                                        cancels; 1,600 amends that move an order
+                                        four levels, within one level bank
+``accept-levels``  ``accept_levels``    1,000 accepts, accept i at step 7i mod L of a
+                                        ladder of 16, for L = 1, 2, 8 and 16 on random
+                                        ids and L = 4 on ids 2^28 + 255i; six draws of
+                                        the accept-rate ladder on fresh random ids;
+                                        ten draws of 2,400 accepts over random levels
+                                        of a ladder of 1,024 on consecutive ids,
+                                        counted from the 400th to the 2,000th command
+=================  ===================  ==============================================
+
+Note that the ids 255 apart lose 77 of their 1,000 accepts as table full,
+where random ids see the first reject at about 1,370 orders. Those rejects
+are events like any other and count in the figure. In the draws over 1,024
+levels the table takes the first 2,080 orders, every record and stash entry,
+and rejects the last 320, after the counted window. ``+spread_draws=N`` sets
+the number of those draws. On the coverage build amend-rate takes 16 s and
+accept-levels 61 s with all ten draws.
+
+The last amend draw keeps both levels of every amend in one level bank, so
+the level write queue can write only one entry a cycle. On the present RTL
+the record write buffer's room holds the amends back (it runs out of free
+entries in this run), and the queue's entries and pushes together never
+pass two of its 4. The draw is there for the assertions below once amends
+issue faster.
+
 Assertions
 ----------
 
@@ -219,7 +271,7 @@ when the queue's writes never fire and the front end ignores its room.
 The sign-off command's design check fails a bench that binds into the
 design, so the file is not among the bench files of ``design.json``. It is
 added to the coverage build alone, which makes ``make coverage`` and the
-``accept-rate`` target carry the checks, while the sign-off command's bench,
+three rate targets carry the checks, while the sign-off command's bench,
 gate-level and mutant runs do not. No gate-level run sees the file, and
 the project's own gate-level benches in ``tb/gate`` do not use it.
 

@@ -74,6 +74,8 @@ the row says otherwise:
 | Check | Result |
 |---|---|
 | the shard's event rate on accepts alone (`make accept-rate`, in CI) | passes: 500 accepts per 1,000 cycles on consecutive ids and 500 on random ones (334 and 367 before commit `ab84dcd`) |
+| the shard's event rate on amends and cancels over a book at rest (`make amend-rate`, in CI) | fails (listed): 195 on amends that move an order, 333 on amends in place, 441 on cancels, 365 on a mix and 177 on moves within one level bank, against 500 |
+| the shard's event rate on accepts alone over 1 to 1,024 levels, 21 draws (`make accept-levels`, in CI) | fails (listed): 10 of 21 draws below 500, from 404 over four levels on ids 255 apart to 499 |
 | long sweeps and purges of one shard in RTL from each of the 128 reorder buffer start places, at 7 and 2 walk engines (`make shard-bench`, 11 s) | passes at both engine counts |
 | utilization, SLVT and port-register skew (`make level-report`) | utilization (67.5%, 64.5%) and SLVT (24.1%, 2.8%) pass; port registers lie -11.7 to +13.9 ps from the mean at SS in the shard, and -166.6 to +38.1 ps at the top on the flow's own extraction; this report bounds nothing, and sign-off's clocks check judges the skew |
 | flow checks on each routed level (`make flow-check-shard`, `flow-check-top`) | shard (shard-br): layout passes, setup -48.5 ps in func and bist and -39.9 ps in shift, hold met (listed); top (top-db): 2,371 router violations, func setup -2,330.8 ps and hold -1.3 ps, shift hold -77.2 ps on the flow's extraction (listed) |
@@ -155,6 +157,18 @@ stand in `signoff/pending` with their figures):
   busy, both feeds streaming) for 108 cycles only, since the feeds then
   drain their buffers faster than the sequencer can fill them.
 - Size: the shard synthesizes to 134,731 cells, over the plan's 71,000.
+- The shard's event rate misses the interface's 500 events per 1,000 cycles
+  on amends and cancels over a book at rest (177 to 441, `make amend-rate`)
+  and on 10 of 21 draws of accepts alone over other level counts and id
+  draws (404 to 499, `make accept-levels`). The record write buffer runs out
+  of free entries in the amend runs.
+- The assertions on the record write buffer and the level write queue
+  (`tb/shard_checks.sv`) run only in the coverage build, since sign-off's
+  design check rejects a bench that binds into the design. They catch the
+  write buffer's surviving mutant of the order of free entries on the
+  amend-rate run alone, which the mutants check does not repeat, and no run
+  reaches the level write queue's room bound or its forwarding of a third
+  entry.
 - Weaknesses found by reasoning, probes or review and listed with their
   cause: the 30-bit arrival count wraps after 2^30 joins (R19); identifiers
   that step by 2^j - 1 or 2^j + 1 (255, 257) keep one record bank for up to
@@ -181,7 +195,7 @@ The test command, which CI runs, is
     make check
 
 It runs the sign-off command on the sources of both levels (lock, design and
-bench), coverage, the accept-only rate run, the shard's own bench at two and seven engines with its
+bench), coverage, the three event-rate runs, the shard's own bench at two and seven engines with its
 bad-input run, the flow at full size through detailed routing and, on a
 route without violations, the ECO at each level, the flow's own checks and
 the equivalence of each level's last netlist, the early sign-off on both
