@@ -55,16 +55,19 @@ coverage-bad:
 # twelve that sign-off repeats; it passes only on the bench's pass line
 accept-rate: coverage-build
 	@mkdir -p $(COVERAGE_OUT)/accept_rate
-	@$(COVERAGE_BINARY) +test=accept_rate +period_ns=0.833 > $(COVERAGE_OUT)/accept_rate/run.log 2>&1; \
+	@$(COVERAGE_BINARY) +test=accept_rate +period_ns=0.833 $(COVERAGE_DATA_ARG)$(COVERAGE_OUT)/accept_rate/coverage.dat \
+		> $(COVERAGE_OUT)/accept_rate/run.log 2>&1; \
 	grep "^FIGURE\|^ERROR" $(COVERAGE_OUT)/accept_rate/run.log; \
 	test "$$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log | tail -1)" = "BENCH PASS" || \
 	{ echo "accept-rate: $$(grep '^BENCH' $(COVERAGE_OUT)/accept_rate/run.log || echo 'no bench result line')"; exit 1; }
 
 # Runs of the bench outside the twelve, each with its own folder: $(1) is the case. They
 # print the case's figures and errors, and pass only on the bench's last result line.
+# The model writes its counts into the run's folder, not into the project's root.
 define bench_case
 	@mkdir -p $(COVERAGE_OUT)/$(1)
-	@$(COVERAGE_BINARY) +test=$(1) +period_ns=0.833 > $(COVERAGE_OUT)/$(1)/run.log 2>&1; \
+	@$(COVERAGE_BINARY) +test=$(1) +period_ns=0.833 $(COVERAGE_DATA_ARG)$(COVERAGE_OUT)/$(1)/coverage.dat \
+		> $(COVERAGE_OUT)/$(1)/run.log 2>&1; \
 	grep "^FIGURE\|^ERROR" $(COVERAGE_OUT)/$(1)/run.log; \
 	test "$$(grep '^BENCH' $(COVERAGE_OUT)/$(1)/run.log | tail -1)" = "BENCH PASS" || \
 	{ echo "$@: $$(grep '^BENCH' $(COVERAGE_OUT)/$(1)/run.log || echo 'no bench result line')"; exit 1; }
