@@ -231,15 +231,15 @@ where random ids see the first reject at about 1,370 orders. Those rejects
 are events like any other and count in the figure. In the draws over 1,024
 levels the table takes the first 2,080 orders, every record and stash entry,
 and rejects the last 320, after the counted window. ``+spread_draws=N`` sets
-the number of those draws. On the coverage build amend-rate takes 16 s and
-accept-levels 61 s with all ten draws.
+the number of those draws. On the coverage build amend-rate takes about 15 s and
+accept-levels about 55 s with all ten draws.
 
 The last amend draw keeps both levels of every amend in one level bank, so
 the level write queue can write only one entry a cycle. On the present RTL
 the record write buffer's room holds the amends back (it runs out of free
 entries in this run), and the queue's entries and pushes together never
-pass two of its 4. The draw is there for the assertions below once amends
-issue faster.
+pass two of its 4 here, and three in any run. The draw is there for the
+assertions below once amends issue faster.
 
 Assertions
 ----------
@@ -256,17 +256,22 @@ Module                      Checked on every clock edge
                             that stay) hold the same slot; the changes that
                             take an entry are no more than the free entries
 ``shard_level_queue``       the entries kept after the cycle's writes and
-                            the two pushes fit in the queue's 4 entries
+                            the two pushes fit in the queue's 4 entries;
+                            each of the two lookups hits exactly when a
+                            valid entry or a push holds its level
 ==========================  ===============================================
 
 Verilator drops a bind whose module the build lacks without a word, so a
 third checker, bound into the bench's top, counts the others at time 0 and
 fails the run unless each of the four shards carries both. Each check was
-seen to fail once on the amend-rate run over a copy of the RTL with a fault
-put in by hand: two live entries of one slot when entry 5 loses its place
+seen to fail once over a copy of the RTL with a fault put in by hand. On the
+amend-rate run: two live entries of one slot when entry 5 loses its place
 after the pointer in the order of free entries, an allocation past the free
-entries when the front end issues without buffer room, and a queue overflow
-when the queue's writes never fire and the front end ignores its room.
+entries when the front end issues without buffer room, a queue overflow when
+the queue's writes never fire and the front end ignores its room, and a
+false hit when the oldest entry's level compare is inverted. On the
+model_cases run: a missed hit of stage M's lookup when the third entry's
+compare is inverted.
 
 The sign-off command's design check fails a bench that binds into the
 design, so the file is not among the bench files of ``design.json``. It is

@@ -52,13 +52,19 @@ module record_buffer_checks #(
 endmodule
 
 module level_queue_checks #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int STORED_W = 121,
+  parameter int LEVEL_W = 10
 ) (
-  input logic             clk,
-  input logic             rst_n,
-  input logic [DEPTH-1:0] valid,
-  input logic [1:0]       pushed,
-  input logic [1:0]       write_fire
+  input logic                             clk,
+  input logic                             rst_n,
+  input logic [DEPTH-1:0]                 valid,
+  input logic [DEPTH-1:0][STORED_W-1:0]   stored,
+  input logic [1:0]                       pushed,
+  input logic [1:0][STORED_W-1:0]         pushed_entry,
+  input logic [1:0]                       write_fire,
+  input logic [1:0][LEVEL_W-1:0]          lookup_level,
+  input logic [1:0]                       lookup_hit
 );
 
   bit reset_seen = 1'b0;
@@ -78,6 +84,21 @@ module level_queue_checks #(
         $display("ERROR level write queue %m: %0d entries kept and %0d pushed, depth %0d", kept,
                  int'(pushed[0]) + int'(pushed[1]), DEPTH);
         $error("level write queue overflow");
+      end
+
+      // a lookup hits exactly when an entry or a push holds its level
+      for (int l = 0; l < 2; l++) begin
+        logic held;
+        held = 1'b0;
+        for (int i = 0; i < DEPTH; i++)
+          held = held | (valid[i] && stored[i][STORED_W-1 -: LEVEL_W] == lookup_level[l]);
+        for (int p = 0; p < 2; p++)
+          held = held | (pushed[p] && pushed_entry[p][STORED_W-1 -: LEVEL_W] == lookup_level[l]);
+        if (lookup_hit[l] !== held) begin
+          $display("ERROR level write queue %m: lookup %0d of level %0d gives hit %b, the queue holds it: %b", l,
+                   lookup_level[l], lookup_hit[l], held);
+          $error("level write queue lookup");
+        end
       end
     end
   end
@@ -110,10 +131,14 @@ bind shard_record_buffer record_buffer_checks #(.ENTRIES(ENTRIES), .SLOT_W(BANK_
   .allocating (allocating)
 );
 
-bind shard_level_queue level_queue_checks #(.DEPTH(DEPTH)) u_checks (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .valid      (valid),
-  .pushed     (pushed),
-  .write_fire (write_fire)
+bind shard_level_queue level_queue_checks #(.DEPTH(DEPTH), .STORED_W($bits(stored_t)), .LEVEL_W(LEVEL_W)) u_checks (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .valid        (valid),
+  .stored       (stored),
+  .pushed       (pushed),
+  .pushed_entry (pushed_entry),
+  .write_fire   (write_fire),
+  .lookup_level (lookup_level),
+  .lookup_hit   (lookup_hit)
 );

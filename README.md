@@ -164,11 +164,12 @@ stand in `signoff/pending` with their figures):
   of free entries in the amend runs.
 - The assertions on the record write buffer and the level write queue
   (`tb/shard_checks.sv`) run only in the coverage build, since sign-off's
-  design check rejects a bench that binds into the design. They catch the
-  write buffer's surviving mutant of the order of free entries on the
-  amend-rate run alone, which the mutants check does not repeat, and no run
-  reaches the level write queue's room bound or its forwarding of a third
-  entry.
+  design check rejects a bench that binds into the design, and the mutants
+  check runs a flattened netlist of the shard, where they find no module.
+  Applied by hand to the RTL, the write buffer's surviving mutant of the
+  order of free entries fails them on the amend-rate run alone, and the
+  level write queue's inverted compare of its third entry on the
+  model_cases run. No run fills the queue to its room bound.
 - Weaknesses found by reasoning, probes or review and listed with their
   cause: the 30-bit arrival count wraps after 2^30 joins (R19); identifiers
   that step by 2^j - 1 or 2^j + 1 (255, 257) keep one record bank for up to
