@@ -193,8 +193,8 @@ Runs beside the twelve
 ----------------------
 
 Three cases of the bench measure the shard's event rate and stay out of
-``design.json``, since the shard misses the rate in them on the present RTL
-and the twelve runs must pass for the gate-level and mutant runs. They run
+``design.json``, since the shard has missed the rate in each of them and
+the twelve runs must pass for the gate-level and mutant runs. They run
 on the coverage build, each from its own make target, which prints the
 case's figures and passes only when the bench's last result line is
 BENCH PASS. All events go to one instrument of shard 0, every order is a bid,
@@ -231,13 +231,13 @@ where random ids see the first reject at about 1,370 orders. Those rejects
 are events like any other and count in the figure. In the draws over 1,024
 levels the table takes the first 2,080 orders, every record and stash entry,
 and rejects the last 320, after the counted window. ``+spread_draws=N`` sets
-the number of those draws. On the coverage build amend-rate takes about 15 s and
-accept-levels about 55 s with all ten draws.
+the number of those draws. On the coverage build amend-rate takes about 15 s
+and accept-levels about 55 s with all ten draws.
 
 The last amend draw keeps both levels of every amend in one level bank, so
 the level write queue can write only one entry a cycle. On the present RTL
 the record write buffer's room holds the amends back (it runs out of free
-entries in this run), and the queue's entries and pushes together never
+entries in the amend-rate run), and the queue's entries and pushes together never
 pass two of its 4 here, and three in any run. The draw is there for the
 assertions below once amends issue faster.
 
