@@ -18,11 +18,12 @@ COVERAGE_NO_POINTS = rtl/mbo_pkg.sv rtl/shard_pkg.sv rtl/mbo_clock_gate.sv
 
 .PHONY: coverage coverage-build coverage-bad accept-rate amend-rate accept-levels
 
+# The rate runs of CI start side by side and each remakes the list, so each writes
+# a file of its own and renames it into place.
 $(COVERAGE_LIST): FORCE
 	@mkdir -p $(dir $@)
-	@$(PYTHON) scripts/coverage.py files --design design.json $(COVERAGE_MODELS:%=--model %) \
-		$(COVERAGE_CHECKS:%=--check %) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; $(PYTHON) scripts/coverage.py files --design design.json $(COVERAGE_MODELS:%=--model %) \
+		$(COVERAGE_CHECKS:%=--check %) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 coverage-build: $(COVERAGE_LIST)
 	$(call stage,$(COVERAGE_OUT)/stamps/build,$(COVERAGE_LIST) $(shell cat $(COVERAGE_LIST)) tools/tools.mk,\
