@@ -1059,8 +1059,8 @@ module celadon_mbo_tb;
   endtask
 
   // Amends and cancels over a book at rest. Mix 0 moves an order to another of the four
-  // steps, mix 1 lowers its quantity by 1 in place, mix 2 cancels, and mix 3 draws each of
-  // move, amend in place, and accept or cancel by turns, keeping about 500 orders. Mix 4
+  // steps, mix 1 lowers its quantity by 1 in place, mix 2 cancels, and mix 3 draws a move,
+  // an amend in place, or an accept or cancel that keeps about 500 orders, a third each. Mix 4
   // moves an order four steps, so that both levels of every amend lie in one level bank
   // and the level write queue drains one entry at a time.
   task automatic amend_batch(string name, int mix, int orders, int count);
