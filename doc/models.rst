@@ -223,8 +223,8 @@ sides and side conflicts, the reorder buffer and its slot stall (the
 ordering model covers them), stage O and the output bypass, purges and
 configuration packets, more than one engine, and the crossbar, so an engine
 and the front end never delay each other. The buffer writes as soon as it
-may, up to two writes and two reads a cycle in banks that no stage or engine
-uses in that cycle, instead of choosing its ports a cycle ahead.
+may, a write in every bank and two reads a cycle in banks that no stage or
+engine uses in that cycle, instead of choosing them a cycle ahead.
 
 Results
 -------

@@ -90,10 +90,16 @@ update sets only its next or previous pointer, and a cancel marks the freed
 slot. In the next cycle each change is merged into the entry of its slot, the
 newer field winning, or takes a free entry; a freed slot's entry is dropped.
 An entry with only pointer fields first reads its slot and merges the bank
-data under its own fields, and then writes the whole record. The buffer has
-two ports, each serving the four banks of one parity with one write and one read in another
-bank a cycle. Ports are chosen a cycle ahead, check their entry again when
-they fire, and fire only in banks that stage I has not claimed.
+data under its own fields, and then writes the whole record. Every bank can
+take one write from the buffer a cycle, and two read ports serve the banks
+that have a read waiting but no write, the lowest such bank and the highest.
+The choices are made a cycle ahead from registers, leave out the entries
+whose write or read goes out in that cycle, check their entry again when they
+fire, and fire only in banks that stage I has not claimed. A bank whose
+choice meets a claim waits a cycle, and the other banks go on. The buffer
+must be able to write several banks of one parity at once, because records of
+identifiers that keep one parity (for example 255 apart) all lie in banks of
+that parity, and the lookups claim the banks of the same parity.
 
 A written entry stays as a clean copy of its slot's record until its place
 is taken. A later change of that slot merges into the copy, which is whole,

@@ -713,7 +713,6 @@ var
   next_u: stage_u_r;
   e: event_r;
   r: record_r;
-  writes: 0..2;
   reads: 0..2;
   k: buffer_count_t;
   first_bank: level_t;
@@ -930,16 +929,14 @@ begin
     end;
   end;
 
-  -- record write buffer: two writes and two reads a cycle in banks that
-  -- no stage or engine uses in this cycle
-  writes := 0;
+  -- record write buffer: a write in every bank and two reads a cycle in banks
+  -- that no stage or engine uses in this cycle
   k := 0;
   while k < buffer_count do
-    if writes < 2 & buffer[k].whole & !record_read[buffer[k].slot] then
+    if buffer[k].whole & !record_read[buffer[k].slot] then
       record_bank[buffer[k].slot] := buffer[k].data;
       record_read[buffer[k].slot] := true;
       buffer_remove(k);
-      writes := writes + 1;
     else
       k := k + 1;
     end;

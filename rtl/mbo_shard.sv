@@ -344,10 +344,10 @@ module mbo_shard
   logic [1:0]                  buffer_read_request;
   logic [1:0][BANK_SLOT_W-1:0] buffer_read_slot;
   logic [1:0]                  buffer_read_fire;
-  logic [1:0]                  buffer_write_request;
-  logic [1:0][BANK_SLOT_W-1:0] buffer_write_slot;
-  record_t [1:0]               buffer_write_data;
-  logic [1:0]                  buffer_write_fire;
+  logic [7:0]                  buffer_write_request;
+  logic [7:0][7:0]             buffer_write_address;
+  record_t [7:0]               buffer_write_data;
+  logic [7:0]                  buffer_write_fire;
   logic                        engine_bank_write;
 
   shard_record_buffer #(.ENTRIES(BUFFER_ENTRIES)) u_buffer (
@@ -366,7 +366,7 @@ module mbo_shard
     .read_fire     (buffer_read_fire),
     .bank_rdata    (record_rdata),
     .write_request (buffer_write_request),
-    .write_slot    (buffer_write_slot),
+    .write_address (buffer_write_address),
     .write_data    (buffer_write_data),
     .write_fire    (buffer_write_fire),
     .engine_bank_write (engine_bank_write),
@@ -530,7 +530,7 @@ module mbo_shard
     .buffer_read_slot     (buffer_read_slot),
     .buffer_read_fire     (buffer_read_fire),
     .buffer_write_request (buffer_write_request),
-    .buffer_write_slot    (buffer_write_slot),
+    .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
     .buffer_write_fire    (buffer_write_fire),
     .head_read            (head_read),

@@ -15,10 +15,10 @@ module shard_bank_crossbar
   input  logic [1:0]                  buffer_read_request,
   input  logic [1:0][BANK_SLOT_W-1:0] buffer_read_slot,
   output logic [1:0]                  buffer_read_fire,
-  input  logic [1:0]                  buffer_write_request,
-  input  logic [1:0][BANK_SLOT_W-1:0] buffer_write_slot,
-  input  record_t [1:0]               buffer_write_data,
-  output logic [1:0]                  buffer_write_fire,
+  input  logic [7:0]                  buffer_write_request,
+  input  logic [7:0][7:0]             buffer_write_address,
+  input  record_t [7:0]               buffer_write_data,
+  output logic [7:0]                  buffer_write_fire,
   input  logic                        head_read,
   input  pointer_t                    head_pointer,
   output logic                        head_grant,
@@ -74,17 +74,12 @@ module shard_bank_crossbar
     for (int w = 0; w < WAYS; w++)
       if (way_read[w])
         way_bank[2 * w + int'(way_index[w][8])] = 1'b1;
-    // the buffer's ports were chosen in distinct banks, but an entry may have changed since
-    buffer_bank = '0;
+    // The buffer chose its writes and reads in distinct banks, and a choice keeps its slot
+    // while it stands, so only the claims can stop them.
+    buffer_bank = buffer_write_request;
+    buffer_write_fire = buffer_write_request & ~way_claim;
     for (int p = 0; p < 2; p++) begin
-      buffer_write_fire[p] = buffer_write_request[p] & ~way_claim[buffer_write_slot[p][10:8]]
-                             & ~buffer_bank[buffer_write_slot[p][10:8]];
-      if (buffer_write_request[p])
-        buffer_bank[buffer_write_slot[p][10:8]] = 1'b1;
-    end
-    for (int p = 0; p < 2; p++) begin
-      buffer_read_fire[p] = buffer_read_request[p] & ~way_claim[buffer_read_slot[p][10:8]]
-                            & ~buffer_bank[buffer_read_slot[p][10:8]];
+      buffer_read_fire[p] = buffer_read_request[p] & ~way_claim[buffer_read_slot[p][10:8]];
       if (buffer_read_request[p])
         buffer_bank[buffer_read_slot[p][10:8]] = 1'b1;
     end
@@ -170,9 +165,7 @@ module shard_bank_crossbar
 
   for (genvar b = 0; b < 8; b++) begin : g_record
     // Write data follows the requests alone. A bank whose buffer write is held back writes nothing.
-    assign record_wdata[b] = (buffer_write_request[0] & (buffer_write_slot[0][10:8] == 3'(b))) ? buffer_write_data[0]
-                           : (buffer_write_request[1] & (buffer_write_slot[1][10:8] == 3'(b))) ? buffer_write_data[1]
-                           : engine_wdata;
+    assign record_wdata[b] = buffer_write_request[b] ? buffer_write_data[b] : engine_wdata;
 
     always_comb begin
       record_ce[b] = 1'b0;
@@ -187,14 +180,10 @@ module shard_bank_crossbar
       end else if (buffer_read_fire[1] & (buffer_read_slot[1][10:8] == 3'(b))) begin
         record_ce[b] = 1'b1;
         record_addr[b] = buffer_read_slot[1][7:0];
-      end else if (buffer_write_fire[0] & (buffer_write_slot[0][10:8] == 3'(b))) begin
+      end else if (buffer_write_fire[b]) begin
         record_ce[b] = 1'b1;
         record_we[b] = 1'b1;
-        record_addr[b] = buffer_write_slot[0][7:0];
-      end else if (buffer_write_fire[1] & (buffer_write_slot[1][10:8] == 3'(b))) begin
-        record_ce[b] = 1'b1;
-        record_we[b] = 1'b1;
-        record_addr[b] = buffer_write_slot[1][7:0];
+        record_addr[b] = buffer_write_address[b];
       end else if (head_bank[b]) begin
         record_ce[b] = 1'b1;
         record_addr[b] = head_pointer[7:0];

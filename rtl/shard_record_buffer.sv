@@ -1,9 +1,9 @@
 // Record write buffer. Stage U leaves every record change here, one entry per slot: a
 // whole record is written as it is, while a pointer change first reads its slot and
-// merges the bank data under its own fields. Each of two ports serves four banks (even or
-// odd) with a write and a read a cycle, chosen a cycle ahead and fired only in banks that
-// stage I has not claimed. Stage M merges the entry for each way slot into the bank data,
-// so the banks may lag the front end.
+// merges the bank data under its own fields. Every bank takes one write a cycle, and two
+// read ports serve banks without a write, all chosen a cycle ahead and fired only in banks
+// that stage I has not claimed. Stage M merges the entry for each way slot into the bank
+// data, so the banks may lag the front end.
 //
 // A written entry stays as a clean copy of its slot's record until its place is taken, so
 // that a later pointer change of that slot merges into the whole record and needs no bank
@@ -35,10 +35,10 @@ module shard_record_buffer
   output logic [1:0][BANK_SLOT_W-1:0]      read_slot,
   input  logic [1:0]                       read_fire,
   input  logic [7:0][127:0]                bank_rdata,
-  output logic [1:0]                       write_request,
-  output logic [1:0][BANK_SLOT_W-1:0]      write_slot,
-  output record_t [1:0]                    write_data,
-  input  logic [1:0]                       write_fire,
+  output logic [7:0]                       write_request,
+  output logic [7:0][7:0]                  write_address,
+  output record_t [7:0]                    write_data,
+  input  logic [7:0]                       write_fire,
   input  logic                             engine_bank_write,
 
   output logic [4:0]                       free_count,
@@ -142,27 +142,30 @@ module shard_record_buffer
                          quantity: rest[i].quantity, order_id: rest[i].order_id};
   end
 
-  // ports chosen last cycle
-  logic [1:0]               read_q;
-  logic [1:0]               write_q;
-  logic [1:0][2:0]          data_bank_q;
-  logic [1:0][ENTRIES-1:0]  read_pick_q;
-  logic [1:0][ENTRIES-1:0]  write_pick_q;
+  // writes and reads chosen last cycle
+  logic [1:0]                  read_q;
+  logic [7:0]                  write_q;
+  logic [1:0][2:0]             data_bank_q;
+  logic [1:0][ENTRIES-1:0]     read_pick_q;
+  logic [7:0][ENTRIES-1:0]     write_pick_q;
   logic [1:0][BANK_SLOT_W-1:0] read_slot_q;
-  logic [1:0][BANK_SLOT_W-1:0] write_slot_q;
+  logic [7:0][7:0]             write_address_q;
 
-  // A port chosen last cycle still checks its entry, which may have changed since. Its slot
+  // A choice made last cycle still checks its entry, which may have changed since. Its slot
   // is registered with the choice: an entry that was valid then keeps its slot until it is
   // freed, which the check sees.
-  for (genvar p = 0; p < 2; p++) begin : g_port
+  for (genvar p = 0; p < 2; p++) begin : g_read_port
     assign read_request[p] = read_q[p] & (|(read_pick_q[p] & dirty & ~whole & ~reading));
     assign read_slot[p] = read_slot_q[p];
-    assign write_request[p] = write_q[p] & (|(write_pick_q[p] & dirty & whole));
-    assign write_slot[p] = write_slot_q[p];
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_write_bank
+    assign write_request[b] = write_q[b] & (|(write_pick_q[b] & dirty & whole));
+    assign write_address[b] = write_address_q[b];
     always_comb begin
-      write_data[p] = '0;
+      write_data[b] = '0;
       for (int i = 0; i < ENTRIES; i++)
-        write_data[p] = write_data[p] | (write_pick_q[p][i] ? record[i] : '0);
+        write_data[b] = write_data[b] | (write_pick_q[b][i] ? record[i] : '0);
     end
   end
 
@@ -319,6 +322,17 @@ module shard_record_buffer
         place_next = (i == ENTRIES - 1) ? '0 : PLACE_W'(i + 1);
   end
 
+  // entries whose write goes out in this cycle
+  logic [ENTRIES-1:0] writing;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      writing[i] = 1'b0;
+      for (int b = 0; b < 8; b++)
+        writing[i] = writing[i] | (write_request[b] & write_fire[b] & write_pick_q[b][i]);
+    end
+  end
+
   // next state of every entry
   logic [ENTRIES-1:0] valid_next;
   logic [ENTRIES-1:0] clean_next;
@@ -394,10 +408,10 @@ module shard_record_buffer
           reading_next[i] = 1'b1;
           port_next = 1'(p);
         end
-        // a change that lands in the cycle of the write keeps the entry for another write
-        if (write_request[p] & write_fire[p] & write_pick_q[p][i] & ~(|target))
-          clean_next[i] = 1'b1;
       end
+      // a change that lands in the cycle of the write keeps the entry for another write
+      if (writing[i] & ~(|target))
+        clean_next[i] = 1'b1;
     end
 
     // The clocks open for any change in the register or a merge, which registers tell
@@ -444,42 +458,52 @@ module shard_record_buffer
     end
   end
 
-  // Port choice for the next cycle: port p serves the banks of parity p, a write first and a
-  // read in another bank of the same parity, so that the four choices do not wait on each
-  // other. Parity rather than halves puts the two banks of a way on different ports. The
-  // picks are one-hot, and the read's bank check compares entries with each other ahead
-  // of the write pick.
+  // Choice for the next cycle. Every bank takes one write a cycle, else a read, and two
+  // read ports serve the banks with a read but no write, the lowest and the highest. An
+  // entry whose write or read goes out now is left out, so that a bank moves on to its
+  // next entry instead of naming a finished one again. Claimed banks are not predicted:
+  // a choice in a bank that stage I claims simply waits, and the other banks go on.
+  logic [7:0][ENTRIES-1:0] write_choice;
   logic [1:0][ENTRIES-1:0] read_choice;
-  logic [1:0][ENTRIES-1:0] write_choice;
+  logic [1:0][2:0]         read_choice_bank;
+  logic [1:0]              read_chosen;
 
   always_comb begin
-    logic [ENTRIES-1:0]              write_ready;
-    logic [ENTRIES-1:0]              read_ready;
-    logic [ENTRIES-1:0][ENTRIES-1:0] same_bank;
+    logic [ENTRIES-1:0]      write_ready;
+    logic [ENTRIES-1:0]      read_ready;
+    logic [7:0][ENTRIES-1:0] read_first;
+    logic [7:0]              read_bank;
     for (int i = 0; i < ENTRIES; i++) begin
-      write_ready[i] = dirty[i] & (whole[i] | reading[i]);
-      read_ready[i] = dirty[i] & ~whole[i] & ~reading[i];
-      for (int j = 0; j < ENTRIES; j++)
-        same_bank[i][j] = (slot[i][10:8] == slot[j][10:8]);
+      write_ready[i] = dirty[i] & (whole[i] | reading[i]) & ~writing[i];
+      read_ready[i] = dirty[i] & ~whole[i] & ~reading[i] & ~reading_next[i];
     end
-    for (int p = 0; p < 2; p++) begin
-      logic [ENTRIES-1:0] write_wanted;
-      logic [ENTRIES-1:0] read_wanted;
-      logic               taken_write;
-      logic               taken_read;
+    for (int b = 0; b < 8; b++) begin
+      logic taken_write;
+      logic taken_read;
       taken_write = 1'b0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        write_wanted[i] = write_ready[i] & (slot[i][8] == 1'(p));
-        write_choice[p][i] = write_wanted[i] & ~taken_write;
-        taken_write = taken_write | write_wanted[i];
-      end
       taken_read = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        read_wanted[i] = read_ready[i] & (slot[i][8] == 1'(p)) & ~(|(write_choice[p] & same_bank[i]));
-        read_choice[p][i] = read_wanted[i] & ~taken_read;
-        taken_read = taken_read | read_wanted[i];
+        write_choice[b][i] = write_ready[i] & (slot[i][10:8] == 3'(b)) & ~taken_write;
+        taken_write = taken_write | (write_ready[i] & (slot[i][10:8] == 3'(b)));
+        read_first[b][i] = read_ready[i] & (slot[i][10:8] == 3'(b)) & ~taken_read;
+        taken_read = taken_read | (read_ready[i] & (slot[i][10:8] == 3'(b)));
       end
+      read_bank[b] = taken_read & ~taken_write;
     end
+    read_chosen = '0;
+    read_choice_bank = '0;
+    for (int b = 7; b >= 0; b--)
+      if (read_bank[b]) begin
+        read_chosen[0] = 1'b1;
+        read_choice_bank[0] = 3'(b);
+      end
+    for (int b = 0; b < 8; b++)
+      if (read_bank[b] & (3'(b) != read_choice_bank[0])) begin
+        read_chosen[1] = 1'b1;
+        read_choice_bank[1] = 3'(b);
+      end
+    for (int p = 0; p < 2; p++)
+      read_choice[p] = read_chosen[p] ? read_first[read_choice_bank[p]] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -495,24 +519,25 @@ module shard_record_buffer
       clean <= clean_next;
       place <= place_next;
       reading <= reading_next;
-      for (int p = 0; p < 2; p++) begin
-        read_q[p] <= |read_choice[p];
-        write_q[p] <= |write_choice[p];
-      end
+      read_q <= read_chosen;
+      for (int b = 0; b < 8; b++)
+        write_q[b] <= |write_choice[b];
     end
   end
 
   logic [1:0][BANK_SLOT_W-1:0] read_choice_slot;
-  logic [1:0][BANK_SLOT_W-1:0] write_choice_slot;
+  logic [7:0][7:0]             write_choice_address;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       read_choice_slot[p] = '0;
-      write_choice_slot[p] = '0;
-      for (int i = 0; i < ENTRIES; i++) begin
+      for (int i = 0; i < ENTRIES; i++)
         read_choice_slot[p] = read_choice_slot[p] | (read_choice[p][i] ? slot[i] : '0);
-        write_choice_slot[p] = write_choice_slot[p] | (write_choice[p][i] ? slot[i] : '0);
-      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      write_choice_address[b] = '0;
+      for (int i = 0; i < ENTRIES; i++)
+        write_choice_address[b] = write_choice_address[b] | (write_choice[b][i] ? slot[i][7:0] : '0);
     end
   end
 
@@ -520,7 +545,7 @@ module shard_record_buffer
     read_pick_q <= read_choice;
     write_pick_q <= write_choice;
     read_slot_q <= read_choice_slot;
-    write_slot_q <= write_choice_slot;
+    write_address_q <= write_choice_address;
     for (int p = 0; p < 2; p++)
       data_bank_q[p] <= read_slot_q[p][10:8];
   end

@@ -29,8 +29,9 @@ misses by far more. The misses are listed below and in `signoff/pending`.
 The figures come from the tenth pass (record in
 `runs/2026-12-23-tenth-pass.rst`): the shard of run shard-br and the top of
 run top-db on shard-br's views, both the layout of commit `ab84dcd`
-(`runs/runs.csv`). Later commits change only documents, open items and
-the shard's power figure in the top's sign-off settings. Flow timing is at SS
+(`runs/runs.csv`). Later commits change documents, open items, the shard's
+power figure in the top's sign-off settings and the shard's write-back
+structures in RTL, which no layout has yet. Flow timing is at SS
 with the platform's extraction rules, 5% derates and 25 ps of setup
 uncertainty; SRAM arcs rest on their typical-only model. The sign-off
 command's figures come from its runs on those builds (below);
@@ -97,7 +98,11 @@ one more: accepts alone over a few levels filled the record write buffer
 faster than it drained, and the buffer now keeps written records as clean
 copies at 16 entries (`ab84dcd`), so that a pointer change of a level's old
 tail record needs no bank read; the accept-only run (`make accept-rate`),
-which failed before it, passes.
+which failed before it, passes. Since then the record write buffer writes
+every bank in a cycle instead of one bank of each parity, so that accepts
+alone keep the shard at 500 events per 1,000 cycles over 1 to 16 levels and
+on identifiers 255 apart (a probe outside the bench). This RTL has no layout
+yet.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
@@ -168,9 +173,8 @@ stand in `signoff/pending` with their figures):
   reports on a run that ends in BENCH FAIL without failing itself; the
   pipeline model has no clean copies in its write buffer, whose drop on an
   engine's bank write rests on the engines being the only other writers in
-  operation; the accept-only run's margin (488 with 12 entries, 500 with
-  16) is measured on one draw of each id kind, outside the runs that the
-  mutants check repeats.
+  operation; the accept-only run stays outside the runs that the mutants
+  check repeats.
 - The top's shift mode gives `rst_n` no input delay, where the integration
   notes give 2.5 ns.
 
