@@ -172,8 +172,8 @@ or two lots), with any number of idle cycles between them.
      - 4 entries, no clean copies
      - 16 entries, clean copies of written records
    * - level write queue
-     - 4 entries
-     - 4 entries
+     - 4 entries, one per level
+     - 8 entries, one per level
    * - walk engines
      - 1
      - 6
@@ -197,9 +197,9 @@ specification defines it and applies each event to it in stage U. It checks:
 * the record valid bits equal the slots of the book's resting orders,
 * every add, modify and delete of the front end and the engine matches the
   book in quantity, priority, level count and level quantity,
-* no record is written into the slot of a resting order, and the write
-  buffer and queue never overflow, so the room rules (2 or 4 buffer entries,
-  4 queue pushes) are enough,
+* no record is written into the slot of a resting order, the write buffer
+  and queue never overflow, so the room rules (2 or 4 buffer entries, 1 or 2
+  queue pushes) are enough, and the queue never holds a level twice,
 * the engine never meets a swept record in the write buffer or a swept
   level in the queue, which is what the write register must ensure (a fill
   that ignores the register fails on it in under a second),

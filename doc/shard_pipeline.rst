@@ -24,7 +24,8 @@ level valid and side bits         flip-flops  two bits per level
 record write buffer               flip-flops  16 entries, pending record writes or clean
                                               copies, at most one per slot, and a change
                                               register
-level write queue                 flip-flops  4 pending level writes in order, and a push register
+level write queue                 flip-flops  8 pending level writes, at most one per level, and
+                                              a push register
 reorder buffer tickets            flip-flops  8 tickets, one per event or swept level
 ================================  ==========  ================================================
 
@@ -149,15 +150,23 @@ Level writes
 ~~~~~~~~~~~~
 
 Stage U pushes each changed level into the push register of the level write
-queue: one level for an accept or cancel, and one or two for an amend. A level
-that becomes empty is not written, because its valid bit clears and the next
-accept there starts from a fresh entry with arrival count 0. In the next
-cycle the pushes join the queue behind its entries. The queue writes its
-oldest entry, and also the second oldest when that is in another bank, in any
-cycle in which neither stage M nor the dispatcher may read a level bank.
+queue: one level for an accept or cancel, one for an amend that stays on its
+level, and one or two for an amend that moves. A level that becomes empty is
+not written, because its valid bit clears and the next accept there starts
+from a fresh entry with arrival count 0. In the next cycle each push replaces
+the entry of its level, or takes a free entry, so the queue holds a level at
+most once and its entries may be written in any order. Every bank writes one
+of its entries in any cycle in which neither stage M nor the dispatcher may
+read a level bank. The bank that stage I reads for an amend's new level in
+that cycle is left out, and its entry waits for the next such cycle.
 
-Level data is merged with the queue in the cycle it arrives: the newest entry
-or push for the same level replaces the bank data. The compares run on the
+In steady traffic these are the issue cycles, one in two. An amend that moves
+between two of four levels, one level in each bank, pushes two levels, and
+the next amend's new-level read takes one bank, so three banks are free to
+write them.
+
+Level data is merged with the queue in the cycle it arrives: the push for the
+same level, else its entry, replaces the bank data. The compares run on the
 registered level index while the bank is read. A level whose valid bit is
 clear is taken as empty whatever the bank holds.
 
@@ -198,8 +207,10 @@ record write buffer room           free entries, less those the change register 
                                    least the most that stage U's event and this one can take:
                                    2 for an accept or cancel, 4 for an amend
 level write queue room             entries and pushes, plus the most that stage U's event and
-                                   this one can push, at most 4
-new level bank not being written   an amend reads its new level in stage I
+                                   this one can push, at most 8 (2 for an amend, except 1 for
+                                   one in stage U that stays on its level)
+new level bank not being written   an amend reads its new level in stage I, which the queue
+by an engine                       makes way for but an engine's write-back does not
 dispatcher idle                    its tickets must all be taken before a later event's
 no purge walking                   another ladder may cover the levels that it still clears
 =================================  ===========================================================

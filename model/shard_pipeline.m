@@ -321,12 +321,27 @@ begin
   buffer_put(x, false, false, true, d);
 end;
 
+-- a push replaces the entry of its level, so the queue holds a level once
 procedure queue_push(l: level_t; d: level_r);
+var
+  found: boolean;
 begin
-  assert queue_count < QUEUE "level write queue entry written while held";
-  queue[queue_count].level := l;
-  queue[queue_count].data := d;
-  queue_count := queue_count + 1;
+  found := false;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].level = l then
+        assert !found "two queue entries for one level";
+        found := true;
+        queue[i].data := d;
+      end;
+    end;
+  end;
+  if !found then
+    assert queue_count < QUEUE "level write queue entry written while held";
+    queue[queue_count].level := l;
+    queue[queue_count].data := d;
+    queue_count := queue_count + 1;
+  end;
 end;
 
 procedure buffer_remove(k: buffer_index_t);
@@ -340,10 +355,10 @@ begin
   buffer_count := buffer_count - 1;
 end;
 
-procedure queue_remove_first();
+procedure queue_remove(k: queue_index_t);
 begin
   for i: queue_index_t do
-    if i + 1 < queue_count then
+    if i >= k & i + 1 < queue_count then
       queue[i] := queue[i + 1];
     end;
   end;
@@ -673,6 +688,15 @@ begin
   return 1;
 end;
 
+-- stage U knows whether its amend stays on its level, and then it pushes that level alone
+function stage_u_pushes(): 0..2;
+begin
+  if stage_u.ev.kind = AMEND & stage_u.found then
+    if stage_u.read_level = stage_u.ev.level then return 1; end;
+  end;
+  return queue_need(stage_u.ev);
+end;
+
 function room(e: event_r): boolean;
 var
   held: 0..12;
@@ -686,7 +710,7 @@ begin
   end;
   if stage_u.busy then
     held := held + buffer_need(stage_u.ev);
-    pushes := pushes + queue_need(stage_u.ev);
+    pushes := pushes + stage_u_pushes();
   end;
   return BUFFER - buffer_count >= held & queue_count + pushes <= QUEUE;
 end;
@@ -715,7 +739,7 @@ var
   r: record_r;
   reads: 0..2;
   k: buffer_count_t;
-  first_bank: level_t;
+  q: queue_count_t;
   engine_write: boolean;
   wait: boolean;
   u_level: level_r;
@@ -956,18 +980,15 @@ begin
     end;
   end;
 
-  -- level write queue: the oldest entry, and the next one if in another bank
-  if queue_count > 0 then
-    if !level_read[queue[0].level] then
-      first_bank := queue[0].level;
-      level_bank[queue[0].level] := queue[0].data;
-      queue_remove_first();
-      if queue_count > 0 then
-        if queue[0].level != first_bank & !level_read[queue[0].level] then
-          level_bank[queue[0].level] := queue[0].data;
-          queue_remove_first();
-        end;
-      end;
+  -- level write queue: every entry in a bank that no stage or engine reads, in
+  -- any order
+  q := 0;
+  while q < queue_count do
+    if !level_read[queue[q].level] then
+      level_bank[queue[q].level] := queue[q].data;
+      queue_remove(q);
+    else
+      q := q + 1;
     end;
   end;
 

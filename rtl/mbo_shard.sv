@@ -141,7 +141,7 @@ module mbo_shard
   logic [1:0][LEVEL_W-1:0]          queue_lookup_level;
   logic [1:0]                       queue_hit;
   level_t [1:0]                     queue_entry;
-  logic [2:0]                       queue_count;
+  logic [3:0]                       queue_count;
   logic                             hint_valid;
   pointer_t [1:0]                   hint_pointer;
   logic                             set_valid;
@@ -374,10 +374,9 @@ module mbo_shard
     .idle          (buffer_idle)
   );
 
-  logic [1:0]          queue_request;
-  level_change_t [1:0] queue_write;
-  logic [1:0]          queue_fire;
-  logic [3:0]          queue_banks;
+  logic [3:0]          queue_request;
+  level_change_t [3:0] queue_write;
+  logic [3:0]          queue_fire;
 
   shard_level_queue u_level_queue (
     .clk           (clk),
@@ -391,7 +390,6 @@ module mbo_shard
     .write_request (queue_request),
     .write_entry   (queue_write),
     .write_fire    (queue_fire),
-    .write_banks   (queue_banks),
     .count         (queue_count)
   );
 
@@ -558,7 +556,6 @@ module mbo_shard
     .front_busy           (front_busy),
     .queue_request        (queue_request),
     .queue_entry          (queue_write),
-    .queue_banks          (queue_banks),
     .queue_fire           (queue_fire),
     .dispatch_read        (dispatch_read),
     .dispatch_claim       (dispatch_claim),

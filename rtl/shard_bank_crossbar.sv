@@ -1,7 +1,8 @@
 // Bank crossbar and arbiter for the twelve banks. On record banks the banks claimed by
 // stage I come first, then the record write buffer's ports, then the walk engines by
 // index, and an engine that loses waits a cycle. Level banks serve the front end's and
-// the dispatcher's reads first, then the level write queue and one finishing engine.
+// the dispatcher's reads first, then the level write queue in every bank but that of an
+// amend's new level, and one finishing engine.
 module shard_bank_crossbar
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -44,10 +45,9 @@ module shard_bank_crossbar
   input  logic                        front_read,
   input  logic [LEVEL_W-1:0]          front_index,
   input  logic                        front_busy,
-  input  logic [1:0]                  queue_request,
-  input  level_change_t [1:0]         queue_entry,
-  input  logic [3:0]                  queue_banks,
-  output logic [1:0]                  queue_fire,
+  input  logic [3:0]                  queue_request,
+  input  level_change_t [3:0]         queue_entry,
+  output logic [3:0]                  queue_fire,
   input  logic                        dispatch_read,
   input  logic                        dispatch_claim,
   input  logic [LEVEL_W-1:0]          dispatch_index,
@@ -203,16 +203,17 @@ module shard_bank_crossbar
   // level banks
 
   // Stage M's and the dispatcher's banks are only known late, so nothing else writes while
-  // either may read. The writes come before stage I's read of an amend's new level, which
-  // waits instead.
+  // either may read. Stage I's read of an amend's new level comes before the queue's write
+  // in its bank, which waits instead, and after a finishing engine's write.
   logic [3:0] queue_bank;
+  logic [3:0] new_bank;
   logic       levels_busy;
 
   always_comb begin
     levels_busy = front_busy | dispatch_claim;
-    queue_bank = queue_banks;
-    for (int k = 0; k < 2; k++)
-      queue_fire[k] = queue_request[k] & ~levels_busy;
+    queue_bank = queue_request;
+    new_bank = front_new_read ? 4'(1) << front_new_index[1:0] : 4'b0;
+    queue_fire = queue_request & ~new_bank & {4{~levels_busy}};
   end
 
   // one engine finishes a level a cycle
@@ -240,26 +241,18 @@ module shard_bank_crossbar
         finished = finish_level[e];
     level_clear = (|finish_grant) & ~finished.valid;
     level_clear_index = finished.level;
-    level_write_busy = (levels_busy ? 4'b0 : queue_bank) | (((|finish_grant) & finished.valid) ? 4'(1) << finished.level[1:0] : 4'b0);
+    level_write_busy = ((|finish_grant) & finished.valid) ? 4'(1) << finished.level[1:0] : 4'b0;
   end
 
   // While stage M may read, it alone drives the level banks, so the late bank choice of
-  // its read only selects between two addresses. Write data follows the requests: the
-  // queue's two requests name different banks, and a finishing engine is granted only a
-  // bank that neither names.
+  // its read only selects between two addresses. Write data follows the requests: a
+  // finishing engine is granted only a bank in which the queue has no request.
   for (genvar b = 0; b < 4; b++) begin : g_level
     logic       other_ce;
     logic       other_we;
     logic [7:0] other_addr;
 
-    always_comb begin
-      if (queue_request[0] & (queue_entry[0].level[1:0] == 2'(b)))
-        level_wdata[b] = queue_entry[0].entry;
-      else if (queue_request[1] & (queue_entry[1].level[1:0] == 2'(b)))
-        level_wdata[b] = queue_entry[1].entry;
-      else
-        level_wdata[b] = finished.entry;
-    end
+    assign level_wdata[b] = queue_request[b] ? queue_entry[b].entry : finished.entry;
 
     always_comb begin
       other_ce = 1'b0;
@@ -268,14 +261,10 @@ module shard_bank_crossbar
       if (dispatch_read & (dispatch_index[1:0] == 2'(b))) begin
         other_ce = 1'b1;
         other_addr = dispatch_index[9:2];
-      end else if (queue_fire[0] & (queue_entry[0].level[1:0] == 2'(b))) begin
+      end else if (queue_fire[b]) begin
         other_ce = 1'b1;
         other_we = 1'b1;
-        other_addr = queue_entry[0].level[9:2];
-      end else if (queue_fire[1] & (queue_entry[1].level[1:0] == 2'(b))) begin
-        other_ce = 1'b1;
-        other_we = 1'b1;
-        other_addr = queue_entry[1].level[9:2];
+        other_addr = queue_entry[b].level[9:2];
       end else if ((|finish_grant) & finished.valid & (finished.level[1:0] == 2'(b))) begin
         other_ce = 1'b1;
         other_we = 1'b1;

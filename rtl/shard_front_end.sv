@@ -59,7 +59,7 @@ module shard_front_end
   output logic [1:0][LEVEL_W-1:0]          queue_lookup_level,
   input  logic [1:0]                       queue_hit,
   input  level_t [1:0]                     queue_entry,
-  input  logic [2:0]                       queue_count,
+  input  logic [3:0]                       queue_count,
 
   // stage U
   input  logic [LEVELS-1:0]                level_valid,
@@ -261,28 +261,33 @@ module shard_front_end
   assign u_kind = kind_of(u_valid, u_command.kind);
   assign kind = park_go ? park_kind : head_valid ? head_kind : fast_kind;
 
-  // room in the write structures for stage U's event and this one
+  // Room in the write structures for stage U's event and this one. An amend in stage U
+  // that stays on its level pushes that level alone.
+  logic       u_same_level;
+  logic [2:0] u_queue_need;
   logic [4:0] buffer_least;
   logic [2:0] buffer_fits;
   logic [4:0] queue_least;
   logic [2:0] queue_fits;
 
+  assign u_queue_need = (u_kind.amend & u_same_level) ? 3'b010 : u_kind.queue_need;
+
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       buffer_least[k] = (buffer_free >= 5'(2 * k));
-      queue_least[k] = (queue_count <= 3'(4 - k));
+      queue_least[k] = (queue_count <= 4'(LEVEL_QUEUE - k));
     end
     for (int j = 0; j < 3; j++) begin
       buffer_fits[j] = 1'b0;
       queue_fits[j] = 1'b0;
       for (int u = 0; u < 3; u++) begin
         buffer_fits[j] = buffer_fits[j] | (u_kind.buffer_need[u] & buffer_least[u + j]);
-        queue_fits[j] = queue_fits[j] | (u_kind.queue_need[u] & queue_least[u + j]);
+        queue_fits[j] = queue_fits[j] | (u_queue_need[u] & queue_least[u + j]);
       end
     end
   end
 
-  // an amend reads its new level in stage I, after any level write to that bank
+  // an amend reads its new level in stage I, after a finishing engine's write to that bank
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic source_ready(input kind_t source, input logic [1:0] new_bank,
                                         input logic [2:0] buffer_fit, input logic [2:0] queue_fit,
@@ -423,7 +428,7 @@ module shard_front_end
   logic [INSTR_W-1:0] write_instrument;
   logic               write_drained;
 
-  assign write_drained = ~m_valid & ~u_valid & buffer_idle & (queue_count == 3'd0);
+  assign write_drained = ~m_valid & ~u_valid & buffer_idle & (queue_count == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -847,7 +852,6 @@ module shard_front_end
   logic [1:0][31:0]              u_level_column;
   logic [3:0][3:0]               u_level_bank;
   logic [WAYS-1:0][LEVEL_W-1:0]  u_way_level;
-  logic                          u_same_level;
   logic                          u_in_ladder;
   logic                          u_accept;
   logic                          u_cancel;

@@ -1,7 +1,9 @@
-// Level write queue. Stage U pushes changed levels in order. The oldest entry, and the
-// second oldest when it sits in another bank, are written in cycles in which neither
-// stage M nor the dispatcher may read a level bank. Level data read by the front end is
-// merged with the newest entry for the same level, so a waiting entry is never missed.
+// Level write queue. Stage U pushes changed levels, and a push merges into the entry of
+// its level or takes a free one, so a level has at most one entry and entries may be
+// written in any order. Every bank writes its first entry in a cycle in which neither stage
+// M nor the dispatcher may read a level bank and stage I does not read that bank for an
+// amend's new level. Level data read by the front end is merged with the entry for the
+// same level or a newer push, so a waiting entry is never missed.
 module shard_level_queue
   import mbo_pkg::*;
   import shard_pkg::*;
@@ -14,14 +16,13 @@ module shard_level_queue
   input  logic [1:0][LEVEL_W-1:0] lookup_level,
   output logic [1:0]              lookup_hit,
   output level_t [1:0]            lookup_entry,
-  output logic [1:0]              write_request,
-  output level_change_t [1:0]     write_entry,
-  input  logic [1:0]              write_fire,
-  output logic [3:0]              write_banks,
-  output logic [2:0]              count
+  output logic [3:0]              write_request,
+  output level_change_t [3:0]     write_entry,
+  input  logic [3:0]              write_fire,
+  output logic [3:0]              count
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = LEVEL_QUEUE;
   localparam int STORED = $bits(level_t) - 17;
 
   typedef struct packed {
@@ -52,120 +53,100 @@ module shard_level_queue
     .q       (pushed_entry)
   );
 
-  // Forwarding from the newest matching entry, the pushes being newer than every entry. The
-  // compares run on registered levels, beside the bank read, and pick the entry one-hot.
+  // Forwarding: a push is newer than the entry of its level. The two pushes of one event
+  // name different levels, and the compares run on registered levels beside the bank read.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      logic [DEPTH+1:0]    match;
-      logic [DEPTH+1:0]    pick;
-      stored_t [DEPTH+1:0] source;
+      logic [DEPTH-1:0] match;
+      logic [1:0]       push_match;
+      stored_t          found;
+      stored_t          found_push;
+      found = '0;
+      found_push = '0;
       for (int i = 0; i < DEPTH; i++) begin
         match[i] = valid[i] & (stored[i].level == lookup_level[l]);
-        source[i] = stored[i];
+        found = found | (match[i] ? stored[i] : '0);
       end
       for (int p = 0; p < 2; p++) begin
-        match[DEPTH+p] = pushed[p] & (pushed_entry[p].level == lookup_level[l]);
-        source[DEPTH+p] = pushed_entry[p];
+        push_match[p] = pushed[p] & (pushed_entry[p].level == lookup_level[l]);
+        found_push = found_push | (push_match[p] ? pushed_entry[p] : '0);
       end
-      for (int k = 0; k < DEPTH + 2; k++) begin
-        logic newer;
-        newer = 1'b0;
-        for (int n = k + 1; n < DEPTH + 2; n++)
-          newer = newer | match[n];
-        pick[k] = match[k] & ~newer;
-      end
-      lookup_hit[l] = |match;
-      lookup_entry[l] = '0;
-      for (int k = 0; k < DEPTH + 2; k++)
-        if (pick[k])
-          lookup_entry[l] = lookup_entry[l] | level_t'({17'b0, source[k].entry});
+      lookup_hit[l] = (|match) | (|push_match);
+      lookup_entry[l] = level_t'({17'b0, (|push_match) ? found_push.entry : found.entry});
     end
   end
 
-  // write requests
-  assign write_request[0] = valid[0];
-  assign write_request[1] = valid[1] & (stored[1].level[1:0] != stored[0].level[1:0]);
-
-  // Banks the two requests name. The second entry needs no compare here: in the first
-  // entry's bank it adds nothing, since the first entry is valid whenever the second is.
-  always_comb begin
-    write_banks = '0;
-    for (int p = 0; p < 2; p++)
-      if (valid[p])
-        write_banks[stored[p].level[1:0]] = 1'b1;
-  end
-
-  for (genvar p = 0; p < 2; p++) begin : g_write
-    assign write_entry[p].valid = write_request[p];
-    assign write_entry[p].level = stored[p].level;
-    assign write_entry[p].entry = level_t'({17'b0, stored[p].entry});
-  end
-
-  // Compaction of the kept entries and the pushes. The queue is built for each number of
-  // entries written, from registers alone, and the late write grant picks one. The second
-  // entry is written only beside the first, so two written means the first two.
-  logic [2:0][DEPTH-1:0]    valid_shifted;
-  stored_t [2:0][DEPTH-1:0] stored_shifted;
-  logic [2:0][2:0]          count_shifted;
-  logic [DEPTH-1:0]         valid_next;
-  stored_t [DEPTH-1:0]      stored_next;
-  logic [2:0]               kept_count;
+  // one write a bank, its lowest entry
+  logic [3:0][DEPTH-1:0] write_pick;
+  logic [DEPTH-1:0]      written;
 
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      logic [DEPTH+1:0]    keep;
-      stored_t [DEPTH+1:0] candidate;
-      int position;
+    for (int b = 0; b < 4; b++) begin
+      logic taken;
+      taken = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        keep[i] = valid[i] & (i >= s);
-        candidate[i] = stored[i];
+        write_pick[b][i] = valid[i] & (stored[i].level[1:0] == 2'(b)) & ~taken;
+        taken = taken | (valid[i] & (stored[i].level[1:0] == 2'(b)));
       end
-      for (int p = 0; p < 2; p++) begin
-        keep[DEPTH+p] = pushed[p];
-        candidate[DEPTH+p] = pushed_entry[p];
-      end
-      valid_shifted[s] = '0;
-      stored_shifted[s] = stored;
-      position = 0;
-      for (int i = 0; i < DEPTH + 2; i++) begin
-        if (keep[i] && position < DEPTH) begin
-          valid_shifted[s][position] = 1'b1;
-          stored_shifted[s][position] = candidate[i];
-          position = position + 1;
+      write_request[b] = taken;
+      write_entry[b] = '0;
+      write_entry[b].valid = taken;
+      for (int i = 0; i < DEPTH; i++)
+        if (write_pick[b][i]) begin
+          write_entry[b].level = write_entry[b].level | stored[i].level;
+          write_entry[b].entry = write_entry[b].entry | level_t'({17'b0, stored[i].entry});
         end
-      end
-      count_shifted[s] = 3'(position);
     end
   end
 
   always_comb begin
-    if (write_fire[1]) begin
-      valid_next = valid_shifted[2];
-      stored_next = stored_shifted[2];
-      kept_count = count_shifted[2];
-    end else if (write_fire[0]) begin
-      valid_next = valid_shifted[1];
-      stored_next = stored_shifted[1];
-      kept_count = count_shifted[1];
-    end else begin
-      valid_next = valid_shifted[0];
-      stored_next = stored_shifted[0];
-      kept_count = count_shifted[0];
+    for (int i = 0; i < DEPTH; i++) begin
+      written[i] = 1'b0;
+      for (int b = 0; b < 4; b++)
+        written[i] = written[i] | (write_pick[b][i] & write_fire[b]);
     end
   end
 
-  // The clocks open whenever the queue may move, which is known from registers. An entry
-  // that does not move is loaded with its own value.
-  logic moving;
+  // Pushes land a cycle after stage U: each merges into the entry of its level, else the
+  // first allocating push takes the lowest free entry and the second the next one. An entry
+  // written in the same cycle as a push merges into it stays for another write. Entries
+  // written in this cycle are not yet free, which keeps the write grants off the choice.
+  logic [1:0][DEPTH-1:0] target;
 
-  assign moving = (|pushed) | (|write_request);
+  always_comb begin
+    logic [1:0][DEPTH-1:0] same;
+    logic                  first_allocates;
+    logic [DEPTH-1:0]      first_free;
+    logic [DEPTH-1:0]      second_free;
+    logic                  seen_first;
+    logic                  seen_second;
+    seen_first = 1'b0;
+    seen_second = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first_free[i] = ~valid[i] & ~seen_first;
+      second_free[i] = ~valid[i] & seen_first & ~seen_second;
+      seen_second = seen_second | (~valid[i] & seen_first);
+      seen_first = seen_first | ~valid[i];
+    end
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < DEPTH; i++)
+        same[p][i] = valid[i] & (stored[i].level == pushed_entry[p].level);
+    first_allocates = pushed[0] & ~(|same[0]);
+    target[0] = pushed[0] ? ((|same[0]) ? same[0] : first_free) : '0;
+    target[1] = pushed[1] ? ((|same[1]) ? same[1] : first_allocates ? second_free : first_free) : '0;
+  end
 
+  logic [DEPTH-1:0] valid_next;
+
+  assign valid_next = (valid & ~written) | target[0] | target[1];
+
+  // entries change only when a push lands, which a register tells
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     shard_register #(.WIDTH($bits(stored_t))) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (moving),
-      .d       (stored_next[i]),
+      .enable  (|pushed),
+      .d       (target[1][i] ? pushed_entry[1] : target[0][i] ? pushed_entry[0] : stored[i]),
       .q       (stored[i])
     );
   end
@@ -177,18 +158,27 @@ module shard_level_queue
       valid <= valid_next;
   end
 
-  // Entries, counted ahead for the front end's issue check. The count of the kept entries is
-  // ready early, and the late pushes of stage U only pick one of three sums.
+  // Entries and pushes, counted ahead for the front end's issue check. Every push counts as
+  // a new entry and this cycle's writes are not taken off, so the count is never low; the
+  // writes go in cycles in which stage M is empty, and the count is up to date again in the
+  // next issue cycle. The late pushes of stage U only pick one of three sums.
+  logic [3:0] held_count;
+
+  always_comb begin
+    held_count = 4'(pushed[0]) + 4'(pushed[1]);
+    for (int i = 0; i < DEPTH; i++)
+      held_count = held_count + 4'(valid[i]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       count <= '0;
     else if (push[0].valid & push[1].valid)
-      count <= kept_count + 3'd2;
+      count <= held_count + 4'd2;
     else if (push[0].valid | push[1].valid)
-      count <= kept_count + 3'd1;
+      count <= held_count + 4'd1;
     else
-      count <= kept_count;
+      count <= held_count;
   end
 
 endmodule

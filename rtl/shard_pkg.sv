@@ -8,6 +8,7 @@ package shard_pkg;
   localparam int SLOTS = 128;
   localparam int SLOT_W = 7;
   localparam int BANK_SLOT_W = 11;
+  localparam int LEVEL_QUEUE = 8;
 
   // A pointer with bit 11 clear names a bank slot (bits 10:8 bank, 7:0 address),
   // with bit 11 set a stash entry (bits 4:0).

@@ -101,8 +101,10 @@ tail record needs no bank read; the accept-only run (`make accept-rate`),
 which failed before it, passes. Since then the record write buffer writes
 every bank in a cycle instead of one bank of each parity, so that accepts
 alone keep the shard at 500 events per 1,000 cycles over 1 to 16 levels and
-on identifiers 255 apart (a probe outside the bench). This RTL has no layout
-yet.
+on identifiers 255 apart, and the level write queue holds a level once,
+writes every bank in a cycle and gives way to an amend's new-level read, so
+that amends that keep their level reach 500 too (a probe outside the bench).
+This RTL has no layout yet.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
