@@ -163,9 +163,8 @@ stand in `signoff/pending` with their figures):
   drain their buffers faster than the sequencer can fill them.
 - Size: the shard synthesizes to 134,731 cells, over the plan's 71,000.
 - Weaknesses found by reasoning, probes or review and listed with their
-  cause: the 30-bit arrival count wraps after 2^30 joins (R19); identifiers
-  that step by 2^j - 1 or 2^j + 1 (255, 257) keep one record bank for up to
-  2^j ids; the reorder buffer's step past a level's last slot and its
+  cause: the 30-bit arrival count wraps after 2^30 joins (R19); the reorder
+  buffer's step past a level's last slot and its
   one-cycle beat wait are not in the ordering model; the front end's
   sweep-start assumptions have no assertion; several bench cases reach
   their states through exact counts or the RTL's present arbitration; the
