@@ -197,15 +197,18 @@ accept of the previous paragraph adds two more during a sweep):
 Condition                          Reason
 =================================  ===========================================================
 no event issued in ``t-1``         stage M of this event must follow stage U of the last one
-its banks claimed                  a claim that fails two cycles in a row is dropped for one
-                                   cycle, so that the write buffer and the engines can drain
+its banks claimed                  no claim is made while the write structures lack room for
+                                   the event, and a claim that fails two cycles in a row is
+                                   dropped for one cycle, so that the write buffer and the
+                                   engines can drain
 not for an instrument under walk,  events of an instrument whose level an engine walks
 and not the parked order           wait for the walk (see below)
 a reorder buffer slot              one ticket and one slot, never the last free slot unless no
                                    unfinished ticket is ahead
-record write buffer room           free entries, less those the change register will take, at
-                                   least the most that stage U's event and this one can take:
-                                   2 for an accept or cancel, 4 for an amend
+record write buffer room           free entries (an entry whose write goes out counts as free),
+                                   less those the change register will take, at least the most
+                                   that stage U's event and this one can take: 2 for an accept
+                                   or cancel, 4 for an amend
 level write queue room             entries and pushes, plus the most that stage U's event and
                                    this one can push, at most 8 (2 for an amend, except 1 for
                                    one in stage U that stays on its level)

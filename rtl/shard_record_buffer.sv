@@ -552,11 +552,11 @@ module shard_record_buffer
 
   assign idle = ~(|dirty) & ~(|change_valid);
 
-  // Free entries: those that owe no write. The count is registered from the entries and the change register, and
-  // the changes that have entered the change register since are taken off on the way out,
-  // so stage U's late changes never reach the count's register. Counting each change as a
-  // new entry is conservative, since some merge into an existing one, and entries freed
-  // this cycle still count as used, which keeps the count off the bank arbitration.
+  // Free entries: those that owe no write. The count is registered from the entries and the
+  // change register, and the changes that have entered the change register since are taken
+  // off on the way out, so stage U's late changes never reach the count's register. An entry
+  // whose write goes out in this cycle counts as free, and a change that lands in it then
+  // counts as a new entry, as every change does, since some merge into an existing one.
   logic [4:0] free_held;
   logic [4:0] free_next;
   logic [2:0] change_entries;
@@ -564,7 +564,7 @@ module shard_record_buffer
   always_comb begin
     free_next = 5'(ENTRIES);
     for (int i = 0; i < ENTRIES; i++)
-      free_next = free_next - 5'(dirty[i]);
+      free_next = free_next - 5'(dirty[i] && !writing[i]);
     change_entries = '0;
     for (int c = 0; c < 4; c++)
       change_entries = change_entries + 3'(change[c].valid && !change[c].discard);
