@@ -197,10 +197,10 @@ accept of the previous paragraph adds two more during a sweep):
 Condition                          Reason
 =================================  ===========================================================
 no event issued in ``t-1``         stage M of this event must follow stage U of the last one
-its banks claimed                  no claim is made while the write structures lack room for
-                                   the event, and a claim that fails two cycles in a row is
-                                   dropped for one cycle, so that the write buffer and the
-                                   engines can drain
+its banks claimed                  no claim is made in the cycle after the candidate lacked
+                                   room in the write structures, and a claim that fails two
+                                   cycles in a row is dropped for one cycle, so that the write
+                                   buffer and the engines can drain
 not for an instrument under walk,  events of an instrument whose level an engine walks
 and not the parked order           wait for the walk (see below)
 a reorder buffer slot              one ticket and one slot, never the last free slot unless no

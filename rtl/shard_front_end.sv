@@ -387,17 +387,25 @@ module shard_front_end
   // The banks of a registered candidate are claimed before the issue decision, so that
   // the buffer and the engines arbitrate against registers. A claim that fails twice in
   // a row is dropped for one cycle, which lets them drain whatever the candidate waits for.
-  // No claim is made while the write structures lack room, since the claimed banks would
-  // hold back the very writes that the candidate waits for.
+  // A candidate that lacked room in the write structures claims nothing in the next cycle,
+  // since its banks would hold back the very writes that it waits for. The flag is a
+  // register, so the room arithmetic stays off the bank addresses.
   logic claim;
   logic claim_skip;
-  logic park_room;
-  logic head_room;
+  logic room_short;
 
-  assign park_room = (|(park_kind.buffer_need & buffer_fits)) & (|(park_kind.queue_need & queue_fits));
-  assign head_room = (|(head_kind.buffer_need & buffer_fits)) & (|(head_kind.queue_need & queue_fits));
-  assign claim = (park_go ? park_kind.lookup & park_room : head_valid & head_kind.lookup & head_room) & ~m_valid
-                 & ~claim_skip & ~dispatcher_busy & ~purge_hold;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      room_short <= 1'b0;
+    else if (park_go)
+      room_short <= ~(|(park_kind.buffer_need & buffer_fits)) | ~(|(park_kind.queue_need & queue_fits));
+    else
+      room_short <= head_valid & head_kind.lookup
+                    & (~(|(head_kind.buffer_need & buffer_fits)) | ~(|(head_kind.queue_need & queue_fits)));
+  end
+
+  assign claim = (park_go ? park_kind.lookup : head_valid & head_kind.lookup) & ~m_valid & ~claim_skip & ~room_short
+                 & ~dispatcher_busy & ~purge_hold;
 
   always_comb begin
     way_claim = '0;

@@ -285,12 +285,12 @@ module shard_record_buffer
     // entry j comes before entry i when it lies at or after the pointer and i does not,
     // or both lie on the same side and j has the lower index
     for (int i = 0; i < ENTRIES; i++) begin
-      logic [3:0] seen;
+      logic [PLACE_W-1:0] seen;
       seen = '0;
       for (int j = 0; j < ENTRIES; j++)
         if ((j != i) & free[j] & ((after_place[j] & ~after_place[i]) | ((after_place[j] == after_place[i]) & (j < i))))
-          seen = seen + 4'd1;
-      free_rank[i] = (seen > 4'd4) ? 3'd4 : seen[2:0];
+          seen = seen + 1'b1;
+      free_rank[i] = (seen > 4) ? 3'd4 : seen[2:0];
     end
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < ENTRIES; i++)
