@@ -169,7 +169,7 @@ or two lots), with any number of idle cycles between them.
      - 3 (two of instrument X, one of Y)
      - 1,024
    * - record write buffer
-     - 4 entries, no clean copies
+     - 8 entries, no clean copies
      - 16 entries, clean copies of written records
    * - level write queue
      - 4 entries, one per level
@@ -210,8 +210,10 @@ The cover points include every hazard of the specification: two events for
 one order in consecutive slots, two cancels of neighbouring records, an
 amend that moves an order to a level under sweep, a cancel that takes its
 record's pointers from the write buffer, a fill that starts beside writes of
-the other instrument, and the unlink of a head whose
-previous slot was retired by a fill and reused by another order.
+the other instrument, the unlink of a head whose
+previous slot was retired by a fill and reused by another order, a push that
+replaces the queue entry of its level, and a queue write past an entry whose
+level is being read.
 
 Removing any one bypass (the buffer merge in stage M, the queue merge in
 stage U, the amend's queue merge in stage M), or letting the queue write a
@@ -224,20 +226,20 @@ ordering model covers them), stage O and the output bypass, purges and
 configuration packets, more than one engine, and the crossbar, so an engine
 and the front end never delay each other. The buffer writes as soon as it
 may, a write in every bank and two reads a cycle in banks that no stage or
-engine uses in that cycle, instead of choosing them a cycle ahead.
+engine uses in that cycle, instead of choosing them a cycle ahead. The queue
+writes, as in the design, only in cycles in which stage M is empty, and then
+every entry whose level nothing reads. Its buffer has 8 entries rather than
+4, because with 4 an amend could never issue beside an event in stage U, and
+the queue's merges and out-of-order writes were then never reached.
 
 Results
 -------
 
 The table gives the last ``make model`` run (``model/results.txt``), made
-with 4 threads and a limit of 1,200 seconds (``make model THREADS=4
-LIMIT=1200``) after fills began to overlap sweeps of the other instrument.
-With 8 threads, over the runs made while the models were written and before
-that change, ``ordering`` took 190 to 215 s and ``shard_pipeline`` 115 to
-185 s. Both now visit about a quarter more states, so with 8 threads they
-may come close to the 300-second limit; that has not been tried. The
-variants stop at their first error, so their state counts change from run to
-run.
+with 3 threads and a limit of 1,500 seconds (``make model THREADS=3
+LIMIT=1500``). Both models take more than the default limit of 300 seconds
+at these thread counts; a run at 8 threads has not been tried. The variants
+stop at their first error, so their state counts change from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -249,19 +251,19 @@ run.
      - Result
    * - ``ordering``
      - 28,450,435
-     - 469 s
+     - 539 s
      - no error, every cover point reached
    * - ``ordering_first_plan``
-     - 88,180
-     - 1 s
+     - 230,262
+     - 3 s
      - deadlock, as expected
    * - ``shard_pipeline``
-     - 29,772,470
-     - 303 s
+     - 42,604,084
+     - 604 s
      - no error, every cover point reached
    * - ``shard_pipeline_stale_prev``
-     - 176,860
-     - 2 s
+     - 117,620
+     - 0 s
      - level differs from the book, as expected
 
 Findings

@@ -6,7 +6,7 @@ const
   LEVELS: 3;
   EVENTS: 5;
   BOOKS: 4;
-  BUFFER: 4;
+  BUFFER: 8;
   QUEUE: 4;
   PRIO_MAX: 7;
   WAIT_LIMIT: 24;
@@ -331,6 +331,7 @@ begin
     if i < queue_count then
       if queue[i].level = l then
         assert !found "two queue entries for one level";
+        cover "push replaces the queue entry of its level" true;
         found := true;
         queue[i].data := d;
       end;
@@ -745,8 +746,10 @@ var
   u_level: level_r;
   writes_drained: boolean;
   written_clear: boolean;
+  m_busy: boolean;
 begin
   writes_drained := !stage_m.busy & !stage_u.busy & buffer_count = 0 & queue_count = 0;
+  m_busy := stage_m.busy;
   valid_next := record_valid;
   level_next := level_valid;
   for x: slot_t do record_read[x] := false; end;
@@ -980,11 +983,14 @@ begin
     end;
   end;
 
-  -- level write queue: every entry in a bank that no stage or engine reads, in
-  -- any order
+  -- level write queue: in a cycle in which stage M is empty, every entry in a
+  -- bank that no stage or engine reads, in any order
   q := 0;
-  while q < queue_count do
+  while q < queue_count & !m_busy do
     if !level_read[queue[q].level] then
+      if q > 0 then
+        cover "write queue writes past an entry whose level is read" true;
+      end;
       level_bank[queue[q].level] := queue[q].data;
       queue_remove(q);
     else
