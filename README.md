@@ -103,8 +103,10 @@ every bank in a cycle instead of one bank of each parity, so that accepts
 alone keep the shard at 500 events per 1,000 cycles over 1 to 16 levels and
 on identifiers 255 apart, and the level write queue holds a level once,
 writes every bank in a cycle and gives way to an amend's new-level read, so
-that amends that keep their level reach 500 too (a probe outside the bench).
-This RTL has no layout yet.
+that amends that keep their level and cancels reach 500 too (a probe outside
+the bench). Amends that move orders between levels still miss (open item
+`amend_move_rate`). This RTL synthesizes to 146,366 cells and has no layout
+yet.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
@@ -161,7 +163,12 @@ stand in `signoff/pending` with their figures):
 - The power window of the workload holds the peak (every shard's engines
   busy, both feeds streaming) for 108 cycles only, since the feeds then
   drain their buffers faster than the sequencer can fill them.
-- Size: the shard synthesizes to 134,731 cells, over the plan's 71,000.
+- Size: the shard synthesizes to 134,731 cells in the tenth pass's layout
+  and to 146,366 in the present RTL, over the plan's 71,000.
+- Amends that move orders between four levels of a book of 400 orders reach
+  309 to 328 events per 1,000 cycles, and a mix with a third of them 485 to
+  489, against 500 (`amend_move_rate`): most records of a sparse table lie in
+  way 0, whose two banks then carry about six accesses for each move.
 - Weaknesses found by reasoning, probes or review and listed with their
   cause: the 30-bit arrival count wraps after 2^30 joins (R19); the reorder
   buffer's step past a level's last slot and its
