@@ -24,7 +24,8 @@ level valid and side bits         flip-flops  two bits per level
 record write buffer               flip-flops  16 entries, pending record writes or clean
                                               copies, at most one per slot, and a change
                                               register
-level write queue                 flip-flops  4 pending level writes in order, and a push register
+level write queue                 flip-flops  8 pending level writes, at most one per level, and
+                                              a push register
 reorder buffer tickets            flip-flops  8 tickets, one per event or swept level
 ================================  ==========  ================================================
 
@@ -90,10 +91,16 @@ update sets only its next or previous pointer, and a cancel marks the freed
 slot. In the next cycle each change is merged into the entry of its slot, the
 newer field winning, or takes a free entry; a freed slot's entry is dropped.
 An entry with only pointer fields first reads its slot and merges the bank
-data under its own fields, and then writes the whole record. The buffer has
-two ports, each serving the four banks of one parity with one write and one read in another
-bank a cycle. Ports are chosen a cycle ahead, check their entry again when
-they fire, and fire only in banks that stage I has not claimed.
+data under its own fields, and then writes the whole record. Every bank can
+take one write from the buffer a cycle, and two read ports serve the banks
+that have a read waiting but no write, the lowest such bank and the highest.
+The choices are made a cycle ahead from registers, leave out the entries
+whose write or read goes out in that cycle, check their entry again when they
+fire, and fire only in banks that stage I has not claimed. A bank whose
+choice meets a claim waits a cycle, and the other banks go on. The buffer
+must be able to write several banks of one parity at once, because records of
+identifiers that keep one parity (for example 255 apart) all lie in banks of
+that parity, and the lookups claim the banks of the same parity.
 
 A written entry stays as a clean copy of its slot's record until its place
 is taken. A later change of that slot merges into the copy, which is whole,
@@ -143,15 +150,23 @@ Level writes
 ~~~~~~~~~~~~
 
 Stage U pushes each changed level into the push register of the level write
-queue: one level for an accept or cancel, and one or two for an amend. A level
-that becomes empty is not written, because its valid bit clears and the next
-accept there starts from a fresh entry with arrival count 0. In the next
-cycle the pushes join the queue behind its entries. The queue writes its
-oldest entry, and also the second oldest when that is in another bank, in any
-cycle in which neither stage M nor the dispatcher may read a level bank.
+queue: one level for an accept or cancel, one for an amend that stays on its
+level, and one or two for an amend that moves. A level that becomes empty is
+not written, because its valid bit clears and the next accept there starts
+from a fresh entry with arrival count 0. In the next cycle each push replaces
+the entry of its level, or takes a free entry, so the queue holds a level at
+most once and its entries may be written in any order. Every bank writes one
+of its entries in any cycle in which neither stage M nor the dispatcher may
+read a level bank. The bank that stage I reads for an amend's new level in
+that cycle is left out, and its entry waits for the next such cycle.
 
-Level data is merged with the queue in the cycle it arrives: the newest entry
-or push for the same level replaces the bank data. The compares run on the
+In steady traffic these are the issue cycles, one in two. An amend that moves
+between two of four levels, one level in each bank, pushes two levels, and
+the next amend's new-level read takes one bank, so three banks are free to
+write them.
+
+Level data is merged with the queue in the cycle it arrives: the push for the
+same level, else its entry, replaces the bank data. The compares run on the
 registered level index while the bank is read. A level whose valid bit is
 clear is taken as empty whatever the bank holds.
 
@@ -182,18 +197,23 @@ accept of the previous paragraph adds two more during a sweep):
 Condition                          Reason
 =================================  ===========================================================
 no event issued in ``t-1``         stage M of this event must follow stage U of the last one
-its banks claimed                  a claim that fails two cycles in a row is dropped for one
-                                   cycle, so that the write buffer and the engines can drain
+its banks claimed                  no claim is made in the cycle after the candidate lacked
+                                   room in the write structures, and a claim that fails two
+                                   cycles in a row is dropped for one cycle, so that the write
+                                   buffer and the engines can drain
 not for an instrument under walk,  events of an instrument whose level an engine walks
 and not the parked order           wait for the walk (see below)
 a reorder buffer slot              one ticket and one slot, never the last free slot unless no
                                    unfinished ticket is ahead
-record write buffer room           free entries, less those the change register will take, at
-                                   least the most that stage U's event and this one can take:
-                                   2 for an accept or cancel, 4 for an amend
+record write buffer room           free entries (an entry whose write goes out counts as free),
+                                   less those the change register will take, at least the most
+                                   that stage U's event and this one can take: 2 for an accept
+                                   or cancel, 4 for an amend
 level write queue room             entries and pushes, plus the most that stage U's event and
-                                   this one can push, at most 4
-new level bank not being written   an amend reads its new level in stage I
+                                   this one can push, at most 8 (2 for an amend, except 1 for
+                                   one in stage U that stays on its level)
+new level bank not being written   an amend reads its new level in stage I, which the queue
+by an engine                       makes way for but an engine's write-back does not
 dispatcher idle                    its tickets must all be taken before a later event's
 no purge walking                   another ladder may cover the levels that it still clears
 =================================  ===========================================================

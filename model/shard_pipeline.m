@@ -6,7 +6,7 @@ const
   LEVELS: 3;
   EVENTS: 5;
   BOOKS: 4;
-  BUFFER: 4;
+  BUFFER: 8;
   QUEUE: 4;
   PRIO_MAX: 7;
   WAIT_LIMIT: 24;
@@ -321,12 +321,28 @@ begin
   buffer_put(x, false, false, true, d);
 end;
 
+-- a push replaces the entry of its level, so the queue holds a level once
 procedure queue_push(l: level_t; d: level_r);
+var
+  found: boolean;
 begin
-  assert queue_count < QUEUE "level write queue entry written while held";
-  queue[queue_count].level := l;
-  queue[queue_count].data := d;
-  queue_count := queue_count + 1;
+  found := false;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].level = l then
+        assert !found "two queue entries for one level";
+        cover "push replaces the queue entry of its level" true;
+        found := true;
+        queue[i].data := d;
+      end;
+    end;
+  end;
+  if !found then
+    assert queue_count < QUEUE "level write queue entry written while held";
+    queue[queue_count].level := l;
+    queue[queue_count].data := d;
+    queue_count := queue_count + 1;
+  end;
 end;
 
 procedure buffer_remove(k: buffer_index_t);
@@ -340,10 +356,10 @@ begin
   buffer_count := buffer_count - 1;
 end;
 
-procedure queue_remove_first();
+procedure queue_remove(k: queue_index_t);
 begin
   for i: queue_index_t do
-    if i + 1 < queue_count then
+    if i >= k & i + 1 < queue_count then
       queue[i] := queue[i + 1];
     end;
   end;
@@ -673,6 +689,15 @@ begin
   return 1;
 end;
 
+-- stage U knows whether its amend stays on its level, and then it pushes that level alone
+function stage_u_pushes(): 0..2;
+begin
+  if stage_u.ev.kind = AMEND & stage_u.found then
+    if stage_u.read_level = stage_u.ev.level then return 1; end;
+  end;
+  return queue_need(stage_u.ev);
+end;
+
 function room(e: event_r): boolean;
 var
   held: 0..12;
@@ -686,7 +711,7 @@ begin
   end;
   if stage_u.busy then
     held := held + buffer_need(stage_u.ev);
-    pushes := pushes + queue_need(stage_u.ev);
+    pushes := pushes + stage_u_pushes();
   end;
   return BUFFER - buffer_count >= held & queue_count + pushes <= QUEUE;
 end;
@@ -713,17 +738,18 @@ var
   next_u: stage_u_r;
   e: event_r;
   r: record_r;
-  writes: 0..2;
   reads: 0..2;
   k: buffer_count_t;
-  first_bank: level_t;
+  q: queue_count_t;
   engine_write: boolean;
   wait: boolean;
   u_level: level_r;
   writes_drained: boolean;
   written_clear: boolean;
+  m_busy: boolean;
 begin
   writes_drained := !stage_m.busy & !stage_u.busy & buffer_count = 0 & queue_count = 0;
+  m_busy := stage_m.busy;
   valid_next := record_valid;
   level_next := level_valid;
   for x: slot_t do record_read[x] := false; end;
@@ -930,16 +956,14 @@ begin
     end;
   end;
 
-  -- record write buffer: two writes and two reads a cycle in banks that
-  -- no stage or engine uses in this cycle
-  writes := 0;
+  -- record write buffer: a write in every bank and two reads a cycle in banks
+  -- that no stage or engine uses in this cycle
   k := 0;
   while k < buffer_count do
-    if writes < 2 & buffer[k].whole & !record_read[buffer[k].slot] then
+    if buffer[k].whole & !record_read[buffer[k].slot] then
       record_bank[buffer[k].slot] := buffer[k].data;
       record_read[buffer[k].slot] := true;
       buffer_remove(k);
-      writes := writes + 1;
     else
       k := k + 1;
     end;
@@ -959,18 +983,18 @@ begin
     end;
   end;
 
-  -- level write queue: the oldest entry, and the next one if in another bank
-  if queue_count > 0 then
-    if !level_read[queue[0].level] then
-      first_bank := queue[0].level;
-      level_bank[queue[0].level] := queue[0].data;
-      queue_remove_first();
-      if queue_count > 0 then
-        if queue[0].level != first_bank & !level_read[queue[0].level] then
-          level_bank[queue[0].level] := queue[0].data;
-          queue_remove_first();
-        end;
+  -- level write queue: in a cycle in which stage M is empty, every entry in a
+  -- bank that no stage or engine reads, in any order
+  q := 0;
+  while q < queue_count & !m_busy do
+    if !level_read[queue[q].level] then
+      if q > 0 then
+        cover "write queue writes past an entry whose level is read" true;
       end;
+      level_bank[queue[q].level] := queue[q].data;
+      queue_remove(q);
+    else
+      q := q + 1;
     end;
   end;
 

@@ -141,7 +141,7 @@ module mbo_shard
   logic [1:0][LEVEL_W-1:0]          queue_lookup_level;
   logic [1:0]                       queue_hit;
   level_t [1:0]                     queue_entry;
-  logic [2:0]                       queue_count;
+  logic [3:0]                       queue_count;
   logic                             hint_valid;
   pointer_t [1:0]                   hint_pointer;
   logic                             set_valid;
@@ -344,10 +344,10 @@ module mbo_shard
   logic [1:0]                  buffer_read_request;
   logic [1:0][BANK_SLOT_W-1:0] buffer_read_slot;
   logic [1:0]                  buffer_read_fire;
-  logic [1:0]                  buffer_write_request;
-  logic [1:0][BANK_SLOT_W-1:0] buffer_write_slot;
-  record_t [1:0]               buffer_write_data;
-  logic [1:0]                  buffer_write_fire;
+  logic [7:0]                  buffer_write_request;
+  logic [7:0][7:0]             buffer_write_address;
+  record_t [7:0]               buffer_write_data;
+  logic [7:0]                  buffer_write_fire;
   logic                        engine_bank_write;
 
   shard_record_buffer #(.ENTRIES(BUFFER_ENTRIES)) u_buffer (
@@ -366,7 +366,7 @@ module mbo_shard
     .read_fire     (buffer_read_fire),
     .bank_rdata    (record_rdata),
     .write_request (buffer_write_request),
-    .write_slot    (buffer_write_slot),
+    .write_address (buffer_write_address),
     .write_data    (buffer_write_data),
     .write_fire    (buffer_write_fire),
     .engine_bank_write (engine_bank_write),
@@ -374,10 +374,9 @@ module mbo_shard
     .idle          (buffer_idle)
   );
 
-  logic [1:0]          queue_request;
-  level_change_t [1:0] queue_write;
-  logic [1:0]          queue_fire;
-  logic [3:0]          queue_banks;
+  logic [3:0]          queue_request;
+  level_change_t [3:0] queue_write;
+  logic [3:0]          queue_fire;
 
   shard_level_queue u_level_queue (
     .clk           (clk),
@@ -391,7 +390,6 @@ module mbo_shard
     .write_request (queue_request),
     .write_entry   (queue_write),
     .write_fire    (queue_fire),
-    .write_banks   (queue_banks),
     .count         (queue_count)
   );
 
@@ -530,7 +528,7 @@ module mbo_shard
     .buffer_read_slot     (buffer_read_slot),
     .buffer_read_fire     (buffer_read_fire),
     .buffer_write_request (buffer_write_request),
-    .buffer_write_slot    (buffer_write_slot),
+    .buffer_write_address (buffer_write_address),
     .buffer_write_data    (buffer_write_data),
     .buffer_write_fire    (buffer_write_fire),
     .head_read            (head_read),
@@ -558,7 +556,6 @@ module mbo_shard
     .front_busy           (front_busy),
     .queue_request        (queue_request),
     .queue_entry          (queue_write),
-    .queue_banks          (queue_banks),
     .queue_fire           (queue_fire),
     .dispatch_read        (dispatch_read),
     .dispatch_claim       (dispatch_claim),

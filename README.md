@@ -29,8 +29,9 @@ misses by far more. The misses are listed below and in `signoff/pending`.
 The figures come from the tenth pass (record in
 `runs/2026-12-23-tenth-pass.rst`): the shard of run shard-br and the top of
 run top-db on shard-br's views, both the layout of commit `ab84dcd`
-(`runs/runs.csv`). Later commits change only documents, open items and
-the shard's power figure in the top's sign-off settings. Flow timing is at SS
+(`runs/runs.csv`). Later commits change documents, open items, the shard's
+power figure in the top's sign-off settings and the shard's write-back
+structures in RTL, which no layout has yet. Flow timing is at SS
 with the platform's extraction rules, 5% derates and 25 ps of setup
 uncertainty; SRAM arcs rest on their typical-only model. The sign-off
 command's figures come from its runs on those builds (below);
@@ -99,7 +100,14 @@ one more: accepts alone over a few levels filled the record write buffer
 faster than it drained, and the buffer now keeps written records as clean
 copies at 16 entries (`ab84dcd`), so that a pointer change of a level's old
 tail record needs no bank read; the accept-only run (`make accept-rate`),
-which failed before it, passes.
+which failed before it, passes. Since then the record write buffer writes
+every bank in a cycle instead of one bank of each parity, so that accepts
+alone keep the shard at 500 events per 1,000 cycles over 1 to 16 levels and
+on identifiers 255 apart, and the level write queue holds a level once,
+writes every bank in a cycle and gives way to an amend's new-level read, so
+that amends that keep their level and cancels reach 500 too (`make
+accept-levels`, `make amend-rate`). Amends that move orders between levels
+still miss (`make amend-rate`, listed).
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), both Murphi models (`doc/models.rst`), the
@@ -156,24 +164,22 @@ stand in `signoff/pending` with their figures):
 - The power window of the workload holds the peak (every shard's engines
   busy, both feeds streaming) for 108 cycles only, since the feeds then
   drain their buffers faster than the sequencer can fill them.
-- Size: the shard synthesizes to 134,731 cells, over the plan's 71,000.
-- The shard's event rate misses the interface's 500 events per 1,000 cycles
-  on amends and cancels over a book at rest (177 to 441, `make amend-rate`)
-  and on 10 of 21 draws of accepts alone over other level counts and id
-  draws (404 to 499, `make accept-levels`). The record write buffer runs out
-  of free entries in the amend runs.
+- Size: the shard synthesizes to 146,366 cells, over the plan's 71,000.
+- Amends that move orders between levels of a book at rest reach 323
+  events per 1,000 cycles, and 307 when both levels lie in one level bank,
+  and a mix of moves, amends in place, accepts and cancels 493, against the
+  interface's 500 (`make amend-rate`, listed): most records of a sparse table
+  lie in way 0, whose two banks carry about six accesses for each move while
+  the lookups claim one of them in every issue cycle.
 - The assertions on the record write buffer and the level write queue
   (`tb/shard_checks.sv`) run only in the coverage build, since sign-off's
   design check rejects a bench that binds into the design, and the mutants
   check runs a flattened netlist of the shard, where they find no module.
   Applied by hand to the RTL, the write buffer's surviving mutant of the
-  order of free entries fails them on the amend-rate run alone, and the
-  level write queue's inverted compare of its third entry on the
-  model_cases run. No run fills the queue to its room bound.
+  order of free entries fails them on the amend-rate run alone.
 - Weaknesses found by reasoning, probes or review and listed with their
-  cause: the 30-bit arrival count wraps after 2^30 joins (R19); identifiers
-  that step by 2^j - 1 or 2^j + 1 (255, 257) keep one record bank for up to
-  2^j ids; the reorder buffer's step past a level's last slot and its
+  cause: the 30-bit arrival count wraps after 2^30 joins (R19); the reorder
+  buffer's step past a level's last slot and its
   one-cycle beat wait are not in the ordering model; the front end's
   sweep-start assumptions have no assertion; several bench cases reach
   their states through exact counts or the RTL's present arbitration; the
@@ -183,9 +189,8 @@ stand in `signoff/pending` with their figures):
   reports on a run that ends in BENCH FAIL without failing itself; the
   pipeline model has no clean copies in its write buffer, whose drop on an
   engine's bank write rests on the engines being the only other writers in
-  operation; the accept-only run's margin (488 with 12 entries, 500 with
-  16) is measured on one draw of each id kind, outside the runs that the
-  mutants check repeats.
+  operation; the accept-only run stays outside the runs that the mutants
+  check repeats.
 - The top's shift mode gives `rst_n` no input delay, where the integration
   notes give 2.5 ns.
 
