@@ -30,3 +30,11 @@ proc hook_eco_routed {level rules} {
     repair_routed_timing -rounds 3 -hold_margin 0 -extract_args [list -ext_model_file $rules]
     filler_placement {FILLER* DECAP*}
 }
+
+# Before the route: nets that go first and keep to a length, given as name
+# and length in microns.
+proc hook_route_first {level nets} {
+    foreach {name length} $nets {
+        set_net_routing -max_length $length [get_nets $name]
+    }
+}
