@@ -21,7 +21,7 @@ TOP_SDC = $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/modes/*.
 
 .PHONY: all synth-shard synth-top floorplan-shard floorplan-top pdn-shard pdn-top \
 	place-shard place-top abstract-shard bumps check-shard check-top slvt \
-	cts-shard cts-top route-shard route-top eco-shard eco-top hold-shard final-shard final-top \
+	cts-shard cts-top route-shard route-top eco-shard eco-top hold-shard hold-top route-parasitics-top eco-parasitics-top final-shard final-top \
 	gds-shard gds-top unit-synth clean
 
 all: check-shard check-top slvt gds-shard gds-top
@@ -131,8 +131,24 @@ $(eval $(call later_stage,hold,shard,eco-shard,$(SHARD),eco,SHARD))
 $(eval $(call later_stage,final,shard,hold-shard,$(SHARD),hold,SHARD))
 $(eval $(call later_stage,cts,top,place-top,$(TOP),place,TOP))
 $(eval $(call later_stage,route,top,cts-top,$(TOP),cts,TOP))
-$(eval $(call later_stage,eco,top,route-top,$(TOP),route,TOP))
-$(eval $(call later_stage,final,top,eco-top,$(TOP),eco,TOP))
+$(eval $(call later_stage,eco,top,route-parasitics-top,$(TOP),route,TOP))
+$(eval $(call later_stage,hold,top,eco-parasitics-top,$(TOP),eco,TOP))
+
+# The top's ECO and hold stages repair on an extraction of the stage before
+# in OpenROAD, which reads the clock runs over the shards as sign-off does.
+EXTRACT = openroad -no_splash -threads $(THREADS) -exit flow/common/extract.tcl
+route-parasitics-top: route-top
+	$(call stage,$(BUILD)/$(TOP)/stamps/route_parasitics,$(BUILD)/$(TOP)/route_export/final.def flow/common/extract.tcl \
+		flow/common/libraries.tcl $(BUILD)/$(SHARD)/abstract/$(SHARD).lef,\
+		LAYOUT_LEVEL=$(TOP) LAYOUT_DEF=$(BUILD)/$(TOP)/route_export/final.def LAYOUT_SPEF=$(BUILD)/$(TOP)/route_rcx.spef $(EXTRACT),\
+		$(BUILD)/$(TOP)/logs/route_parasitics.log)
+
+eco-parasitics-top: eco-top
+	$(call stage,$(BUILD)/$(TOP)/stamps/eco_parasitics,$(BUILD)/$(TOP)/eco_export/final.def flow/common/extract.tcl \
+		flow/common/libraries.tcl $(BUILD)/$(SHARD)/abstract/$(SHARD).lef,\
+		LAYOUT_LEVEL=$(TOP) LAYOUT_DEF=$(BUILD)/$(TOP)/eco_export/final.def LAYOUT_SPEF=$(BUILD)/$(TOP)/eco_rcx.spef $(EXTRACT),\
+		$(BUILD)/$(TOP)/logs/eco_parasitics.log)
+$(eval $(call later_stage,final,top,hold-top,$(TOP),hold,TOP))
 
 # GDS: the routed DEF streamed with the cells' layouts, and at the top the
 # shard's. The fakeram macros have no layout of their own.

@@ -78,9 +78,15 @@ foreach iterm [$clock_net getITerms] {
 }
 set strip_box [lindex [[$block findRegion strip] getBoundaries] 0]
 set end_nets {}
+# The runs go up on M7 midway between two of the grid's M7 straps (at 2.0
+# and 3.024 um in every 10 um): the north run's repeater stood at x = 2.1 um
+# under a strap, and its route went 62 um along the strip's edge on M6 to
+# find a track and back (434 um for 310, 232 ps at SS in sign-off).
 foreach iterm $end_branches {
     set repeater [$iterm getInst]
     lassign [$repeater getLocation] x y
+    set x [expr {($x / (10 * $dbu)) * 10 * $dbu + round(7.0 * $dbu)}]
+    $repeater setLocation $x $y
     set edge [expr {$y < [$strip_box yMin] ? [$strip_box yMin] + round(0.5 * $dbu) : [$strip_box yMax] - round(1.0 * $dbu)}]
     set driver [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] [$repeater getName]_clock_driver]
     $driver setLocation $x $edge

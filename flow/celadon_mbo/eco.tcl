@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/common/eco.tcl
+source flow/common/clock.tcl
 source flow/celadon_mbo/setup.tcl
 source flow/celadon_mbo/fences.tcl
 set ::clock_tree_built 1
@@ -24,8 +25,13 @@ proc eco_route_again {level top_layer iterations} {
     }
     eco_route_again_every $level $top_layer $iterations
 }
+# The repairs work on OpenROAD's extraction of the routed layout (make
+# route-parasitics-top, flow/common/extract.tcl). On the router's own, the
+# north end's registers stood 141 ps ahead of the strip's where sign-off put
+# them 145 ps behind, so a hold repair on it left the event inputs 132 ps
+# short at sign-off (a trial on the tree of run top-db).
 open_stage $level route
-read_stage_parasitics $level route
+read_spef build/$level/route_rcx.spef
 read_constraints $level repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -39,6 +45,26 @@ set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 if {$violations == 0} {
     set eco [eco_begin]
+
+    # The tree's balance ran on placement estimates, which left the end
+    # strips up to 160 ps behind the strip on the extracted wires, and the
+    # event inputs as far short of hold. The balance's delay chains at their
+    # units come out again first, where the wires show them late.
+    read_constraints $level func
+    trim_end_clocks {north_end south_end} 10
+    read_constraints $level repair
+
+    # Hold is repaired here, on extracted wires, rather than ahead of the
+    # route: the route stage's estimates put the south end's clock run at
+    # 511 ps, and its repair filled the end strips with delay cells that cost
+    # 2.3 ns of setup and 2,371 router violations (run top-db). Scan shift
+    # comes first, on its own constraints, since the other modes cut the
+    # chain inputs off; delay cells give more delay a site than buffers.
+    read_constraints $level shift
+    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin 5
+    read_constraints $level repair
+    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin 5
     adopt_loose_cells
@@ -53,3 +79,6 @@ save_stage $level eco
 extract_stage $level eco
 read_constraints $level func
 report_stage $level eco
+
+# the hold stage repairs on this layout's extraction in OpenROAD
+export_layout $level build/$level/eco_export

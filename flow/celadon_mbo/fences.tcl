@@ -878,3 +878,48 @@ proc balance_band_clocks {root_net shards latency ends buffer_cell tolerance {ro
         }
     }
 }
+
+# Delay chains that the tree's balance put ahead of an end's units come out
+# again, a buffer at a time from the unit's side, while the unit stays later
+# than the strip by more than the tolerance. The loads of a buffer taken out
+# move to its input's net. Returns the number taken out.
+proc trim_end_clocks {ends tolerance {rounds 4}} {
+    set block [ord::get_db_block]
+    set removed 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set target [group_clock_mean [$block findGroup strip]]
+        set trimmed 0
+        foreach name $ends {
+            dict for {unit entry} [end_clock_units [$block findGroup $name]] {
+                lassign $entry mean pins
+                set excess [expr {$mean - $target - $tolerance}]
+                if {$excess <= 0} continue
+                set count [expr {max(1, int($excess / 20.0))}]
+                set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+                for {set taken 0} {$taken < $count} {incr taken} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL" || ![string match *_clock_delay* [[$driver getInst] getName]]} break
+                    set buffer [$driver getInst]
+                    set input [[$buffer findITerm A] getNet]
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal]} {
+                            $load disconnect
+                            $load connect $input
+                        }
+                    }
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $net
+                    if {[$input getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$input getWire]
+                    }
+                    set net $input
+                    incr trimmed
+                }
+            }
+        }
+        puts [format "clock: trim round %d, strip %.1f ps, %d chain buffers taken out" $round $target $trimmed]
+        incr removed $trimmed
+        if {$trimmed == 0} break
+    }
+    return $removed
+}

@@ -11,32 +11,41 @@ file mkdir build/$level/reports
 # Over the shards only M7 is open, and only along the band. A route that
 # still overflows goes on, so that the rest of the flow and sign-off see a
 # whole layout.
+#
+# The clock's runs over the shards set the end strips' and far shards' clock
+# arrival, which the tree was balanced to. Routed among the buses, the south
+# end's run over u_shard1 took 497 um (run top-db) and 609 um (a trial on the
+# same tree) for 313 um, and its delay in the flow's extraction went from
+# 118 ps to 574 ps. So these runs are routed first, and kept near their
+# shortest length.
+set clock_runs {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+    set span 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x1 y1
+        set span [expr {max($span, abs($x1 - $x0) + abs($y1 - $y0))}]
+    }
+    if {$span > 250 * $dbu} {
+        lappend clock_runs [$net getName] [expr {round(1.05 * $span / $dbu + 10)}]
+    }
+}
+puts "route: [expr {[llength $clock_runs] / 2}] clock runs over the shards routed first"
+flow_hook route_first $level $clock_runs
 global_route -allow_congestion -congestion_report_file build/$level/reports/congestion.rpt
 
-# The global routes' estimates stay on the platform's wire values, which
-# price the end strips' clock runs over the shards at 306 ps (north) and
-# 511 ps (south). Sign-off reads those runs at about 400 ps, since it puts
-# their neighbours' coupling behind 3.7 kohm of M7. With the extraction
-# rules the estimates gave 88 and 104 ps, the hold repair held back, and
-# sign-off found hold -112.6 ps at SS on the north end's event inputs
-# (trial of commit 3c5485d), against 0 ps missed at SS with these values.
+# Setup only ahead of the detailed route. Hold waits for the ECO, on
+# extracted wires: here the estimates priced the south end's clock run at
+# 511 ps, and the hold repair filled the end strips with delay cells that cost
+# 2.3 ns of setup and left 2,371 router violations (run top-db); without it
+# the same tree routed with none.
 estimate_parasitics -global_routing
 global_route -start_incremental
-
-# Scan shift first, on its own constraints: the other modes cut scan_in off,
-# so the chain inputs into the shards had no hold buffers (-284.8 ps at SS in
-# run top-bl's sign-off). Read after it, the repair constraints replace the
-# shift mode's clock, case analysis and port budgets.
-# The event inputs' hold repair fills the north end, whose rows stood at 92%
-# with 2,686 buffers there and kept 5,837 of the route's 6,026 violations
-# (run top-cp). Delay cells give more delay a site than buffers, so the
-# platform's bar on them is lifted here: 1,983 hold cells then stood in the
-# north end and the route ended with 3,247 violations (trial top-cs).
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
 read_constraints $level repair
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 adopt_loose_cells
 detailed_placement
 global_route -end_incremental
@@ -55,3 +64,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 extract_stage $level route
 read_constraints $level func
 report_stage $level route
+
+# the ECO repairs on this layout's extraction in OpenROAD
+export_layout $level build/$level/route_export

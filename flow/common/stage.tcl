@@ -102,6 +102,19 @@ proc save_stage {level stage} {
 # without logic, and its parasitics.
 proc save_final {level stage} {
     set folder build/$level/final
+    export_layout $level $folder
+    write_db build/$level/final.odb
+    write_db $folder/final.odb
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $folder/final.v
+    file delete $folder/final.spef
+    if {[file exists build/$level/$stage.spef]} {
+        file copy -force build/$level/$stage.spef $folder/final.spef
+    }
+}
+
+# The layout's DEF as sign-off reads it. This ends the session's use of the
+# database, so a stage calls it last.
+proc export_layout {level folder} {
     file mkdir $folder
 
     # A net that keeps a port's name after the scan stitch moved the port off
@@ -125,15 +138,7 @@ proc save_final {level stage} {
     foreach region [$block getRegions] {
         odb::dbRegion_destroy $region
     }
-
-    write_db build/$level/final.odb
-    write_db $folder/final.odb
     write_def $folder/final.def
-    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $folder/final.v
-    file delete $folder/final.spef
-    if {[file exists build/$level/$stage.spef]} {
-        file copy -force build/$level/$stage.spef $folder/final.spef
-    }
 }
 
 # parasitics of the routed metal, kept beside the stage's database. A layout
