@@ -237,9 +237,9 @@ and accept-levels about 55 s with all ten draws.
 The last amend draw keeps both levels of every amend in one level bank, so
 the level write queue can write only one entry a cycle. On the present RTL
 the record write buffer's room holds the amends back (it runs out of free
-entries in the amend-rate run), and the queue's entries and pushes together never
-pass two of its 4 here, and three in any run. The draw is there for the
-assertions below once amends issue faster.
+entries in the amend-rate run), and the queue holds at most 4 of its 8 entries
+in that run (5 with the pushes in flight), and 5 in model_cases. The draw is
+there for the assertions below once amends issue faster.
 
 Assertions
 ----------
@@ -255,23 +255,45 @@ Module                      Checked on every clock edge
 ``shard_record_buffer``     no two live entries (dirty, or clean copies
                             that stay) hold the same slot; the changes that
                             take an entry are no more than the free entries
-``shard_level_queue``       the entries kept after the cycle's writes and
-                            the two pushes fit in the queue's 4 entries;
-                            each of the two lookups hits exactly when a
-                            valid entry or a push holds its level
+``shard_level_queue``       no two valid entries hold the same level, and
+                            the two pushes name different levels; the
+                            pushes of levels without an entry are no more
+                            than the free entries (an entry written in the
+                            cycle is freed only at the edge); each of the
+                            two lookups hits exactly when a valid entry or
+                            a push holds its level, and returns the push's
+                            data where both do
 ==========================  ===============================================
 
 Verilator drops a bind whose module the build lacks without a word, so a
 third checker, bound into the bench's top, counts the others at time 0 and
-fails the run unless each of the four shards carries both. Each check was
-seen to fail once over a copy of the RTL with a fault put in by hand. On the
-amend-rate run: two live entries of one slot when entry 5 loses its place
-after the pointer in the order of free entries, an allocation past the free
-entries when the front end issues without buffer room, a queue overflow when
-the queue's writes never fire and the front end ignores its room, and a
-false hit when the oldest entry's level compare is inverted. On the
-model_cases run: a missed hit of stage M's lookup when the third entry's
-compare is inverted.
+fails the run unless each of the four shards carries both.
+
+Each check was seen to fail once, over a copy of the RTL with a fault put in
+by hand, on the amend-rate run unless noted:
+
+=======================================  =====================================================
+Fault                                    Check that fails
+=======================================  =====================================================
+a change of a live slot takes a free     two live entries of one slot (entries 0 and 3
+entry                                    both hold slot 1c7)
+the buffer reports all 16 entries free   record write buffer overflow (4 changes need an
+                                         entry, 2 are free)
+a push takes a free entry although its   a level held twice (entries 1 and 2 hold level 514)
+level is held
+the second push register takes the       a level held twice (both pushes name level 512),
+first push's level                       also on model_cases
+the third entry's level compare          lookup hit (lookup 0 of level 513 misses)
+inverted for both lookups
+an entry's data taken over a newer push  lookup data (lookup 1 of level 514)
+=======================================  =====================================================
+
+The queue overflow did not show on the full bench. With the room count held
+at zero and the writes never firing, the queue fills its 8 entries but the
+front end stops issuing before a push of a new level arrives, and the bench's
+drain times out. The check was therefore seen to fail on the unchanged queue alone, driven by a
+small bench with two pushes of new levels every cycle and no write grant (2
+pushes need an entry, 0 are free).
 
 The sign-off command's design check fails a bench that binds into the
 design, so the file is not among the bench files of ``design.json``. It is
