@@ -473,6 +473,13 @@ follow from the change of quantity, so no second adder comes after the
 first. These two paths and the walk engines' loop are the longest of the
 shard.
 
+The dispatcher reads a level's head record as the level data arrives, and a
+head in the stash is read from the flip-flops in the same cycle. Its index
+comes straight from the level bank, so it has a stash select of its own and
+meets the engines' select only at the read register. The head read also wins
+the stash over every engine, but that decision picks between the two selects
+and never sits in front of the index decode.
+
 Stage I registers each way slot as a one-hot row code (bits 8:5) and column
 code (bits 4:0), from which stage M selects the record valid bits without a
 decoder. The level checks of a found order (whether an amend stays on its

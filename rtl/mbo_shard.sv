@@ -277,6 +277,8 @@ module mbo_shard
   logic                engine_clear;
   pointer_t            engine_clear_pointer;
   logic                stash_read;
+  logic                stash_read_head;
+  logic [4:0]          stash_head_index;
   logic [4:0]          stash_read_index;
   record_t             stash_rdata;
   logic                stash_write;
@@ -316,6 +318,8 @@ module mbo_shard
     .engine_clear          (engine_clear),
     .engine_clear_pointer  (engine_clear_pointer),
     .engine_read           (stash_read),
+    .engine_read_head      (stash_read_head),
+    .engine_head_index     (stash_head_index),
     .engine_read_index     (stash_read_index),
     .engine_read_record    (stash_rdata),
     .engine_write          (stash_write),
@@ -540,6 +544,8 @@ module mbo_shard
     .engine_record        (engine_record),
     .engine_grant         (engine_grant),
     .stash_read           (stash_read),
+    .stash_read_head      (stash_read_head),
+    .stash_head_index     (stash_head_index),
     .stash_read_index     (stash_read_index),
     .stash_write          (stash_write),
     .stash_write_index    (stash_write_index),

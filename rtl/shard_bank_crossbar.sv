@@ -29,6 +29,8 @@ module shard_bank_crossbar
   input  record_t [ENGINES-1:0]       engine_record,
   output logic [ENGINES-1:0]          engine_grant,
   output logic                        stash_read,
+  output logic                        stash_read_head,
+  output logic [4:0]                  stash_head_index,
   output logic [4:0]                  stash_read_index,
   output logic                        stash_write,
   output logic [4:0]                  stash_write_index,
@@ -142,13 +144,17 @@ module shard_bank_crossbar
         engine_grant[e] = 1'b1;
     end
 
+    // The head's index goes to its own stash select, so the level read data that names a
+    // stash entry picks the entry without first passing the engines' index select.
     stash_read = head_stash | (|stash_reader);
-    stash_read_index = head_pointer[4:0];
+    stash_read_head = head_stash;
+    stash_head_index = head_pointer[4:0];
+    stash_read_index = '0;
     stash_write = |stash_writer;
     stash_write_index = '0;
     stash_write_quantity = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (stash_reader[e] & ~head_stash)
+      if (stash_reader[e])
         stash_read_index = engine_pointer[e][4:0];
       if (stash_writer[e]) begin
         stash_write_index = engine_pointer[e][4:0];

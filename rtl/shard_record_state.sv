@@ -48,6 +48,8 @@ module shard_record_state
   input  logic                             engine_clear,
   input  pointer_t                         engine_clear_pointer,
   input  logic                             engine_read,
+  input  logic                             engine_read_head,
+  input  logic [4:0]                       engine_head_index,
   input  logic [4:0]                       engine_read_index,
   output record_t                          engine_read_record,
   input  logic                             engine_write,
@@ -334,12 +336,20 @@ module shard_record_state
   end
 
   // Stash read port for the engines, registered like a bank. It reads the stored records,
-  // because stage U never changes a record of the ladder under sweep.
+  // because stage U never changes a record of the ladder under sweep. The dispatcher's
+  // head read has a select of its own and only picks at the register, since its index
+  // comes straight from a level bank's read data.
+  record_t head_record;
+  record_t engine_record;
+
+  assign head_record = stash[engine_head_index];
+  assign engine_record = stash[engine_read_index];
+
   shard_register #(.WIDTH($bits(record_t))) u_engine_read (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (engine_read),
-    .d       (stash[engine_read_index]),
+    .d       (engine_read_head ? head_record : engine_record),
     .q       (engine_read_record)
   );
 
