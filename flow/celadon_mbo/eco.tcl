@@ -37,43 +37,38 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# On a route with violations the ECO's routes cost more violations than they
-# mended (run top-bn: 2,026 after the route, 5,356 after the ECO), so such a
-# layout goes on as routed.
-set channel [open build/$level/reports/route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-if {$violations == 0} {
-    set eco [eco_begin]
+# The ECO runs on a route with violations too, since hold is repaired only
+# here. Its route takes up the nets of the violations again when few are left
+# (eco_route_again above); more than that stay as listed router violations.
+set eco [eco_begin]
 
-    # The tree's balance ran on placement estimates, which left the end
-    # strips up to 160 ps behind the strip on the extracted wires, and the
-    # event inputs as far short of hold. The balance's delay chains at their
-    # units come out again first, where the wires show them late.
-    read_constraints $level func
-    trim_end_clocks {north_end south_end} 10
-    read_constraints $level repair
+# The tree's balance ran on placement estimates, which left the end
+# strips up to 160 ps behind the strip on the extracted wires, and the
+# event inputs as far short of hold. The balance's delay chains at their
+# units come out again first, where the wires show them late.
+read_constraints $level func
+trim_end_clocks {north_end south_end} 10
+read_constraints $level repair
 
-    # Hold is repaired here, on extracted wires, rather than ahead of the
-    # route: the route stage's estimates put the south end's clock run at
-    # 511 ps, and its repair filled the end strips with delay cells that cost
-    # 2.3 ns of setup and 2,371 router violations (run top-db). Scan shift
-    # comes first, on its own constraints, since the other modes cut the
-    # chain inputs off; delay cells give more delay a site than buffers.
-    read_constraints $level shift
-    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin 5
-    read_constraints $level repair
-    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
-    repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin 5
-    adopt_loose_cells
-    eco_legalize $eco
-    eco_end $eco $level M7
-} else {
-    puts "eco: $violations router violations after the route, so the layout goes on without an ECO"
-    file copy -force build/$level/reports/route_drc.rpt build/$level/reports/eco_drc.rpt
-}
+# Hold is repaired here, on extracted wires, rather than ahead of the
+# route, the event inputs first in their own input buffers (a trial's 459
+# hold buffers for them left 18,459 router markers in the north end). Ahead
+# of the route, the route stage's estimates put the south end's clock run at
+# 511 ps, and its repair filled the end strips with delay cells that cost
+# 2.3 ns of setup and 2,371 router violations (run top-db). Scan shift
+# comes first, on its own constraints, since the other modes cut the
+# chain inputs off; delay cells give more delay a site than buffers.
+read_constraints $level shift
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+slow_input_buffers {ev_*} 5
+repair_timing -hold -hold_margin 5
+read_constraints $level repair
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+adopt_loose_cells
+eco_legalize $eco
+eco_end $eco $level M7
 save_stage $level eco
 
 extract_stage $level eco

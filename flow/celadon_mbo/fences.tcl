@@ -923,3 +923,34 @@ proc trim_end_clocks {ends tolerance {rounds 4}} {
     }
     return $removed
 }
+
+# Hold on the event inputs: each port's own input buffer becomes a delay cell
+# of about the delay that its port's hold misses by, in the buffer's place, so
+# that the north end's rows, full of the event pins' wires, take no new cells.
+# Returns the number swapped. Run with the constraints whose hold counts.
+proc slow_input_buffers {patterns margin} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set swapped 0
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            if {[get_property $port direction] ne "input"} continue
+            set paths [find_timing_paths -from $port -path_delay min]
+            if {![llength $paths]} continue
+            set slack [get_property [lindex $paths 0] slack]
+            if {$slack >= $margin} continue
+            set net [[$block findBTerm [get_full_name $port]] getNet]
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+            if {[llength $loads] != 1} continue
+            set buffer [[lindex $loads 0] getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} continue
+            set need [expr {$margin - $slack}]
+            set cell [expr {$need < 45 ? "HB1xp67_ASAP7_75t_R" : $need < 80 ? "HB2xp67_ASAP7_75t_R" \
+                : $need < 130 ? "HB3xp67_ASAP7_75t_R" : "HB4xp67_ASAP7_75t_R"}]
+            $buffer swapMaster [$db findMaster $cell]
+            incr swapped
+        }
+    }
+    puts "hold: $swapped input buffers became delay cells"
+    return $swapped
+}

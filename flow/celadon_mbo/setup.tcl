@@ -26,3 +26,14 @@ set fence_registers(south) {u_feed.g_output* u_feed.occupancy* u_feed.feed_valid
 set fence_ports(south) {feed*}
 set fence_density 0.62
 set keep_out 2.0
+
+# The top's route accepts overflow, and so must the incremental routes of its
+# ECO and hold stages, which run in sessions of their own: the hold stage of a
+# trial stopped with GRT-0232 at its end.
+rename global_route global_route_strict
+proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        lappend args -allow_congestion
+    }
+    global_route_strict {*}$args
+}
