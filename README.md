@@ -20,9 +20,16 @@ The routed shard of run shard-br (tenth pass), its pin edge at the bottom: twelv
 and the reorder buffer's two macros among the cells.
 
 **The design is not signed off.** Both levels go from RTL to GDS in `make`.
-The shard routes clean and misses setup by 42.3 ps in sign-off; the top's
-detailed route ends with 2,371 violations, it misses hold by 3.0 ps at SS and 32.5 ps at FF, and its setup
-misses by far more. The misses are listed below and in `signoff/pending`.
+The figures below are the tenth pass's (runs shard-br and top-db) unless a
+line names the eleventh (runs shard-bs and top-dc, record in
+`runs/2026-12-24-eleventh-pass.rst`). In the eleventh pass the shard's
+write structures reach the interface's event rate on accepts, amends in
+place and cancels (moving amends stay short, listed), the shard routes clean
+at -48.7 ps in the flow, and the top's new flow (hold after the route, on an
+OpenROAD extraction equal to sign-off's) left 23,825 router markers on the
+longer band of the new shard; the top's layout checks and most of the
+shard's layout checks did not run on that pass's layouts. The misses are
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
