@@ -148,7 +148,11 @@ eco-parasitics-top: eco-top
 		flow/common/libraries.tcl $(BUILD)/$(SHARD)/abstract/$(SHARD).lef,\
 		LAYOUT_LEVEL=$(TOP) LAYOUT_DEF=$(BUILD)/$(TOP)/eco_export/final.def LAYOUT_SPEF=$(BUILD)/$(TOP)/eco_rcx.spef $(EXTRACT),\
 		$(BUILD)/$(TOP)/logs/eco_parasitics.log)
-$(eval $(call later_stage,final,top,hold-top,$(TOP),hold,TOP))
+# The top's hand-off takes the ECO's layout. The hold stage (SS and FF on the
+# ECO's extraction, make hold-top) found the event inputs 139 ps short at FF
+# and no room in the north end's rows for their delay cells; its route then
+# stood above 66,000 violations (run top-dd), so it is left out of the build.
+$(eval $(call later_stage,final,top,eco-top,$(TOP),eco,TOP))
 
 # GDS: the routed DEF streamed with the cells' layouts, and at the top the
 # shard's. The fakeram macros have no layout of their own.

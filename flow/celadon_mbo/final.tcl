@@ -3,5 +3,5 @@
 source flow/common/stage.tcl
 source flow/celadon_mbo/setup.tcl
 set ::clock_tree_built 1
-open_stage $level hold
-save_final $level hold
+open_stage $level eco
+save_final $level eco

@@ -42,10 +42,17 @@ global_route -allow_congestion -congestion_report_file build/$level/reports/cong
 # 511 ps, and the hold repair filled the end strips with delay cells that cost
 # 2.3 ns of setup and left 2,371 router violations (run top-db); without it
 # the same tree routed with none.
+#
+# The repair is kept off hold by cutting the hold checks out for its call:
+# one that padded hold along with setup put 4,010 delay cells into the
+# strip and the north end on these estimates, and the route then left 8,346
+# violations there (run top-dc).
 estimate_parasitics -global_routing
 global_route -start_incremental
 read_constraints $level repair
+set_false_path -hold -to [all_clocks]
 repair_timing -setup
+unset_path_exceptions -hold -to [all_clocks]
 adopt_loose_cells
 detailed_placement
 global_route -end_incremental
