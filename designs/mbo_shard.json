@@ -68,7 +68,8 @@
       "+test=bist +memory_fault_shard=0 +memory_fault_bank=7",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=partial_fills"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2189,6 +2189,33 @@ module celadon_mbo_tb;
     tck_stop();
   endtask
 
+  // Fills of 13 over bids of 10 leave one order partly filled each time, and the walk
+  // engine writes its record back to a record bank. The next fill starts at that order,
+  // so its delete carries the order id read back from the bank.
+  task automatic test_partial_fills();
+    logic [OID_W-1:0] ids [$];
+    cycle_limit = 20000;
+    stim.configure(40, 0, 0, 50000, 0, 0, 16);
+    stim.configure(41, 0, 1, 60000, 1, 100, 16);
+    drain(24);
+
+    note("partly filled orders read back from their record banks");
+    stim.build_levels(40, 0, 12, 8, 8, 10, 10);
+    for (int index = 0; index < 40; index++) stim.add(41, 1, stim.fresh_id(), index % 6, 5);
+    drain();
+    for (int round = 0; round < 30; round++) begin
+      stim.fill(40, 0, stim.price_at(40, 5), 13);
+      drain(24);
+    end
+
+    note("cancels of every order left");
+    foreach (model.books[0].orders[order_id])
+      if (model.books[0].orders[order_id].instrument == INSTR_W'(40)) ids.push_back(order_id);
+    foreach (ids[index]) stim.cancel(40, 0, ids[index]);
+    drain();
+    check_status("end of partial fills");
+  endtask
+
   // random traffic
   task automatic test_random();
     int percent [4][2] = '{'{100, 100}, '{70, 90}, '{30, 100}, '{100, 20}};
@@ -2913,6 +2940,7 @@ module celadon_mbo_tb;
       "accept_rate": test_accept_rate();
       "accept_levels": test_accept_levels();
       "amend_rate": test_amend_rate();
+      "partial_fills": test_partial_fills();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
