@@ -69,7 +69,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=model_cases",
-      "+test=partial_fills"
+      "+test=partial_fills",
+      "+test=cancel_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1036,25 +1036,28 @@ module celadon_mbo_tb;
     check_status("end of accept levels");
   endtask
 
-  // Resting orders of instrument 1 in shard 0, from the model after a drain
+  // shard of instrument 1 in the rate cases over a book at rest
+  int rate_shard = 0;
+
+  // Resting orders of instrument 1, from the model after a drain
   function automatic void resting_orders(ref logic [OID_W-1:0] ids [$]);
     ids.delete();
-    foreach (model.books[0].orders[order_id])
-      if (model.books[0].orders[order_id].instrument == INSTR_W'(1)) ids.push_back(order_id);
+    foreach (model.books[rate_shard].orders[order_id])
+      if (model.books[rate_shard].orders[order_id].instrument == INSTR_W'(1)) ids.push_back(order_id);
   endfunction
 
   // Bids of quantity 1,000 to 1,999 on steps 0 to 3 of an eight-level ladder, then a drain
   task automatic build_bids(int count, ref logic [OID_W-1:0] ids [$], ref int step [logic [OID_W-1:0]],
                             ref int quantity [logic [OID_W-1:0]]);
-    stim.configure(1, 0, 0, 20000, 0, 512, 8);
+    stim.configure(1, rate_shard, 0, 20000, 0, 512, 8);
     for (int index = 0; index < count; index++) stim.add_random(1, 0, '0, 0, 3, 1000, 1999);
     drain();
     resting_orders(ids);
     step.delete();
     quantity.delete();
     foreach (ids[index]) begin
-      step[ids[index]] = model.books[0].orders[ids[index]].level - 512;
-      quantity[ids[index]] = int'(model.books[0].orders[ids[index]].quantity);
+      step[ids[index]] = model.books[rate_shard].orders[ids[index]].level - 512;
+      quantity[ids[index]] = int'(model.books[rate_shard].orders[ids[index]].quantity);
     end
   endtask
 
@@ -1111,6 +1114,16 @@ module celadon_mbo_tb;
 
     stim.disable_instrument(1);
     drain();
+  endtask
+
+  // Cancels over a book at rest in shard 2. Each unlinks its order, so the record write
+  // buffer reads neighbour records, often in two banks at once on its two read ports.
+  task automatic test_cancel_rate();
+    cycle_limit = 15000;
+    rate_shard = 2;
+    note("shard event rate on cancels over a book at rest in shard 2");
+    amend_batch("shard2_cancel_shard_events_per_kcycle", 2, 1200, 1000);
+    check_status("end of cancel rate");
   endtask
 
   task automatic test_amend_rate();
@@ -2940,6 +2953,7 @@ module celadon_mbo_tb;
       "accept_rate": test_accept_rate();
       "accept_levels": test_accept_levels();
       "amend_rate": test_amend_rate();
+      "cancel_rate": test_cancel_rate();
       "partial_fills": test_partial_fills();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
