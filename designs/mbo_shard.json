@@ -70,7 +70,8 @@
       "+test=random +seed=2",
       "+test=model_cases",
       "+test=partial_fills",
-      "+test=cancel_rate"
+      "+test=cancel_rate",
+      "+test=level_writes"
     ]
   },
   "spec": "doc/interface.rst",

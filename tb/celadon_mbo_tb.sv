@@ -1065,8 +1065,9 @@ module celadon_mbo_tb;
   // steps, mix 1 lowers its quantity by 1 in place, mix 2 cancels, and mix 3 draws a move,
   // an amend in place, or an accept or cancel that keeps about 500 orders, a third each. Mix 4
   // moves an order four steps, so that both levels of every amend lie in one level bank
-  // and the level write queue drains one entry at a time.
-  task automatic amend_batch(string name, int mix, int orders, int count);
+  // and the level write queue drains one entry at a time. A batch that is not rated only
+  // checks the messages.
+  task automatic amend_batch(string name, int mix, int orders, int count, bit rated = 1'b1);
     logic [OID_W-1:0] ids [$];
     int step [logic [OID_W-1:0]];
     int quantity [logic [OID_W-1:0]];
@@ -1109,7 +1110,7 @@ module celadon_mbo_tb;
       endcase
     end
     send_logged();
-    window_rate(name, 99, count - 101);
+    if (rated) window_rate(name, 99, count - 101);
     drain();
 
     stim.disable_instrument(1);
@@ -2202,6 +2203,16 @@ module celadon_mbo_tb;
     tck_stop();
   endtask
 
+  // Amends that move orders among four levels of about 100 orders each, so that every level
+  // passes 64 orders while the level write queue holds several entries, two pushes an
+  // amend. Every message carries its level's order count and quantity; no rate is judged.
+  task automatic test_level_writes();
+    cycle_limit = 10000;
+    note("400 bids at random levels of four, then 300 amends that move them");
+    amend_batch("", 0, 400, 300, 1'b0);
+    check_status("end of level writes");
+  endtask
+
   // Fills of 13 over bids of 10 leave one order partly filled each time, and the walk
   // engine writes its record back to a record bank. The next fill starts at that order,
   // so its delete carries the order id read back from the bank.
@@ -2953,6 +2964,7 @@ module celadon_mbo_tb;
       "accept_rate": test_accept_rate();
       "accept_levels": test_accept_levels();
       "amend_rate": test_amend_rate();
+      "level_writes": test_level_writes();
       "cancel_rate": test_cancel_rate();
       "partial_fills": test_partial_fills();
       default: fail($sformatf("unknown test %s", test_name));
