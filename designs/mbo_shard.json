@@ -68,10 +68,7 @@
       "+test=bist +memory_fault_shard=0 +memory_fault_bank=7",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cases",
-      "+test=partial_fills",
-      "+test=cancel_rate",
-      "+test=level_writes"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

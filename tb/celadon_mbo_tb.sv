@@ -1120,7 +1120,7 @@ module celadon_mbo_tb;
   // Cancels over a book at rest in shard 2. Each unlinks its order, so the record write
   // buffer reads neighbour records, often in two banks at once on its two read ports.
   task automatic test_cancel_rate();
-    cycle_limit = 15000;
+    cycle_limit = cycle + 15000;
     rate_shard = 2;
     note("shard event rate on cancels over a book at rest in shard 2");
     amend_batch("shard2_cancel_shard_events_per_kcycle", 2, 1200, 1000);
@@ -2207,7 +2207,7 @@ module celadon_mbo_tb;
   // passes 64 orders while the level write queue holds several entries, two pushes an
   // amend. Every message carries its level's order count and quantity; no rate is judged.
   task automatic test_level_writes();
-    cycle_limit = 10000;
+    cycle_limit = cycle + 10000;
     note("400 bids at random levels of four, then 300 amends that move them");
     amend_batch("", 0, 400, 300, 1'b0);
     check_status("end of level writes");
@@ -2218,7 +2218,7 @@ module celadon_mbo_tb;
   // so its delete carries the order id read back from the bank.
   task automatic test_partial_fills();
     logic [OID_W-1:0] ids [$];
-    cycle_limit = 20000;
+    cycle_limit = cycle + 20000;
     stim.configure(40, 0, 0, 50000, 0, 0, 16);
     stim.configure(41, 0, 1, 60000, 1, 100, 16);
     drain(24);
@@ -2951,10 +2951,17 @@ module celadon_mbo_tb;
       "sweep": begin
         test_sweep();
         test_fills_beside_accepts();
+        test_partial_fills();
       end
-      "amend": test_amend();
+      "amend": begin
+        test_amend();
+        test_level_writes();
+      end
       "errors": test_errors();
-      "table_full": test_table_full();
+      "table_full": begin
+        test_table_full();
+        test_cancel_rate();
+      end
       "core_reset": test_core_reset();
       "tap": test_tap();
       "backpressure": test_backpressure();
