@@ -241,6 +241,39 @@ entries in the amend-rate run), and the queue holds at most 4 of its 8 entries
 in that run (5 with the pushes in flight), and 5 in model_cases. The draw is
 there for the assertions below once amends issue faster.
 
+Cases inside the twelve runs
+----------------------------
+
+Three cases sit at the end of existing runs, since the sign-off command's
+design check allows no more than twelve. Each starts its watchdog bound
+from its own first cycle and can also run alone by its own plusarg.
+
+==================  ==============  ==================================================
+Plusarg             Run             What it checks
+==================  ==============  ==================================================
+``partial_fills``   ``sweep``       thirty fills of 13 over bids of 10 in shard 0, each
+                                    leaving one order partly filled, whose record a
+                                    walk engine writes back to its bank; the next fill
+                                    deletes that order with the id read back
+``level_writes``    ``amend``       400 bids at random levels of four, then 300 amends
+                                    that move them, so that each level passes 64
+                                    orders while the level write queue holds entries;
+                                    messages only, no rate
+``cancel_rate``     ``table_full``  1,000 cancels of 1,200 resting bids in shard 2,
+                                    whose unlinks read neighbour records on both of
+                                    the record write buffer's read ports; the rate
+                                    against the interface's 500 (500 on the present
+                                    RTL)
+==================  ==============  ==================================================
+
+Each was seen to fail on a hand-mutated copy of the RTL kept outside the
+repository and to pass on the RTL itself: ``partial_fills`` on the record
+banks' engine write data with bit 2 inverted in shard 0 (order ids off by 4
+in the deletes), ``level_writes`` on bit 41 of the level write queue's third
+entry stuck at 0 in its write data (order counts of 96 published as 32), and
+``cancel_rate`` on read port 1 of shard 2's record write buffer never firing
+(448 cancels per 1,000 cycles at the end of ``table_full``, 452 alone).
+
 Assertions
 ----------
 

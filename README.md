@@ -59,7 +59,7 @@ command's figures come from its runs on those builds (below);
 | usable order table | stated by the specification | first reject at 1,370 orders | |
 | static IR drop | 3% per rail at 1.25 times peak | 0.37% on VDD and 0.39% on VSS against the shard's 0.4% (sign-off on run shard-br, peak window of `dut.u_shard0`) | 2.02% on VDD and 3.02% on VSS against the top's 2.0%, which misses (sign-off on run top-db, 172.07 mW with each shard copy at 36.7 mW); worst at the strip's south edge among the route stage's packed cells |
 | RTL coverage of the bench | 90% of lines and branches | sign-off's coverage check passes on the shard (run shard-br); the top's was not run in this pass | |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), one short, and the control draw passes (sign-off on run shard-br); the new survivor lies in the write buffer's order of free entries | not run in this pass; 25 of 30 on the ninth pass's RTL (run top-da) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (83.3%), one short, and the control draw passes (sign-off on run shard-br); a bench case since catches one more survivor on a hand-mutated copy (`signoff/pending`), not yet rerun | 24 of 30 and 15 of 20 in the last run; bench cases since catch two more survivors on hand-mutated copies, not yet rerun |
 
 ## Sign-off
 
