@@ -1036,25 +1036,28 @@ module celadon_mbo_tb;
     check_status("end of accept levels");
   endtask
 
-  // Resting orders of instrument 1 in shard 0, from the model after a drain
+  // shard of instrument 1 in the rate cases over a book at rest
+  int rate_shard = 0;
+
+  // Resting orders of instrument 1, from the model after a drain
   function automatic void resting_orders(ref logic [OID_W-1:0] ids [$]);
     ids.delete();
-    foreach (model.books[0].orders[order_id])
-      if (model.books[0].orders[order_id].instrument == INSTR_W'(1)) ids.push_back(order_id);
+    foreach (model.books[rate_shard].orders[order_id])
+      if (model.books[rate_shard].orders[order_id].instrument == INSTR_W'(1)) ids.push_back(order_id);
   endfunction
 
   // Bids of quantity 1,000 to 1,999 on steps 0 to 3 of an eight-level ladder, then a drain
   task automatic build_bids(int count, ref logic [OID_W-1:0] ids [$], ref int step [logic [OID_W-1:0]],
                             ref int quantity [logic [OID_W-1:0]]);
-    stim.configure(1, 0, 0, 20000, 0, 512, 8);
+    stim.configure(1, rate_shard, 0, 20000, 0, 512, 8);
     for (int index = 0; index < count; index++) stim.add_random(1, 0, '0, 0, 3, 1000, 1999);
     drain();
     resting_orders(ids);
     step.delete();
     quantity.delete();
     foreach (ids[index]) begin
-      step[ids[index]] = model.books[0].orders[ids[index]].level - 512;
-      quantity[ids[index]] = int'(model.books[0].orders[ids[index]].quantity);
+      step[ids[index]] = model.books[rate_shard].orders[ids[index]].level - 512;
+      quantity[ids[index]] = int'(model.books[rate_shard].orders[ids[index]].quantity);
     end
   endtask
 
@@ -1062,8 +1065,9 @@ module celadon_mbo_tb;
   // steps, mix 1 lowers its quantity by 1 in place, mix 2 cancels, and mix 3 draws a move,
   // an amend in place, or an accept or cancel that keeps about 500 orders, a third each. Mix 4
   // moves an order four steps, so that both levels of every amend lie in one level bank
-  // and the level write queue drains one entry at a time.
-  task automatic amend_batch(string name, int mix, int orders, int count);
+  // and the level write queue drains one entry at a time. A batch that is not rated only
+  // checks the messages.
+  task automatic amend_batch(string name, int mix, int orders, int count, bit rated = 1'b1);
     logic [OID_W-1:0] ids [$];
     int step [logic [OID_W-1:0]];
     int quantity [logic [OID_W-1:0]];
@@ -1106,11 +1110,21 @@ module celadon_mbo_tb;
       endcase
     end
     send_logged();
-    window_rate(name, 99, count - 101);
+    if (rated) window_rate(name, 99, count - 101);
     drain();
 
     stim.disable_instrument(1);
     drain();
+  endtask
+
+  // Cancels over a book at rest in shard 2. Each unlinks its order, so the record write
+  // buffer reads neighbour records, often in two banks at once on its two read ports.
+  task automatic test_cancel_rate();
+    cycle_limit = cycle + 15000;
+    rate_shard = 2;
+    note("shard event rate on cancels over a book at rest in shard 2");
+    amend_batch("shard2_cancel_shard_events_per_kcycle", 2, 1200, 1000);
+    check_status("end of cancel rate");
   endtask
 
   task automatic test_amend_rate();
@@ -2189,6 +2203,43 @@ module celadon_mbo_tb;
     tck_stop();
   endtask
 
+  // Amends that move orders among four levels of about 100 orders each, so that every level
+  // passes 64 orders while the level write queue holds several entries, two pushes an
+  // amend. Every message carries its level's order count and quantity; no rate is judged.
+  task automatic test_level_writes();
+    cycle_limit = cycle + 10000;
+    note("400 bids at random levels of four, then 300 amends that move them");
+    amend_batch("", 0, 400, 300, 1'b0);
+    check_status("end of level writes");
+  endtask
+
+  // Fills of 13 over bids of 10 leave one order partly filled each time, and the walk
+  // engine writes its record back to a record bank. The next fill starts at that order,
+  // so its delete carries the order id read back from the bank.
+  task automatic test_partial_fills();
+    logic [OID_W-1:0] ids [$];
+    cycle_limit = cycle + 20000;
+    stim.configure(40, 0, 0, 50000, 0, 0, 16);
+    stim.configure(41, 0, 1, 60000, 1, 100, 16);
+    drain(24);
+
+    note("partly filled orders read back from their record banks");
+    stim.build_levels(40, 0, 12, 8, 8, 10, 10);
+    for (int index = 0; index < 40; index++) stim.add(41, 1, stim.fresh_id(), index % 6, 5);
+    drain();
+    for (int round = 0; round < 30; round++) begin
+      stim.fill(40, 0, stim.price_at(40, 5), 13);
+      drain(24);
+    end
+
+    note("cancels of every order left");
+    foreach (model.books[0].orders[order_id])
+      if (model.books[0].orders[order_id].instrument == INSTR_W'(40)) ids.push_back(order_id);
+    foreach (ids[index]) stim.cancel(40, 0, ids[index]);
+    drain();
+    check_status("end of partial fills");
+  endtask
+
   // random traffic
   task automatic test_random();
     int percent [4][2] = '{'{100, 100}, '{70, 90}, '{30, 100}, '{100, 20}};
@@ -2900,10 +2951,17 @@ module celadon_mbo_tb;
       "sweep": begin
         test_sweep();
         test_fills_beside_accepts();
+        test_partial_fills();
       end
-      "amend": test_amend();
+      "amend": begin
+        test_amend();
+        test_level_writes();
+      end
       "errors": test_errors();
-      "table_full": test_table_full();
+      "table_full": begin
+        test_table_full();
+        test_cancel_rate();
+      end
       "core_reset": test_core_reset();
       "tap": test_tap();
       "backpressure": test_backpressure();
@@ -2913,6 +2971,9 @@ module celadon_mbo_tb;
       "accept_rate": test_accept_rate();
       "accept_levels": test_accept_levels();
       "amend_rate": test_amend_rate();
+      "level_writes": test_level_writes();
+      "cancel_rate": test_cancel_rate();
+      "partial_fills": test_partial_fills();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
