@@ -14,12 +14,6 @@ gds = "build/celadon_mbo/final/final.gds"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-# Each shard copy draws the shard's own power in the same window: the sum of the
-# instance table of sign-off's power check on run shard-br (dut.u_shard0 at the
-# peak, 21.9 mW) and its SRAMs' figures from the locked limits (12 at 1.1 mW and
-# 2 at 0.8 mW); the top's run does not take it from the shard's run by itself, so
-# the copies would draw nothing.
-macro_mw.mbo_shard = 36.7
 
 [[mode]]
 name = "func"
@@ -69,6 +63,8 @@ lib = { typical = "build/views/fakeram7_64x256.lib" }
 name = "mbo_shard"
 lef = "build/mbo_shard/abstract/mbo_shard.lef"
 gds = "build/mbo_shard/final/final.gds"
+# each copy draws the power of the shard's own whole run
+report = "build/signoff/mbo_shard/report.json"
 lib = { slow = "build/mbo_shard/abstract/mbo_shard_ss.lib", typical = "build/mbo_shard/abstract/mbo_shard_tt.lib", fast = "build/mbo_shard/abstract/mbo_shard_ff.lib" }
 
 [[inserted]]
