@@ -79,6 +79,21 @@ parser's first beat register miss by 95.6 ps at TT and 138.9 ps at FF
 by 11.3 ps; the delay cells they need at FF found no room in the north
 end.
 
+Further sign-off parts, each with its own output folder:
+
+* Top: routing (39 of 43 items fail, 2,900 lines of violations) and lvs
+  (110 shorts, 199 on top-db) open; placement, size, structure, grid,
+  macros, equiv and crossings pass. Power passes at 172.46 mW with each
+  shard copy at the 37 mW of the shard's own run (the shard macro's report
+  key, tried again in this pass, now serves, so the hand-kept figure went);
+  ir misses the top's new 2.0% share with 2.075% on VDD and 2.011% on VSS.
+* Shard (shard-bs): rtl, lvs, macros, power (37.0 mW), electrical,
+  parasitics, corners, routing and drc pass; slack -36.0 ps (func, bist) and
+  -6.6 ps (shift); ir 0.450% and 0.439% against the new 0.4% share.
+* Mutants on the bench with three new cases (partial fills, cancels in
+  shard 2, level writes): shard 26 of 30 and 19 of 20, top 26 of 30 and
+  15 of 20, both passing (25 and 24 of 30 before).
+
 What was not done
 -----------------
 
@@ -86,3 +101,8 @@ The north end's clock still arrives late at FF on sign-off's wires; a
 branch for the end strips that stays off the shards' M7, or more rows in
 the north end, were not tried. The shard's layout was not changed in this
 pass.
+The shard's grid and the top's grid were not changed for the new IR
+shares. Not run on these layouts: the top's drc, clocks, sdc, constrained,
+exceptions, rtl and gatesim, the shard's clocks, sdc, constrained and
+exceptions, levels, goals, faults and record at both levels, and the
+project's scan, reset and BIST simulations, flat timing and IR sum.
