@@ -79,7 +79,9 @@ otherwise:
 | utilization and SLVT (`make level-report`) | pass (66.3% and 63.3%, 22.8% and 4.1%); the port-skew report of the same target bounds nothing and was not run on this layout |
 | flow checks on each routed level (`make flow-check-shard`, `flow-check-top`) | shard (shard-bs): layout passes, setup -48.7 ps in func and bist and -27.3 ps in shift, hold met (listed); top (top-dd): 2,457 router violations, func setup -607.2 ps and hold -138.1 ps on the router's extraction, shift hold -138.1 ps (listed) |
 | equivalence of each level's last netlist to the RTL (`make equiv-shard`, `equiv-top`) | both equivalent (167 s and 184 s) |
-| scan shift through every chain, four-state reset, BIST through the TAP (`make scan-sim-shard`, `scan-sim-top`, `reset-sim`, `bist-sim`), flat timing (`make flat-timing`) and the two levels' IR sum (`make ir-sum`) | not run on these layouts (they passed, and flat timing failed, on the eighth pass's layouts, runs shard-bp and top-cx) |
+| scan shift through every chain, four-state reset, and BIST on every macro at once through the TAP, on both final netlists (`make scan-sim-shard`, `scan-sim-top`, `reset-sim`, `bist-sim`) | pass (17 s, 31 s, 7 s and 9 s) |
+| flat timing of the top with the shard's netlist and SPEF in its four places (`make flat-timing`, on sign-off's SS extraction of the top) | fails (listed): func setup -547.4 ps at SS and -347.3 ps at FF, hold -15.1 ps at SS and -128.4 ps at FF (event inputs), shift hold -89.3 ps at SS and -128.4 ps at FF; 20 scan inputs of chain heads unconstrained in func and bist and 5 reset registers in shift |
+| the two levels' IR sum (`make ir-sum`, on the reports of this pass's power runs) | fails (listed): 3.16% on VDD and 3.06% on VSS at 1.25 times peak, against 3% |
 
 Each of these checks has a target that must fail on a small bad input
 (`scan-sim-bad`, `reset-sim-bad`, `bist-sim-bad`, `shard-bench-bad`, `side-checks-bad`,
@@ -201,16 +203,12 @@ side by side, and ends with a line counting the steps that passed, failed
 and are open. A step of the project's own checks whose name is listed in
 `signoff/pending` counts as open; the flow checks list their router
 violations and slack under keys of their own, with the figure they allow.
-A clean clone of commit `b42863d` ran it with an empty HOME on the warm
-cache (the builds of runs shard-br and top-db): flow-shard, flow-top,
-signoff-shard, signoff-top, coverage, shard-bench, accept-rate,
-layout-shard, flow-check-shard and equiv-shard passed, and early-shard,
-early-top, flow-check-top, equiv-top, layout-top and slvt-share had not
-ended when this pass was handed on, 35 minutes in (early-shard in its
-timing audits). Run alone in the main checkout on the same builds,
-flow-check-top, equiv-top, layout-top and slvt-share pass; the early
-sign-off was not run apart from CI. A clean clone of commit `d036616`
-passed it whole in 38 minutes. Results of long runs stay in
+A clean clone of commit `b3b06fd` ran it with an empty HOME in 41 minutes,
+on the machine's CI cache (the shard's stages unchanged, the top's from the
+route on run again): 17 steps passed, none failed, and amend-rate is open.
+The commits after it change documents, open items and the top's power
+settings; with those, the top's lock and design checks ran again and pass.
+Results of long runs stay in
 `/var/cache/celadon-ci` between runs, and a stage runs again only when the
 content of its inputs changes.
 
