@@ -63,8 +63,8 @@ modes), and the top's drc took two to three minutes for each of 621
 windows on run top-db. Excerpts of the console output stand in
 `runs/signoff/`.
 
-- Shard (shard-bs): rtl (5 of 75,464 compare points, bits of the write buffer's free-entry state, rest on 20,000 random cycles), lvs, macros, power (37.0 mW), electrical, parasitics, corners and routing pass; in the eleventh pass lock, design, size, placement, structure, grid, equiv and crossings passed on the same RTL and layout, and bench, coverage and gatesim (24 of 24) on the bench before this pass's three cases; sign-off's bench on the present bench passes in CI. Slack is open (setup -36.0 ps in func and bist, -6.6 ps in shift, hold met). Ir fails the new 0.4% share. Mutants pass on this pass's bench (26 of 30, 19 of 20), and drc passes (148 of the die's 736 windows, as the check draws them). Clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run.
-- Top (top-dd): placement, size, structure, grid, macros, equiv, crossings, parasitics and corners pass. Slack (23 of 72 items), electrical (2,414 pins over the slew limit at SS), routing (39 of 43 items) and lvs (110 shorts) are open. Power passes (172.46 mW, each shard copy at the 37 mW of the shard's own run) and ir fails narrowly (2.075% on VDD, 2.011% on VSS, against 2.0%). Mutants pass (26 of 30, 15 of 20). Sign-off's bench passes in CI; its coverage check passed in the eleventh pass, on the bench before this pass's three cases. Rtl passes (every compare point proved). Drc, clocks, sdc, constrained, exceptions, gatesim, levels, goals, faults and record were not run on this layout.
+- Shard (shard-bs): rtl (5 of 75,464 compare points, bits of the write buffer's free-entry state, rest on 20,000 random cycles), lvs, macros, power (37.0 mW), electrical, parasitics, corners and routing pass; in the eleventh pass lock, design, size, placement, structure, grid, equiv and crossings passed on the same RTL and layout, and bench and coverage on the bench before this pass's three cases; gatesim passes on the present bench (24 of 24), and sign-off's bench passes in CI. Slack is open (setup -36.0 ps in func and bist, -6.6 ps in shift, hold met). Ir fails the new 0.4% share. Mutants pass on this pass's bench (26 of 30, 19 of 20), and drc passes (148 of the die's 736 windows, as the check draws them). Clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run.
+- Top (top-dd): placement, size, structure, grid, macros, equiv, crossings, parasitics and corners pass. Slack (23 of 72 items), electrical (2,414 pins over the slew limit at SS), routing (39 of 43 items) and lvs (110 shorts) are open. Power passes (172.46 mW, each shard copy at the 37 mW of the shard's own run) and ir fails narrowly (2.075% on VDD, 2.011% on VSS, against 2.0%). Mutants pass (26 of 30, 15 of 20). Sign-off's bench passes in CI; its coverage check passed in the eleventh pass, on the bench before this pass's three cases. Rtl passes (every compare point proved), and gatesim (24 of 24). Drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run on this layout.
 
 The project's own checks beside it (`make signoff` runs them too), on the
 final netlists and layouts of runs shard-bs and top-dd unless the row says
