@@ -103,6 +103,6 @@ the north end, were not tried. The shard's layout was not changed in this
 pass.
 The shard's grid and the top's grid were not changed for the new IR
 shares. Not run on these layouts: the top's drc, clocks, sdc, constrained,
-exceptions (its rtl and gatesim checks pass, gatesim 24 of 24 at both levels on this pass's bench), the shard's clocks, sdc, constrained and
+exceptions (its rtl check passes; gatesim, 24 of 24, and coverage pass at both levels on this pass's bench), the shard's clocks, sdc, constrained and
 exceptions, levels, goals, faults and record at both levels, and the
 project's scan, reset and BIST simulations, flat timing and IR sum.

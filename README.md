@@ -50,7 +50,7 @@ runs on these builds (below); `runs/signoff/` holds excerpts.
 | long sweep | about one delta a cycle | 835 per 1,000 cycles, counted from the first delete, `+test=sweep` | |
 | usable order table | stated by the specification | first reject at 1,370 orders | |
 | static IR drop | 3% per rail at 1.25 times peak | 0.450% on VDD and 0.439% on VSS against the shard's 0.4%, which misses (sign-off on run shard-bs, 37.0 mW in the peak window of `dut.u_shard0`) | 2.075% on VDD and 2.011% on VSS against the top's 2.0%, which misses narrowly (sign-off on run top-dd, 172.46 mW with each shard copy at the 37 mW of the shard's own run); worst at the strip's south-west channel drivers |
-| RTL coverage of the bench | 90% of lines and branches | sign-off's coverage check passed in the eleventh pass, before this pass's three bench cases; `make coverage` runs in CI | the same |
+| RTL coverage of the bench | 90% of lines and branches | passes (sign-off's coverage check on the bench of commit `ce377fc`; `make coverage` in CI) | passes (the same) |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%) and 19 of 20: pass (sign-off on the bench of commit `ce377fc`) | 26 of 30 (86.7%) and 15 of 20: pass (the same bench) |
 
 ## Sign-off
@@ -63,8 +63,8 @@ modes), and the top's drc took two to three minutes for each of 621
 windows on run top-db. Excerpts of the console output stand in
 `runs/signoff/`.
 
-- Shard (shard-bs): rtl (5 of 75,464 compare points, bits of the write buffer's free-entry state, rest on 20,000 random cycles), lvs, macros, power (37.0 mW), electrical, parasitics, corners and routing pass; in the eleventh pass lock, design, size, placement, structure, grid, equiv and crossings passed on the same RTL and layout, and bench and coverage on the bench before this pass's three cases; gatesim passes on the present bench (24 of 24), and sign-off's bench passes in CI. Slack is open (setup -36.0 ps in func and bist, -6.6 ps in shift, hold met). Ir fails the new 0.4% share. Mutants pass on this pass's bench (26 of 30, 19 of 20), and drc passes (148 of the die's 736 windows, as the check draws them). Clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run.
-- Top (top-dd): placement, size, structure, grid, macros, equiv, crossings, parasitics and corners pass. Slack (23 of 72 items), electrical (2,414 pins over the slew limit at SS), routing (39 of 43 items) and lvs (110 shorts) are open. Power passes (172.46 mW, each shard copy at the 37 mW of the shard's own run) and ir fails narrowly (2.075% on VDD, 2.011% on VSS, against 2.0%). Mutants pass (26 of 30, 15 of 20). Sign-off's bench passes in CI; its coverage check passed in the eleventh pass, on the bench before this pass's three cases. Rtl passes (every compare point proved), and gatesim (24 of 24). Drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run on this layout.
+- Shard (shard-bs): rtl (5 of 75,464 compare points, bits of the write buffer's free-entry state, rest on 20,000 random cycles), lvs, macros, power (37.0 mW), electrical, parasitics, corners and routing pass; in the eleventh pass lock, design, size, placement, structure, grid, equiv and crossings passed on the same RTL and layout, and on the present bench gatesim (24 of 24) and coverage pass, and sign-off's bench passes in CI. Slack is open (setup -36.0 ps in func and bist, -6.6 ps in shift, hold met). Ir fails the new 0.4% share. Mutants pass on this pass's bench (26 of 30, 19 of 20), and drc passes (148 of the die's 736 windows, as the check draws them). Clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run.
+- Top (top-dd): placement, size, structure, grid, macros, equiv, crossings, parasitics and corners pass. Slack (23 of 72 items), electrical (2,414 pins over the slew limit at SS), routing (39 of 43 items) and lvs (110 shorts) are open. Power passes (172.46 mW, each shard copy at the 37 mW of the shard's own run) and ir fails narrowly (2.075% on VDD, 2.011% on VSS, against 2.0%). Mutants pass (26 of 30, 15 of 20). Coverage passes on the present bench, and sign-off's bench passes in CI. Rtl passes (every compare point proved), and gatesim (24 of 24). Drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record were not run on this layout.
 
 The project's own checks beside it (`make signoff` runs them too), on the
 final netlists and layouts of runs shard-bs and top-dd unless the row says
